@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reading the requirements
+and the plan and working concrete cases through them. Every fault below was
+shown with a failing case. The table gives the fix that went into the
+specification and the test or run that covers it. Bench runs are named by
+their ``+test=`` value (see :doc:`verification`). Assertions live in the RTL
+and fail the bench when they fire.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The shortest raster frame of 2,222 lines at 0.957 ns is about half a
+       line longer than the source frame at 240 Hz. Stretching only adds
+       lines, so the raster falls further behind every frame until the writer
+       finds no free slot and the FIFO overflows. At 48 Hz a source 400 ppm
+       slow reaches an 11,110-line timeout before its line 0 arrives.
+     - serious
+     - The shortest raster frame is 2,218 lines, so every frame waits in the
+       stretch and the two resynchronize once a frame. The timeout is 11,120
+       lines and gives a defined frame. The pixel period is 0.9567 ns.
+     - ``adaptive`` (240 Hz and 48 Hz ends, source 400 ppm fast and slow, no
+       overflow or underrun counted)
+   * - R2
+     - Blanking ended at cycle 5 while the first read data returned at cycle
+       7, so ``pix_de`` rose before valid pixels, or the 6-cycle bound broke.
+     - serious
+     - A line begins with horizontal sync and back porch, which cover the
+       read latency. The bound is measured to the first active line's
+       ``pix_hsync``.
+     - Assertions in ``dprx_raster`` (6-cycle bound) and ``dprx_line_buffer``
+       (data valid while ``pix_de`` is high); every run compares pixels with
+       the model
+   * - R3
+     - A table read during Panel Replay (tracker clock stopped) or during
+       MBIST waited for a macro cycle that never came, and ``ahb_hreadyout``
+       stayed low.
+     - serious
+     - A pending table request opens the tracker's clock gate. A request
+       while ``mbist_en`` is high gets an ERROR response at once.
+     - ``replay`` (table read completes), ``mbist`` (table read gets ERROR)
+   * - R4
+     - The westmost column of three macros (252 um) overlapped the keep-out,
+       which leaves 242 um above it.
+     - serious
+     - The westmost column holds two places above the keep-out, and the five
+       eastern columns hold three.
+     - Floorplan check on the placed top (keep-out, macro legality)
+   * - R5
+     - A pixel or link reset in mid-frame left the line count near its old
+       value, so the raster started on slots the writer never filled.
+     - serious
+     - After a reset of either side the link side, the FIFO and the writer
+       wait for the next frame start, and the count is rebased there.
+     - ``reset_link``, ``reset_pix`` (reset in mid-frame, clean next frame,
+       access in the first cycle after the reset)
+   * - R6
+     - With a slow source the reader catches the writer inside one slot, and
+       both address one single-port macro in the same cycle.
+     - serious
+     - The reader fetches one word ahead and has priority. The writer takes
+       any cycle the reader leaves free.
+     - Assertion in ``dprx_line_buffer`` (no macro gets a read and a write in
+       one cycle); ``adaptive`` with the slow source
+   * - R7
+     - Clock gates closed during reset left synchronously reset flops
+       unreset, and the BIST sequencer stayed unknown.
+     - moderate
+     - Every clock gate is forced open while its domain's reset is asserted,
+       and its enable is made outside the gate.
+     - Four-state simulation with no unknown control output after reset;
+       gate-level runs from random starts
+   * - R8
+     - Swapping every flop for a scan flop put synchronizer first stages into
+       chains.
+     - moderate
+     - Synchronizer and reset-synchronizer stages stay out of the swap.
+     - Floorplan and scan check (only ``sync_stage`` flops unswapped);
+       crossings check on the scanned netlist
+   * - R9
+     - The kit's macro model ORs each write into the old word, so March C-
+       fails and reused slots read back ORed lines. Idle cycles return
+       unknown data into the parity checker.
+     - moderate
+     - The project's own overwrite model of each macro. Parity is checked
+       only on cycles that return read data.
+     - ``mbist`` (all 18 macros pass) and the stuck-bit BIST test, which
+       must fail exactly the macro with the stuck bit
+   * - R10
+     - Sign-off's ``utilisation_pct`` counts the whole core and reads about
+       49.5% where the plan meant 54% of the core less the keep-out.
+     - moderate
+     - The specification states the definition, and the floorplan check
+       measures it.
+     - Floorplan check, shown failing once on a bad outline
+   * - R11
+     - Sixteen chains within 10% need the AHB domain to hold about a
+       sixteenth of the scan flops.
+     - moderate
+     - Decoded SDP fields and status shadows live in the AHB domain. The
+       split is set from the first synthesis.
+     - Chain-length report from the scanned netlist
+   * - R12
+     - The estimates left out the wrapper test logic, which put the total
+       near 56,000 cells at a deskew depth of 8.
+     - moderate
+     - The deskew depth is set from the first synthesis's cell count.
+     - First synthesis, cell count per unit
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A line count that is cleared between frames cannot tell the new frame
+       from the last one. The raster enters the stretch with line 0 next and
+       the old count, so blanking ends with nothing buffered. The clear is
+       also not a Gray step, so a late synchronizer bit can read as 15
+       buffered lines.
+     - serious
+     - The count is never cleared between frames. The writer records the
+       synchronized count as the frame's base when it accepts a frame mark,
+       and blanking ends when the count passes the base.
+     - ``adaptive``, ``timeout`` and ``reset_link`` (no old line is ever
+       shown)
+   * - S2
+     - A blanking decision inside a stretch line's sync pulse merges the two
+       pulses, so the first active line has no rising edge of its own.
+     - serious
+     - The registered decision forces ``pix_hsync`` low in the cycle before
+       the first active line's pulse.
+     - ``hsync_edge`` (every first active line has its own rising edge)
+   * - S3
+     - Once the PHY is in standby no SDP can end Panel Replay, and a stopped
+       ``link_clk`` could never lower ``phy_standby``.
+     - serious
+     - ``link_clk`` must run during standby. A WAKE write over AHB-Lite is
+       the wake event. It clears ``phy_standby`` and relocks the lanes.
+     - ``replay`` (WAKE, relock, next frame shown)
+   * - S4
+     - Panel Replay entry stopped the raster in the middle of the last line
+       with ``pix_de`` high.
+     - serious
+     - Replay mode starts only in the stretch, after the last line and the
+       tracker's write-back, with ``pix_de`` and both syncs low.
+     - ``replay`` (port idle and ``pix_replay`` high during replay)
+   * - S5
+     - After a timeout the slots filled with lines that the raster never
+       showed, and later frames showed old lines.
+     - serious
+     - From a timeout until the raster is back in its stretch the writer
+       discards frames, then frees every slot and waits for a frame mark.
+     - ``timeout``
+   * - S6
+     - An AHB transfer in the first cycle after ``ahb_hresetn`` rose was
+       accepted while the registers were still held in reset, and the write
+       was lost.
+     - serious
+     - The AHB front end is reset by ``ahb_hresetn`` itself, captures the
+       transfer and inserts wait states until the rest of the domain is out
+       of reset.
+     - ``reset_ahb`` (write in the first cycle after reset, read back)

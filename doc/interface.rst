@@ -1,0 +1,497 @@
+Interface
+=========
+
+This document gives everything that can be seen at the ports and registers of
+``lyrebird_dprx``, fully enough to verify the block from outside. The link
+format and the timing of the pixel port are in :doc:`specification`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``link_clk``
+     - 1.000 ns
+     - receive PHY, lane rate over 20
+   * - ``pix_clk``
+     - 0.9567 ns
+     - pixel PLL, half of 3,920 x 2,222 x 240 Hz
+   * - ``ahb_hclk``
+     - 2.000 ns
+     - AHB fabric
+
+The three clocks are asynchronous to each other. ``link_clk`` must keep
+running while ``phy_standby`` is high. In scan shift every clock runs at
+5.000 ns.
+
+Each domain has an active-low reset: ``link_rst_n``, ``pix_rst_n`` and
+``ahb_hresetn``. ``link_rst_n`` and ``pix_rst_n`` may be asserted and released
+at any time, and are synchronized inside the block by two flops, so a reset
+takes effect only while its clock runs. Hold a reset for at least four cycles
+of its clock. ``ahb_hresetn`` is released synchronously to ``ahb_hclk``, as
+AHB-Lite requires.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``phy_rx_data``
+     - in
+     - 80
+     - ``link_clk``
+     - Lane n in bits 20n+19 to 20n. Bit 20n is first in time.
+   * - ``phy_rx_valid``
+     - in
+     - 4
+     - ``link_clk``
+     - Lane n's 20 bits are valid in this cycle.
+   * - ``phy_standby``
+     - out
+     - 1
+     - ``link_clk``
+     - The PHY may enter its low-power state.
+   * - ``phy_block_lock``
+     - out
+     - 4
+     - ``link_clk``
+     - Lane n has 128b/132b block lock.
+   * - ``pix_data``
+     - out
+     - 60
+     - ``pix_clk``
+     - Pixel pair. Bits 29 to 0 hold the left pixel, bits 59 to 30 the right one.
+   * - ``pix_de``
+     - out
+     - 1
+     - ``pix_clk``
+     - Data enable, high for the 1,920 active cycles of an active line.
+   * - ``pix_hsync``
+     - out
+     - 1
+     - ``pix_clk``
+     - Horizontal sync, active high.
+   * - ``pix_vsync``
+     - out
+     - 1
+     - ``pix_clk``
+     - Vertical sync, active high.
+   * - ``pix_replay``
+     - out
+     - 1
+     - ``pix_clk``
+     - High during Panel Replay and for a frame forced by the timeout. The
+       pixel pipeline then shows its stored frame.
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - 
+     - ``ahb_hclk``
+     - AHB-Lite slave inputs (``ahb_haddr`` is 12 bits).
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 
+     - ``ahb_hclk``
+     - AHB-Lite slave outputs.
+   * - ``irq``
+     - out
+     - 1
+     - ``ahb_hclk``
+     - Level interrupt, the OR of IRQ_STATUS and IRQ_ENABLE.
+   * - ``mbist_en``
+     - in
+     - 1
+     - ``ahb_hclk``
+     - BIST mode. Hold high for the whole test.
+   * - ``mbist_start``
+     - in
+     - 1
+     - ``ahb_hclk``
+     - A rising edge while ``mbist_en`` is high starts the March C- test.
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``ahb_hclk``
+     - The test has ended. Stays high until ``mbist_en`` falls.
+   * - ``mbist_fail``
+     - out
+     - 18
+     - ``ahb_hclk``
+     - One bit per macro, valid while ``mbist_done`` is high.
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - Opens every clock gate and selects the SRAM read bypass. Low in
+       functional and BIST use.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - 
+     - Scan chains, one clock domain each (see :doc:`integration`).
+
+PHY link format
+---------------
+
+Each lane carries 128b/132b blocks of 132 bits. The 4-bit sync header comes
+first in time, followed by 128 payload bits, payload bit 0 first. A header of
+1, 1, 0, 0 in time order marks a data block and 0, 0, 1, 1 a control block.
+Any other header is invalid. Control block payload bits 7 to 0 give the
+control type. Type 0xE1 is the alignment marker (ALIGN), which the source
+sends on all four lanes at the same block index. Other control types are
+ignored.
+
+Block lock follows the usual sync-header state machine. While a lane hunts,
+an invalid header slips the alignment by one bit, and 64 valid headers in a
+row give lock. A locked lane loses lock after 16 invalid headers within 64
+blocks. Bits are taken only in cycles with ``phy_rx_valid`` high.
+
+Data block payloads are scrambled by an additive LFSR per lane,
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, seeded with 0x1DBFBC, 0x0607BB,
+0x1EC760 and 0x18C0DB for lanes 0 to 3. For each payload bit in time order the
+output is the input XOR s[22], and the state then shifts left by one with
+s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1] entering at s[0]. The state carries
+from one data block to the next and returns to the seed after every control
+block.
+
+The four lanes are aligned on ALIGN blocks. Lanes may be skewed by up to
+``DESKEW_DEPTH`` - 2 blocks. Data block k of every lane carries 32-bit beats
+that together form four 128-bit transport words. Lane n carries bits 32n+31
+to 32n of each word, and beat j of the block is payload bits 32j+31 to 32j.
+
+Transport words
+~~~~~~~~~~~~~~~
+
+Bits 127 to 120 of a transport word are its tag. The payload is bits 119 to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Tag
+     - Name
+     - Payload
+   * - 0x00
+     - FILL
+     - Ignored.
+   * - 0x01
+     - VIDEO
+     - Four 30-bit pixels, pixel k in bits 30k+29 to 30k, pixel 0 leftmost.
+   * - 0x02
+     - BE
+     - Blanking end. VIDEO words of an active line follow. Bits 7 to 0 hold
+       VB-ID.
+   * - 0x03
+     - BS
+     - Blanking start, after the last VIDEO word of a line and once per line
+       of vertical blanking. Bits 7 to 0 hold VB-ID.
+   * - 0x08
+     - SDP_HEADER
+     - Bits 31 to 0 hold HB3 to HB0 (HB0 in bits 7 to 0), bits 38 to 32 the
+       header ECC.
+   * - 0x09
+     - SDP_DATA
+     - Bits 95 to 0 hold 12 data bytes (the lowest byte first), bits 103 to
+       96 the ECC.
+
+Other tags are counted as symbol errors and ignored. VB-ID bit 0 is the
+vertical blanking flag and bit 3 means no video stream.
+
+An active line is BE, exactly 960 VIDEO words (3,840 pixels) and BS. The
+first BE after a BS with VB-ID bit 0 set starts a new frame. A frame needs at
+least one line of vertical blanking. A line with more than 960 VIDEO words
+loses the extra words, and a shorter one is not counted as buffered. Both
+count a line error.
+
+An SDP is an SDP_HEADER followed by two SDP_DATA words, 24 data bytes in
+all. HB1 gives the type: 0x22 for Adaptive-Sync and 0x07 for Panel Replay.
+Other types are ignored. Any other word between the three words aborts the
+packet and counts a symbol error.
+
+SDP error correction
+~~~~~~~~~~~~~~~~~~~~
+
+The header (32 bits, 6 check bits) and each data word (96 bits, 7 check bits)
+are protected by an extended Hamming code that corrects one error and detects
+two. Codeword positions are numbered from 1. Check bit j sits at position
+2^j, and the data bits fill the other positions in ascending order. Check bit
+j is the XOR of the data bits whose position has bit j set. The ECC field
+holds the check bits in its low bits and, above them, the parity P of all
+data and check bits.
+
+On receipt the syndrome is the XOR of the computed and received check bits,
+and q is the parity of everything received. With q set, one error is
+corrected and counted. With q clear and a non-zero syndrome the error is
+uncorrectable, it is counted, and the packet is dropped.
+
+Pixel port
+----------
+
+Every line, active or blank, lasts 1,960 pixel cycles: 16 cycles of
+``pix_hsync``, 12 of back porch, 1,920 active and 12 of front porch. An active
+line has ``pix_de`` high in its 1,920 active cycles and delivers 3,840 pixels,
+two per cycle, in the order they arrived. A frame has V_ACTIVE active lines,
+then 3 lines of front porch, 5 lines with ``pix_vsync`` high, back porch up to
+V_TOTAL_MIN lines in all, and then the stretch.
+
+The stretch lasts until the next frame's first line is buffered. That line
+then starts at once, and the stretch line in progress ends short.
+``pix_hsync`` is low for at least one cycle before the first active line's
+sync pulse. The first active line's ``pix_hsync`` rises within 6 pixel cycles
+of the frame's first line being buffered, synchronizer included. If the first
+line is buffered before V_TOTAL_MIN lines have passed, the frame starts at
+line V_TOTAL_MIN.
+
+If the stretch reaches V_TIMEOUT lines, the raster starts a frame anyway.
+That frame has ``pix_replay`` high throughout, ``pix_data`` at zero, and normal
+syncs and ``pix_de``. It is counted in EVENTS. Frames that arrive before the
+raster is back in its stretch are discarded, and the next frame after that is
+shown.
+
+A line whose data has not arrived when the raster starts it is an underrun.
+A line that finds no free slot, or words that find the crossing FIFO full, are
+an overflow. Both are counted in LINE_ERRORS. Within one frame the line
+buffer absorbs a source line rate that differs from the raster's by 400 ppm.
+
+Panel Replay
+------------
+
+A Panel Replay SDP with DB0 bit 0 set requests Panel Replay after the current
+frame. ``phy_standby`` rises once that frame's last line has been received.
+When the raster has shown the last line and reached the stretch, and the
+replay table holds the last band, ``pix_replay`` rises and ``pix_de``,
+``pix_hsync`` and ``pix_vsync`` stay low. The line buffer, raster and replay
+tracker are then clock gated.
+
+A write of 1 to CTRL.WAKE is the wake event. It clears ``phy_standby`` and
+the request and makes every lane hunt for block lock again. ``pix_replay``
+falls and the raster resumes in its stretch with the timeout counted anew,
+until the source's next frame is buffered.
+
+Registers
+---------
+
+The registers sit on a 32-bit AHB-Lite slave with 12 address bits. Only word
+transfers (``ahb_hsize`` = 2) to word-aligned addresses are supported, and any
+other size gets an ERROR response. ERROR takes the usual two cycles. Reads
+have one wait state. Writes have none, except where stated below.
+``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C594450
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - Bit 0 WAKE: 1 is the wake event. Bit 1 RELOCK: 1 makes every lane hunt
+       again. Reads return 0.
+   * - 0x008
+     - STATUS
+     - RO
+     - 
+     - Bits 3 to 0 block lock, 4 lanes aligned, 5 ``phy_standby``, 6 Panel
+       Replay requested, 7 ``pix_replay``, 8 link domain in reset, 9 pixel
+       domain in reset, 10 BIST running.
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - Bit 0 Adaptive-Sync SDP, 1 Panel Replay SDP, 2 ECC corrected, 3 ECC
+       uncorrectable, 4 alignment lost, 5 underrun, 6 overflow, 7 timeout, 8
+       parity error, 9 BIST done, 10 frame measured.
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Same bits as IRQ_STATUS.
+   * - 0x014
+     - V_ACTIVE
+     - RW
+     - 2160
+     - Bits 13 to 0, active lines per frame.
+   * - 0x018
+     - V_TOTAL_MIN
+     - RW
+     - 2218
+     - Bits 13 to 0, shortest raster frame in lines. Must be at least
+       V_ACTIVE + 8.
+   * - 0x01C
+     - V_TIMEOUT
+     - RW
+     - 11120
+     - Bits 13 to 0, frame length at which a frame is forced.
+   * - 0x020
+     - VBLANK_LINES
+     - RO
+     - 0
+     - Bits 13 to 0, the vertical blanking of the last frame in lines, as the
+       source sent it.
+   * - 0x024
+     - AS_SDP0
+     - RO
+     - 0
+     - DB3 to DB0 of the last good Adaptive-Sync SDP (DB0 in bits 7 to 0).
+   * - 0x028
+     - AS_SDP1
+     - RO
+     - 0
+     - DB7 to DB4 of the last good Adaptive-Sync SDP.
+   * - 0x02C
+     - PR_SDP0
+     - RO
+     - 0
+     - DB3 to DB0 of the last good Panel Replay SDP.
+   * - 0x030
+     - ECC_COUNT
+     - RO
+     - 0
+     - Bits 15 to 0 corrected errors, bits 31 to 16 uncorrectable ones.
+   * - 0x034
+     - LINE_ERRORS
+     - RO
+     - 0
+     - Bits 15 to 0 underruns, bits 31 to 16 overflows.
+   * - 0x038
+     - EVENTS
+     - RO
+     - 0
+     - Bits 15 to 0 timeouts, bits 31 to 16 parity errors.
+   * - 0x03C
+     - BIST_STATUS
+     - RO
+     - 0
+     - Bit 0 done, bit 1 running, bit 2 any macro failed.
+   * - 0x040
+     - BIST_FAIL
+     - RO
+     - 0
+     - Bits 17 to 0, one per macro (see :doc:`integration`).
+   * - 0x044
+     - REPLAY_INDEX
+     - RW
+     - 0
+     - Bits 9 to 0, region index, band x 30 + column (0 to 1,019).
+   * - 0x048
+     - REPLAY_DATA
+     - RO
+     - 
+     - Bits 15 to 0 the stored CRC, bit 16 the update flag of region
+       REPLAY_INDEX.
+   * - 0x04C
+     - ALIGN_LOSS
+     - RO
+     - 0
+     - Bits 15 to 0 alignment losses, bits 31 to 16 line and symbol errors.
+   * - 0x050
+     - SDP_COUNT
+     - RO
+     - 0
+     - Bits 7 to 0 good Adaptive-Sync SDPs, bits 15 to 8 good Panel Replay SDPs.
+
+Unmapped addresses read 0 and ignore writes. Writes to read-only registers
+are ignored. Counts saturate at all ones. An IRQ_STATUS bit is set when its
+count changes (bits 0 to 8), when BIST ends (bit 9) or when a frame's
+vertical blanking is measured (bit 10).
+
+Counts and SDP fields are copied from the link and pixel domains, so a
+register can lag its event by a few cycles of both clocks. V_ACTIVE,
+V_TOTAL_MIN and V_TIMEOUT are copied to the pixel domain, and the raster takes
+new values at its next frame start.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - IRQ_STATUS write of 1 and a new event on the same bit in the same cycle
+     - The bit stays set: the event wins.
+   * - REPLAY_DATA read and the band-end write-back of the same table word
+     - A read served between the write-back's read and write of the word
+       returns the old value. Otherwise the read returns the table's value.
+       The read never waits for more than one write-back (45 pixel cycles).
+   * - REPLAY_DATA read during Panel Replay
+     - The read opens the tracker's clock gate and completes.
+   * - REPLAY_DATA read while ``mbist_en`` is high, or while the pixel domain
+       is in reset
+     - ERROR at once, with no effect.
+   * - Line-buffer reader and writer on one macro in one cycle
+     - The reader is served. The writer is served in the next cycle, which
+       the reader never uses for the same macro.
+   * - BIST and functional access to a macro
+     - While ``mbist_en`` is high only BIST reaches the macros. The writer,
+       reader, raster and replay tracker are held as in a pixel reset, and
+       the pixel port is blank (``pix_de``, syncs and ``pix_replay`` low).
+       When ``mbist_en`` falls they restart as after a pixel reset, and the
+       replay table contents are undefined until the next frame's band
+       write-backs.
+   * - CTRL write while the link domain is in reset
+     - ERROR, with no effect.
+   * - Two WAKE writes closer than the crossing's round trip
+     - The second completes after the first has reached the link domain
+       (wait states). Both have the same effect as one.
+
+The order is free between a register read and any counter update. The read
+returns either the old or the new count.
+
+Reset of one domain
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset. A domain is
+seen as in reset by the others from the assertion of its reset until a few
+cycles after the internal synchronized reset is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``link_rst_n``
+     - Every lane hunts for block lock, the lanes are unaligned, and the
+       transport waits for the next frame start. ``phy_standby`` falls and
+       the Panel Replay request is dropped. The crossing FIFO is flushed. The
+       pixel side drops the partial frame and waits for the next frame mark,
+       and lines that the raster does not find buffered count as underruns.
+       CTRL writes get ERROR until the link domain is out of reset.
+   * - ``pix_rst_n``
+     - The line buffer, raster, replay tracker and BIST sequencer are reset,
+       and the raster restarts in its stretch. The crossing FIFO is flushed
+       and the link side waits for the next frame start. REPLAY_DATA reads
+       get ERROR until the pixel domain is out of reset.
+   * - ``ahb_hresetn``
+     - The registers return to their reset values, and the new values of
+       V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT are copied to the pixel domain.
+       The link and pixel domains keep running. A transfer in the first cycle
+       after ``ahb_hresetn`` rises is captured and completes with wait states
+       once the registers are out of reset.

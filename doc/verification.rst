@@ -1,0 +1,97 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench, written from
+:doc:`interface` and :doc:`specification` against a reference model, and by a
+few tests of the project's own. Sign-off runs the testbench on the RTL and on
+the netlists, and measures coverage and mutants (see :doc:`signoff`).
+
+Reference model
+---------------
+
+``model/dprx_model_pkg.sv`` is a SystemVerilog package that the testbench
+imports. It holds the transmitter side of the link (transport words, SDPs
+with their ECC, the per-lane scrambler, block framing with an ALIGN block
+every 64 blocks, striping over the lanes) and the predictions that the
+testbench compares with the ports: the pixel stream of every frame, the SDP
+fields, the ECC counts and the replay table's CRC values.
+
+Testbench runs
+--------------
+
+``tb/lyrebird_dprx_tb.sv`` drives the PHY lanes, the AHB-Lite port and the
+BIST port and checks the pixel port on every cycle. Every run checks the
+pixels of every frame against the model, ``pix_de`` and the sync timing
+against the line and frame timing, the AHB-Lite protocol, and that no control
+output is unknown after reset. The frames use the full horizontal timing and a
+few lines each, programmed through V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT, so that
+every run takes a few seconds. Select a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained frames. Prints ``FIGURE pixels_per_cycle``, the pixels
+       delivered per cycle with ``pix_de`` high, and gives the activity for
+       power.
+   * - ``reset_link``
+     - ``link_rst_n`` alone in mid-frame, a clean next frame, and an access in
+       the first cycle after the reset ends.
+   * - ``reset_pix``
+     - ``pix_rst_n`` alone in mid-frame, likewise.
+   * - ``reset_ahb``
+     - ``ahb_hresetn`` alone during traffic. A write in the first cycle after
+       the reset ends must not be lost.
+   * - ``replay``
+     - Panel Replay entry after the frame, idle pixel port, a replay table read
+       during replay, WAKE, lane relock and the next frame.
+   * - ``adaptive``
+     - Frames at the 240 Hz and 48 Hz ends with the source 400 ppm fast and
+       400 ppm slow. No underrun or overflow is counted.
+   * - ``hsync_edge``
+     - A source a few ppm slower than the raster, so that the blanking
+       decision lands inside a stretch line's sync pulse. Every first active
+       line has its own ``pix_hsync`` rising edge.
+   * - ``timeout``
+     - A source pause past V_TIMEOUT. One frame with ``pix_replay`` high is
+       counted, and the next real frame is shown with no old lines.
+   * - ``skew``
+     - Lane skew of ``DESKEW_DEPTH`` - 2 blocks.
+   * - ``sdp_ecc``
+     - Adaptive-Sync and Panel Replay SDPs with no error, single errors in
+       data, check and parity bits, and double errors.
+   * - ``mbist``
+     - March C- on all 18 macros through the BIST port, with no failure, and
+       the BIST registers over AHB. A table read while ``mbist_en`` is high
+       gets ERROR at once.
+
+Assertions in the RTL fail the testbench when they fire. They check that no
+line-buffer macro gets a read and a write in one cycle, the 6-cycle bound from
+the line count's synchronizer to the first active line's ``pix_hsync``, and
+that the pixel data is valid whenever ``pix_de`` is high in a live frame.
+
+Own tests
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What it checks
+   * - ``tests/four_state/run.sh``
+     - A four-state simulation of the whole top under Icarus Verilog. No
+       control output is unknown after a reset of all domains or of each
+       domain alone, every pixel clock gate pulses during the pixel reset,
+       and a BIST run ends with ``mbist_done`` high.
+   * - ``tests/bist_stuck/run.sh``
+     - March C- with a stuck-at bit forced into one macro's read data, for
+       several macros and both polarities. Exactly that macro's fail bit must
+       be set. A clean run passes on all 18 macros.
+
+Each own test was seen failing on a bad input: the four-state test with a
+module copy from ``tests/cases`` that leaves a flop unreset or a clock gate
+closed in reset, and the stuck-bit test with a wrong expectation.

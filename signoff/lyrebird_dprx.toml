@@ -1,0 +1,92 @@
+# Lyrebird-DPRX top level
+include = "signoff/lyrebird_dprx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/lyrebird_dprx/synth.v"
+odb = "build/lyrebird_dprx/final.odb"
+gds = "build/lyrebird_dprx/final.gds"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/lyrebird_dprx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lyrebird_dprx.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lyrebird_dprx.mbist.sdc"]
+
+# SRAM macros, simulated by the project's own models, which overwrite on a write
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Hardened lane partition, with the views that its own flow writes
+[[macro]]
+name = "dprx_lane"
+lef = "build/dprx_lane/views/dprx_lane.lef"
+gds = "build/dprx_lane/views/dprx_lane.gds"
+lib = { SS = "build/dprx_lane/views/dprx_lane_SS.lib", TT = "build/dprx_lane/views/dprx_lane_TT.lib", FF = "build/dprx_lane/views/dprx_lane_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops and stitches the chains to scan_in and scan_out after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "pix_rst_n"]
+to = ["u_link_rst_sync.sync_stage1", "u_pix_rst_sync.sync_stage1"]
+reason = "asynchronous reset ports, each synchronized into its own domain by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.*"]
+to = ["u_pixel_fifo.*sync_stage1"]
+reason = "Gray-coded FIFO pointers and line count, synchronized inside the pixel FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request", "*.acknowledge"]
+to = ["*.u_req_sync.sync_stage1", "*.u_ack_sync.sync_stage1"]
+reason = "request and acknowledge toggles of the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rst_sync.sync_stage2", "u_pix_rst_sync.sync_stage2", "u_ahb_rst_sync.sync_stage2"]
+to = ["u_cdc_*_rst_*.sync_stage1"]
+reason = "each domain's synchronized reset, shown to the other two domains through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.block_lock", "u_deskew.aligned", "u_link_ctrl.phy_standby", "u_link_ctrl.replay_requested", "u_pix_ctrl.pix_replay"]
+to = ["u_cdc_link_status.sync_stage1", "u_cdc_replay_pix.sync_stage1", "u_cdc_pix_replay.sync_stage1"]
+reason = "status levels and the replay request, each bit through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bist_enable", "u_regs.bist_start"]
+to = ["u_cdc_bist_pix.sync_stage1"]
+reason = "the BIST port's enable level and start toggle, registered on ahb_hclk and taken to the pixel clock through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.*"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.held_data"]
+reason = "handshake data, held by the source and taken when the synchronized request toggles"

@@ -1,0 +1,21 @@
+# Placed top with a square outline and a turned macro
+
+read_db build/lyrebird_dprx/placed.odb
+set block [ord::get_db_block]
+
+# Square the outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
+
+# Turn the first SRAM by 90 degrees
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+write_db build/lyrebird_dprx/wrong_outline.odb
+puts "Wrote build/lyrebird_dprx/wrong_outline.odb"
