@@ -1,7 +1,9 @@
 // Receive lane
 
 module dprx_lane #(
-  parameter int DESKEW_DEPTH = 8
+  // Four blocks, the smallest legal depth, brings the first synthesis of
+  // all levels nearest 50,000 cells. It absorbs two blocks of lane skew.
+  parameter int DESKEW_DEPTH = 4
 ) (
   input  logic        link_clk,
   input  logic        link_rst_n,
