@@ -36,6 +36,14 @@ set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq mbist_done m
 set_output_delay {*}$ahb_arrival -max $ahb_budget $ahb_outputs
 set_output_delay {*}$ahb_arrival -min 0 $ahb_outputs
 
+# Asynchronous resets
+# Each reset gets a delay on its own clock only so that its synchronizer's first stage is a timed endpoint. The maximum delay in the crossing file bounds the path, and the delay is the tester's in shift.
+set reset_delay [expr {$scan_shift ? $scan_budget : 0}]
+set_input_delay {*}$link_arrival -max $reset_delay [get_ports link_rst_n]
+set_input_delay {*}$link_arrival -min 0 [get_ports link_rst_n]
+set_input_delay {*}$pix_arrival -max $reset_delay [get_ports pix_rst_n]
+set_input_delay {*}$pix_arrival -min 0 [get_ports pix_rst_n]
+
 # Map the clock and data pins of the registers to their clocks
 set pin_clock [dict create]
 foreach clock [all_clocks] {

@@ -263,9 +263,12 @@ syncs and ``pix_de``. It is counted in EVENTS. Frames that arrive before the
 raster is back in its stretch are discarded, and the next frame after that is
 shown.
 
-A line whose data has not arrived when the raster starts it is an underrun.
-A line that finds no free slot, or words that find the crossing FIFO full, are
-an overflow. Both are counted in LINE_ERRORS. Within one frame the line
+A line in which the reader fetches a word before the writer has written it
+is an underrun, counted once per line. A line that finds no free slot, or
+that reaches the writer short because words found the crossing FIFO full, is
+an overflow and is dropped. An overflowed line is counted only as an
+overflow, and the raster shows the slot's old content in its place. Both
+counts are in LINE_ERRORS. Within one frame the line
 buffer absorbs a source line rate that differs from the raster's by 400 ppm.
 
 Panel Replay
@@ -311,7 +314,7 @@ have one wait state. Writes have none, except where stated below.
      - WO
      - 0
      - Bit 0 WAKE: 1 is the wake event. Bit 1 RELOCK: 1 makes every lane hunt
-       again. Reads return 0.
+       again. Reads return 0. A write can take wait states (see below).
    * - 0x008
      - STATUS
      - RO
@@ -416,9 +419,11 @@ have one wait state. Writes have none, except where stated below.
      - Bits 7 to 0 good Adaptive-Sync SDPs, bits 15 to 8 good Panel Replay SDPs.
 
 Unmapped addresses read 0 and ignore writes. Writes to read-only registers
-are ignored. Counts saturate at all ones. An IRQ_STATUS bit is set when its
-count changes (bits 0 to 8), when BIST ends (bit 9) or when a frame's
-vertical blanking is measured (bit 10).
+are ignored. Error and event counts saturate at all ones. The SDP counts in
+SDP_COUNT wrap at 256, so that their interrupts never fall silent. An
+IRQ_STATUS bit is set when its count changes to a non-zero value (bits 0 to
+8), when BIST ends (bit 9) or when a frame's vertical blanking is measured
+(bit 10). The first copy of the counts after an AHB reset sets no bit.
 
 Counts and SDP fields are copied from the link and pixel domains, so a
 register can lag its event by a few cycles of both clocks. V_ACTIVE,
@@ -455,11 +460,12 @@ Outcomes where requests meet
        When ``mbist_en`` falls they restart as after a pixel reset, and the
        replay table contents are undefined until the next frame's band
        write-backs.
-   * - CTRL write while the link domain is in reset
-     - ERROR, with no effect.
-   * - Two WAKE writes closer than the crossing's round trip
-     - The second completes after the first has reached the link domain
-       (wait states). Both have the same effect as one.
+   * - CTRL write with WAKE or RELOCK set while the link domain is in reset
+     - One wait state, then ERROR, with no effect.
+   * - CTRL write while an earlier WAKE or RELOCK is still crossing to the
+       link domain
+     - Wait states (3 to 5 cycles) until the earlier event has crossed, then
+       OKAY. Each event takes effect once, in the order written.
 
 The order is free between a register read and any counter update. The read
 returns either the old or the new count.
@@ -483,7 +489,8 @@ cycles after the internal synchronized reset is released.
        the Panel Replay request is dropped. The crossing FIFO is flushed. The
        pixel side drops the partial frame and waits for the next frame mark,
        and lines that the raster does not find buffered count as underruns.
-       CTRL writes get ERROR until the link domain is out of reset.
+       CTRL writes that set WAKE or RELOCK get ERROR until the link domain is
+       out of reset.
    * - ``pix_rst_n``
      - The line buffer, raster, replay tracker and BIST sequencer are reset,
        and the raster restarts in its stretch. The crossing FIFO is flushed

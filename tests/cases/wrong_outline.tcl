@@ -1,6 +1,6 @@
-# Placed top with a square outline and a turned macro
+# Globally placed top with a square outline and a turned macro
 
-read_db build/lyrebird_dprx/placed.odb
+read_db build/lyrebird_dprx/global_place.odb
 set block [ord::get_db_block]
 
 # Square the outline

@@ -1,0 +1,159 @@
+# Lyrebird-DPRX implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := lyrebird_dprx
+LANE := dprx_lane
+LEVEL ?= $(TOP)
+NUM_THREADS ?= 4
+CORNERS := SS FF TT
+PYTHON_EXE ?= python3
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_$(TOP) ?= constraints/$(TOP).func.sdc
+SDC_$(LANE) ?= constraints/$(LANE).func.sdc
+
+export FLOW_HOME NUM_THREADS RTL_FILES
+export TMPDIR := /tmp
+
+LIBRARY := flow/lib/libraries.tcl flow/lib/common.tcl flow/lib/reports.tcl
+LANE_VIEWS := build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE).chains \
+  $(foreach corner,$(CORNERS),build/$(LANE)/views/$(LANE)_$(corner).lib)
+BLOCK_VIEWS_$(TOP) := $(LANE_VIEWS)
+BLOCK_VIEWS_$(LANE) :=
+
+# Tool versions count as inputs of every stage.
+TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
+
+.PHONY: all synth floorplan global-place place eco lane-views image check-floorplan \
+  check-floorplan-case ci ci-place early clean FORCE
+FORCE:
+
+all: place image
+
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/floorplan.odb
+global-place: build/$(LEVEL)/global_place.odb
+place: build/$(LEVEL)/placed.odb
+eco: build/$(LEVEL)/eco.odb
+lane-views: $(LANE_VIEWS)
+image: build/$(TOP)/placed.png
+
+# Rewrite a stage's digest only when its inputs' content changes, so that
+# the stage reruns on a changed input and never on a newer date alone.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Run one stage of a level with its log and run time
+define stage
+	@mkdir -p build/$(1)/logs
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) $(3) 2>&1 | tee build/$(1)/logs/$(2).log; \
+	echo "== $(1) $(2) done in $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/$(2).log
+endef
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+
+define level_rules
+build/$(1)/stamps/synth.sha256: $(RTL_FILES) flow/lib/synth.tcl flow/lib/libraries.tcl flow/$(1)/setup.tcl FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/synth.v: build/$(1)/stamps/synth.sha256
+	$$(call stage,$(1),synth,yosys -c flow/lib/synth.tcl)
+
+build/$(1)/stamps/floorplan.sha256: build/$(1)/synth.v $(SDC_$(1)) $(LIBRARY) flow/lib/floorplan.tcl \
+    flow/lib/pdn.tcl flow/lib/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+    $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan.sha256
+	$$(call stage,$(1),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+build/$(1)/stamps/global_place.sha256: build/$(1)/floorplan.odb $(SDC_$(1)) $(LIBRARY) \
+    flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+    $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/global_place.odb: build/$(1)/stamps/global_place.sha256
+	$$(call stage,$(1),global_place,$(OPENROAD) flow/lib/global_place.tcl)
+
+build/$(1)/stamps/place.sha256: build/$(1)/global_place.odb $(SDC_$(1)) $(LIBRARY) \
+    flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/placed.odb: build/$(1)/stamps/place.sha256
+	$$(call stage,$(1),place,$(OPENROAD) flow/lib/place.tcl)
+
+build/$(1)/stamps/eco.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/eco.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/eco.odb: build/$(1)/stamps/eco.sha256
+	$$(call stage,$(1),eco,$(OPENROAD) flow/lib/eco.tcl)
+endef
+
+$(foreach level,$(TOP) $(LANE),$(eval $(call level_rules,$(level))))
+
+# Lane views for the top, one corner per session so that no corner's
+# clock-to-output leaks into another's view
+build/$(LANE)/stamps/views.sha256: build/$(LANE)/placed.odb $(SDC_$(LANE)) $(LIBRARY) \
+    flow/lib/views.tcl flow/$(LANE)/setup.tcl flow/$(LANE)/clock.tcl FORCE
+	$(call digest,$(TOOL_VERSIONS))
+
+$(LANE_VIEWS) &: build/$(LANE)/stamps/views.sha256
+	@mkdir -p build/$(LANE)/logs
+	for corner in $(CORNERS); do \
+	  echo "== $(LANE) views $$corner"; \
+	  start=$$(date +%s); \
+	  LEVEL=$(LANE) BUILD_DIR=build/$(LANE) SDC_FILE=$(SDC_$(LANE)) CORNER=$$corner \
+	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee build/$(LANE)/logs/views_$$corner.log; \
+	  echo "== $(LANE) views $$corner done in $$(( $$(date +%s) - start )) s"; \
+	done
+
+# Picture of the placed top
+build/$(TOP)/placed.png: build/$(TOP)/placed.odb flow/lib/image.tcl flow/lib/image.py
+	$(call stage,$(TOP),image,$(OPENROAD) flow/lib/image.tcl)
+	$(PYTHON_EXE) flow/lib/image.py build/$(TOP)/placed_shapes.txt $@ 2>&1 | tee -a build/$(TOP)/logs/image.log
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: build/$(LEVEL)/placed.odb
+	LEVEL=$(LEVEL) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
+	  2>&1 | tee build/$(LEVEL)/logs/check_floorplan.log
+
+# Show the check refusing a top with a square outline and a turned macro
+check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tcl
+	openroad -exit -no_init tests/cases/wrong_outline.tcl
+	if LEVEL=$(TOP) CHECK_DB=build/$(TOP)/wrong_outline.odb openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "FAIL: the check passed a wrong outline"; exit 1; \
+	else \
+	  echo "PASS: the check refused the wrong outline"; \
+	fi
+
+# Continuous integration: the top through global placement, whose stage
+# fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an open supply, then the floorplan check on its result
+ci-place: build/$(TOP)/global_place.odb
+	LEVEL=$(TOP) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
+	  2>&1 | tee build/$(TOP)/logs/check_floorplan_ci.log
+
+# Continuous integration: sign-off's lock, design, bench and mutant checks,
+# the own simulations, the flow through global placement of the top, the
+# floorplan checks and sign-off's early checks (scripts/ci.sh)
+ci:
+	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
+
+# Sign-off's constraint and tap checks on the placed level
+early: build/$(LEVEL)/placed.odb
+	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.odb
+
+clean:
+	rm -rf build/$(LEVEL)/stamps build/$(LEVEL)/logs build/$(LEVEL)/reports build/$(LEVEL)/views \
+	  build/$(LEVEL)/*.odb build/$(LEVEL)/*.v build/$(LEVEL)/*.png build/$(LEVEL)/*.txt \
+	  build/$(LEVEL)/abc.constr

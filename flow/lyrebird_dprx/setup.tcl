@@ -1,0 +1,26 @@
+# Top level settings
+
+set design lyrebird_dprx
+set synth_blackboxes {dprx_lane}
+set block_masters {dprx_lane}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set scan_enable_port scan_en
+
+# Synthesis maps for the pixel clock (956.7 ps), the fastest.
+set synth_period_ps 956
+
+# Straps: layer, width, spacing, pitch, offset. The M9 straps are the
+# supply pins and cross the lanes' M8 pins.
+set power_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M8 1.6 0.4 21.6 3.0}
+  {M9 1.6 0.4 21.6 3.0}
+}
+
+# Routing layers. M1 carries only the cells' own pins and rails.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.65
+set setup_margin_ps 20
