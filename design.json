@@ -86,7 +86,8 @@
       "+test=timeout",
       "+test=skew",
       "+test=sdp_ecc",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=fault +fakeram_stuck0=gen_bank[6].:37:1:0:50000 +fakeram_stuck1=u_macro:37:1:50000:58000"
     ]
   },
   "spec": "doc/specification.rst",

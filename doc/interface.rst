@@ -420,7 +420,8 @@ have one wait state. Writes have none, except where stated below.
 
 Unmapped addresses read 0 and ignore writes. Writes to read-only registers
 are ignored. Error and event counts saturate at all ones. The SDP counts in
-SDP_COUNT wrap at 256, so that their interrupts never fall silent. An
+SDP_COUNT wrap at 256, and the packet that wraps a count to zero sets no
+bit. An
 IRQ_STATUS bit is set when its count changes to a non-zero value (bits 0 to
 8), when BIST ends (bit 9) or when a frame's vertical blanking is measured
 (bit 10). The first copy of the counts after an AHB reset sets no bit.

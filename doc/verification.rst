@@ -44,7 +44,9 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
      - ``pix_rst_n`` alone in mid-frame, likewise.
    * - ``reset_ahb``
      - ``ahb_hresetn`` alone during traffic. A write in the first cycle after
-       the reset ends must not be lost.
+       the reset ends must not be lost. A table read before the reset is not
+       answered again after it, and a frame of 1,039 lines holds the buffered
+       next frame back until its last line.
    * - ``replay``
      - Panel Replay entry after the frame, idle pixel port, a replay table read
        during replay, WAKE, lane relock and the next frame.
@@ -67,8 +69,22 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
      - March C- on all 18 macros through the BIST port, with no failure, and
        the BIST registers over AHB. A table read while ``mbist_en`` is high
        gets ERROR at once.
+   * - ``fault``
+     - A stuck bit in line-buffer macro ``gen_bank[6]`` while two frames are
+       shown. The words it changes are left out of the pixel check and are
+       counted as parity errors in EVENTS, with the PARITY interrupt. BIST
+       then fails exactly that macro, a restart with a stuck bit in all 18
+       macros fails all of them, and once the faults are lifted a third
+       start passes and a clean frame follows.
 
-Assertions in the RTL fail the testbench when they fire. They check that no
+The faults of the ``fault`` run come from the macro models, which take up
+to four plusargs ``+fakeram_stuckN=PATH:BIT:VALUE:FROM_NS:UNTIL_NS``. During
+the window a read returns VALUE in that bit of every macro whose instance
+name contains PATH. Without the plusargs the models behave as the macros do.
+
+Assertions in the RTL fail the testbench when they fire. Each is armed only
+after its domain's synchronized reset has been seen low on two edges, so
+that no assertion fires from a random start before reset. They check that no
 line-buffer macro gets a read and a write in one cycle, the 6-cycle bound from
 the line count's synchronizer to the first active line's ``pix_hsync``, and
 that the pixel data is valid whenever ``pix_de`` is high in a live frame.

@@ -86,6 +86,7 @@ package dprx_model_pkg;
   localparam logic [31:0] IRQ_ECC_CORRECTED     = 32'h004;
   localparam logic [31:0] IRQ_ECC_UNCORRECTABLE = 32'h008;
   localparam logic [31:0] IRQ_TIMEOUT           = 32'h080;
+  localparam logic [31:0] IRQ_PARITY            = 32'h100;
   localparam logic [31:0] IRQ_BIST_DONE         = 32'h200;
   localparam logic [31:0] IRQ_FRAME             = 32'h400;
 

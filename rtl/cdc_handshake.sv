@@ -8,6 +8,7 @@ module cdc_handshake #(
   input  logic             src_valid,
   output logic             src_ready,
   input  logic [WIDTH-1:0] src_data,
+  output logic [WIDTH-1:0] src_held,
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -39,6 +40,7 @@ module cdc_handshake #(
   );
 
   assign src_ready = (acknowledge_sync == request);
+  assign src_held  = held_data;
 
   // Destination side: take the held data on each request edge
   sync_2ff u_req_sync (

@@ -83,8 +83,25 @@ module dprx_deskew (
     word_data <= beat_data;
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && aligned && all_valid) begin
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && aligned && all_valid) begin
       assert ((&beat_start) || !(|beat_start));
     end
   end

@@ -185,9 +185,26 @@ module dprx_line_buffer (
     end
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // No macro sees a read and a write in one cycle
   always @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       assert ((read_hit & write_hit) == '0);
   end
 

@@ -62,7 +62,6 @@ module dprx_line_reader (
   logic [7:0]        parity_calc;
   logic              parity_ok;
   logic              shown_valid;
-  logic              shown_parity_ok;
   logic              shown_good;
   logic              parity_error;
 
@@ -201,7 +200,6 @@ module dprx_line_reader (
     if (!rst_n || idle) begin
       pix_data        <= '0;
       shown_valid     <= 1'b0;
-      shown_parity_ok <= 1'b0;
       shown_good      <= 1'b0;
       parity_error    <= 1'b0;
     end else begin
@@ -213,12 +211,10 @@ module dprx_line_reader (
         pix_data <= '0;
 
       if (take) begin
-        shown_valid     <= word_fresh;
-        shown_parity_ok <= parity_ok;
-        shown_good      <= word_good;
+        shown_valid <= word_fresh;
+        shown_good  <= word_good;
       end else if (!second_half) begin
-        shown_valid     <= 1'b0;
-        shown_parity_ok <= 1'b0;
+        shown_valid <= 1'b0;
       end
 
       parity_error <= take && word_fresh && !parity_ok;
@@ -238,11 +234,29 @@ module dprx_line_reader (
     end
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Every pixel of a live frame that the writer had stored is shown from a
-  // returned read with good parity
+  // returned read. Parity is left to the error count, because a faulty macro
+  // is a legal cause of a parity error.
   always @(posedge clk) begin
-    if (rst_n && !idle)
-      assert (!(pix_de && !timeout_frame && shown_good) || (shown_valid && shown_parity_ok));
+    if (checks_armed && rst_n && !idle)
+      assert (!(pix_de && !timeout_frame && shown_good) || shown_valid);
   end
 
 endmodule

@@ -218,8 +218,25 @@ module dprx_raster (
     end
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!idle)
+    if (checks_armed && !idle)
       assert (!(bound_armed && (bound_age >= 3'd6)));
   end
 

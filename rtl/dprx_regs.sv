@@ -42,9 +42,9 @@ module dprx_regs (
   input  logic [15:0] ecc_corrected,
   input  logic [15:0] ecc_uncorrectable,
   input  logic [13:0] vblank_lines,
-  input  logic [7:0]  frame_count,
   input  logic [15:0] align_losses,
   input  logic [15:0] link_errors,
+  input  logic [5:0]  link_changes,
 
   input  logic        pix_update,
   input  logic [15:0] underruns,
@@ -54,6 +54,7 @@ module dprx_regs (
   input  logic        bist_done,
   input  logic        bist_running,
   input  logic [17:0] bist_fail,
+  input  logic [3:0]  pix_changes,
 
   output logic [13:0] v_active,
   output logic [13:0] v_total_min,
@@ -128,16 +129,6 @@ module dprx_regs (
 
   logic        link_primed;
   logic        pix_primed;
-  logic [7:0]  last_as_count;
-  logic [7:0]  last_pr_count;
-  logic [15:0] last_ecc_corrected;
-  logic [15:0] last_ecc_uncorrectable;
-  logic [15:0] last_align_losses;
-  logic [7:0]  last_frame_count;
-  logic [15:0] last_underruns;
-  logic [15:0] last_overflows;
-  logic [15:0] last_timeouts;
-  logic [15:0] last_parity_errors;
   logic        link_events;
   logic        pix_events;
 
@@ -239,32 +230,14 @@ module dprx_regs (
     end
   end
 
-  // Remember the counts of the last snapshot
-  // A snapshot taken after either domain leaves reset is compared with zero,
-  // and the first one after an AHB reset only loads these copies.
+  // Skip the first snapshot after reset
+  // Its change flags are ignored because the source compared it with a held
+  // copy that the AHB reset cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_primed <= 1'b0;
     end else if (link_update) begin
       link_primed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_reset) begin
-      last_as_count          <= '0;
-      last_pr_count          <= '0;
-      last_ecc_corrected     <= '0;
-      last_ecc_uncorrectable <= '0;
-      last_align_losses      <= '0;
-      last_frame_count       <= '0;
-    end else if (link_update) begin
-      last_as_count          <= as_count;
-      last_pr_count          <= pr_count;
-      last_ecc_corrected     <= ecc_corrected;
-      last_ecc_uncorrectable <= ecc_uncorrectable;
-      last_align_losses      <= align_losses;
-      last_frame_count       <= frame_count;
     end
   end
 
@@ -276,38 +249,23 @@ module dprx_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || pix_reset) begin
-      last_underruns     <= '0;
-      last_overflows     <= '0;
-      last_timeouts      <= '0;
-      last_parity_errors <= '0;
-    end else if (pix_update) begin
-      last_underruns     <= underruns;
-      last_overflows     <= overflows;
-      last_timeouts      <= timeouts;
-      last_parity_errors <= parity_errors;
-    end
-  end
-
   // Detect new events
-  // A count that returns to zero comes from a reset of its domain and is not
-  // an event.
+  // The change flags are made in each count's own domain.
   assign link_events = link_update & link_primed;
   assign pix_events  = pix_update & pix_primed;
 
   always_comb begin
     irq_set = '0;
-    irq_set[IRQ_AS_SDP]            = link_events & (as_count != last_as_count) & (as_count != '0);
-    irq_set[IRQ_PR_SDP]            = link_events & (pr_count != last_pr_count) & (pr_count != '0);
-    irq_set[IRQ_ECC_CORRECTED]     = link_events & (ecc_corrected != last_ecc_corrected) & (ecc_corrected != '0);
-    irq_set[IRQ_ECC_UNCORRECTABLE] = link_events & (ecc_uncorrectable != last_ecc_uncorrectable) & (ecc_uncorrectable != '0);
-    irq_set[IRQ_ALIGN_LOSS]        = link_events & (align_losses != last_align_losses) & (align_losses != '0);
-    irq_set[IRQ_FRAME]             = link_events & (frame_count != last_frame_count) & (frame_count != '0);
-    irq_set[IRQ_UNDERRUN]          = pix_events & (underruns != last_underruns) & (underruns != '0);
-    irq_set[IRQ_OVERFLOW]          = pix_events & (overflows != last_overflows) & (overflows != '0);
-    irq_set[IRQ_TIMEOUT]           = pix_events & (timeouts != last_timeouts) & (timeouts != '0);
-    irq_set[IRQ_PARITY]            = pix_events & (parity_errors != last_parity_errors) & (parity_errors != '0);
+    irq_set[IRQ_AS_SDP]            = link_events & link_changes[0];
+    irq_set[IRQ_PR_SDP]            = link_events & link_changes[1];
+    irq_set[IRQ_ECC_CORRECTED]     = link_events & link_changes[2];
+    irq_set[IRQ_ECC_UNCORRECTABLE] = link_events & link_changes[3];
+    irq_set[IRQ_ALIGN_LOSS]        = link_events & link_changes[4];
+    irq_set[IRQ_FRAME]             = link_events & link_changes[5];
+    irq_set[IRQ_UNDERRUN]          = pix_events & pix_changes[0];
+    irq_set[IRQ_OVERFLOW]          = pix_events & pix_changes[1];
+    irq_set[IRQ_TIMEOUT]           = pix_events & pix_changes[2];
+    irq_set[IRQ_PARITY]            = pix_events & pix_changes[3];
     irq_set[IRQ_BIST_DONE]         = bist_done & bist_enable & ~mbist_done;
   end
 

@@ -296,9 +296,26 @@ module dprx_replay_tracker (
     end
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (reset_seen && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Pairs end at least 64 words apart, so a launch never meets a busy engine
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (checks_armed && !reset)
       assert (!launch || engine_state == ENGINE_IDLE);
   end
 

@@ -40,8 +40,8 @@ module lyrebird_dprx (
   output logic [15:0] scan_out
 );
 
-  localparam int LINK_STATUS_WIDTH = 198;
-  localparam int PIX_STATUS_WIDTH  = 84;
+  localparam int LINK_STATUS_WIDTH = 204;
+  localparam int PIX_STATUS_WIDTH  = 88;
   localparam int CONFIG_WIDTH      = 42;
 
   // Domain resets
@@ -172,8 +172,12 @@ module lyrebird_dprx (
   logic         bist_start;
   logic [6:0]   link_status_ahb;
   logic         pix_replay_ahb;
+  logic [5:0]   link_changes;
+  logic [LINK_STATUS_WIDTH-1:0] link_held;
   logic         link_update;
   logic [LINK_STATUS_WIDTH-1:0] link_snapshot;
+  logic [3:0]   pix_changes;
+  logic [PIX_STATUS_WIDTH-1:0]  pix_held;
   logic         pix_update;
   logic [PIX_STATUS_WIDTH-1:0]  pix_snapshot;
   logic [13:0]  v_active;
@@ -473,6 +477,7 @@ module lyrebird_dprx (
     .src_valid (1'b1),
     .src_ready (config_ready),
     .src_data  ({v_timeout, v_total_min, v_active}),
+    .src_held  (),
     .dst_clk   (pix_clk),
     .dst_rst_n (pix_ahb_rst_n),
     .dst_valid (config_arrived),
@@ -636,6 +641,7 @@ module lyrebird_dprx (
     .src_valid (replay_request_valid),
     .src_ready (replay_request_ready),
     .src_data  ({replay_tag, replay_index}),
+    .src_held  (),
     .dst_clk   (pix_clk),
     .dst_rst_n (pix_ahb_rst_n),
     .dst_valid (replay_request_arrived),
@@ -651,9 +657,26 @@ module lyrebird_dprx (
       tracker_request <= 1'b0;
   end
 
+  // Arm the checks after two cycles of reset. The flags are cleared at time
+  // zero, because a random start must not arm them before the reset
+  // synchronizer has settled. Synthesis drops them with the checks.
+  logic pix_reset_seen;
+  logic pix_checks_armed;
+
+  initial begin
+    pix_reset_seen   = 1'b0;
+    pix_checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge pix_clk) begin
+    pix_reset_seen <= !pix_rst_sync_n;
+    if (pix_reset_seen && !pix_rst_sync_n)
+      pix_checks_armed <= 1'b1;
+  end
+
   // Check that an answer never meets a handshake still busy with the last one
   always_ff @(posedge pix_clk) begin
-    if (pix_ahb_rst_n)
+    if (pix_checks_armed && pix_ahb_rst_n)
       assert (!replay_answer_valid || replay_answer_ready);
   end
 
@@ -665,6 +688,7 @@ module lyrebird_dprx (
     .src_valid (replay_answer_valid),
     .src_ready (replay_answer_ready),
     .src_data  ({replay_request_word[10], replay_answer_data}),
+    .src_held  (),
     .dst_clk   (ahb_hclk),
     .dst_rst_n (ahb_pix_rst_n),
     .dst_valid (replay_answer_arrived),
@@ -680,6 +704,17 @@ module lyrebird_dprx (
     .q   (link_status_ahb)
   );
 
+  // Flag counts changed since the last snapshot
+  // The compare uses the snapshot still held by the handshake. The frame flag
+  // takes any change because the frame count wraps through zero, and the
+  // frame count crosses only for this compare.
+  assign link_changes[0] = (as_count != link_held[103:96]) & (as_count != '0);
+  assign link_changes[1] = (pr_count != link_held[111:104]) & (pr_count != '0);
+  assign link_changes[2] = (ecc_corrected != link_held[127:112]) & (ecc_corrected != '0);
+  assign link_changes[3] = (ecc_uncorrectable != link_held[143:128]) & (ecc_uncorrectable != '0);
+  assign link_changes[4] = (align_losses != link_held[181:166]) & (align_losses != '0);
+  assign link_changes[5] = (frame_count != link_held[165:158]);
+
   cdc_handshake #(
     .WIDTH (LINK_STATUS_WIDTH)
   ) u_cdc_link_counts (
@@ -687,8 +722,9 @@ module lyrebird_dprx (
     .src_rst_n (link_ahb_rst_n),
     .src_valid (1'b1),
     .src_ready (link_snapshot_ready),
-    .src_data  ({link_errors, align_losses, frame_count, vblank_lines, ecc_uncorrectable,
-                 ecc_corrected, pr_count, as_count, pr_fields, as_fields}),
+    .src_data  ({link_changes, link_errors, align_losses, frame_count, vblank_lines,
+                 ecc_uncorrectable, ecc_corrected, pr_count, as_count, pr_fields, as_fields}),
+    .src_held  (link_held),
     .dst_clk   (ahb_hclk),
     .dst_rst_n (ahb_link_rst_n),
     .dst_valid (link_update),
@@ -702,6 +738,12 @@ module lyrebird_dprx (
     .q   (pix_replay_ahb)
   );
 
+  // Flag counts changed since the last snapshot
+  assign pix_changes[0] = (underruns != pix_held[15:0]) & (underruns != '0);
+  assign pix_changes[1] = (overflows != pix_held[31:16]) & (overflows != '0);
+  assign pix_changes[2] = (timeouts != pix_held[47:32]) & (timeouts != '0);
+  assign pix_changes[3] = (parity_errors != pix_held[63:48]) & (parity_errors != '0);
+
   cdc_handshake #(
     .WIDTH (PIX_STATUS_WIDTH)
   ) u_cdc_pix_counts (
@@ -709,8 +751,9 @@ module lyrebird_dprx (
     .src_rst_n (pix_ahb_rst_n),
     .src_valid (1'b1),
     .src_ready (pix_snapshot_ready),
-    .src_data  ({bist_fail_pix, bist_running_pix, bist_done_pix, parity_errors, timeouts,
-                 overflows, underruns}),
+    .src_data  ({pix_changes, bist_fail_pix, bist_running_pix, bist_done_pix, parity_errors,
+                 timeouts, overflows, underruns}),
+    .src_held  (pix_held),
     .dst_clk   (ahb_hclk),
     .dst_rst_n (ahb_pix_rst_n),
     .dst_valid (pix_update),
@@ -726,6 +769,7 @@ module lyrebird_dprx (
     .src_valid (link_event_valid),
     .src_ready (link_event_ready),
     .src_data  (link_event),
+    .src_held  (),
     .dst_clk   (link_clk),
     .dst_rst_n (link_ahb_rst_n),
     .dst_valid (link_event_arrived),
@@ -801,9 +845,9 @@ module lyrebird_dprx (
     .ecc_corrected        (link_snapshot[127:112]),
     .ecc_uncorrectable    (link_snapshot[143:128]),
     .vblank_lines         (link_snapshot[157:144]),
-    .frame_count          (link_snapshot[165:158]),
     .align_losses         (link_snapshot[181:166]),
     .link_errors          (link_snapshot[197:182]),
+    .link_changes         (link_snapshot[203:198]),
     .pix_update           (pix_update),
     .underruns            (pix_snapshot[15:0]),
     .overflows            (pix_snapshot[31:16]),
@@ -812,6 +856,7 @@ module lyrebird_dprx (
     .bist_done            (pix_snapshot[64]),
     .bist_running         (pix_snapshot[65]),
     .bist_fail            (pix_snapshot[83:66]),
+    .pix_changes          (pix_snapshot[87:84]),
     .v_active             (v_active),
     .v_total_min          (v_total_min),
     .v_timeout            (v_timeout),
