@@ -4,7 +4,7 @@ Verification
 The block is verified by a self-checking top-level testbench, written from
 :doc:`interface` and :doc:`specification` against a reference model, and by a
 few tests of the project's own. Sign-off runs the testbench on the RTL and on
-the netlists, and measures coverage and mutants (see :doc:`signoff`).
+the netlists, and measures coverage and mutants.
 
 Reference model
 ---------------
