@@ -216,7 +216,9 @@ An active line is BE, exactly 960 VIDEO words (3,840 pixels) and BS. The
 first BE after a BS with VB-ID bit 0 set starts a new frame. A frame needs at
 least one line of vertical blanking. A line with more than 960 VIDEO words
 loses the extra words, and a shorter one is not counted as buffered. Both
-count a line error.
+count a line error. Once a BE or BS has been seen since the lanes aligned, a
+VIDEO word outside a line is dropped and counts one line error. Further
+stray words before the next BE or BS add nothing to the count.
 
 An SDP is an SDP_HEADER followed by two SDP_DATA words, 24 data bytes in
 all. HB1 gives the type: 0x22 for Adaptive-Sync and 0x07 for Panel Replay.

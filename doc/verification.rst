@@ -64,7 +64,8 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
      - Lane skew of ``DESKEW_DEPTH`` - 2 blocks.
    * - ``sdp_ecc``
      - Adaptive-Sync and Panel Replay SDPs with no error, single errors in
-       data, check and parity bits, and double errors.
+       data, check and parity bits, and double errors. An unknown tag and a
+       stray VIDEO word in vertical blanking each count one error.
    * - ``mbist``
      - March C- on all 18 macros through the BIST port, with no failure, and
        the BIST registers over AHB. A table read while ``mbist_en`` is high
@@ -75,7 +76,8 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
        counted as parity errors in EVENTS, with the PARITY interrupt. BIST
        then fails exactly that macro, a restart with a stuck bit in all 18
        macros fails all of them, and once the faults are lifted a third
-       start passes and a clean frame follows.
+       start passes and a clean frame follows. A closing pixel reset clears
+       the counts without setting their interrupt bits.
 
 The faults of the ``fault`` run come from the macro models, which take up
 to four plusargs ``+fakeram_stuckN=PATH:BIT:VALUE:FROM_NS:UNTIL_NS``. During

@@ -85,6 +85,8 @@ package dprx_model_pkg;
   localparam logic [31:0] IRQ_PR_SDP            = 32'h002;
   localparam logic [31:0] IRQ_ECC_CORRECTED     = 32'h004;
   localparam logic [31:0] IRQ_ECC_UNCORRECTABLE = 32'h008;
+  localparam logic [31:0] IRQ_UNDERRUN          = 32'h020;
+  localparam logic [31:0] IRQ_OVERFLOW          = 32'h040;
   localparam logic [31:0] IRQ_TIMEOUT           = 32'h080;
   localparam logic [31:0] IRQ_PARITY            = 32'h100;
   localparam logic [31:0] IRQ_BIST_DONE         = 32'h200;

@@ -40,7 +40,7 @@ stage. Every check that cannot pass yet is listed with its reason in
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
+| Testbench mutants | 26 of 30, 14 of 20 | 26 of 30 (3 proved equivalent), 18 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `signoff --only coverage` |
 | Hold, routing, DRC, LVS, IR drop | per the specification | not run yet | |
 
