@@ -278,8 +278,9 @@ Panel Replay
 
 A Panel Replay SDP with DB0 bit 0 set requests Panel Replay after the current
 frame. ``phy_standby`` rises once that frame's last line has been received.
-When the raster has shown the last line and reached the stretch, and the
-replay table holds the last band, ``pix_replay`` rises and ``pix_de``,
+When the raster has shown the last line and reached the stretch, the
+replay table holds the last band and no new frame is waiting to start,
+``pix_replay`` rises and ``pix_de``,
 ``pix_hsync`` and ``pix_vsync`` stay low. The line buffer, raster and replay
 tracker are then clock gated.
 
@@ -447,7 +448,8 @@ Outcomes where requests meet
    * - REPLAY_DATA read and the band-end write-back of the same table word
      - A read served between the write-back's read and write of the word
        returns the old value. Otherwise the read returns the table's value.
-       The read never waits for more than one write-back (45 pixel cycles).
+       A read waits while the tracker clears its table after a pixel reset
+       or a BIST run (256 pixel cycles).
    * - REPLAY_DATA read during Panel Replay
      - The read opens the tracker's clock gate and completes.
    * - REPLAY_DATA read while ``mbist_en`` is high, or while the pixel domain

@@ -132,11 +132,12 @@ described in "A Highly-Parallel DSP Architecture for Image Recognition",
 section 2.4, and the time-shared line memories of "Architecture of a High
 Performance Image Processing System", section 3.1.
 
-The macros are single port. The reader has priority and uses one cycle in
-two. It fetches one word ahead, so either cycle of its window will do. The
-writer takes the port in any cycle the reader leaves, and a writer that loses
-a cycle to the reader proceeds in the next, because the reader never uses the
-same macro in two cycles running. A slot is written again only after its last
+The macros are single port. The reader needs one cycle in two and fetches
+one word ahead, so each read has a two-cycle window. It takes the first cycle
+of the window unless the writer's staged word is for the same macro, and the
+second otherwise. The writer takes the port in any cycle the reader leaves,
+and a writer that meets the reader on one macro proceeds in the next cycle,
+because the reader never uses the same macro in two cycles running. A slot is written again only after its last
 read. Parity is checked only on cycles that return read data, because a
 macro's output is undefined after a cycle without a read.
 
@@ -145,8 +146,8 @@ register, spends 218 ps in the macro, passes the wrapper's one bypass level
 and the first read-select level in the macro channel, and is registered at
 the east strip. The parity check and pair select take the next stage, and the
 output register drives the port. The first pair of a word reaches the port
-three cycles after the request and the second four, within the limit of
-five. To give the read path the macro's access time, the macros' clock pins
+three or four cycles after the read request register, depending on the cycle
+of its window, and the second pair four or five, within the limit of five. To give the read path the macro's access time, the macros' clock pins
 are fed from an earlier point of the pixel tree than the registers around
 them, 40 to 60 ps ahead, which also covers the macros' 50 ps hold time.
 
@@ -200,7 +201,10 @@ value 0xFFFF) of the 30 regions of the current band is kept in flops and
 updated with the four pixels of each written word. At the end of a band each
 region's CRC is compared with the stored one from the last frame, which sets
 its update flag, and both are written back. Two regions share a 64-bit word,
-so the table has 510 words in the two 256 x 64 macros.
+so the table has 510 words in the two 256 x 64 macros. A pair is written back
+as the last words of its band arrive. After a reset or a BIST run the tracker
+writes zeros to the whole table (256 cycles), so that the first frame sets
+every update flag.
 
 Memory BIST
 -----------
