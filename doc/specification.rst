@@ -287,6 +287,34 @@ straps cross them. The static IR-drop limit of 3% per rail is shared out as
 2.5% for the top and 0.5% for the lane partition, at 3.0 mW for each
 256 x 128 macro and 1.5 mW for each 256 x 64 macro.
 
+Sizes and margins
+-----------------
+
+The floorplan script derives the die from the synthesized netlist. For run
+r04 the standard cells of the top, with the scan flops swapped in and 15%
+allowed for port buffers, repair and the clock tree, come to about 5,940 um2.
+The 16 macros of 16.72 x 84 um and the two of 16.72 x 42 um take 23,876 um2,
+and the four lane partitions of 31.32 x 38.61 um take 4,837 um2. At 54% of the
+core less the keep-out this needs about 64,200 um2 of free core, which a die
+of 219.456 x 329.184 um gives with a core margin of 2.16 um. The keep-out is
+then 73.15 x 82.30 um. The placed top uses 53.4% of the core less the
+keep-out and 49.0% of the whole core.
+
+Three column pairs of two 16.72 um macros and a 16 um channel make the
+array 148.3 um wide. Three macros make a column 252 um tall, which fits below
+the 15 um north strip but not above the keep-out, so the westmost column
+holds two places. The lanes stand in the 50 um between the west edge and the
+array, 38.61 um tall each with about 20 um between them.
+
+The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
+The macro's 218 ps access, derated by 10% because the macro has only a typical
+timing view, leaves about 690 ps for the bypass level, the two select levels,
+the wire to the east strip and the register's setup. The macros' clock pins
+lead their registers by 40 to 60 ps, which the path gains and which covers
+the macros' 50 ps hold time. The link-side words cross in an 8-word FIFO,
+which holds the 0.65-word bursts of the link against a writer that drains one
+word per pixel cycle.
+
 Test
 ----
 
