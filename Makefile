@@ -21,26 +21,43 @@ export TMPDIR := /tmp
 
 LIBRARY := flow/lib/libraries.tcl flow/lib/common.tcl flow/lib/reports.tcl
 LANE_VIEWS := build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE).chains \
+  build/$(LANE)/views/$(LANE).latency \
   $(foreach corner,$(CORNERS),build/$(LANE)/views/$(LANE)_$(corner).lib)
 BLOCK_VIEWS_$(TOP) := $(LANE_VIEWS)
 BLOCK_VIEWS_$(LANE) :=
 
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+VT_FLAVORS := L R SL
+CELL_LEFS = $(foreach vt,$(VT_FLAVORS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_$(TOP) = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+  build/$(LANE)/views/$(LANE).lef
+GDS_LEFS_$(LANE) =
+GDS_BLOCKS_$(TOP) = build/$(LANE)/views/$(LANE).gds
+GDS_BLOCKS_$(LANE) =
+
 # Tool versions count as inputs of every stage.
 TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan global-place place eco lane-views image check-floorplan \
-  check-floorplan-case ci ci-place early clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route final gds eco lane-views \
+  image check-floorplan check-final check-floorplan-case scan-shift \
+  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff clean FORCE
 FORCE:
 
-all: place image
+all: gds $(if $(filter $(TOP),$(LEVEL)),image)
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 global-place: build/$(LEVEL)/global_place.odb
 place: build/$(LEVEL)/placed.odb
+cts: build/$(LEVEL)/cts.odb
+global-route: build/$(LEVEL)/global_route.odb
+route: build/$(LEVEL)/routed.odb
+final: build/$(LEVEL)/final.odb
+gds: build/$(LEVEL)/final.gds
 eco: build/$(LEVEL)/eco.odb
 lane-views: $(LANE_VIEWS)
-image: build/$(TOP)/placed.png
+image: build/$(TOP)/final.png
 
 # Rewrite a stage's digest only when its inputs' content changes, so that
 # the stage reruns on a changed input and never on a newer date alone.
@@ -91,6 +108,47 @@ build/$(1)/stamps/place.sha256: build/$(1)/global_place.odb $(SDC_$(1)) $(LIBRAR
 build/$(1)/placed.odb: build/$(1)/stamps/place.sha256
 	$$(call stage,$(1),place,$(OPENROAD) flow/lib/place.tcl)
 
+build/$(1)/stamps/cts.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/cts.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/cts.odb: build/$(1)/stamps/cts.sha256
+	$$(call stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
+
+build/$(1)/stamps/global_route.sha256: build/$(1)/cts.odb $(SDC_$(1)) $(LIBRARY) \
+    flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/global_route.odb: build/$(1)/stamps/global_route.sha256
+	$$(call stage,$(1),global_route,$(OPENROAD) flow/lib/global_route.tcl)
+
+build/$(1)/stamps/routed.sha256: build/$(1)/global_route.odb $(SDC_$(1)) $(LIBRARY) \
+    flow/lib/detail_route.tcl flow/$(1)/setup.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/routed.odb: build/$(1)/stamps/routed.sha256
+	$$(call stage,$(1),detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
+
+build/$(1)/stamps/final.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/final.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/final.odb: build/$(1)/stamps/final.sha256
+	$$(call stage,$(1),final,$(OPENROAD) flow/lib/final.tcl)
+
+# Stream the layout with every cell's GDS. The SRAM models have no GDS, so
+# their cells may stay empty.
+build/$(1)/final.gds: build/$(1)/final.odb $(GDS_BLOCKS_$(1))
+	@mkdir -p build/$(1)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS_$(1)) \
+	  --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(GDS_BLOCKS_$(1))" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
+
 build/$(1)/stamps/eco.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/eco.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
@@ -103,12 +161,13 @@ $(foreach level,$(TOP) $(LANE),$(eval $(call level_rules,$(level))))
 
 # Lane views for the top, one corner per session so that no corner's
 # clock-to-output leaks into another's view
-build/$(LANE)/stamps/views.sha256: build/$(LANE)/placed.odb $(SDC_$(LANE)) $(LIBRARY) \
-    flow/lib/views.tcl flow/$(LANE)/setup.tcl flow/$(LANE)/clock.tcl FORCE
+build/$(LANE)/stamps/views.sha256: build/$(LANE)/final.odb build/$(LANE)/final.gds $(SDC_$(LANE)) \
+    $(LIBRARY) flow/lib/views.tcl flow/$(LANE)/setup.tcl flow/$(LANE)/clock.tcl FORCE
 	$(call digest,$(TOOL_VERSIONS))
 
-$(LANE_VIEWS) &: build/$(LANE)/stamps/views.sha256
-	@mkdir -p build/$(LANE)/logs
+$(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha256
+	@mkdir -p build/$(LANE)/logs build/$(LANE)/views
+	cp build/$(LANE)/final.gds build/$(LANE)/views/$(LANE).gds
 	for corner in $(CORNERS); do \
 	  echo "== $(LANE) views $$corner"; \
 	  start=$$(date +%s); \
@@ -117,15 +176,44 @@ $(LANE_VIEWS) &: build/$(LANE)/stamps/views.sha256
 	  echo "== $(LANE) views $$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
 
-# Picture of the placed top
-build/$(TOP)/placed.png: build/$(TOP)/placed.odb flow/lib/image.tcl flow/lib/image.py
-	$(call stage,$(TOP),image,$(OPENROAD) flow/lib/image.tcl)
-	$(PYTHON_EXE) flow/lib/image.py build/$(TOP)/placed_shapes.txt $@ 2>&1 | tee -a build/$(TOP)/logs/image.log
+# Picture of the top at a stage
+build/$(TOP)/%.png: build/$(TOP)/%.odb flow/lib/image.tcl flow/lib/image.py
+	$(call stage,$(TOP),image,IMAGE_STAGE=$* $(OPENROAD) flow/lib/image.tcl)
+	$(PYTHON_EXE) flow/lib/image.py build/$(TOP)/$*_shapes.txt $@ 2>&1 | tee -a build/$(TOP)/logs/image.log
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/placed.odb
 	LEVEL=$(LEVEL) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
 	  2>&1 | tee build/$(LEVEL)/logs/check_floorplan.log
+
+# Hold the final database to the same targets, wires included
+check-final: build/$(LEVEL)/final.odb
+	LEVEL=$(LEVEL) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
+	  2>&1 | tee build/$(LEVEL)/logs/check_final.log
+
+# Shift every scan chain of the final netlists in simulation
+scan-shift: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	tests/scan_shift/run.sh
+
+# Show the scan shift refusing a chain with one flop bypassed
+scan-shift-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	tests/scan_shift/run.sh --case bypass
+
+# Time the final netlists flat across the hierarchy
+flat-timing: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	scripts/flat_timing.sh
+
+# Show flat timing refusing a link clock 300 ps too fast
+flat-timing-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	if FLAT_OUT=build/flat_case FLAT_SDC_FUNC=tests/cases/flat_timing_tight_link.sdc scripts/flat_timing.sh; then \
+	  echo "FAIL: flat timing passed a link clock of 700 ps"; exit 1; \
+	else \
+	  echo "PASS: flat timing refused a link clock of 700 ps"; \
+	fi
+
+# Hold both levels to the targets that sign-off doesn't measure
+check-targets: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	openroad -exit -no_init scripts/check_targets.tcl
 
 # Show the check refusing a top with a square outline and a turned macro
 check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tcl
@@ -152,6 +240,11 @@ ci:
 # Sign-off's constraint and tap checks on the placed level
 early: build/$(LEVEL)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.odb
+
+# Rebuild every level to GDS and run sign-off and the own checks on it
+# (scripts/signoff.sh). It takes hours and runs outside CI.
+signoff:
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 
 clean:
 	rm -rf build/$(LEVEL)/stamps build/$(LEVEL)/logs build/$(LEVEL)/reports build/$(LEVEL)/views \

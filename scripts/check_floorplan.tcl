@@ -165,11 +165,13 @@ if {$keepout ne ""} {
   }
 }
 
-# Utilization over the core less the keep-out
+# Utilization over the core less the keep-out. Filler and decap cells only
+# fill what is left, so they are not counted.
 puts "Utilization"
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set free [expr {[um [$core dx]] * [um [$core dy]]}]

@@ -61,9 +61,9 @@ rm -f build/ci/flow.result
 run_step flow make NUM_THREADS="$jobs" ci-place &
 flow_job=$!
 
-# Check the sources meanwhile: lock, design, testbench and mutants
-step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_top
-step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench -j "$jobs" --out build/ci/signoff_lane
+# Check the sources meanwhile: lock, design, testbench, coverage and mutants
+step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
+step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage -j "$jobs" --out build/ci/signoff_lane
 
 # Run the own simulations
 step four_state tests/four_state/run.sh --work build/ci/four_state

@@ -77,3 +77,64 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
   puts "Saved $build_dir/$stage.odb"
 }
+
+# Latest arrival of the clock's rising edge at a register's clock pin, in
+# ps from the edge at the source, over every corner
+proc clock_arrival {pin_name} {
+  # Bring the arrivals up to date ahead of reading them
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Mean of the latest clock arrivals at a clock's registers, in ps
+proc mean_register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [clock_arrival [get_full_name $pin]]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock has a propagated clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+# Time the shift paths as well, at the functional clocks, so that hold
+# repair covers the chains. Each scan input arrives on its chain's clock at
+# the registers' mean arrival, as in the shift mode. The sign-off modes hold
+# scan_en by case analysis.
+proc time_shift_paths {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  foreach port [get_ports -quiet scan_in*] {
+    unset_case_analysis $port
+    set clock ""
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {![get_property $clock_pin is_clock]} continue
+        foreach found [get_property $clock_pin clocks] {
+          set clock [get_name $found]
+        }
+      }
+    }
+    if {$clock eq ""} continue
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+    set_input_delay {*}[at_mean_arrival $clock] -max 0 $port
+  }
+}

@@ -2,9 +2,10 @@
 
 source flow/lib/common.tcl
 
-read_db $build_dir/placed.odb
+set stage $::env(IMAGE_STAGE)
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
-set shapes_file $build_dir/placed_shapes.txt
+set shapes_file $build_dir/${stage}_shapes.txt
 set channel [open $shapes_file w]
 
 proc write_box {channel kind box} {

@@ -63,3 +63,19 @@ proc block_liberty {name corner} {
 proc block_chains {name} {
   return build/$name/views/$name.chains
 }
+
+# Mean clock latency of a hardened block's registers, in ps, at the slow
+# corner, which the level above gives its clock pin as a lead
+proc block_latency {name} {
+  set file build/$name/views/$name.latency
+  if {![file exists $file]} {
+    error "$file not found"
+  }
+  set channel [open $file]
+  set latency [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $latency]} {
+    error "$file holds no latency"
+  }
+  return $latency
+}

@@ -17,11 +17,17 @@ foreach strap $power_straps {
 
 # Tie each layer to the next one up. The stacks from M5 and from M8 get a
 # wider cut pitch, since pdngen's default arrays break the deck's spacing on
-# V6 and V8.
+# V6 and V8. The stack from M5 to M8 keeps to eight rows, because its M6
+# pads would otherwise span the M8 strap and break M6's 640 nm width limit.
 set grid_layers [concat M1 M2 [lmap strap $power_straps {lindex $strap 0}]]
+set stack_options {
+  M1 {}
+  M2 {}
+  M5 {-cut_pitch 0.078 -max_rows 8}
+  M8 {-cut_pitch 0.114}
+}
 foreach lower [lrange $grid_layers 0 end-1] upper [lrange $grid_layers 1 end] {
-  set pitch [dict get {M1 {} M2 {} M5 {-cut_pitch 0.078} M8 {-cut_pitch 0.114}} $lower]
-  add_pdn_connect -grid core -layers [list $lower $upper] {*}$pitch
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}[dict get $stack_options $lower]
 }
 
 # Reach the SRAMs' M4 supply pins from the M5 straps

@@ -40,6 +40,7 @@ proc report_floorplan_summary {} {
       set macro_area [expr {$macro_area + [instance_area_um2 $inst]}]
       continue
     }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
     dict incr counts cells
     set cell_area [expr {$cell_area + [instance_area_um2 $inst]}]
     if {[string match DFF* $name]} { dict incr counts flops }
@@ -59,7 +60,7 @@ proc report_floorplan_summary {} {
 
 # Worst and total negative setup slack for each clock
 proc report_timing_summary {} {
-  puts "Setup at the slow corner, per clock:"
+  puts "Setup, per clock:"
   puts [format "  %-12s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -74,6 +75,33 @@ proc report_timing_summary {} {
     }
     if {[llength $ends] == 0} {
       set paths [find_timing_paths -path_group $name -group_path_count 1]
+      if {[llength $paths] == 0} {
+        puts [format "  %-12s %10s" $name unconstrained]
+        continue
+      }
+      set worst_clock [get_property [lindex $paths 0] slack]
+    }
+    puts [format "  %-12s %10.1f %12.1f %10d" $name $worst_clock $total [llength $ends]]
+  }
+}
+
+# Worst and total negative hold slack for each clock over the loaded corners
+proc report_hold_summary {} {
+  puts "Hold, per clock:"
+  puts [format "  %-12s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_delay min -path_group $name -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    set worst_clock 0.0
+    foreach end $ends {
+      set slack [get_property $end slack]
+      set total [expr {$total + $slack}]
+      set worst_clock [expr {min($worst_clock, $slack)}]
+    }
+    if {[llength $ends] == 0} {
+      set paths [find_timing_paths -path_delay min -path_group $name -group_path_count 1]
       if {[llength $paths] == 0} {
         puts [format "  %-12s %10s" $name unconstrained]
         continue

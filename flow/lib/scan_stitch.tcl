@@ -188,9 +188,32 @@ foreach domain $domains {
         set previous [pin_net [$inst findITerm $out_pin]]
       }
     }
+    # Move the port to the chain and drop the output buffer that fed it the
+    # tie value, which would otherwise drive a net of the port's name
+    set old_net [$out_port getNet]
     set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
     $out_port disconnect
     $out_port connect $out_net
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        set driver_master [[$driver getMaster] getName]
+        if {[string match TIE* $driver_master]} {
+          odb::dbInst_destroy $driver
+          continue
+        }
+        if {![string match BUF* $driver_master]} {
+          error "[$old_net getName] is driven by [$driver getName], not a tie or output buffer"
+        }
+        set driver_input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {$driver_input ne "NULL" && [llength [$driver_input getITerms]] == 0 &&
+            [llength [$driver_input getBTerms]] == 0} {
+          odb::dbNet_destroy $driver_input
+        }
+      }
+      odb::dbNet_destroy $old_net
+    }
     add_scan_buffer $previous $out_net [center [$out_port getBBox]]
     lappend report [list $index $domain $chain_length($chain)]
   }

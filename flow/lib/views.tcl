@@ -10,26 +10,36 @@ file mkdir $views_dir
 # write_timing_model would count into every arc. The level above would then
 # read hold about 25 ps better than flat timing.
 set abstract_views 1
+set ::clock_tree_built 1
 
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 read_timing_views $corner
 read_constraints $::env(SDC_FILE)
 set_parasitic_rules
 source flow/$level/clock.tcl
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
+report_parasitic_annotation
+
+# Free the scan controls and the chain ports, so that the views carry the
+# shift arcs too and the level above times its chains through the block
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports scan_in*]
+foreach port [get_ports scan_out*] {
+  unset_path_exceptions -to $port
+}
 
 # Keep the source latency out of the model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 puts "Wrote $views_dir/${design}_$corner.lib"
 
-# Write the outline, pins and obstructions once
+# Write the outline, pins, obstructions, chains and tree latency once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  set source [open $build_dir/scan_chains.txt]
-  set target [open $views_dir/$design.chains w]
-  puts -nonewline $target [read $source]
-  close $source
-  close $target
-  puts "Wrote $views_dir/$design.lef and $design.chains"
+  file copy -force $build_dir/scan_chains.txt $views_dir/$design.chains
+  set latency [mean_register_latency [get_name [lindex [all_clocks] 0]]]
+  set channel [open $views_dir/$design.latency w]
+  puts $channel [format %.1f $latency]
+  close $channel
+  puts [format "Wrote $views_dir/$design.lef, $design.chains and $design.latency (%.1f ps)" $latency]
 }

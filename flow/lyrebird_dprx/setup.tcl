@@ -24,3 +24,24 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.65
 set setup_margin_ps 20
+
+# Clock tree. Each macro or block clock pin is hung back on its branch with
+# a lead on the mean arrival of its clock's registers within a radius: the
+# SRAMs lead their neighbours by their hold time, and a lane leads the whole
+# domain by its own tree's latency, read from its views.
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_leads {
+  fakeram_256x128 {50 40}
+  fakeram_256x64 {50 40}
+  dprx_lane {view 100000}
+}
+set tap_delay_ps 22
+set tap_delay_ps_per_um 0.05
+set hold_margin_ps 10
+
+# Routing. The global router keeps a quarter of each layer free for the
+# detailed router.
+set route_adjustment 0.25
+set route_iterations 64

@@ -1,0 +1,44 @@
+# Final stage: fill, extraction and hand-off files
+
+source flow/lib/common.tcl
+source flow/lib/reports.tcl
+
+set ::clock_tree_built 1
+read_db $build_dir/routed.odb
+
+# Fill the rows and tie the fillers to the supplies
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database, layout and netlist ahead of extraction
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final_pg.v
+write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
+
+# Extract the wires once, since the kit's rules are typical only, and time
+# every corner on them
+read_timing_views {SS TT FF}
+read_constraints $::env(SDC_FILE)
+set_parasitic_rules
+source flow/$level/clock.tcl
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+write_sdc -no_timestamp $build_dir/final.sdc
+
+report_parasitic_annotation
+report_floorplan_summary
+report_timing_summary
+report_hold_summary
+report_worst_paths 5
+report_clock_skew
+check_supply_connections

@@ -1,0 +1,49 @@
+# Global routing stage
+
+source flow/lib/common.tcl
+source flow/lib/reports.tcl
+
+set ::clock_tree_built 1
+load_stage cts {SS FF}
+source flow/$level/clock.tcl
+set_dont_use $dont_use_cells
+
+# Time the chains too, so that hold repair covers them
+time_shift_paths
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+file mkdir $build_dir/reports
+
+# Route globally and keep a failing database for the congestion map
+pin_access
+if {[catch {
+  global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/congestion.rpt \
+    -verbose
+} message]} {
+  save_stage global_route-failed
+  error $message
+}
+estimate_parasitics -global_routing
+report_timing_summary
+report_hold_summary
+
+# Repair on the routed estimate, then route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_utilization 85
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_floorplan_summary
+report_timing_summary
+report_hold_summary
+report_worst_paths 5
+check_supply_connections
+save_stage global_route

@@ -1,0 +1,208 @@
+# Cell, threshold-voltage and scan chain targets
+
+set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/lyrebird_dprx/final.odb"}]
+set lane_db [expr {[info exists ::env(LANE_DB)] ? $::env(LANE_DB) : "build/dprx_lane/final.odb"}]
+set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "build/lyrebird_dprx/scan_chains.txt"}]
+set top_limits signoff/lyrebird_dprx.limits.toml
+set lane_limits signoff/dprx_lane.limits.toml
+set passed 0
+set failed 0
+
+proc item {ok message} {
+  if {$ok} {
+    puts "  ok: $message"
+    incr ::passed
+  } else {
+    puts "  FAIL: $message"
+    incr ::failed
+  }
+}
+
+proc finish {} {
+  puts "$::passed passed, $::failed failed"
+  exit [expr {$::failed > 0}]
+}
+
+proc percent {part whole} {
+  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+
+# Check the inputs
+puts "Inputs"
+foreach file [list $top_db $lane_db $chain_file $top_limits $lane_limits scripts/check_floorplan.tcl] {
+  if {![file exists $file]} {
+    item 0 "$file not found"
+  }
+}
+if {$failed > 0} {
+  finish
+}
+puts "  $top_db, $lane_db, $chain_file"
+
+# Read the locked cell limits
+proc cell_limit {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^cells\s*=\s*(\d+)\s*$} $text -> limit]} {
+    error "$file sets no cell limit"
+  }
+  return $limit
+}
+if {[catch {list [cell_limit $top_limits] [cell_limit $lane_limits]} limits]} {
+  item 0 $limits
+  finish
+}
+lassign $limits top_limit lane_limit
+
+# Count standard cells by threshold flavour. Taps, fillers and decaps are
+# physical only and left out; tie cells count. Macros and partitions are
+# counted apart.
+proc count_cells {block} {
+  set counts [dict create cells 0 SL 0 L 0 R 0 physical 0 blocks {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict lappend counts blocks [$master getName]
+      continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+      dict incr counts physical
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
+      error "no threshold flavour in the name of [$master getName]"
+    }
+    dict incr counts cells
+    dict incr counts $flavor
+  }
+  return $counts
+}
+
+puts "Cells"
+read_db $top_db
+set top_block [ord::get_db_block]
+set lane_database [odb::dbDatabase_create]
+odb::read_db $lane_database $lane_db
+set lane_block [[$lane_database getChip] getBlock]
+if {[catch {list [count_cells $top_block] [count_cells $lane_block]} counts]} {
+  item 0 $counts
+  finish
+}
+lassign $counts top lane
+set lane_name [$lane_block getName]
+set copies [llength [lsearch -all -exact [dict get $top blocks] $lane_name]]
+set macros [expr {[llength [dict get $top blocks]] - $copies}]
+foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
+  puts [format "  %-14s %6d standard cells (LVT %d, RVT %d, SLVT %d), %d taps, fillers and decaps left out" $name \
+    [dict get $counts cells] [dict get $counts L] [dict get $counts R] [dict get $counts SL] [dict get $counts physical]]
+}
+puts "  $lane_name placed $copies times at the top, beside $macros macros"
+
+# SLVT share of each level and of the whole design
+set slvt_limit 35.0
+foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
+  set share [percent [dict get $counts SL] [dict get $counts cells]]
+  item [expr {$share <= $slvt_limit}] [format "SLVT share of %s %.1f %% (%d of %d cells), at most %.0f %%" \
+    $name $share [dict get $counts SL] [dict get $counts cells] $slvt_limit]
+}
+set total [expr {[dict get $top cells] + $copies * [dict get $lane cells]}]
+set total_slvt [expr {[dict get $top SL] + $copies * [dict get $lane SL]}]
+set share [percent $total_slvt $total]
+item [expr {$share <= $slvt_limit}] [format "SLVT share of all levels %.1f %% (%d of %d cells), at most %.0f %%" \
+  $share $total_slvt $total $slvt_limit]
+
+# Cell totals: about 50,000 is the aim, and only the locked limits fail
+set lane_cells [dict get $lane cells]
+item [expr {$lane_cells <= $lane_limit}] "$lane_name $lane_cells cells, locked limit $lane_limit"
+set aim 50000
+set over [expr {[percent $total $aim] - 100}]
+item [expr {$total <= $top_limit}] [format "all levels %d cells (%d + %d x %d), %.1f %% %s the aim of about %d, locked limit %d" \
+  $total [dict get $top cells] $copies $lane_cells [expr {abs($over)}] [expr {$over > 0 ? "over" : "under"}] $aim $top_limit]
+
+# Read the chain list that the stitching wrote
+puts "Scan chains"
+set chains {}
+set channel [open $chain_file]
+set line_number 0
+while {[gets $channel line] >= 0} {
+  incr line_number
+  if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+  if {[catch {lassign $line in_pin out_pin length clock_port}] || [llength $line] != 4 ||
+      ![regexp {^scan_in\[(\d+)\]$} $in_pin -> index] || $out_pin ne "scan_out\[$index\]" ||
+      ![string is integer -strict $length]} {
+    item 0 "$chain_file line $line_number not understood: $line"
+    continue
+  }
+  dict set chains $index [list $length $clock_port]
+}
+close $channel
+
+# Count the chains against the scan ports
+set chain_count 16
+set ports [llength [lsearch -all -regexp [lmap bterm [$top_block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]]
+item [expr {[dict size $chains] == $chain_count && $ports == $chain_count}] \
+  "[dict size $chains] chains listed for $ports scan inputs, $chain_count wanted"
+
+# Balance the lengths within 10 %
+set lengths [lmap {index entry} $chains {lindex $entry 0}]
+if {[llength $lengths] == 0} {
+  item 0 "no chain length listed in $chain_file"
+} else {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {$shortest > 0 ? 100.0 * $longest / $shortest - 100 : 100.0}]
+  item [expr {$spread <= 10.0}] [format "lengths %d to %d flops, longest %.1f %% over shortest, at most 10 %%" \
+    $shortest $longest $spread]
+}
+
+# Trace the chains in the database with the floorplan check, and compare.
+# Only its chain lines are read, since it also judges the floorplan.
+puts "  tracing the chains in $top_db with scripts/check_floorplan.tcl"
+set ::env(LEVEL) [$top_block getName]
+set ::env(CHECK_DB) $top_db
+catch {exec openroad -exit -no_init scripts/check_floorplan.tcl 2>@1} trace
+set traced {}
+foreach {match index length domains} [regexp -all -inline -line {^\s+chain\s+(\d+):\s+(\d+) flops, (.*)$} $trace] {
+  dict set traced $index [list $length [split [string map {", " ,} $domains] ,]]
+}
+if {[dict size $traced] == 0} {
+  item 0 "the trace gave no chain; its last lines: [lrange [split [string trim $trace] \n] end-2 end]"
+  finish
+}
+set clock_ports [lmap bterm [$top_block getBTerms] {$bterm getName}]
+set mismatches {}
+set clock_faults {}
+dict for {index entry} $chains {
+  lassign $entry length clock_port
+  if {$clock_port ni $clock_ports} {
+    lappend clock_faults "chain $index names $clock_port, no port"
+  }
+  if {![dict exists $traced $index]} {
+    lappend mismatches "chain $index not traced"
+    continue
+  }
+  lassign [dict get $traced $index] traced_length domains
+  if {$traced_length != $length} {
+    lappend mismatches "chain $index lists $length, traces $traced_length"
+  }
+  if {$domains ne [list $clock_port]} {
+    lappend clock_faults "chain $index lists $clock_port, traces [join $domains {, }]"
+  }
+}
+dict for {index entry} $traced {
+  if {![dict exists $chains $index]} {
+    lappend mismatches "chain $index traced but not listed"
+  }
+}
+if {[dict size $chains] == 0} {
+  lappend clock_faults "no chain listed"
+}
+item [expr {[llength $clock_faults] == 0}] [expr {[llength $clock_faults] == 0 ?
+  "one clock each: [join [lsort -unique [lmap {index entry} $chains {lindex $entry 1}]] {, }]" :
+  "[llength $clock_faults] clock faults, first [lrange $clock_faults 0 3]"}]
+item [expr {[llength $mismatches] == 0}] [expr {[llength $mismatches] == 0 ?
+  "[dict size $traced] traced lengths equal the list" :
+  "[llength $mismatches] differences between list and trace, first [lrange $mismatches 0 3]"}]
+
+finish
