@@ -109,7 +109,33 @@ Own tests
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
        be set. A clean run passes on all 18 macros.
+   * - ``tests/scan_shift/run.sh``
+     - A gate-level shift of all 16 chains of the final netlists (the top and
+       the lane partition), with cell models that Yosys makes from the kit's
+       Liberty at run time. ``test_mode`` and ``scan_en`` are high, the three
+       clocks run together and every other input toggles at random. Each
+       ``scan_out`` must follow its ``scan_in`` after exactly the chain's
+       length, with the polarity that the traced chain gives, through random
+       data, all zeros and all ones, from flops that start at zero, one and
+       random values.
+   * - ``scripts/flat_timing.sh``
+     - Flat static timing of the final netlists and parasitics of both levels
+       in OpenSTA, one session per corner and mode: setup at the slow corner,
+       hold at the slow and fast corners, in ``func``, ``shift`` and ``mbist``.
+       It also reports the clock arrival spread at the port registers, lane
+       registers included, and compares hold inside each lane with the lane
+       timed alone. Any negative slack, unannotated net or missing report
+       fails it.
+   * - ``scripts/check_targets.tcl`` and ``make check-final``
+     - The targets that the sign-off command does not measure, on the final
+       databases: utilization over the core less the keep-out, the SLVT share
+       of each level and of all levels, the total cells of all levels, chain
+       balance and clock domains, pin sides, macro orientation and the
+       keep-out, wires included.
 
 Each own test was seen failing on a bad input: the four-state test with a
 module copy from ``tests/cases`` that leaves a flop unreset or a clock gate
-closed in reset, and the stuck-bit test with a wrong expectation.
+closed in reset, the stuck-bit test with a wrong expectation, the scan shift
+with a chain that bypasses one flop (``make scan-shift-case``), flat timing
+with a link clock of 700 ps (``make flat-timing-case``), and the target check
+with a chain list that makes one chain 610 flops long.

@@ -63,7 +63,7 @@ flow_job=$!
 
 # Check the sources meanwhile: lock, design, testbench, coverage and mutants
 step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
-step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage -j "$jobs" --out build/ci/signoff_lane
+step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_lane
 
 # Run the own simulations
 step four_state tests/four_state/run.sh --work build/ci/four_state

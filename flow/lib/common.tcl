@@ -78,12 +78,20 @@ proc save_stage {stage} {
   puts "Saved $build_dir/$stage.odb"
 }
 
+# STA pin of a flat instance pin name, whose brackets are literal
+proc sta_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "pin $name not found"
+  }
+  return $pin
+}
+
 # Latest arrival of the clock's rising edge at a register's clock pin, in
 # ps from the edge at the source, over every corner
-proc clock_arrival {pin_name} {
+proc clock_arrival {pin} {
   # Bring the arrivals up to date ahead of reading them
   sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set paths [$vertex path_iterator rise max]
@@ -105,7 +113,7 @@ proc mean_register_latency {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [clock_arrival [get_full_name $pin]]
+    set arrival [clock_arrival $pin]
     if {$arrival eq ""} continue
     set total [expr {$total + $arrival}]
     incr count

@@ -99,7 +99,7 @@ proc branch_nets {root} {
 proc net_source {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [list [iterm_location $iterm] [clock_arrival [iterm_pin_name $iterm]]]
+      return [list [iterm_location $iterm] [clock_arrival [sta_pin [iterm_pin_name $iterm]]]]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -115,7 +115,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    set arrival [clock_arrival [get_full_name $pin]]
+    set arrival [clock_arrival $pin]
     if {$arrival eq ""} continue
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     lappend register_arrivals [list [get_name $clock] {*}[iterm_location $iterm] $arrival]
@@ -140,9 +140,38 @@ proc local_register_arrival {clock point radius} {
 }
 
 # Hang each held-back pin on a buffer of its own, fed from the point of its
-# branch whose arrival comes nearest the lead that the pin needs
+# branch whose arrival comes nearest the lead that the pin needs. The first
+# pass estimates the tap's delay, the second corrects each pin by what the
+# first one measured.
 set buffer_master [$db findMaster [format "BUFx4_ASAP7_75t_%s" [lindex $vt_flavors 0]]]
-set hang_report {}
+set source_cache {}
+proc cached_source {net} {
+  if {![dict exists $::source_cache [$net getName]]} {
+    dict set ::source_cache [$net getName] [net_source $net]
+  }
+  return [dict get $::source_cache [$net getName]]
+}
+
+proc nearest_source {root point target offset} {
+  set best ""
+  set best_error ""
+  foreach net [branch_nets $root] {
+    set source [cached_source $net]
+    if {$source eq ""} continue
+    lassign $source source_point source_arrival
+    if {$source_arrival eq ""} continue
+    set length_um [ord::dbu_to_microns [distance $source_point $point]]
+    set estimate [expr {$source_arrival + $::tap_delay_ps + $::tap_delay_ps_per_um * $length_um + $offset}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list $net $estimate]
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set taps {}
 set tap_count 0
 foreach entry $hung_pins {
   lassign $entry iterm root clock
@@ -158,46 +187,47 @@ foreach entry $hung_pins {
     error "no register within $radius_um um of [iterm_pin_name $iterm]"
   }
   set target [expr {$local - $lead}]
-
-  # Rank the branch's nets by the estimated arrival at the pin
-  set best ""
-  set best_error ""
-  foreach net [branch_nets $root] {
-    set source [net_source $net]
-    if {$source eq ""} continue
-    lassign $source source_point source_arrival
-    if {$source_arrival eq ""} continue
-    set length_um [ord::dbu_to_microns [distance $source_point $point]]
-    set estimate [expr {$source_arrival + $tap_delay_ps + $tap_delay_ps_per_um * $length_um}]
-    set error [expr {abs($estimate - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
+  lassign [nearest_source $root $point $target 0.0] source estimate
 
   # Insert the tap buffer beside the pin
   set name "clock_tap_[incr tap_count]"
   set tap [odb::dbInst_create $block $buffer_master $name]
   set tap_net [odb::dbNet_create $block "${name}_net"]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $best
+  [$tap findITerm A] connect $source
   [$tap findITerm Y] connect $tap_net
   $iterm connect $tap_net
   $tap setLocation {*}$point
   $tap setPlacementStatus PLACED
-  dict set hang_report [iterm_pin_name $iterm] [list $local $lead $name]
+  lappend taps [list $iterm $root $point $local $lead $target $estimate $tap]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Move each tap to the source that the measured offset calls for
+set moved 0
+foreach entry $taps {
+  lassign $entry iterm root point local lead target estimate tap
+  set offset [expr {[clock_arrival [sta_pin [iterm_pin_name $iterm]]] - $estimate}]
+  lassign [nearest_source $root $point $target $offset] source
+  set input [$tap findITerm A]
+  if {[[$input getNet] getName] ne [$source getName]} {
+    $input disconnect
+    $input connect $source
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts "Clock taps: [llength $taps] placed, $moved moved after the first measure"
+
 # Report each pin's lead on its neighbouring registers
 puts "Clock leads of macros and blocks (ps, slow corner):"
 puts [format "  %-48s %8s %8s %8s %8s" pin registers pin lead target]
-dict for {pin_name values} $hang_report {
-  lassign $values local lead name
-  set arrival [clock_arrival $pin_name]
+foreach entry $taps {
+  lassign $entry iterm root point local lead
+  set pin_name [iterm_pin_name $iterm]
+  set arrival [clock_arrival [sta_pin $pin_name]]
   puts [format "  %-48s %8.1f %8.1f %8.1f %8.1f" $pin_name $local $arrival [expr {$local - $arrival}] $lead]
 }
 

@@ -1,0 +1,17 @@
+name,figure,value
+dprx_lane,bench_cycles,134397
+dprx_lane,bench_pixels_per_cycle,2
+dprx_lane,bench_workload_end_ns,127307
+dprx_lane,bench_workload_start_ns,20451
+dprx_lane,cell_area_um2,595.768
+dprx_lane,core_area_um2,1062.88
+dprx_lane,die_area_um2,1209.27
+dprx_lane,excepted_endpoints,2
+dprx_lane,exceptions,4
+dprx_lane,hold_slack_ns,0.011494
+dprx_lane,period_ns,1
+dprx_lane,power_mw,1.88967
+dprx_lane,setup_slack_ns,0.025626
+dprx_lane,synth_cells,4166
+dprx_lane,timed_endpoints,2870
+dprx_lane,wire_length_um,15839.7
