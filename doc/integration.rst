@@ -20,22 +20,28 @@ clock of its own chain.
    * - Chain (``scan_in`` / ``scan_out`` bit)
      - Clock
      - Flops
+     - ``scan_out`` against ``scan_in``
    * - 0
      - ``ahb_hclk``
      - 532
+     - true
    * - 1 to 3
      - ``link_clk``
      - 542
+     - true
    * - 4 to 9
      - ``link_clk``
      - 541
+     - inverted
    * - 10 to 15
      - ``pix_clk``
      - 520
+     - true
 
 Each chain stays in one clock domain. The lane partitions' own chains (two per
 lane, 349 and 350 flops) are joined into the link-domain chains. ASAP7's scan
-flop has only an inverted output, so the data inverts at every flop. The
+flop has only an inverted output, so the data inverts at every flop, and a
+chain with an odd number of flops gives its data out inverted. The
 flow keeps synchronizer stages out of the swap, so 60 flops of the top are not
 scanned and no chain passes through or ends on a first synchronizer stage.
 

@@ -315,6 +315,46 @@ the macros' 50 ps hold time. The link-side words cross in an 8-word FIFO,
 which holds the 0.65-word bursts of the link against a writer that drains one
 word per pixel cycle.
 
+Clock trees and routing
+-----------------------
+
+The flow builds one tree for each clock port and for each clock gate's
+branch, from LVT buffers of drive 4, 8 and 12, with the registers clustered
+in groups of up to 20 within 50 um. Clock wires are estimated on M5 and
+routed on M4 to M7. The tree builder balances the registers alone. The 18
+SRAM clock pins and the four lanes' clock pins are held off the tree while it
+is built, and are then joined to their own branch at a point that gives each
+its lead:
+
+- An SRAM's clock pin joins the net ahead of the leaf buffer nearest to it,
+  so it leads the registers of that leaf by the leaf buffer's delay. This is
+  what covers the macro's 50 ps hold time and gives the read select that
+  time.
+- A lane's clock pin joins the point of the link tree whose arrival leads
+  the mean arrival of the top's link registers by the lane's own tree
+  latency, which the lane's views give (102.3 ps at the slow corner). The
+  lane's registers then see the top's mean arrival, which is what the lane's
+  port budgets assume. The point is picked from an estimate of the wire's
+  delay, and the estimate is corrected by what each join measures, up to
+  four times.
+
+The stage prints each pin's lead against the mean arrival of the registers of
+its branch within 40 um (for a lane, of the whole link domain).
+
+After the tree, hold is repaired at the slow and fast corners with a margin
+of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
+flat timing than alone. The flow times the scan chains at the functional
+clocks as well, with ``scan_en`` free and each scan input on its chain's
+clock, so that hold repair covers them. Setup is repaired again on the global
+route's estimate, before detailed routing.
+
+Signals are routed on M2 to M7, with a quarter of each layer kept free for
+the detailed router. M8 and M9 carry only the power grid. The via stacks
+from the M5 straps to the M8 straps keep to eight rows of cuts, because the
+M6 pad of a full stack would span the 1.6 um strap and break M6's 640 nm
+width limit. The lane's M8 straps stand 10.8 um apart, half the top's pitch,
+because the lane has only 0.5% of drop to spend.
+
 Test
 ----
 

@@ -78,9 +78,10 @@ proc save_stage {stage} {
   puts "Saved $build_dir/$stage.odb"
 }
 
-# STA pin of a flat instance pin name, whose brackets are literal
+# STA pin of a flat instance pin name as the database writes it, with its
+# literal brackets escaped
 proc sta_pin {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "pin $name not found"
   }
