@@ -11,6 +11,11 @@ refreshes itself. The block is implemented in the ASAP7 kit at a 1.0 GHz link
 clock. What is seen at the ports and registers is specified in
 :doc:`interface`.
 
+The RTL is frozen at commit ``5d5cd28``, the last commit that changed
+``rtl/``. The clock trees and routing of both levels were built on it (runs
+r05 and r06). A later RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
 Levels and units
 ----------------
 

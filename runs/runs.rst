@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is a build of both levels with ``make`` at four threads. Slack is
-setup at the slow corner with ideal clocks, 30 ps uncertainty and 5% derates
-(10% on the SRAM macros). Hold, global-route overflow and DRC are not measured
-before the clock tree and routing. Area is the placed standard-cell area of
-the top without the lanes and macros.
+Each row is a build with ``make``, at four threads up to r04 and at eight
+from r05. Slack is setup at the slow corner with 30 ps uncertainty and 5%
+derates (10% on the SRAM macros), with ideal clocks up to r04 and propagated
+clocks from r05. Hold is the worst over the slow and fast corners. Area is
+the standard-cell area of the top without the lanes and macros, taps
+included. Sign-off figures of a level are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,25 @@ the top without the lanes and macros.
      - not run
      - not run
      - 5,541
+   * - r05
+     - ``5479a2e``
+     - lane routed, GDS, ``SIGNOFF PASS``
+     - lane +25.6 (sign-off)
+     - 0
+     - +11.5 (fast corner)
+     - 0
+     - 0 beyond a stock block's
+     - 596 (lane)
+   * - r06
+     - ``2e41644`` and the grid changes of this record
+     - top global route
+     - +162.5 / -87.9 / +391.4
+     - -145.8
+     - +3.9
+     - 0
+     - not run
+     - 5,988 (after the clock tree)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
-:doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`.
+:doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
+:doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`.

@@ -94,6 +94,11 @@ set lane_master [$db findMaster dprx_lane]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 set lane_x [snap [expr {$margin + 2.0}] $site_width]
+
+# Stand each lane on a multiple of 2.16 um, the least common multiple of the
+# 0.27 um rows and the 0.048 um M4 tracks, so that its edge pins lie on the
+# top's tracks
+set block_grid 2.16
 set lane_floor [expr {$keepout_height + 2.0}]
 set lane_ceiling [expr {$core_top - 2.0}]
 set lane_channel 8.0
@@ -106,7 +111,7 @@ if {$lane_x + $lane_width + $lane_channel > $array_left} {
 }
 set lane_bottoms {}
 foreach lane $lanes {
-  set y [snap [expr {$lane_floor + $lane_gap / 2 + [llength $lane_bottoms] * ($lane_height + $lane_gap)}] $row_height]
+  set y [snap [expr {$lane_floor + $lane_gap / 2 + [llength $lane_bottoms] * ($lane_height + $lane_gap)}] $block_grid]
   place_fixed $lane $lane_x $y R0
   lappend lane_bottoms $y
 }

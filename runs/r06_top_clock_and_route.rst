@@ -1,0 +1,105 @@
+r06: clock trees and global routing of the top
+==============================================
+
+The top was taken from the placement of r04 through the clock tree, the joins
+of the macro and lane clocks, and global routing, on the routed lane of r05,
+at eight threads. Four problems showed up on the way, and each changed the
+flow.
+
+Clock joins
+-----------
+
+The first version hung each SRAM and lane clock pin on a buffer of its own,
+fed from the tree point whose estimated arrival gave the lead. A probe that
+tried 13 points for ``gen_bank[0]`` showed why that could not work: the tap
+buffer and its wire added 70 to 95 ps to the source's arrival, more than the
+40 to 50 ps between two levels of the tree.
+
+::
+
+  PIN u_line_buffer.gen_bank\[0\].u_sram.u_macro at 70654 311430 local 360.07
+    TRY dist 25.4 srcarr 358.0 -> pin 427.1
+    TRY dist 69.8 srcarr 304.1 -> pin 397.8
+
+The stage now joins each SRAM clock pin straight to the net ahead of its
+nearest leaf buffer, and each lane clock pin to the link tree point that the
+corrected estimate picks. Measured against the registers of the same branch
+within 40 um:
+
+.. list-table:: Clock leads at the slow corner (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Target
+     - Tap buffers, first version
+     - Joins, as built
+   * - four lanes
+     - 102.2
+     - 30.0 to 72.2
+     - 76.1 to 105.6
+   * - ``gen_bank[2]`` to ``[9]``
+     - 50
+     - -48.9 to +46.7
+     - -16.2 to +14.7
+   * - ``gen_bank[0]``, ``[1]``, ``[10]`` to ``[15]``
+     - 50
+     - -112.0 to +41.4
+     - -92.2 to -33.6
+   * - ``gen_table[0]``, ``[1]``
+     - 50
+     - +37.1, +65.2
+     - -28.7, -11.0
+
+The SRAM pins miss their lead, most where several of them join one net and
+load it. A tree of their own, built for the 18 SRAM clock pins and joined
+above the registers' leaf level, is the next change.
+
+Lanes off the track grid
+------------------------
+
+The floorplan stood the lanes on row multiples, 0.27 um, which puts their
+M4 edge pins between the top's 0.048 um tracks. Pin access stopped with
+``[ERROR DRT-0073] No access point for u_lane1/beat_align (dprx_lane)`` on
+three of the four lanes. The floorplan now stands each lane on a multiple of
+2.16 um. For this run, whose floorplan came before that change, the global
+route stage moved three lanes down onto the grid. The grid's M8 to M9 joins
+then missed the moved lanes' pins (``[ERROR PSM-0069] Check connectivity
+failed on VDD``), so the stage rebuilds the grid after such a move. A clean
+build places the lanes on the grid at the floorplan and moves nothing.
+
+Timing and congestion
+---------------------
+
+.. list-table:: Slow-corner setup and hold over both corners (ps), propagated clocks
+   :header-rows: 1
+
+   * - Clock
+     - After the joins and repair (placement estimate)
+     - At global route, before repair
+     - At global route, after repair
+   * - ``link_clk`` setup / hold
+     - +189.1 / +7.0
+     - +162.5 / -0.5
+     - +162.5 / +10.0
+   * - ``pix_clk`` setup / hold
+     - -1.9 / -5.6 (36 endpoints)
+     - -133.4 / -59.5 (248 endpoints)
+     - -87.9 (3 endpoints) / +3.9
+   * - ``ahb_hclk`` setup / hold
+     - +416.8 / +7.0
+     - +391.4 / +3.4
+     - +391.4 / +10.0
+
+Hold repair after the joins inserted 1,619 buffers, most of them on the SRAM
+inputs behind the late clock pins. Global routing ends with no overflow on
+any layer (14.3% of the M2 to M7 resources used, M3 the fullest at 23.8%).
+The worst pixel paths are the line-buffer reads into
+``u_line_buffer.u_reader.word_data`` (-87.9 ps), which lose what the SRAM
+clock pins trail their registers by, and the line-buffer clock gate's enable
+(-8.3 ps).
+
+Not run
+-------
+
+Detailed routing, the final stage and sign-off of the top had not finished
+when this record was written. The lane's sign-off of r05 stands.

@@ -17,59 +17,68 @@ against the east edge, and the M8 and M9 power straps.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the full-size RTL
-passes its testbench with mutants, both levels are placed on the designed
-floorplan at the real clocks, and placed slow-corner setup timing is met with
-ideal clocks. Clock trees, routing, GDS and the full `signoff` run are the next
-stage. Every check that cannot pass yet is listed with its reason in
-`signoff/pending`. The figures below come from commit `5d5cd28`.
+The design is **not signed off**. The RTL is frozen at commit `5d5cd28`:
+a later RTL change needs a reason from a report, a review or a failing test.
+The lane partition is routed to GDS and gives `SIGNOFF PASS` in both of its
+modes at every corner (run r05). The top has its clock trees and is routed
+globally with no overflow (run r06), but misses pixel setup on the
+line-buffer reads because the SRAM clock pins trail their registers. Its
+detailed routing, GDS and first full sign-off run are the next step. Every
+check that does not pass yet is listed with its reason in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, top | 1.000 ns | placed WNS +181.0 ps, slow corner, ideal clocks | r04 |
-| Pixel clock | 0.9567 ns | placed WNS +25.7 ps | r04 |
-| AHB clock | 2.000 ns | placed WNS +441.5 ps | r04 |
-| Link clock, lane partition | 1.000 ns | placed WNS +20.4 ps | r04 |
+| Link clock, lane partition | 1.000 ns | routed, sign-off setup +25.6 ps, hold +11.5 ps | r05 |
+| Link clock, top | 1.000 ns | global route setup +162.5 ps, hold +10.0 ps | r06 |
+| Pixel clock | 0.9567 ns | global route setup -87.9 ps (3 endpoints), hold +3.9 ps | r06 |
+| AHB clock | 2.000 ns | global route setup +391.4 ps, hold +10.0 ps | r06 |
+| SRAM clock lead | 40 to 60 ps ahead of the registers | -92.2 to +14.7 ps | r06 |
+| Lane clock lead | the lane's tree latency, 102.2 ps | 76.1 to 105.6 ps | r06 |
 | Cells | about 50,000 | 54,187 at synthesis (top 37,523, lane 4,166 x 4) | r01, r04 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.4% (49.0% of the whole core) | r04 |
+| Utilization | 54% of the core less the keep-out | 54.1% after the clock tree (lane 57.0% of its core) | r06, r05 |
 | Outline | 1.5 times taller than wide | 219.456 x 329.184 um | r04 |
 | Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9 | r04 |
-| SLVT share | at most 35% of cells | 2.1% | r04 |
+| SLVT share | at most 35% of cells | 2.1% (lane 2.7%) | r06, r05 |
 | Scan | 16 chains within 10%, one domain each | 520 to 542 flops (4.2%) | r04 |
+| Static IR drop | 2.5% top, 0.5% lane | lane 0.45%; top not run | r05 |
+| DRC, LVS | no error beyond a stock block's | lane clean; top not run | r05 |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes in RTL simulation; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | 26 of 30 (3 proved equivalent), 18 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `signoff --only coverage` |
-| Hold, routing, DRC, LVS, IR drop | per the specification | not run yet | |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (3 proved equivalent), 18 of 20; lane 30 of 30, 18 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | top 99.3% lines, 97.6% branches; lane 100%, 100% | `signoff --only coverage` |
 
 ## Using the repository
 
 The tools are the machine's: the project's sign-off command `signoff`, Yosys
 (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog 13 and
-KLayout's Python module, with the ASAP7 platform of OpenROAD-flow-scripts
+KLayout with its Python module, with the ASAP7 platform of OpenROAD-flow-scripts
 under `$FLOW_HOME`. Nothing is downloaded.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the lane partition, the four-state reset test and
-the stuck-bit BIST test, the flow through global placement of the top with the
-floorplan and scan check, and `signoff run --early` on both levels. It takes
-about 20 minutes at four threads and ends with a `N passed, M failed` line.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the four-state reset test and the stuck-bit BIST test, and meanwhile
+builds the lane partition to its views and the top through global placement,
+with the floorplan and scan check and `signoff run --early` on both levels.
+It takes about 25 minutes at four threads and ends with a `N passed, M
+failed` line.
 
 Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place` | one stage, saved as `build/LEVEL/*.odb` |
-| `make lane-views` | the lane partition's LEF and Liberty for the top, one corner per session |
-| `make all` | both levels placed and `build/lyrebird_dprx/placed.png` |
-| `make check-floorplan` | the floorplan and scan check on the placed level |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
+| `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
+| `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
+| `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane and then the top, and the own checks below; it takes hours |
+| `make flat-timing`, `scan-shift`, `check-targets` | flat timing across both levels, the scan shift simulation of every chain, and the targets that `signoff` does not measure, on the final netlists and databases |
+| `make flat-timing-case`, `scan-shift-case` | the same checks shown refusing a bad input |
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be deleted at any time.
