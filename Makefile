@@ -115,12 +115,12 @@ build/$(1)/stamps/cts_tree.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) 
 build/$(1)/cts_tree.odb: build/$(1)/stamps/cts_tree.sha256
 	$$(call stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
 
-build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_$(1)) $(LIBRARY) flow/lib/clock_taps.tcl \
+build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_$(1)) $(LIBRARY) flow/lib/clock_joins.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
 build/$(1)/cts.odb: build/$(1)/stamps/cts.sha256
-	$$(call stage,$(1),clock_taps,$(OPENROAD) flow/lib/clock_taps.tcl)
+	$$(call stage,$(1),clock_joins,$(OPENROAD) flow/lib/clock_joins.tcl)
 
 build/$(1)/stamps/global_route.sha256: build/$(1)/cts.odb $(SDC_$(1)) $(LIBRARY) \
     flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE

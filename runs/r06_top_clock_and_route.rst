@@ -83,20 +83,20 @@ Timing and congestion
      - +162.5 / +10.0
    * - ``pix_clk`` setup / hold
      - -1.9 / -5.6 (36 endpoints)
-     - -133.4 / -59.5 (248 endpoints)
-     - -87.9 (3 endpoints) / +3.9
+     - -145.7 / -59.5 (247 endpoints)
+     - -53.2 (1 endpoint) / +4.4
    * - ``ahb_hclk`` setup / hold
      - +416.8 / +7.0
-     - +391.4 / +3.4
+     - +391.4 / +2.2
      - +391.4 / +10.0
 
 Hold repair after the joins inserted 1,619 buffers, most of them on the SRAM
 inputs behind the late clock pins. Global routing ends with no overflow on
-any layer (14.3% of the M2 to M7 resources used, M3 the fullest at 23.8%).
-The worst pixel paths are the line-buffer reads into
-``u_line_buffer.u_reader.word_data`` (-87.9 ps), which lose what the SRAM
-clock pins trail their registers by, and the line-buffer clock gate's enable
-(-8.3 ps).
+any layer (14.1% of the M2 to M7 resources used). The one failing pixel path
+is a line-buffer read into ``u_line_buffer.u_reader.word_data[102]``
+(-53.2 ps), which loses what the SRAM clock pins trail their registers by.
+The first global route, before the lanes were moved onto the track grid, had
+the same cause at -87.9 ps on three endpoints.
 
 Not run
 -------

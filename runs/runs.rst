@@ -68,9 +68,9 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
    * - r06
      - ``2e41644`` and the grid changes of this record
      - top global route
-     - +162.5 / -87.9 / +391.4
-     - -145.8
-     - +3.9
+     - +162.5 / -53.2 / +391.4
+     - -53.2
+     - +4.4
      - 0
      - not run
      - 5,988 (after the clock tree)

@@ -31,8 +31,7 @@ set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set clock_leads {}
-set tap_delay_ps 22
-set tap_delay_ps_per_um 0.05
+set join_wire_ps_per_um 0.05
 set hold_margin_ps 15
 
 # Routing. The global router keeps a quarter of each layer free for the

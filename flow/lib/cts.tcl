@@ -53,8 +53,8 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 repair_clock_nets
 
-# Keep the tree and the list of held-back pins for the tap stage
-set channel [open $build_dir/clock_taps.txt w]
+# Keep the tree and the list of held-back pins for the join stage
+set channel [open $build_dir/clock_joins.txt w]
 foreach entry $hung_pins {
   lassign $entry iterm net clock
   puts $channel [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $clock]

@@ -25,10 +25,11 @@ set clock_layers M4-M7
 set place_density 0.65
 set setup_margin_ps 20
 
-# Clock tree. Each macro or block clock pin is hung back on its branch with
-# a lead on the mean arrival of its clock's registers within a radius: the
+# Clock tree. Each macro or block clock pin is joined to its branch with a
+# lead on the mean arrival of the branch's registers within a radius: the
 # SRAMs lead their neighbours by their hold time, and a lane leads the whole
-# domain by its own tree's latency, read from its views.
+# domain by its own tree's latency, read from its views. The wire from the
+# join point is first estimated at 0.05 ps a micron.
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
@@ -37,8 +38,7 @@ set clock_leads {
   fakeram_256x64 {50 40}
   dprx_lane {view 100000}
 }
-set tap_delay_ps 22
-set tap_delay_ps_per_um 0.05
+set join_wire_ps_per_um 0.05
 set hold_margin_ps 10
 
 # Routing. The global router keeps a quarter of each layer free for the

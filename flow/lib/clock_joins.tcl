@@ -1,4 +1,4 @@
-# Clock tap stage: macro and block clocks, then hold and setup repair
+# Clock join stage: macro and block clocks, then hold and setup repair
 
 source flow/lib/common.tcl
 source flow/lib/reports.tcl
@@ -98,7 +98,7 @@ proc nearest_point {points pin_point target offset} {
     lassign $point net location arrival
     if {$arrival eq ""} continue
     set length_um [ord::dbu_to_microns [distance $location $pin_point]]
-    set estimate [expr {$arrival + $::tap_delay_ps_per_um * $length_um + $offset}]
+    set estimate [expr {$arrival + $::join_wire_ps_per_um * $length_um + $offset}]
     set error [expr {abs($estimate - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best [list $net $estimate]
@@ -118,7 +118,7 @@ set branch_cache {}
 set joins {}
 set fixed_joins {}
 set estimates {}
-set channel [open $build_dir/clock_taps.txt]
+set channel [open $build_dir/clock_joins.txt]
 while {[gets $channel line] >= 0} {
   lassign $line inst_name pin_name root_name clock
   set inst [$block findInst $inst_name]

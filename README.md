@@ -30,7 +30,7 @@ check that does not pass yet is listed with its reason in `signoff/pending`.
 |---|---|---|---|
 | Link clock, lane partition | 1.000 ns | routed, sign-off setup +25.6 ps, hold +11.5 ps | r05 |
 | Link clock, top | 1.000 ns | global route setup +162.5 ps, hold +10.0 ps | r06 |
-| Pixel clock | 0.9567 ns | global route setup -87.9 ps (3 endpoints), hold +3.9 ps | r06 |
+| Pixel clock | 0.9567 ns | global route setup -53.2 ps (1 endpoint), hold +4.4 ps | r06 |
 | AHB clock | 2.000 ns | global route setup +391.4 ps, hold +10.0 ps | r06 |
 | SRAM clock lead | 40 to 60 ps ahead of the registers | -92.2 to +14.7 ps | r06 |
 | Lane clock lead | the lane's tree latency, 102.2 ps | 76.1 to 105.6 ps | r06 |
