@@ -9,11 +9,14 @@ link sleep. It is implemented in the ASAP7 kit at a 1.0 GHz link clock with 18
 SRAM macros, memory BIST and scan, as a top level and a lane partition that is
 hardened once and placed four times.
 
-<img src="runs/placed_top.png" width="260" alt="Placed top level">
+<img src="runs/top_global_route.png" width="260" alt="Top level after global routing">
 
-The picture shows the placed top (run r04): the four lane partitions along the
-west edge above the keep-out (red), the line-buffer and replay-table macros
-against the east edge, and the M8 and M9 power straps.
+The picture shows the top after its clock trees and global routing (run r06):
+the four lane partitions along the west edge above the keep-out (red), the
+line-buffer and replay-table macros against the east edge, the flops (green)
+and other cells (grey) in the channels and strips, and the M8 and M9 power
+straps. It is drawn from the database by `flow/lib/image.tcl` and
+`flow/lib/image.py`.
 
 ## Status
 
