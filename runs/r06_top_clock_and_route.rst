@@ -98,8 +98,23 @@ is a line-buffer read into ``u_line_buffer.u_reader.word_data[102]``
 The first global route, before the lanes were moved onto the track grid, had
 the same cause at -87.9 ps on three endpoints.
 
-Not run
--------
+Detailed routing
+----------------
 
-Detailed routing, the final stage and sign-off of the top had not finished
-when this record was written. The lane's sign-off of r05 stands.
+Detailed routing of the top stopped in its first iteration, 2.5 minutes in,
+with 64 unroutable connections, every one of them on a pin of the six macros
+``gen_bank[4]`` to ``[9]`` (their address, write-data and read-data pins)
+or on the leaf clock net next to them:
+
+::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net u_line_buffer.gen_bank\[6\].u_sram.macro_rdata[14] in worker of routeBox ( 119700 63840 ) ( 123690 67830 ).
+  Error: detail_route.tcl, 19 DRT-0255
+
+These six macros are the second column pair (x = 103.4 um mirrored and
+x = 136.1 um upright), whose M4 pins face one 16 um channel from both sides.
+The first and third channels routed without such an error. The cause inside
+that channel (pin access beside the M5 straps, or the crowding of the BIST
+sequencer and hold buffers there) has not been found yet. So the top has no
+routed database, GDS or sign-off run, and the lane's sign-off of r05 stands
+alone.

@@ -67,7 +67,7 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 596 (lane)
    * - r06
      - ``2e41644`` and the grid changes of this record
-     - top global route
+     - top global route; detailed routing stops (DRT-0255)
      - +162.5 / -53.2 / +391.4
      - -53.2
      - +4.4

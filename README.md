@@ -24,9 +24,11 @@ The design is **not signed off**. The RTL is frozen at commit `5d5cd28`:
 a later RTL change needs a reason from a report, a review or a failing test.
 The lane partition is routed to GDS and gives `SIGNOFF PASS` in both of its
 modes at every corner (run r05). The top has its clock trees and is routed
-globally with no overflow (run r06), but misses pixel setup on the
-line-buffer reads because the SRAM clock pins trail their registers. Its
-detailed routing, GDS and first full sign-off run are the next step. Every
+globally with no overflow (run r06), but misses pixel setup on a
+line-buffer read because the SRAM clock pins trail their registers, and its
+detailed routing stops on 64 pins of the six macros around the second
+channel. Its detailed routing, GDS and first full sign-off run are the next
+step. Every
 check that does not pass yet is listed with its reason in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
