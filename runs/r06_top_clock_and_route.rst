@@ -113,7 +113,8 @@ or on the leaf clock net next to them:
 
 These six macros are the second column pair (x = 103.4 um mirrored and
 x = 136.1 um upright), whose M4 pins face one 16 um channel from both sides.
-The first and third channels routed without such an error. The cause inside
+No such error came from the first and third channels before the stop, but
+the iteration had covered only a fifth of the die by then. The cause inside
 that channel (pin access beside the M5 straps, or the crowding of the BIST
 sequencer and hold buffers there) has not been found yet. So the top has no
 routed database, GDS or sign-off run, and the lane's sign-off of r05 stands
