@@ -39,7 +39,7 @@ GDS_BLOCKS_$(LANE) =
 # Tool versions count as inputs of every stage.
 TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds eco lane-views \
+.PHONY: all synth floorplan global-place place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
   scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff clean FORCE
 FORCE:
@@ -53,6 +53,7 @@ place: build/$(LEVEL)/placed.odb
 cts: build/$(LEVEL)/cts.odb
 global-route: build/$(LEVEL)/global_route.odb
 route: build/$(LEVEL)/routed.odb
+route-eco: build/$(LEVEL)/routed_eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds
 eco: build/$(LEVEL)/eco.odb
@@ -136,7 +137,14 @@ build/$(1)/stamps/routed.sha256: build/$(1)/global_route.odb $(SDC_$(1)) $(LIBRA
 build/$(1)/routed.odb: build/$(1)/stamps/routed.sha256
 	$$(call stage,$(1),detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-build/$(1)/stamps/final.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/final.tcl \
+build/$(1)/stamps/routed_eco.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/route_eco.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/routed_eco.odb: build/$(1)/stamps/routed_eco.sha256
+	$$(call stage,$(1),route_eco,$(OPENROAD) flow/lib/route_eco.tcl)
+
+build/$(1)/stamps/final.sha256: build/$(1)/routed_eco.odb $(SDC_$(1)) $(LIBRARY) flow/lib/final.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 

@@ -273,7 +273,10 @@ taps, write-data pipeline and first read-select level. A column of three
 only the five eastern columns hold three places and the westmost column holds
 two and stands clear above the keep-out. The two 256 x 64 macros are stacked
 in the westmost column next to the line writer. Macro pins are on M4, so
-macros are never turned by 90 degrees.
+macros are never turned by 90 degrees. Macros and lanes stand on multiples of
+2.16 um, the least common multiple of the 0.27 um rows and the 0.048 um M4
+tracks, so that their M4 pins lie on the top's tracks, where the detailed
+router can reach them.
 
 A strip of about 15 um along the east edge holds the last read-select level,
 the output registers and the pixel pins. The north strip holds the AHB slave,
@@ -314,9 +317,10 @@ array, 38.61 um tall each with about 20 um between them.
 The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
 The macro's 218 ps access, derated by 10% because the macro has only a typical
 timing view, leaves about 690 ps for the bypass level, the two select levels,
-the wire to the east strip and the register's setup. The macros' clock pins
-lead their registers by 40 to 60 ps, which the path gains and which covers
-the macros' 50 ps hold time. The link-side words cross in an 8-word FIFO,
+the wire to the east strip and the register's setup. The plan has the
+macros' clock pins lead their registers by about 50 ps, which the path gains
+and which covers the macros' 50 ps hold time (what the built trees give is in
+the run records). The link-side words cross in an 8-word FIFO,
 which holds the 0.65-word bursts of the link against a writer that drains one
 word per pixel cycle.
 
@@ -331,17 +335,21 @@ SRAM clock pins and the four lanes' clock pins are held off the tree while it
 is built, and are then joined to their own branch at a point that gives each
 its lead:
 
-- An SRAM's clock pin joins the net ahead of the leaf buffer nearest to it,
-  so it leads the registers of that leaf by the leaf buffer's delay. This is
-  what covers the macro's 50 ps hold time and gives the read select that
-  time.
+- The SRAM clock pins of each gated clock (16 line-buffer banks on
+  ``line_buffer_clk``, the two replay tables on ``tracker_clk``) get a tree
+  of their own, three BUFx12 stages deep: a leaf buffer between the two pins
+  that face each other across a channel, a channel buffer over each
+  channel's leaves and one driver. The driver is joined to the point of the
+  branch whose arrival, plus the subtree's measured delay, gives the pins a
+  mean lead of 50 ps on the registers around them. The lead covers the
+  macros' 50 ps hold time and gives the read data that time.
 - A lane's clock pin joins the point of the link tree whose arrival leads
   the mean arrival of the top's link registers by the lane's own tree
   latency, which the lane's views give (102.3 ps at the slow corner). The
   lane's registers then see the top's mean arrival, which is what the lane's
   port budgets assume. The point is picked from an estimate of the wire's
   delay, and the estimate is corrected by what each join measures, up to
-  four times.
+  six times.
 
 The stage prints each pin's lead against the mean arrival of the registers of
 its branch within 40 um (for a lane, of the whole link domain).

@@ -256,6 +256,13 @@ foreach inst [$block getInsts] {
   if {$x0 % $grid || $y0 % $grid} {
     lappend macro_faults "$name off the manufacturing grid"
   }
+  # Macros and blocks have their pins on M4 at multiples of the 48 nm
+  # track pitch from their origin, so they stand on that pitch for the
+  # router to reach the pins on the top's tracks
+  set m4_pitch [ord::microns_to_dbu 0.048]
+  if {[$inst getOrient] in {R0 MY} && $y0 % $m4_pitch} {
+    lappend macro_faults "$name off the M4 tracks (y [um $y0] um)"
+  }
   foreach other $boxes {
     if {[overlaps $box [lindex $other 1]]} {
       lappend macro_faults "$name overlaps [lindex $other 0]"

@@ -108,12 +108,109 @@ proc nearest_point {points pin_point target offset} {
   return $best
 }
 
-# Join each held-back pin to the net of its own branch whose arrival gives
-# the lead that the pin needs. The branch's buffers are 40 to 60 ps apart, so
-# a pin that joins the net ahead of its neighbours' last buffer leads them by
-# about that. The estimate's wire delay is corrected by what each join
-# measures, a few times over, and the join nearest the target is kept.
-set leaf_joins {fakeram_256x128 1 fakeram_256x64 1}
+# A buffer of the clock tree's flavour, placed at a point of the core and
+# driving a new clock net. The placement is legalized with the repairs below.
+proc clock_buffer {name size point} {
+  set master [$::db findMaster [format "BUFx%s_ASAP7_75t_%s" $size [lindex $::vt_flavors 0]]]
+  set inst [odb::dbInst_create $::block $master $name]
+  set site [ord::microns_to_dbu 0.054]
+  lassign $point x y
+  $inst setLocation [expr {($x / $site) * $site}] $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Points grouped greedily, each with the first group whose first member is
+# within a distance along the given axes
+proc group_points {points limit axes} {
+  set groups {}
+  foreach point $points {
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set first [lindex $groups $index 0]
+      set apart 0
+      foreach axis $axes {
+        incr apart [expr {abs([lindex $point $axis] - [lindex $first $axis])}]
+      }
+      if {$apart <= $limit} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $point]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $point]]
+    }
+  }
+  return $groups
+}
+
+# The SRAM clock pins of one gated clock get a tree of their own: a leaf
+# buffer between the two pins that face each other across a channel, a
+# channel buffer over a channel's leaves, and one driver over the channels,
+# so that each pin sits three even stages below the driver. Each stage is a
+# BUFx12: an SRAM's clock pin loads 25 fF, and a BUFx4 on two of them took
+# 113 ps with a 172 ps slew. The driver is
+# then joined like a block, at the point of its branch whose arrival, plus
+# the subtree's own delay, gives the pins their lead on the registers around
+# them. (Joined straight to the tree's nets, several SRAMs loaded one net
+# and trailed their registers by up to 92 ps, runs/r06.)
+proc sram_subtree {root_name pins} {
+  set leaves {}
+  foreach entry $pins {
+    lassign $entry iterm local lead
+    lappend leaves [list {*}[iterm_location $iterm] $iterm]
+  }
+  set reach [ord::microns_to_dbu 24.0]
+  set channel_points {}
+  set index 0
+  foreach cluster [group_points $leaves $reach {0 1}] {
+    set leaf [clock_buffer sram_clk_leaf_${root_name}_$index 12 [centroid $cluster]]
+    foreach point $cluster {
+      [lindex $point 2] connect [[$leaf findITerm Y] getNet]
+    }
+    lappend channel_points [list {*}[centroid $cluster] $leaf]
+    incr index
+  }
+  set driver_points {}
+  set index 0
+  foreach column [group_points $channel_points $reach {0}] {
+    set column_buffer [clock_buffer sram_clk_channel_${root_name}_$index 12 [centroid $column]]
+    foreach point $column {
+      [[lindex $point 2] findITerm A] connect [[$column_buffer findITerm Y] getNet]
+    }
+    lappend driver_points [list {*}[centroid $column] $column_buffer]
+    incr index
+  }
+  set driver [clock_buffer sram_clk_driver_$root_name 12 [centroid $driver_points]]
+  foreach point $driver_points {
+    [[lindex $point 2] findITerm A] connect [[$driver findITerm Y] getNet]
+  }
+  set input [$driver findITerm A]
+  $input connect [$::block findNet $root_name]
+  return $input
+}
+
+# Join each held-back block pin, and each SRAM subtree's driver, to the net
+# of its own branch whose arrival gives the lead that the pins need. The
+# estimate's wire delay is corrected by what each join measures, a few times
+# over, and the join nearest the target is kept.
+set sram_masters {fakeram_256x128 1 fakeram_256x64 1}
+set sram_groups {}
 set branch_cache {}
 set joins {}
 set fixed_joins {}
@@ -140,16 +237,9 @@ while {[gets $channel line] >= 0} {
   set target [expr {$local - $lead}]
   set name [iterm_pin_name $iterm]
 
-  # Join an SRAM to the net ahead of the leaf buffer nearest to it
-  if {[dict exists $leaf_joins $master_name]} {
-    set nearest ""
-    foreach point $leaf_inputs {
-      set length [distance [lindex $point 1] $pin_point]
-      if {$nearest eq "" || $length < [lindex $nearest 0]} {
-        set nearest [list $length [lindex $point 0]]
-      }
-    }
-    $iterm connect [lindex $nearest 1]
+  # Gather the SRAMs of each gated clock for a subtree of their own
+  if {[dict exists $sram_masters $master_name]} {
+    dict lappend sram_groups $root_name [list $iterm $local $lead]
     lappend fixed_joins [list $iterm $local $lead]
     continue
   }
@@ -161,9 +251,40 @@ while {[gets $channel line] >= 0} {
   dict set estimates $name $estimate
 }
 close $channel
+
+# Build the SRAM subtrees, measure each one's delay from its driver's input
+# to its pins, and join the driver where the pins get their mean lead
+set drivers {}
+dict for {root_name pins} $sram_groups {
+  dict set drivers $root_name [sram_subtree $root_name $pins]
+}
+estimate_parasitics -placement
+dict for {root_name input} $drivers {
+  set input_name [iterm_pin_name $input]
+  set input_arrival [clock_arrival [sta_pin $input_name]]
+  set delay 0.0
+  set target 0.0
+  set pins [dict get $sram_groups $root_name]
+  foreach entry $pins {
+    lassign $entry iterm local lead
+    set delay [expr {$delay + [clock_arrival [sta_pin [iterm_pin_name $iterm]]] - $input_arrival}]
+    set target [expr {$target + $local - $lead}]
+  }
+  set delay [expr {$delay / [llength $pins]}]
+  set target [expr {$target / [llength $pins] - $delay}]
+  puts [format "SRAM subtree of %s: %d pins, %.1f ps from the driver's input, which should see %.1f ps" \
+    $root_name [llength $pins] $delay $target]
+  lassign [dict get $branch_cache $root_name] points registers leaf_inputs
+  set pin_point [iterm_location $input]
+  lassign [nearest_point $points $pin_point $target 0.0] source estimate
+  $input disconnect
+  $input connect $source
+  lappend joins [list $input $points $pin_point "" "" $target]
+  dict set estimates $input_name $estimate
+}
 estimate_parasitics -placement
 
-set join_passes 4
+set join_passes 6
 set join_tolerance_ps 8
 set tried {}
 set moved 0
@@ -220,7 +341,7 @@ foreach entry $joins {
   }
 }
 estimate_parasitics -placement
-puts "Clock joins: [llength $fixed_joins] SRAMs ahead of their leaf buffer, [llength $joins] blocks in $moved moves"
+puts "Clock joins: [llength $fixed_joins] SRAMs in [dict size $sram_groups] subtrees, [llength $joins] blocks and subtree drivers in $moved moves"
 
 # Report each pin's lead on its neighbouring registers
 puts "Clock leads of macros and blocks (ps, slow corner):"
@@ -231,6 +352,7 @@ foreach entry [concat $joins $fixed_joins] {
   } else {
     lassign $entry iterm points pin_point local lead
   }
+  if {$local eq ""} continue
   set name [iterm_pin_name $iterm]
   set arrival [clock_arrival [sta_pin $name]]
   puts [format "  %-48s %8.1f %8.1f %8.1f %8.1f" $name $local $arrival [expr {$local - $arrival}] $lead]

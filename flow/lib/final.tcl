@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-read_db $build_dir/routed.odb
+read_db $build_dir/routed_eco.odb
 
 # Fill the rows and tie the fillers to the supplies
 set fill_cells {}

@@ -14,37 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 file mkdir $build_dir/reports
 
-# Move each hardened block down onto a multiple of 2.16 um, the least common
-# multiple of the rows and the M4 tracks, so that its edge pins lie on the
-# tracks, and legalize the cells around it. A floorplan that placed the
-# blocks so already leaves them where they are.
-set block [ord::get_db_block]
-set block_grid [ord::microns_to_dbu 2.16]
-set moved_blocks 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $block_masters} continue
-  lassign [$inst getOrigin] x y
-  set on_grid [expr {($y / $block_grid) * $block_grid}]
-  if {$on_grid == $y} continue
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setOrigin $x $on_grid
-  $inst setPlacementStatus $status
-  incr moved_blocks
-}
-if {$moved_blocks > 0} {
-  detailed_placement
-  pdngen -reset
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-  }
-  source flow/lib/pdn.tcl
-  global_connect
-  puts "Moved $moved_blocks blocks onto the track grid and rebuilt the grid"
-}
-
 # Route globally and keep a failing database for the congestion map
 pin_access
 if {[catch {

@@ -48,7 +48,12 @@ if {[llength $line_macros] != 16 || [llength $table_macros] != 2} {
 set db [ord::get_db]
 set place_width [um [[$db findMaster fakeram_256x128] getWidth]]
 set place_height [um [[$db findMaster fakeram_256x128] getHeight]]
-set array_top [snap [expr {$core_top - $north_strip}] $row_height]
+# Stand the macros on multiples of 2.16 um, the least common multiple of the
+# 0.27 um rows and the 0.048 um M4 tracks, like the lanes below: the macros'
+# M4 pins then lie on the top's tracks, which the detailed router needs to
+# reach them (off the tracks, it found no path to 64 of them in runs/r06)
+set block_grid 2.16
+set array_top [snap [expr {$core_top - $north_strip}] $block_grid]
 set array_right [snap [expr {$core_right - $east_strip}] $site_width]
 set array_left [expr {$array_right - $pairs * (2 * $place_width + $channel_width)}]
 set array_left [snap $array_left $site_width]
@@ -95,10 +100,8 @@ set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 set lane_x [snap [expr {$margin + 2.0}] $site_width]
 
-# Stand each lane on a multiple of 2.16 um, the least common multiple of the
-# 0.27 um rows and the 0.048 um M4 tracks, so that its edge pins lie on the
+# Stand each lane on the same 2.16 um grid, so that its edge pins lie on the
 # top's tracks
-set block_grid 2.16
 set lane_floor [expr {$keepout_height + 2.0}]
 set lane_ceiling [expr {$core_top - 2.0}]
 set lane_channel 8.0

@@ -1,4 +1,5 @@
-# Globally placed top with a square outline and a turned macro
+# Globally placed top with a square outline, a turned macro and a macro
+# off the M4 tracks
 
 read_db build/lyrebird_dprx/global_place.odb
 set block [ord::get_db_block]
@@ -12,6 +13,17 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     $inst setPlacementStatus PLACED
     $inst setOrient R90
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# Lift the last SRAM by 6 nm, off its M4 tracks
+foreach inst [lreverse [$block getInsts]] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lassign [$inst getOrigin] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrigin $x [expr {$y + 6}]
     $inst setPlacementStatus FIRM
     break
   }
