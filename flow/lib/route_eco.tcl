@@ -15,8 +15,8 @@ file mkdir $build_dir/reports
 # uncertainty
 set eco_hold_margin_ps 5
 
-# Repair on the extracted wires, then legalize the new and changed cells,
-# take the wires off every net that touches them and route those again
+# Repair on the extracted wires, then legalize the new and changed cells
+# and route the level again
 proc route_eco {} {
   global build_dir eco_hold_margin_ps route_iterations
   set block [ord::get_db_block]
@@ -45,24 +45,27 @@ proc route_eco {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
+  # Detailed routing has no incremental mode on a routed database: given
+  # the existing wires it routes every guide again on top of them. So the
+  # wires of every signal net come off and the level is routed again, on
+  # the guides that incremental global routing keeps for the unchanged
+  # nets and makes for the changed ones.
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr nets
     }
   }
-  global_route -end_incremental
+  # A few overflowing edges are left to detailed routing, which reports
+  # any that it cannot settle and fails the stage on an unrouted net
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion_eco.rpt
   global_connect
   check_placement -verbose
-  puts "ECO: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+  puts "ECO: [llength $changed] cells new or changed, $nets nets to route again"
 
   detailed_route \
     -output_drc $build_dir/reports/eco_route_drc.rpt \
@@ -77,7 +80,13 @@ proc route_eco {} {
 # Time the chains too, as the earlier stages did
 time_shift_paths
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# Extraction rewrites the wires of the database in its own order, which
+# drops the line-end extensions of some M2 segments past their V1 vias
+# (3,322 V1.M2.EN.2 markers in the lane's GDS when a database saved after
+# extraction was streamed out). So a database is saved before extraction:
+# the routed one unchanged, or the repaired one straight after routing.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_timing_summary
 report_hold_summary
@@ -87,12 +96,16 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: extracted worst setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "ECO: nothing to repair"
+  file copy -force $build_dir/routed.odb $build_dir/routed_eco.odb
+  puts "Saved $build_dir/routed_eco.odb (the routed database unchanged)"
 } else {
   route_eco
+  check_supply_connections
+  save_stage routed_eco
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   report_timing_summary
   report_hold_summary
   report_worst_paths 5
+  puts [format "ECO: extracted worst setup %.1f ps, hold %.1f ps after the repair" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-check_supply_connections
-save_stage routed_eco
