@@ -41,7 +41,11 @@ foreach entry $hung_pins {
 }
 puts "Clock tree: [llength $hung_pins] macro and block clock pins held back"
 
-# Build the trees on the register sinks
+# Build the trees on the register sinks. The long clock wires are buffered
+# inside the tree builder, ahead of its latency balancing: buffered after it,
+# the 110 um root wire of pix_clk took a buffer and 36 fF of wire on the
+# clock gates' branch only, which then reached the line buffer's registers
+# about 115 ps after the registers that feed them.
 set clock_buffers [lmap size $clock_buffer_sizes {format "BUFx%s_ASAP7_75t_%s" $size [lindex $vt_flavors 0]}]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -50,8 +54,8 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none \
-  -dont_use_dummy_load
-repair_clock_nets
+  -dont_use_dummy_load \
+  -repair_clock_nets
 
 # Keep the tree and the list of held-back pins for the join stage
 set channel [open $build_dir/clock_joins.txt w]

@@ -97,6 +97,7 @@ puts [format "ECO: extracted worst setup %.1f ps, hold %.1f ps" $setup_before $h
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "ECO: nothing to repair"
   file copy -force $build_dir/routed.odb $build_dir/routed_eco.odb
+  file mtime $build_dir/routed_eco.odb [clock seconds]
   puts "Saved $build_dir/routed_eco.odb (the routed database unchanged)"
 } else {
   route_eco

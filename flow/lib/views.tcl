@@ -37,6 +37,9 @@ puts "Wrote $views_dir/${design}_$corner.lib"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   file copy -force $build_dir/scan_chains.txt $views_dir/$design.chains
+  # file copy keeps the source's date, which would leave the view older
+  # than its stamp and make every build write the views again
+  file mtime $views_dir/$design.chains [clock seconds]
   set latency [mean_register_latency [get_name [lindex [all_clocks] 0]]]
   set channel [open $views_dir/$design.latency w]
   puts $channel [format %.1f $latency]
