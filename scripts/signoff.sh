@@ -1,51 +1,78 @@
 #!/usr/bin/env bash
 # Full sign-off run of every level
+#
+# The lane is built first. Its sign-off then runs beside the top's build,
+# and the top's sign-off beside the own checks, since neither pair shares
+# a file that the other writes. Only one make runs at a time.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs="${NUM_THREADS:-8}"
+side_jobs=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
 summary=build/signoff_summary.txt
-mkdir -p build
+logs=build/signoff_logs
+mkdir -p "$logs"
 : > "$summary"
-failed=0
+names=()
 
-# Run one item and note its verdict
+# Run one item into its log and write its verdict line
 item() {
   local name="$1"
   shift
-  local start log
+  local start verdict line
   start=$(date +%s)
-  log="build/signoff_logs/$name.log"
-  mkdir -p build/signoff_logs
   echo "== $name: $*"
-  if "$@" > "$log" 2>&1; then
+  if "$@" > "$logs/$name.log" 2>&1; then
     verdict=passed
   else
     verdict=FAILED
-    failed=$((failed + 1))
   fi
-  local line
-  line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
-  printf '%-16s %-7s %5d s  %s\n' "$name" "$verdict" "$(( $(date +%s) - start ))" "$line" | tee -a "$summary"
-  tail -n 5 "$log" | sed 's/^/   | /'
+  line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$name.log" | tail -n 1)
+  printf '%-16s %-7s %5d s  %s\n' "$name" "$verdict" "$(( $(date +%s) - start ))" "$line" \
+    > "$logs/$name.verdict"
+  echo "== $name: $verdict"
 }
 
-# Build the lane, its views and the top to GDS
-item lane_flow make LEVEL=dprx_lane NUM_THREADS="$jobs" gds lane-views
-item lane_signoff signoff run signoff/dprx_lane.toml -j "$jobs"
-item top_flow make LEVEL=lyrebird_dprx NUM_THREADS="$jobs" gds image
-item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs"
+# Note the items in the order of the summary and clear old verdicts
+for name in lane_flow lane_signoff top_flow top_signoff flat_timing scan_shift \
+    four_state bist_stuck targets_lane targets_top targets_all; do
+  names+=("$name")
+  rm -f "$logs/$name.verdict"
+done
 
-# Run the own checks on the final databases and netlists
+# The lane to GDS and its views
+item lane_flow make LEVEL=dprx_lane NUM_THREADS="$jobs" gds lane-views
+
+# The lane's sign-off beside the top's build
+item lane_signoff signoff run signoff/dprx_lane.toml -j "$side_jobs" &
+item top_flow make LEVEL=lyrebird_dprx NUM_THREADS="$jobs" gds image
+wait
+
+# The top's sign-off beside the own checks on the final databases and netlists
+item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs" &
 item flat_timing make flat-timing
 item scan_shift make scan-shift
-item four_state tests/four_state/run.sh --work build/signoff_logs/four_state
+item four_state tests/four_state/run.sh --work "$logs/four_state"
 item bist_stuck tests/bist_stuck/run.sh
 item targets_lane make LEVEL=dprx_lane check-final
 item targets_top make LEVEL=lyrebird_dprx check-final
 item targets_all make check-targets
+wait
 
+# An item without a verdict counts as failed
+failed=0
+for name in "${names[@]}"; do
+  if [ -f "$logs/$name.verdict" ]; then
+    cat "$logs/$name.verdict" >> "$summary"
+  else
+    printf '%-16s %-7s %5s    no verdict\n' "$name" FAILED - >> "$summary"
+  fi
+  if ! grep -q ' passed ' "$logs/$name.verdict" 2>/dev/null; then
+    failed=$((failed + 1))
+    tail -n 5 "$logs/$name.log" 2>/dev/null | sed "s/^/   | $name: /"
+  fi
+done
 echo "Summary (also in $summary):"
 cat "$summary"
 echo "$failed items failed"

@@ -81,7 +81,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane and then the top, and the own checks below; it takes hours |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane (beside the top's build) and on the top (beside the own checks below), with a summary of verdicts in `build/signoff_summary.txt`; it takes hours |
 | `make flat-timing`, `scan-shift`, `check-targets` | flat timing across both levels, the scan shift simulation of every chain, and the targets that `signoff` does not measure, on the final netlists and databases |
 | `make flat-timing-case`, `scan-shift-case` | the same checks shown refusing a bad input |
 
