@@ -53,6 +53,13 @@ set place_height [um [[$db findMaster fakeram_256x128] getHeight]]
 # M4 pins then lie on the top's tracks, which the detailed router needs to
 # reach them (off the tracks, it found no path to 64 of them in runs/r06)
 set block_grid 2.16
+# Stacked macros stand apart. Each macro's lowest M4 pin lies 48 nm above
+# its bottom edge, and with the macros abutting, the wire into that pin came
+# within M4 spacing of the macro below: 12 markers that detailed routing
+# could not remove (runs/r07). The gaps are multiples of the M4 pitch, so
+# every macro stays on the tracks.
+set stack_gap 0.96
+set table_gap 0.48
 set array_top [snap [expr {$core_top - $north_strip}] $block_grid]
 set array_right [snap [expr {$core_right - $east_strip}] $site_width]
 set array_left [expr {$array_right - $pairs * (2 * $place_width + $channel_width)}]
@@ -71,9 +78,10 @@ for {set column 0} {$column < 2 * $pairs} {incr column} {
     set x [snap_up [expr {$x + $place_width + $channel_width}] $site_width]
   }
   set floor [expr {$column_x < $keepout_width ? $keepout_height : $margin}]
-  set count [expr {min(3, int(($array_top - $floor) / $place_height))}]
+  set count [expr {min(3, int(($array_top - $floor + $stack_gap) / ($place_height + $stack_gap)))}]
   for {set place 0} {$place < $count} {incr place} {
-    lappend places [list $column_x [expr {$array_top - ($place + 1) * $place_height}] $orient]
+    set y [expr {$array_top - ($place + 1) * $place_height - $place * $stack_gap}]
+    lappend places [list $column_x $y $orient]
   }
 }
 if {[llength $places] < 17} {
@@ -86,7 +94,7 @@ set table_place [lindex $places [expr {[llength $places] > 17 ? 2 : 1}]]
 set places [lreplace $places [lsearch -exact $places $table_place] [lsearch -exact $places $table_place]]
 lassign $table_place x y orient
 set table_height [um [[$db findMaster fakeram_256x64] getHeight]]
-foreach macro $table_macros offset [list $table_height 0] {
+foreach macro $table_macros offset [list [expr {$table_height + $table_gap}] 0] {
   place_fixed $macro $x [expr {$y + $offset}] $orient
 }
 foreach macro $line_macros place [lrange $places 0 15] {
