@@ -269,14 +269,19 @@ The macro array stands against the east edge below a north strip of about
 15 um. Macro columns are paired, one mirrored (MY) and one not (R0), so that
 both face one channel of about 16 um that holds their BIST selects, scan
 taps, write-data pipeline and first read-select level. A column of three
-256 x 128 macros is 252 um tall, more than the height above the keep-out, so
+256 x 128 macros is 253.92 um tall with its gaps, more than the height above
+the keep-out, so
 only the five eastern columns hold three places and the westmost column holds
 two and stands clear above the keep-out. The two 256 x 64 macros are stacked
 in the westmost column next to the line writer. Macro pins are on M4, so
-macros are never turned by 90 degrees. Macros and lanes stand on multiples of
-2.16 um, the least common multiple of the 0.27 um rows and the 0.048 um M4
-tracks, so that their M4 pins lie on the top's tracks, where the detailed
-router can reach them.
+macros are never turned by 90 degrees. The top of the macro array and the
+lanes stand on multiples of 2.16 um, the least common multiple of the 0.27 um
+rows and the 0.048 um M4 tracks, and every macro below stands on a multiple
+of 0.048 um, so that the M4 pins lie on the top's tracks, where the detailed
+router can reach them. Stacked macros stand 0.96 um apart, and the two
+256 x 64 macros 0.48 um apart: abutting, the wire into a macro's lowest M4
+pin, 48 nm above its bottom edge, comes within M4 spacing of the macro
+below.
 
 A strip of about 15 um along the east edge holds the last read-select level,
 the output registers and the pixel pins. The north strip holds the AHB slave,
@@ -330,7 +335,9 @@ Clock trees and routing
 The flow builds one tree for each clock port and for each clock gate's
 branch, from LVT buffers of drive 4, 8 and 12, with the registers clustered
 in groups of up to 20 within 50 um. Clock wires are estimated on M5 and
-routed on M4 to M7. The tree builder balances the registers alone. The 18
+routed on M4 to M7. The tree builder balances the registers alone, and
+buffers long clock wires itself before it balances the branches: a wire
+buffered after balancing would slow one branch only. The 18
 SRAM clock pins and the four lanes' clock pins are held off the tree while it
 is built, and are then joined to their own branch at a point that gives each
 its lead:
@@ -359,7 +366,12 @@ of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
 flat timing than alone. The flow times the scan chains at the functional
 clocks as well, with ``scan_en`` free and each scan input on its chain's
 clock, so that hold repair covers them. Setup is repaired again on the global
-route's estimate, before detailed routing.
+route's estimate, before detailed routing. After detailed routing the level
+is timed on extracted wires; if it misses setup or hold, it is repaired with
+a hold margin of 5 ps and routed again in full, since the detailed router
+has no incremental mode on a routed database. The database is saved before
+extraction, which rewrites the wires in an order that drops some M2
+line-end extensions.
 
 Signals are routed on M2 to M7, with a quarter of each layer kept free for
 the detailed router. M8 and M9 carry only the power grid. The via stacks

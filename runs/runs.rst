@@ -74,7 +74,35 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - not run
      - 5,988 (after the clock tree)
+   * - r07a
+     - ``91c8efc``
+     - top macros on the tracks, SRAM subtrees; detailed routing holds 12 markers
+     - +119.3 / -94.1 / +473.1
+     - -219.1
+     - -45.8 (491 endpoints)
+     - 0
+     - 12 (M4 spacing, stopped)
+     - 
+   * - r07b
+     - ``89c810f``
+     - clock wires buffered in the tree builder; top global route
+     - +119.0 / -20.1 / +471.2
+     - -20.1
+     - -26.9 (16 endpoints)
+     - 0
+     - not run
+     - 5,864
+   * - r07
+     - ``839e0a8``, signed off on ``349e8ee``
+     - lane rebuilt, ``SIGNOFF PASS`` in ``make signoff``
+     - lane +26.1 (sign-off)
+     - 0
+     - +12.8 (fast corner)
+     - 0
+     - 0 beyond a stock block's
+     - 596 (lane)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
-:doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`.
+:doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
+:doc:`r07_top_routed` (r07, r07a to r07c).

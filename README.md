@@ -23,31 +23,32 @@ straps. It is drawn from the database by `flow/lib/image.tcl` and
 The design is **not signed off**. The RTL is frozen at commit `5d5cd28`:
 a later RTL change needs a reason from a report, a review or a failing test.
 The lane partition is routed to GDS and gives `SIGNOFF PASS` in both of its
-modes at every corner (run r05). The top has its clock trees and is routed
-globally with no overflow (run r06), but misses pixel setup on a
-line-buffer read because the SRAM clock pins trail their registers, and its
-detailed routing stops on 64 pins of the six macros around the second
-channel. Its detailed routing, GDS and first full sign-off run are the next
-step. Every
-check that does not pass yet is listed with its reason in `signoff/pending`.
+modes at every corner (run r07, inside `make signoff`). The top now stands
+its macros on the M4 tracks, feeds the SRAM clock pins from subtrees of
+their own and routes globally with no overflow (run r07), but it has no
+routed database yet: its detailed routing held 12 M4 spacing markers where
+stacked macros abutted, and the floorplan that stands them apart is being
+built. Its GDS and first full sign-off run are the next step; `make
+signoff` has been started once and stopped at the top's build. Every check
+that does not pass yet is listed with its reason in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | routed, sign-off setup +25.6 ps, hold +11.5 ps | r05 |
-| Link clock, top | 1.000 ns | global route setup +162.5 ps, hold +10.0 ps | r06 |
-| Pixel clock | 0.9567 ns | global route setup -53.2 ps (1 endpoint), hold +4.4 ps | r06 |
-| AHB clock | 2.000 ns | global route setup +391.4 ps, hold +10.0 ps | r06 |
-| SRAM clock lead | 40 to 60 ps ahead of the registers | -92.2 to +14.7 ps | r06 |
-| Lane clock lead | the lane's tree latency, 102.2 ps | 76.1 to 105.6 ps | r06 |
+| Link clock, lane partition | 1.000 ns | routed, sign-off setup +26.1 ps, hold +12.8 ps | r07 |
+| Link clock, top | 1.000 ns | global route setup +119.0 ps, hold +5.5 ps | r07b |
+| Pixel clock | 0.9567 ns | global route setup -20.1 ps (1 endpoint), hold -26.9 ps (16 endpoints) | r07b |
+| AHB clock | 2.000 ns | global route setup +471.2 ps, hold +5.0 ps | r07b |
+| SRAM clock lead | 40 to 60 ps ahead of the registers | -15.0 to +45.4 ps | r07 |
+| Lane clock lead | the lane's tree latency, 102.3 ps | 72.6 to 103.9 ps | r07 |
 | Cells | about 50,000 | 54,187 at synthesis (top 37,523, lane 4,166 x 4) | r01, r04 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 54.1% after the clock tree (lane 57.0% of its core) | r06, r05 |
+| Utilization | 54% of the core less the keep-out | 53.9% after global routing (lane 57.0% of its core) | r07b, r07 |
 | Outline | 1.5 times taller than wide | 219.456 x 329.184 um | r04 |
 | Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9 | r04 |
 | SLVT share | at most 35% of cells | 2.1% (lane 2.7%) | r06, r05 |
 | Scan | 16 chains within 10%, one domain each | 520 to 542 flops (4.2%) | r04 |
-| Static IR drop | 2.5% top, 0.5% lane | lane 0.45%; top not run | r05 |
-| DRC, LVS | no error beyond a stock block's | lane clean; top not run | r05 |
+| Static IR drop | 2.5% top, 0.5% lane | lane passes (0.45% in r05); top not run | r07, r05 |
+| DRC, LVS | no error beyond a stock block's | lane clean; top not run | r07 |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes in RTL simulation; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
@@ -76,7 +77,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on extracted wires and, if it misses, repairs it and routes it again; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
 | `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
