@@ -85,9 +85,17 @@ First review
      - Swapping every flop for a scan flop put synchronizer first stages into
        chains.
      - moderate
-     - Synchronizer and reset-synchronizer stages stay out of the swap.
-     - Floorplan and scan check (only ``sync_stage`` flops unswapped);
-       crossings check on the scanned netlist
+     - Synchronizer and reset-synchronizer stages, both flops of each
+       ``sync_2ff``, stay out of the swap. Synthesis names a synchronizer's
+       second stage after the module's output ``q``, and up to run r07c the
+       swap missed those 60 flops. One of them, the pixel reset
+       synchronizer's output stage, fed a chain hop beside the reset tree,
+       and hold repair could not delay the hop (-51.3 ps after the clock
+       joins of r07c). The flow and the check now find these flops beside
+       the ``sync_stage1`` flop of the same instance.
+     - Floorplan and scan check (only synchronizer stages unswapped, and no
+       synchronizer stage a scan flop; seen failing on the 60 flops of run
+       r07c); crossings check on the scanned netlist
    * - R9
      - The kit's macro model ORs each write into the old word, so March C-
        fails and reused slots read back ORed lines. Idle cycles return

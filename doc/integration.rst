@@ -42,8 +42,9 @@ Each chain stays in one clock domain. The lane partitions' own chains (two per
 lane, 349 and 350 flops) are joined into the link-domain chains. ASAP7's scan
 flop has only an inverted output, so the data inverts at every flop, and a
 chain with an odd number of flops gives its data out inverted. The
-flow keeps synchronizer stages out of the swap, so 60 flops of the top are not
-scanned and no chain passes through or ends on a first synchronizer stage.
+flow keeps both stages of every synchronizer out of the swap, so 120 flops of
+the top are not scanned and no chain passes through or ends on a
+synchronizer stage. Builds up to run r07c scanned the 60 second stages.
 
 Memory BIST
 -----------

@@ -276,24 +276,54 @@ if {[llength $macro_faults] > 0} {
   pass "[llength $boxes] macros R0 or MY, fixed, inside the core and apart"
 }
 
-# Scan swap: only synchronizer stages stay plain
+# Scan swap: only synchronizer stages stay plain, and no synchronizer stage
+# is a scan flop (design review R8). A synchronizer's second stage carries
+# the name of its module's output q, beside a sync_stage1 of the same
+# instance.
 puts "Scan flops"
+set sync_prefixes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.sync_stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName] -> prefix]} {
+    dict set sync_prefixes $prefix 1
+  }
+}
+proc synchronizer_stage {name} {
+  global sync_prefixes
+  if {[string match {*sync_stage*} $name]} {
+    return 1
+  }
+  return [expr {[regexp {^(.*)\.q(\\?\[[0-9]+\\?\])?\$} $name -> prefix] &&
+    [dict exists $sync_prefixes $prefix]}]
+}
 set scan_flops 0
 set plain {}
+set scanned_syncs {}
+set sync_stages 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set sync [synchronizer_stage $name]
   if {[string match SDFH* $master]} {
     incr scan_flops
-  } elseif {[string match DFF* $master] && ![string match {*sync_stage*} [$inst getName]]} {
-    lappend plain [$inst getName]
+    if {$sync} {
+      lappend scanned_syncs $name
+    }
+  } elseif {[string match DFF* $master]} {
+    if {$sync} {
+      incr sync_stages
+    } else {
+      lappend plain $name
+    }
   }
 }
 if {[llength $plain] > 0} {
   fail "[llength $plain] flops outside synchronizers are not scan flops, first [lrange $plain 0 4]"
+} elseif {[llength $scanned_syncs] > 0} {
+  fail "[llength $scanned_syncs] synchronizer stages are scan flops, first [lrange $scanned_syncs 0 4]"
 } elseif {$scan_flops == 0} {
   fail "no scan flops"
 } else {
-  pass "$scan_flops scan flops, every other flop a synchronizer stage"
+  pass "$scan_flops scan flops and $sync_stages plain synchronizer stages"
 }
 
 # The clock port that a clock pin's net comes from, through buffers,

@@ -156,9 +156,25 @@ proc scan_twin {master_name} {
   return SDFHx${drive}_ASAP7_75t_$flavor
 }
 
-# Synchronizer stages stay out of the chains.
+# Synchronizer stages stay out of the chains: both flops of each sync_2ff.
+# Synthesis names the second stage after the module's output, so a flop
+# named <instance>.q of an instance that also holds <instance>.sync_stage1
+# is one too.
 proc is_synchronizer {inst} {
-  return [string match {*sync_stage*} [$inst getName]]
+  set name [$inst getName]
+  if {[string match {*sync_stage*} $name]} {
+    return 1
+  }
+  if {![info exists ::synchronizer_prefixes]} {
+    set ::synchronizer_prefixes {}
+    foreach other [$::block getInsts] {
+      if {[regexp {^(.*)\.sync_stage1(\\?\[[0-9]+\\?\])?\$} [$other getName] -> prefix]} {
+        dict set ::synchronizer_prefixes $prefix 1
+      }
+    }
+  }
+  return [expr {[regexp {^(.*)\.q(\\?\[[0-9]+\\?\])?\$} $name -> prefix] &&
+    [dict exists $::synchronizer_prefixes $prefix]}]
 }
 
 proc scan_swap_growth {} {
