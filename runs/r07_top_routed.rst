@@ -62,7 +62,7 @@ below, so they were not kept.
    * - Pins
      - Target
      - r06, joins to leaf nets
-     - r07, subtrees
+     - r07a, subtrees
    * - four lanes
      - 102.3
      - 76.1 to 105.6
@@ -81,7 +81,7 @@ line buffer's gated clock reaches its registers 186 to 215 ps after the
 clock gate, so the driver would have to be fed at or above the gate's output
 to give a 50 ps lead. Three stages of BUFx12 cannot be made faster than the
 registers' own tree by 50 ps at this load, so the SRAM lead stays a listed
-miss (``signoff/pending``, row ``sram_clock_lead``).
+miss (``signoff/pending``, row ``lyrebird_dprx:clocks``).
 
 ECO stage on the routed database
 --------------------------------
@@ -222,9 +222,13 @@ The leaf's 20 sinks stand in the channel at x = 177 um from y = 93 to
 147 um, a cluster 54 um tall with 12.7 fF of wire, while the other leaves
 of that tree take 28 to 38 ps at the fast corner. The one pixel setup miss
 (-20.1 ps on ``u_reader.word_data[105]``) is a line-buffer read. The
-top's sink clusters may be 50 um across (``clock_cluster_diameter``). Why
-the hold repair stops there, and whether smaller clusters cure the slow
-leaves in the channels, has not been tried yet.
+top's sink clusters may be 50 um across (``clock_cluster_diameter``).
+Why the hold repair stops on that path is not known yet. Whether smaller
+clusters cure the slow leaves in the channels was tried once: with clusters
+at most 25 um across, built on r07c's placement in a folder of its own (four threads, the 60
+scanned synchronizer stages below still in), global routing ended its
+repair at pixel setup -67.1 ps (2 endpoints) and hold -56.5 ps (189
+endpoints), worse than with 50 um, so the diameter stays 50 um.
 
 Detailed routing of the top
 ---------------------------------------
@@ -251,9 +255,78 @@ the M4 pitch. r07b's detailed routing, on the same floorplan, was stopped
 at its start, and the top was rebuilt from the floorplan with the gaps
 (r07c).
 
+Synchronizer stages in the chains
+---------------------------------
+
+After the clock joins of r07c, pixel hold stood at -51.3 ps (44 endpoints)
+on the placement estimate, and the hold repair stopped after 20 buffers
+(``[WARNING RSZ-0064]``). The worst path:
+
+::
+
+  Startpoint: u_pix_rst_sync.q$_DFF_P_
+  Endpoint: u_line_buffer.gen_bank[11].u_sram.check_expect$_SDFF_PN0_
+     1    0.5   21.5   61.8  387.7 v u_pix_rst_sync.q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2    2.7   21.4   35.7  423.4 v hold8633/Y (BUFx2_ASAP7_75t_R)
+                21.4    0.2  423.6 v u_line_buffer.gen_bank[11].u_sram.check_expect$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+                             -51.3   slack (VIOLATED)
+
+``u_pix_rst_sync.q$_DFF_P_`` is the second stage of the pixel reset
+synchronizer, which synthesis names after the module's output ``q``. The
+scan swap looked for ``sync_stage`` in a flop's name, so it had scanned the
+second stage of all 60 two-flop synchronizers of the top, against review
+finding R8, and the floorplan check, which only asked that every plain flop
+be a synchronizer stage, passed them. Here the stage's output drives the
+pixel reset tree, whose paths to the clock gates' enables have 18.8 ps of
+setup slack, and the chain hop to the next flop on the same net, so the
+repair could not delay the hop. The swap and the check now take a flop
+named ``<instance>.q`` beside an ``<instance>.sync_stage1`` as a
+synchronizer stage, and the check fails on a synchronizer stage that is a
+scan flop:
+
+::
+
+  FAIL: 60 synchronizer stages are scan flops, first {u_ahb_rst_sync.q$_DFF_P_} {u_cdc_ahb_rst_link.q$_DFF_P_} ...
+
+Rebuilt to global placement on ``2d8763d`` (floorplan and global placement
+at four threads, in a folder of their own), the top keeps 120 synchronizer
+stages plain and passes: ``ok: 5668 scan flops and 120 plain synchronizer
+stages``, ``ok: 16 chains of 514 to 540 flops, one clock each``. r07c
+itself was built before this change and still scans the 60 stages.
+
 r07c
 ----
 
-The floorplan with the stacked macros apart was being built to detailed
-routing when this record was written; its results follow here when it has
-run.
+r07c was built on ``2f75c36``, before the synchronizer change above, from
+the floorplan with the stacked macros apart. Its global routing needed 12
+extra iterations to end with no overflow (13.6% of the M2 to M7 resources
+used) and took 89 minutes with its repair.
+
+.. list-table:: r07c at global route, slow-corner setup and hold over both corners (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Before repair
+     - After repair
+   * - ``link_clk`` setup / hold
+     - +120.2 / +1.0
+     - +115.7 / +3.4
+   * - ``pix_clk`` setup / hold
+     - -58.6 (9 endpoints) / -117.3 (55)
+     - -1.0 (1) / -36.9 (17)
+   * - ``ahb_hclk`` setup / hold
+     - +450.6 / +5.6
+     - +448.1 / +8.6
+
+The worst pixel hold paths are the chain hops behind the scanned
+synchronizer stages described above. After its clock joins the SRAM clock
+pins led their registers by -21.1 to +31.7 ps and the lanes' by 76.2 to
+105.8 ps. The top holds 51,008 cells besides the
+lanes and macros, taps included (5,863.6 um2, SLVT 2.1%), at 53.9% of the core less the
+keep-out. Its detailed routing was started and stopped after a few minutes
+with the session's other runs, so whether the gaps remove the 12 markers is
+not known yet. The README's picture is r07c after global routing.
+
+What this record leaves open: the top's detailed routing, route_eco, GDS
+and sign-off on a build with the synchronizer change; the SRAM clock lead;
+the slow leaves of the line buffer's tree in the channels.

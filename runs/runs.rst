@@ -101,6 +101,15 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - 0 beyond a stock block's
      - 596 (lane)
+   * - r07c
+     - ``2f75c36``
+     - stacked macros apart; top global route, detailed routing stopped
+     - +115.7 / -1.0 / +448.1
+     - -1.0
+     - -36.9 (17 endpoints)
+     - 0
+     - not run
+     - 5,864
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,

@@ -11,42 +11,45 @@ hardened once and placed four times.
 
 <img src="runs/top_global_route.png" width="260" alt="Top level after global routing">
 
-The picture shows the top after its clock trees and global routing (run r06):
-the four lane partitions along the west edge above the keep-out (red), the
-line-buffer and replay-table macros against the east edge, the flops (green)
-and other cells (grey) in the channels and strips, and the M8 and M9 power
-straps. It is drawn from the database by `flow/lib/image.tcl` and
-`flow/lib/image.py`.
+The picture shows the top after its clock trees and global routing (run
+r07c): the four lane partitions along the west edge above the keep-out
+(red), the line-buffer and replay-table macros against the east edge, stacked
+with a small gap between them, the flops (green) and other cells (grey) in
+the channels and strips, and the M8 and M9 power straps. It is drawn from the
+database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `5d5cd28`:
 a later RTL change needs a reason from a report, a review or a failing test.
 The lane partition is routed to GDS and gives `SIGNOFF PASS` in both of its
-modes at every corner (run r07, inside `make signoff`). The top now stands
-its macros on the M4 tracks, feeds the SRAM clock pins from subtrees of
-their own and routes globally with no overflow (run r07), but it has no
-routed database yet: its detailed routing held 12 M4 spacing markers where
-stacked macros abutted, and the floorplan that stands them apart is being
-built. Its GDS and first full sign-off run are the next step; `make
-signoff` has been started once and stopped at the top's build. Every check
-that does not pass yet is listed with its reason in `signoff/pending`.
+modes at every corner (run r07, inside `make signoff`). The top stands its
+macros on the M4 tracks and apart from each other, feeds the SRAM clock pins
+from subtrees of their own and routes globally with no overflow (run r07c),
+but it has no routed database yet. Its last detailed routing, on abutting
+macros, held 12 M4 spacing markers between them (r07a), and the build with
+the macros apart was stopped at the start of detailed routing. That build
+also still scanned the 60 second stages of the synchronizers, which the flow
+now keeps plain. Detailed routing, GDS and the first full sign-off run of
+the top are the next step. `make signoff` has been started once and stopped
+at the top's build. Every check that does not pass yet is listed with its
+reason in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Link clock, lane partition | 1.000 ns | routed, sign-off setup +26.1 ps, hold +12.8 ps | r07 |
-| Link clock, top | 1.000 ns | global route setup +119.0 ps, hold +5.5 ps | r07b |
-| Pixel clock | 0.9567 ns | global route setup -20.1 ps (1 endpoint), hold -26.9 ps (16 endpoints) | r07b |
-| AHB clock | 2.000 ns | global route setup +471.2 ps, hold +5.0 ps | r07b |
-| SRAM clock lead | 40 to 60 ps ahead of the registers | -15.0 to +45.4 ps | r07 |
-| Lane clock lead | the lane's tree latency, 102.3 ps | 72.6 to 103.9 ps | r07 |
+| Link clock, top | 1.000 ns | global route setup +115.7 ps, hold +3.4 ps | r07c |
+| Pixel clock | 0.9567 ns | global route setup -1.0 ps (1 endpoint), hold -36.9 ps (17 endpoints, behind scanned synchronizer stages) | r07c |
+| AHB clock | 2.000 ns | global route setup +448.1 ps, hold +8.6 ps | r07c |
+| SRAM clock lead | 40 to 60 ps ahead of the registers | -21.1 to +31.7 ps (r07a: -15.0 to +45.4 ps) | r07c |
+| Lane clock lead | the lane's tree latency, 102.3 ps | 76.2 to 105.8 ps | r07c |
 | Cells | about 50,000 | 54,187 at synthesis (top 37,523, lane 4,166 x 4) | r01, r04 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.9% after global routing (lane 57.0% of its core) | r07b, r07 |
+| Utilization | 54% of the core less the keep-out | 53.9% after global routing (lane 57.0% of its core) | r07c, r07 |
 | Outline | 1.5 times taller than wide | 219.456 x 329.184 um | r04 |
 | Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9 | r04 |
-| SLVT share | at most 35% of cells | 2.1% (lane 2.7%) | r06, r05 |
-| Scan | 16 chains within 10%, one domain each | 520 to 542 flops (4.2%) | r04 |
+| SLVT share | at most 35% of cells | 2.1% (lane 2.7%) | r07c, r05 |
+| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 514 to 540 flops (5.1%), 120 synchronizer stages plain, at global placement | r07 (`2d8763d`) |
 | Static IR drop | 2.5% top, 0.5% lane | lane passes (0.45% in r05); top not run | r07, r05 |
 | DRC, LVS | no error beyond a stock block's | lane clean; top not run | r07 |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
