@@ -323,8 +323,8 @@ synchronizer stages described above. After its clock joins the SRAM clock
 pins led their registers by -21.1 to +31.7 ps and the lanes' by 76.2 to
 105.8 ps. The top holds 51,008 cells besides the
 lanes and macros, taps included (5,863.6 um2, SLVT 2.1%), at 53.9% of the core less the
-keep-out. Its detailed routing was started and stopped after a few minutes
-with the session's other runs, so whether the gaps remove the 12 markers is
+keep-out. Its detailed routing was started and stopped after two minutes,
+with the other runs of the day, so whether the gaps remove the 12 markers is
 not known yet. The README's picture is r07c after global routing.
 
 What this record leaves open: the top's detailed routing, route_eco, GDS
