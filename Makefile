@@ -230,14 +230,21 @@ flat-timing-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
 check-targets: build/$(TOP)/final.odb build/$(LANE)/final.odb
 	openroad -exit -no_init scripts/check_targets.tcl
 
-# Show the check refusing a top with a square outline and a turned macro
+# Show the check refusing a top with a square outline, a turned macro, a
+# macro off the M4 tracks and a wire in the keep-out, each by its own fault
 check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tcl
+	mkdir -p build/$(TOP)/logs
 	openroad -exit -no_init tests/cases/wrong_outline.tcl
-	if LEVEL=$(TOP) CHECK_DB=build/$(TOP)/wrong_outline.odb openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	if LEVEL=$(TOP) CHECK_DB=build/$(TOP)/wrong_outline.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > build/$(TOP)/logs/check_floorplan_case.log 2>&1; then \
 	  echo "FAIL: the check passed a wrong outline"; exit 1; \
-	else \
-	  echo "PASS: the check refused the wrong outline"; \
 	fi
+	for fault in 'times taller than wide' 'turned R90' 'off the M4 tracks' 'keepout_wire wire'; do \
+	  if ! grep -q "FAIL: .*$$fault" build/$(TOP)/logs/check_floorplan_case.log; then \
+	    echo "FAIL: the check did not report '$$fault'"; exit 1; \
+	  fi; \
+	done
+	echo "PASS: the check refused the wrong outline, the turned macro, the macro off its tracks and the wire in the keep-out"
 
 # Continuous integration: the top through global placement, whose stage
 # fails on an unconstrained endpoint, a constraint that matches nothing, an

@@ -34,6 +34,44 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Whether a routed wire has a segment, via point or rectangle in a box.
+# dbWire getBBox returns a std::optional that Tcl cannot read, so the wire
+# is decoded: each path's consecutive points are its segment centre lines.
+# A junction starts a branch whose first segment is not seen; the detailed
+# router writes every segment as a path of its own, with no junction. A
+# patch rectangle lies within a few tens of nanometres of the point before
+# it, which is seen.
+proc wire_in_box {wire box} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      12 {
+        return 0
+      }
+      4 - 5 {
+        lassign [$decoder getPoint] x y
+        if {$previous eq ""} {
+          set segment [list $x $y $x $y]
+        } else {
+          lassign $previous px py
+          set segment [list [expr {min($x, $px)}] [expr {min($y, $py)}] \
+            [expr {max($x, $px)}] [expr {max($y, $py)}]]
+        }
+        if {[overlaps $segment $box]} {
+          return 1
+        }
+        set previous [list $x $y]
+      }
+      0 - 1 - 2 - 3 {
+        set previous ""
+      }
+    }
+  }
+}
+
 # Targets of each level: port sides, keep-out as fractions of the outline
 # (a third of the width by a quarter of the height), utilization over the
 # core less the keep-out, chains and supply layers
@@ -145,7 +183,7 @@ if {$keepout ne ""} {
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [box_list [$wire getBBox]] $keepout_box]} {
+    if {$wire ne "NULL" && [wire_in_box $wire $keepout_box]} {
       lappend intruders "[$net getName] wire"
     }
   }

@@ -1,5 +1,5 @@
-# Globally placed top with a square outline, a turned macro and a macro
-# off the M4 tracks
+# Globally placed top with a square outline, a turned macro, a macro off
+# the M4 tracks and an M2 wire across the keep-out
 
 read_db build/lyrebird_dprx/global_place.odb
 set block [ord::get_db_block]
@@ -27,6 +27,22 @@ foreach inst [lreverse [$block getInsts]] {
     $inst setPlacementStatus FIRM
     break
   }
+}
+
+# Draw a 10 um M2 wire through the middle of the hard placement blockage
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [odb::dbNet_create $block keepout_wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [[[ord::get_db] getTech] findLayer M2] ROUTED
+  $encoder addPoint [expr {$x - [ord::microns_to_dbu 5]}] $y
+  $encoder addPoint [expr {$x + [ord::microns_to_dbu 5]}] $y
+  $encoder end
+  break
 }
 
 write_db build/lyrebird_dprx/wrong_outline.odb
