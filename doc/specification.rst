@@ -367,11 +367,16 @@ flat timing than alone. The flow times the scan chains at the functional
 clocks as well, with ``scan_en`` free and each scan input on its chain's
 clock, so that hold repair covers them. Setup is repaired again on the global
 route's estimate, before detailed routing. After detailed routing the level
-is timed on extracted wires; if it misses setup or hold, it is repaired with
-a hold margin of 5 ps and routed again in full, since the detailed router
-has no incremental mode on a routed database. The database is saved before
-extraction, which rewrites the wires in an order that drops some M2
-line-end extensions.
+is timed on extracted wires, read back from a written SPEF file, since the
+timer does not see the extraction otherwise (run r08). The test controls
+``test_mode`` and ``mbist_en`` are freed from their case analysis there, so
+that their nets are repaired for slew like any other. If the level misses
+slew, setup or hold, it is repaired with a hold margin of 5 ps; an endpoint
+that hold repair leaves gets delay buffers ahead of its pin, as long as its
+setup slack is at least 50 ps. The level is then routed again in full, since
+the detailed router has no incremental mode on a routed database. The
+database is saved before extraction, which rewrites the wires in an order
+that drops some M2 line-end extensions.
 
 Signals are routed on M2 to M7, with a quarter of each layer kept free for
 the detailed router. M8 and M9 carry only the power grid. The via stacks

@@ -111,7 +111,17 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - not run
      - 5,864
 
+   * - r08
+     - ``1c72eee``
+     - both levels to GDS and sign-off in ``make signoff``; lane ``SIGNOFF PASS``, top open
+     - +171.2 / -23.5 / +388.2 (final stage; sign-off -23.5)
+     - -23.5
+     - -37.5 (76 endpoints, fast corner, shift mode)
+     - 0
+     - 0 violations (top and lane)
+     - 5,564.8 (sign-off, top)
+
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
-:doc:`r07_top_routed` (r07, r07a to r07c).
+:doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass`.

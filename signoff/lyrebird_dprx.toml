@@ -39,10 +39,19 @@ lib = { SS = "build/dprx_lane/views/dprx_lane_SS.lib", TT = "build/dprx_lane/vie
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in the scan flops and stitches the chains to scan_in and scan_out after placement"
+reason = "the flow swaps in the scan flops and stitches the chains to scan_in and scan_out after placement; each lane's two chain inputs are tied low in synthesis and joined to the top's link-domain chains by the stitch, so equivalence holds them low as synthesis does (the lanes' scan enable is low there too)"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+  "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+  "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the AHB slave takes a transfer on htrans[1] alone (NONSEQ and SEQ alike, IDLE and BUSY ignored), and no writable register field lies above bit 13"
 
 # Crossings
 [[crossing]]
@@ -65,7 +74,7 @@ reason = "request and acknowledge toggles of the handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_rst_sync.sync_stage2", "u_pix_rst_sync.sync_stage2", "u_ahb_rst_sync.sync_stage2"]
+from = ["u_link_rst_sync.q", "u_pix_rst_sync.q", "u_ahb_rst_sync.q"]
 to = ["u_cdc_*_rst_*.sync_stage1"]
 reason = "each domain's synchronized reset, shown to the other two domains through two flops"
 
@@ -88,5 +97,5 @@ reason = "FIFO words, read only where the synchronized write pointer shows them 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.held_data"]
-reason = "handshake data, held by the source and taken when the synchronized request toggles"
+from = ["u_cdc_*.src_held"]
+reason = "handshake data, held by the source and taken when the synchronized request toggles (synthesis names the holding register after the src_held port that it drives)"
