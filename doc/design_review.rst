@@ -95,7 +95,8 @@ First review
        the ``sync_stage1`` flop of the same instance.
      - Floorplan and scan check (only synchronizer stages unswapped, and no
        synchronizer stage a scan flop; seen failing on the 60 flops of run
-       r07c); crossings check on the scanned netlist
+       r07c); crossings check on the scanned netlist, which passes on the
+       final netlist of run r08b
    * - R9
      - The kit's macro model ORs each write into the old word, so March C-
        fails and reused slots read back ORed lines. Idle cycles return

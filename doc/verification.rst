@@ -137,5 +137,35 @@ Each own test was seen failing on a bad input: the four-state test with a
 module copy from ``tests/cases`` that leaves a flop unreset or a clock gate
 closed in reset, the stuck-bit test with a wrong expectation, the scan shift
 with a chain that bypasses one flop (``make scan-shift-case``), flat timing
-with a link clock of 700 ps (``make flat-timing-case``), and the target check
-with a chain list that makes one chain 610 flops long.
+with a link clock of 700 ps (``make flat-timing-case``), the target check
+with a chain list that makes one chain 610 flops long, and the floorplan
+check with a square outline, a turned macro, a macro off its M4 tracks and
+an M2 wire across the keep-out, each reported by name
+(``make check-floorplan-case``, in CI).
+
+On the final netlists and databases of run r08b, the scan shift passed all
+16 chains and the target check passed; flat timing failed on pixel hold
+(-18.3 ps, 5 endpoints, as sign-off reads it) and on link hold into lane 0
+from the PHY data ports (-4.4 ps, 6 endpoints), which sign-off, timing the
+lane from its views, does not show. Both stand in ``signoff/pending``.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw on the top (run r08b) met both bars, 26 of 30 and 18
+of 20 control mutants caught, but six mutants survived the bench. No test
+has yet been written for them; each is a known weakness of the bench:
+
+- ``dprx_line_writer.sv`` line 259: ``b_free`` stuck at 1 as the condition of
+  ``if (b_free)``, in the logic of ``write_word``.
+- ``lyrebird_dprx.sv`` line 745: ``parity_errors[0]`` stuck at 1 in
+  ``parity_errors != '0``, in the logic of ``pix_changes``.
+- ``dprx_secded_decode.sv`` line 64: ``parity_stage`` stuck at 1 in the
+  syndrome match, in the logic of ``corrected``.
+- ``dprx_pix_ctrl.sv`` line 91: ``!rst_n`` stuck at 1, in the logic of the
+  tracker clock gate's enable.
+- ``dprx_lane.sv`` line 219: ``u_deskew.flush[0]`` stuck at 0 in
+  ``!link_rst_n || flush``, in the logic of lane 0's ``skid_valid``
+  (control).
+- ``dprx_mbist.sv`` line 86: the value after ``if (start)`` inverted, in the
+  logic of ``done`` (control).

@@ -75,8 +75,11 @@ simulation (24 of 25, the 25th being the pending row), size, placement,
 macros, grid, routing (no open, short or rule violation, 543,336 um of wire,
 477,896 vias), antenna, power (126.7 mW on the workload at the typical
 corner, of which 111.6 mW the SRAM macros), static drop (VDD 1.41%, VSS
-1.48% against 2.5%), DRC (0 violations of 258 rules), LVS (0 shorts, 0 of
-43,250 nets open), corners, parasitics (every loaded net), SDC,
+1.48% against 2.5%), DRC (the deck's 258 rules on 146 of the die's 726
+windows, which sign-off samples: no violation, and 44,756 markers in 16
+rules that stock blocks break too, which it does not judge), LVS (the kit
+has no LVS deck; metal traced to the cells' pins: 0 shorts, 0 of 43,250 nets
+open), corners, parasitics (every loaded net), SDC,
 constrained, exceptions, levels (the lane's report says PASS) and goals
 (2 pixels per cycle).
 
@@ -168,3 +171,83 @@ The register proof against the RTL
   under other bit names, and 104 ``sdp_data`` bits, the tracker's
   ``pair_a`` and ``pair_b`` and others are merged or recoded. This stays
   open (``signoff/pending``).
+
+r08b: the ECO stage again, on the written parasitics
+-----------------------------------------------------
+
+The ECO stage of ``a2ba570`` ran on r08's routed database in a folder of its
+own, with the command that ``make`` gives it (``openroad -exit -no_init
+-threads 8 flow/lib/route_eco.tcl``, ``LEVEL=lyrebird_dprx``), since r08's
+sign-off was still reading the build folder. Its database then took the
+place of r08's after ``make`` had rewritten the stage's digest for the new
+script, and ``make LEVEL=lyrebird_dprx gds image`` ran the final stage, the
+GDS and the picture. The lane's ECO stage ran again for the same script; on
+its written parasitics it read setup +26.0 ps and hold +11.9 ps, repaired
+nothing and kept its routed database, so its final stage did not run again.
+
+The stage took 41 minutes, 30 of them in detailed routing:
+
+::
+
+  ECO: extracted worst setup -16.9 ps, hold -32.5 ps
+  [INFO RSZ-0034] Found 73 slew violations.
+  [INFO RSZ-0038] Inserted 49 buffers in 73 nets.
+  [INFO RSZ-0046] Found 160 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 243 hold buffers.
+  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+  Hold buffers: round 1, 1 endpoints under 5 ps, 1 buffers
+  ECO: 316 cells new or changed, 43178 nets to route again
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO: extracted worst setup 33.3 ps, hold -18.0 ps after the repair
+
+Timed on the written SPEF, the routed top read setup -16.9 ps and hold
+-32.5 ps on 96 endpoints, against sign-off's -23.5 ps and -37.5 ps on 76 (the
+stage times the scan paths of every mode together, with ``test_mode`` and
+``mbist_en`` free), where it had read +121.3 ps and -38.0 ps before.
+After the repair and the new routing, the final stage reported setup link
++170.5 ps, pixel +33.3 ps, AHB +393.2 ps and hold link +5.2 ps, pixel -18.0
+ps (6 endpoints), AHB +7.9 ps; 51,385 cells in the top (5,886.2 um2), 53.9%
+utilization. Routing every net again moves the wires that the repair was
+sized for, so a few hold and slew misses come back; the stage makes one
+round.
+
+``signoff run --only electrical,clocks,slack`` on r08b:
+
+::
+
+  slack      hold/func/FF fail : -0.018278 ns (at least 0), u_line_buffer.gen_bank[12].u_sram.bist_addr_q[2]$_SDFF_PN0_/QN to u_line_buffer.gen_bank[12].u_sram.observe[14]$_DFF_P_/SI; 5 of 13844 endpoints miss, by 0.03883 ns in all
+  slack      hold/func/TT fail : -0.001356 ns (at least 0), ... 1 of 13844 endpoints miss
+  electrical slew/func/SS fail : 6 pins over; worst _47303_/C 0.3624 ns (at most 0.32), _47381_/C 0.3623 ns (at most 0.32)
+  electrical port_buffers fail : 1 ports meet logic with no buffer or pad between: mbist_en
+  clocks     port_skew/func/SS/pix_clk fail : 0.10161 ns (at most 0.047835), u_line_buffer.u_reader.pix_data[2]$_SDFF_PP0_/CLK at 0.4985, mean 0.3968; 61 of 64 port registers over
+  clocks     slew/func/TT fail : 112.9 ps (at most 60), u_tracker.gen_table[1].u_sram.bist_clear_q$_SDFF_PN0_/CLK; 3 of 5788 pins over
+
+Setup is met in every mode and corner. The shift and mbist modes give the
+same hold and slew figures as func.
+
+The own checks on r08b: flat timing read pixel hold -18.3 ps on 5 endpoints
+at the fast corner in every mode, as sign-off does, and link hold -4.4 ps on
+the six lane inputs from ``phy_rx_data`` at the fast corner (``FLAT TIMING
+FAIL: 3 of 10 sessions``); hold inside each lane was within 0.2 ps of the
+lane alone. The scan shift simulation passed all 16 chains, and the targets
+passed (57,884 standard cells over all levels, 40,996 in the top; SLVT
+2.8%).
+
+The full sign-off run of r08b, with ``--record``:
+
+::
+
+  PASS  placement, size, design, structure, grid, equiv, crossings, bench, parasitics,
+        corners, coverage, lvs, macros, power, exceptions, constrained, sdc, routing,
+        gatesim, ir, mutants, drc, levels, goals, lock
+  OPEN  electrical   15 of 19 items passed
+  OPEN  slack        48 of 54 items passed
+  OPEN  clocks       24 of 33 items passed
+  OPEN  rtl          4 of 6 items passed
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=5583.3 wire_length_um=5.4101e+05 power_mw=126.65 period_ns=1 setup_slack_ns=0.033255 hold_slack_ns=-0.018278
+  SIGNOFF OPEN lyrebird_dprx (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The line above is condensed from the run's per-check lines. The mutant draw
+left six survivors, listed in the verification notes; the DRC deck sampled
+146 of 726 windows, as in r08.

@@ -119,9 +119,18 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - -37.5 (76 endpoints, fast corner, shift mode)
      - 0
      - 0 violations (top and lane)
-     - 5,564.8 (sign-off, top)
+     - 5,867.7 (final stage, top)
+   * - r08b
+     - ``a2ba570``
+     - ECO stage on r08's routed top, timed on its written parasitics
+     - +170.5 / +33.3 / +393.2 (final stage; sign-off setup met)
+     - 0
+     - -18.3 (5 endpoints, fast corner)
+     - 0
+     - 0 violations (router)
+     - 5,886.2 (final stage, top)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
-:doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass`.
+:doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b).

@@ -9,54 +9,60 @@ link sleep. It is implemented in the ASAP7 kit at a 1.0 GHz link clock with 18
 SRAM macros, memory BIST and scan, as a top level and a lane partition that is
 hardened once and placed four times.
 
-<img src="runs/top_global_route.png" width="260" alt="Top level after global routing">
+<img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the top after its clock trees and global routing (run
-r07c): the four lane partitions along the west edge above the keep-out
-(red), the line-buffer and replay-table macros against the east edge, stacked
-with a small gap between them, the flops (green) and other cells (grey) in
-the channels and strips, and the M8 and M9 power straps. It is drawn from the
-database by `flow/lib/image.tcl` and `flow/lib/image.py`.
+The picture shows the routed top (run r08b): the four lane partitions along
+the west edge above the keep-out (red), the line-buffer and replay-table
+macros against the east edge, stacked with a small gap between them, the
+flops (green) and other cells (grey) in the channels and strips, and the M8
+and M9 power straps. It is drawn from the final database by
+`flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `5d5cd28`:
 a later RTL change needs a reason from a report, a review or a failing test.
-The lane partition is routed to GDS and gives `SIGNOFF PASS` in both of its
-modes at every corner (run r07, inside `make signoff`). The top stands its
-macros on the M4 tracks and apart from each other, feeds the SRAM clock pins
-from subtrees of their own and routes globally with no overflow (run r07c),
-but it has no routed database yet. Its last detailed routing, on abutting
-macros, held 12 M4 spacing markers between them (r07a), and the build with
-the macros apart was stopped at the start of detailed routing. That build
-also still scanned the 60 second stages of the synchronizers, which the flow
-now keeps plain. Detailed routing, GDS and the first full sign-off run of
-the top are the next step. `make signoff` has been started once and stopped
-at the top's build. Every check that does not pass yet is listed with its
-reason in `signoff/pending`.
+
+Both levels are routed to GDS. `make signoff` ran once in full (run r08):
+the lane partition gives `SIGNOFF PASS` in both of its modes at every
+corner, and the top passes every check of `signoff` in all three modes
+(`func`, `shift`, `mbist`) at the slow, typical and fast corners but five:
+`rtl`, `slack`, `clocks`, `electrical` and `record`. After r08 the top's
+sign-off configuration was corrected (crossing names, unread AHB inputs,
+the lanes' stitched scan inputs) and its ECO stage now times the routed
+level on its written parasitics. The ECO stage was run again on r08's
+routed database (r08b): setup is met, pixel hold misses by 18.3 ps on 5
+endpoints at the fast corner, and 6 pins exceed the slew limit by up to
+42 ps. Its full sign-off run gives `SIGNOFF OPEN lyrebird_dprx: 25 passed;
+open: rtl, slack, clocks, electrical`, and wrote the top's row of
+`runs/signoff.csv`. Every open item stands with its figure and cause in
+`signoff/pending`; the closed and open targets are below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | routed, sign-off setup +26.1 ps, hold +12.8 ps | r07 |
-| Link clock, top | 1.000 ns | global route setup +115.7 ps, hold +3.4 ps | r07c |
-| Pixel clock | 0.9567 ns | global route setup -1.0 ps (1 endpoint), hold -36.9 ps (17 endpoints, behind scanned synchronizer stages) | r07c |
-| AHB clock | 2.000 ns | global route setup +448.1 ps, hold +8.6 ps | r07c |
-| SRAM clock lead | 40 to 60 ps ahead of the registers | -21.1 to +31.7 ps (r07a: -15.0 to +45.4 ps) | r07c |
-| Lane clock lead | the lane's tree latency, 102.3 ps | 76.2 to 105.8 ps | r07c |
-| Cells | about 50,000 | 54,187 at synthesis (top 37,523, lane 4,166 x 4) | r01, r04 |
+| Link clock, lane partition | 1.000 ns | sign-off setup +26.1 ps, hold +12.8 ps | r08 (as r07) |
+| Link clock, top | 1.000 ns | final setup +170.5 ps, hold +5.2 ps; flat hold -4.4 ps on 6 lane inputs from the PHY ports (open) | r08b |
+| Pixel clock | 0.9567 ns | sign-off setup met, hold -18.3 ps on 5 endpoints at the fast corner (open) | r08b |
+| AHB clock | 2.000 ns | final setup +393.2 ps, hold +7.9 ps | r08b |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports up to 101.6 ps from the mean against 47.8 ps (open) | r08b |
+| SRAM clock lead | 40 to 60 ps ahead of the registers | -9.2 to +59.6 ps at the clock joins (open) | r08 |
+| Lane clock lead | the lane's tree latency, 102.3 ps | 35.4 to 156.8 ps at the clock joins (open) | r08 |
+| Cells | about 50,000 | 57,884 standard cells placed (top 40,996, lane 4,222 x 4); sign-off counts 49,380 from the synthesized netlists, buffers and ties aside (open) | r08b |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.9% after global routing (lane 57.0% of its core) | r07c, r07 |
-| Outline | 1.5 times taller than wide | 219.456 x 329.184 um | r04 |
-| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9 | r04 |
-| SLVT share | at most 35% of cells | 2.1% (lane 2.7%) | r07c, r05 |
-| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 514 to 540 flops (5.1%), 120 synchronizer stages plain, at global placement | r07 (`2d8763d`) |
-| Static IR drop | 2.5% top, 0.5% lane | lane passes (0.45% in r05); top not run | r07, r05 |
-| DRC, LVS | no error beyond a stock block's | lane clean; top not run | r07 |
+| Utilization | 54% of the core less the keep-out | 53.9% (lane 57.0% of its core) | r08b, r07 |
+| Outline | 1.5 times taller than wide | 219.456 x 329.184 um | r08 |
+| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r08b |
+| SLVT share | at most 35% of cells | 2.8% (lane 2.8%) | r08b |
+| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 514 to 540 flops (5.1%), one clock each, 120 synchronizer stages plain; all 16 chains shift in simulation of the final netlists | r08b |
+| Static IR drop | 2.5% top, 0.5% lane | top VDD 1.41%, VSS 1.48%; lane 0.45% | r08b, r08 |
+| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its 258 rules on 146 of the die's 726 windows, which it samples: no violation, and 44,756 markers in 16 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r08b, r07 |
+| Power | on the workload, typical corner | top 126.7 mW, of which 111.6 mW the SRAM macros (their Liberty and the stated macro power, so an estimate) | r08b |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes in RTL simulation; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | passes in RTL simulation and in sign-off's gate-level runs of the bench; a stuck bit fails exactly its macro | bench `mbist`, `fault`; `tests/bist_stuck` |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (3 proved equivalent), 18 of 20; lane 30 of 30, 18 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | top 99.3% lines, 97.6% branches; lane 100%, 100% | `signoff --only coverage` |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 18 of 20 (90%), six survivors listed in the verification notes; lane 30 of 30, 18 of 20 | r08b |
+| Coverage | 90% of lines and branches | top 99.3% lines, 97.6% branches; lane 100%, 100% | r08b |
+| Equivalence | final netlist against synthesis and RTL | equal to synthesis; against the RTL all 123 outputs equal, 1,959 register next states unproved (open) | r08b |
 
 ## Using the repository
 
@@ -80,7 +86,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on extracted wires and, if it misses, repairs it and routes it again; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on its extracted and written parasitics and, if it misses, repairs slew, hold and setup and routes it again; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
 | `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
