@@ -175,7 +175,7 @@ The register proof against the RTL
 r08b: the ECO stage again, on the written parasitics
 -----------------------------------------------------
 
-The ECO stage of ``a2ba570`` ran on r08's routed database in a folder of its
+The ECO stage of ``e48fbd6`` ran on r08's routed database in a folder of its
 own, with the command that ``make`` gives it (``openroad -exit -no_init
 -threads 8 flow/lib/route_eco.tcl``, ``LEVEL=lyrebird_dprx``), since r08's
 sign-off was still reading the build folder. Its database then took the

@@ -121,7 +121,7 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0 violations (top and lane)
      - 5,867.7 (final stage, top)
    * - r08b
-     - ``a2ba570``
+     - ``e48fbd6``
      - ECO stage on r08's routed top, timed on its written parasitics
      - +170.5 / +33.3 / +393.2 (final stage; sign-off setup met)
      - 0
