@@ -137,7 +137,14 @@ Slow leaves of the line buffer's tree
   in the setup miss hangs on ``clkbuf_leaf_79``, and the capture of
   ``word_data[44]`` in the worst hold miss and the worst port register,
   ``pix_data[13]``, on ``clkbuf_leaf_71``, both below ``clkbuf_3_2_0``. The
-  tree builder's settings were not changed in this run.
+  tree builder's settings were not changed in this run. On copies of r08's
+  placed database, the clock tree stage alone was run again with
+  ``-distance_between_buffers 40``, ``-branching_point_buffers_distance 30``
+  and ``-sink_clustering_levels 2`` in turn: each left the line buffer's
+  third-level nets as they were (``clknet_3_2_0_line_buffer_clk`` 13 pins
+  over 55.3 x 61.5 to 72.3 um, ``clknet_3_3_0`` 17 pins over 77.4 x 44 um),
+  so none of them is the fix. The same probe shows long thin leaves too,
+  such as ``clknet_leaf_23_tracker_clk`` with 17 pins over 1.6 x 122.6 um.
 
 Sign-off configuration of the top
   Synthesis names the holding register of each handshake after the
