@@ -69,7 +69,11 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
    * - ``mbist``
      - March C- on all 18 macros through the BIST port, with no failure, and
        the BIST registers over AHB. A table read while ``mbist_en`` is high
-       gets ERROR at once.
+       gets ERROR at once. A second start edge is then swept over the end of
+       a run, one AHB cycle later on each try and at two phases of the AHB
+       clock half a pixel cycle apart. It may be ignored or start a new test,
+       but ``mbist_done`` and BIST_STATUS must never show the test done while
+       it runs.
    * - ``fault``
      - A stuck bit in line-buffer macro ``gen_bank[6]`` while two frames are
        shown. The words it changes are left out of the pixel check and are
@@ -109,6 +113,11 @@ Own tests
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
        be set. A clean run passes on all 18 macros.
+   * - ``tests/replay_reset_cut/run.sh``
+     - The ``replay`` run of the testbench with a patch that cuts a
+       REPLAY_DATA read by an AHB reset at each half cycle of its data phase
+       during Panel Replay. The next read must return its own region. It
+       fails on the frozen RTL (see below) and is not part of CI.
    * - ``tests/scan_shift/run.sh``
      - A gate-level shift of all 16 chains of the final netlists (the top and
        the lane partition), with cell models that Yosys makes from the kit's
@@ -152,20 +161,100 @@ lane from its views, does not show. Both stand in ``signoff/pending``.
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw on the top (run r08b) met both bars, 26 of 30 and 18
-of 20 control mutants caught, but six mutants survived the bench. No test
-has yet been written for them; each is a known weakness of the bench:
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. In run r08b six mutants survived. The
+late start edges of the ``mbist`` run now catch the one in ``dprx_mbist.sv``
+(number 102), which kept ``mbist_done`` set when a start reached a finished
+test and cleared it only on a start during a run. A start edge that reaches
+the sequencer in the last cycle of a run and in the first cycle after it then
+begins a new test with ``mbist_done`` still high, and BIST_STATUS reads done
+and running together.
 
-- ``dprx_line_writer.sv`` line 259: ``b_free`` stuck at 1 as the condition of
-  ``if (b_free)``, in the logic of ``write_word``.
-- ``lyrebird_dprx.sv`` line 745: ``parity_errors[0]`` stuck at 1 in
-  ``parity_errors != '0``, in the logic of ``pix_changes``.
-- ``dprx_secded_decode.sv`` line 64: ``parity_stage`` stuck at 1 in the
-  syndrome match, in the logic of ``corrected``.
-- ``dprx_pix_ctrl.sv`` line 91: ``!rst_n`` stuck at 1, in the logic of the
-  tracker clock gate's enable.
-- ``dprx_lane.sv`` line 219: ``u_deskew.flush[0]`` stuck at 0 in
-  ``!link_rst_n || flush``, in the logic of lane 0's ``skid_valid``
-  (control).
-- ``dprx_mbist.sv`` line 86: the value after ``if (start)`` inverted, in the
-  logic of ``done`` (control).
+The mutant run on the testbench change gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - r08b
+     - Testbench change
+   * - mutants_percent
+     - 86.7 (26 of 30)
+     - 86.7 (26 of 30, 3 proved equivalent)
+   * - control_mutants_percent
+     - 90.0 (18 of 20)
+     - 95.0 (19 of 20, 1 proved equivalent)
+   * - Survivors
+     - 0, 9, 15, 20, 92, 102
+     - 0, 9, 15, 20, 92
+   * - Line and branch coverage
+     - 99.3% and 97.6%
+     - 99.3% and 97.6%
+
+Note that the draw over all modules still stands exactly at its bar, so one
+of its three equivalence proofs left undecided on a loaded machine fails the
+check. The five survivors change nothing that :doc:`interface` defines, so no
+test is written for them and the margin cannot be raised by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 0, ``dprx_line_writer.sv`` line 259
+     - A staged line-buffer write that waits for its macro is overwritten by
+       the next word.
+     - A staged write waits only when the writer wants one macro in two
+       cycles running. That needs a line that ends on a word of macro 0 of
+       slot 0 and, in the next cycle, the first word of a frame. The
+       transport puts at least a BS and a BE between them, and the writer
+       takes each word as soon as it arrives, so the two never reach it in
+       successive cycles. An instrumented copy of the RTL saw no wait in any
+       bench run.
+   * - 9, ``lyrebird_dprx.sv`` line 745
+     - The PARITY flag is also raised when the parity count is zero and its
+       held copy is not.
+     - The count and its held copy are cleared together by a pixel reset,
+       and the count only rises and saturates, so the copy is never above
+       the count.
+   * - 15, ``dprx_secded_decode.sv`` line 64
+     - A word with even overall parity has the bit flipped that its syndrome
+       points at.
+     - Such a word has a double error, which is counted and drops its
+       packet, so the flipped bit is never published. A formal equivalence
+       check of ``dprx_sdp`` against its mutated copy (SymbiYosys, PDR
+       engine) proves that none of its outputs changes.
+   * - 20, ``dprx_pix_ctrl.sv`` line 91
+     - The replay tracker's clock gate stays open during Panel Replay.
+     - The tracker is idle during Panel Replay, so only the power changes.
+       The one difference at the ports is a fault of the RTL, described
+       below, which the mutant does not have.
+   * - 92, ``dprx_lane.sv`` line 219
+     - Lane 0's skid register keeps its beat through a flush.
+     - The beat outlives only a one-cycle flush that finds the unaligned
+       deskew holding lane 0 at the first beat of an ALIGN block. The kept
+       beat is then that block's second beat, which the deskew discards
+       before it aligns, and the lane's FIFO is flushed as before. The
+       ``skew`` run reaches this case four times, and with a copy of the
+       mutant every output of the top follows the same trace as without it.
+
+One fault of the RTL was found while the tracker's gate was examined. If an
+AHB reset cuts a REPLAY_DATA read during Panel Replay, the pixel side drops
+the request, and the tracker's gate closes before the tracker has answered.
+When the reset ends, the held answer trips the RTL assertion on the answer
+handshake, and with assertions off the next REPLAY_DATA read returns the cut
+read's region instead of its own. A test that cuts a read at each half cycle
+of its data phase and then reads another region fails on the frozen RTL for
+a reset two to three AHB cycles into the read, and passes with the gate held
+open. The sign-off bench must pass on the frozen RTL, so the test is kept
+outside it as a patch to the testbench (``tests/cases/replay_ahb_reset_cut.patch``),
+which ``tests/replay_reset_cut/run.sh`` applies to a copy and runs with
+assertions on. It fails on the frozen RTL at the assertion on the answer
+handshake, and passes on a copy of the RTL with the tracker's gate held open.
+It stands as a miss in ``signoff/pending``. Keeping the gate open for two
+pixel cycles after the request falls lets the tracker's read leave its
+pipeline. On a copy of the RTL with that change, the test and every run of
+the patched bench passed (coverage and mutants were not run on it).
