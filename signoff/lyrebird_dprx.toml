@@ -53,6 +53,13 @@ names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", 
   "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the AHB slave takes a transfer on htrans[1] alone (NONSEQ and SEQ alike, IDLE and BUSY ignored), and no writable register field lies above bit 13"
 
+# Registers without a partner by name
+[[retimed]]
+registers = ["u_line_buffer.bank_addr*", "u_line_buffer.bank_we", "u_line_buffer.read_issue", "u_raster.h_count",
+  "sdp_data", "u_line_buffer.u_writer.write_index", "u_line_buffer.u_writer.write_macro", "u_line_buffer.u_writer.mode",
+  "u_tracker.pair_a", "u_tracker.pair_b", "u_pixel_fifo.u_write_state_sync.d", "u_pixel_fifo.read_gray", "u_pix_ctrl.raster_open"]
+reason = "synthesis packs the line buffer's unpacked address array (bank_addr, 16 x 8 bits) into two 64-bit words, merges sdp_data into the transport's fifo_data, which registers the same word bits, and merges or re-encodes the other listed registers, so the RTL check finds no partner for them by name; what they feed is compared over random cycles"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
