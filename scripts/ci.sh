@@ -39,6 +39,9 @@ report_step() {
   else
     failed=$((failed + 1))
     failures+=("$name")
+    # Show every verdict line and note of a failed sign-off step, then the end of its log
+    grep -E '^(PASS|FAIL|OPEN|N/A|SKIP) |^ +(fail|note|error)' "build/ci/$name.log" 2>/dev/null \
+      | cut -c1-400 | sed 's/^/   | /'
     tail -n 15 "build/ci/$name.log" 2>/dev/null | sed 's/^/   | /'
   fi
 }
@@ -52,6 +55,12 @@ step() {
   report_step "$name"
 }
 
+# Check the top's sources first, alone: lock, design, testbench, coverage
+# and mutants. The mutant check proves some mutants equivalent within a time
+# limit, and a proof left undecided on a loaded machine counts as a
+# survivor, so the flow does not run beside it.
+step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
+
 # Start the flow through global placement of the top in the background.
 # It fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an open supply, and ends with the floorplan and scan
@@ -61,8 +70,7 @@ rm -f build/ci/flow.result
 run_step flow make NUM_THREADS="$jobs" ci-place &
 flow_job=$!
 
-# Check the sources meanwhile: lock, design, testbench, coverage and mutants
-step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
+# Check the lane's sources meanwhile
 step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_lane
 
 # Run the own simulations

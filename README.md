@@ -75,12 +75,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the four-state reset test and the stuck-bit BIST test, and meanwhile
-builds the lane partition to its views and the top through global placement,
-with the floorplan and scan check and `signoff run --early` on both levels.
-It takes about 25 minutes at four threads and ends with a `N passed, M
-failed` line.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
+alone, since the mutant check's equivalence proofs have a time limit, and
+then on the lane, with the four-state reset test and the stuck-bit BIST
+test, while it builds the lane partition to its views and the top through
+global placement, with the floorplan and scan check and `signoff run
+--early` on both levels. It takes about 40 minutes at four threads and ends
+with a `N passed, M failed` line; a failed step shows its verdict lines and
+notes.
 
 Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
