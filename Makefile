@@ -137,7 +137,7 @@ build/$(1)/stamps/routed.sha256: build/$(1)/global_route.odb $(SDC_$(1)) $(LIBRA
 build/$(1)/routed.odb: build/$(1)/stamps/routed.sha256
 	$$(call stage,$(1),detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-build/$(1)/stamps/routed_eco.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/route_eco.tcl \
+build/$(1)/stamps/routed_eco.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/route_eco.tcl flow/lib/extract.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 

@@ -361,22 +361,40 @@ its lead:
 The stage prints each pin's lead against the mean arrival of the registers of
 its branch within 40 um (for a lane, of the whole link domain).
 
+The tree builder can leave a leaf buffer driving registers far from it. A
+leaf buffer whose sinks lie more than 60 um away gets a copy of itself
+beside those sinks, fed from its own input net, and the sinks are moved to
+the copy.
+
 After the tree, hold is repaired at the slow and fast corners with a margin
 of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
 flat timing than alone. The flow times the scan chains at the functional
 clocks as well, with ``scan_en`` free and each scan input on its chain's
 clock, so that hold repair covers them. Setup is repaired again on the global
-route's estimate, before detailed routing. After detailed routing the level
-is timed on extracted wires, read back from a written SPEF file, since the
-timer does not see the extraction otherwise (run r08). The test controls
-``test_mode`` and ``mbist_en`` are freed from their case analysis there, so
-that their nets are repaired for slew like any other. If the level misses
-slew, setup or hold, it is repaired with a hold margin of 5 ps; an endpoint
-that hold repair leaves gets delay buffers ahead of its pin, as long as its
-setup slack is at least 50 ps. The level is then routed again in full, since
-the detailed router has no incremental mode on a routed database. The
-database is saved before extraction, which rewrites the wires in an order
-that drops some M2 line-end extensions.
+route's estimate, before detailed routing.
+
+After detailed routing the level is timed on extracted wires, read back from
+a written SPEF file, since the timer does not see the extraction otherwise
+(run r08). Each saved database is extracted in an OpenROAD session of its
+own, because extraction rewrites the wires in an order that drops some M2
+line-end extensions. The test controls ``test_mode`` and ``mbist_en`` are
+freed from their case analysis there, so that their nets are repaired for
+slew like any other. If the level misses slew, setup or hold, or an input
+port meets logic without a buffer, it is repaired in up to two rounds:
+
+- Each input port whose net meets logic directly gets a buffer at the port.
+- Slew is repaired, and a pin that still misses the limit on the extracted
+  wires gets a larger size of its driver, or a buffer beside a driver that
+  has none.
+- Hold is repaired with a margin of 5 ps, and an endpoint that hold repair
+  leaves gets delay buffers ahead of its pin, as long as its setup slack is
+  at least 50 ps. The inputs of the lane partitions get a margin of 15 ps,
+  because the lanes' timing views read hold there about 10 ps better than
+  flat timing does (run r08b).
+- The new and changed cells are legalized, and only the nets that they
+  touch lose their wires and are routed again. The clock tree and every
+  other net keep their routes, so the repair is not undone by a new route
+  of the tree.
 
 Signals are routed on M2 to M7, with a quarter of each layer kept free for
 the detailed router. M8 and M9 carry only the power grid. The via stacks

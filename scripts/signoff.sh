@@ -10,6 +10,10 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs="${NUM_THREADS:-8}"
 side_jobs=$(( jobs / 2 > 0 ? jobs / 2 : 1 ))
+record=()
+if [ -n "${RECORD:-}" ]; then
+  record=(--record)
+fi
 summary=build/signoff_summary.txt
 logs=build/signoff_logs
 mkdir -p "$logs"
@@ -45,12 +49,12 @@ done
 item lane_flow make LEVEL=dprx_lane NUM_THREADS="$jobs" gds lane-views
 
 # The lane's sign-off beside the top's build
-item lane_signoff signoff run signoff/dprx_lane.toml -j "$side_jobs" &
+item lane_signoff signoff run signoff/dprx_lane.toml -j "$side_jobs" "${record[@]}" &
 item top_flow make LEVEL=lyrebird_dprx NUM_THREADS="$jobs" gds image
 wait
 
 # The top's sign-off beside the own checks on the final databases and netlists
-item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs" &
+item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs" "${record[@]}" &
 item flat_timing make flat-timing
 item scan_shift make scan-shift
 item four_state tests/four_state/run.sh --work "$logs/four_state"

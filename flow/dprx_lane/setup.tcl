@@ -30,6 +30,7 @@ set setup_margin_ps 20
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+set clock_leaf_reach_um 60
 set clock_leads {}
 set join_wire_ps_per_um 0.05
 set hold_margin_ps 15

@@ -57,6 +57,63 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Give far sinks a leaf buffer of their own. The tree builder can hang
+# registers on a leaf over 100 um away (tracker_clk's leaf 23 in r08b
+# reached two BIST registers 104 um from its buffer, with a 113 ps slew at
+# the typical corner against 60 ps). Each such group gets a copy of its leaf
+# buffer beside it, fed from the leaf buffer's own input net. The join stage
+# legalizes it.
+set leaf_reach [ord::microns_to_dbu $clock_leaf_reach_um]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {[llength $far] == 0} continue
+  set x 0
+  set y 0
+  foreach point $far {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set name [$buffer getName]_far
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set site [ord::microns_to_dbu 0.054]
+  $copy setLocation [expr {($x / [llength $far] / $site) * $site}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "Clock tree: [llength $far] sinks of [$net getName] moved to $name"
+  incr split_leaves
+}
+puts "Clock tree: $split_leaves leaf buffers copied beside their far sinks"
+
 # Keep the tree and the list of held-back pins for the join stage
 set channel [open $build_dir/clock_joins.txt w]
 foreach entry $hung_pins {

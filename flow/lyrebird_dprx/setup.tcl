@@ -33,6 +33,7 @@ set setup_margin_ps 20
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+set clock_leaf_reach_um 60
 set clock_leads {
   fakeram_256x128 {50 40}
   fakeram_256x64 {50 40}
