@@ -64,7 +64,10 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
      - Lane skew of ``DESKEW_DEPTH`` - 2 blocks.
    * - ``sdp_ecc``
      - Adaptive-Sync and Panel Replay SDPs with no error, single errors in
-       data, check and parity bits, and double errors. An unknown tag and a
+       data, check and parity bits, and double errors. Six more packets have
+       their header placed at a set word of a lane block. Five of them
+       straddle two blocks, so that link cycles without a transport word fall
+       between their words, and each is counted once. An unknown tag and a
        stray VIDEO word in vertical blanking each count one error.
    * - ``mbist``
      - March C- on all 18 macros through the BIST port, with no failure, and
@@ -170,31 +173,55 @@ the sequencer in the last cycle of a run and in the first cycle after it then
 begins a new test with ``mbist_done`` still high, and BIST_STATUS reads done
 and running together.
 
-The mutant run on the testbench change gave these figures.
+The draw changes a little from run to run. A run from a clean checkout drew,
+as its number 17, a mutant that takes ``word_valid`` as always set in the
+condition that publishes an SDP (``dprx_sdp.sv`` line 124). The bench let it
+through, and that draw gave 25 of 30. With the mutant, every link cycle
+without a transport word between a packet's first and second data word
+publishes the packet early, and the second data word publishes it again. Every
+packet of the bench sat inside one lane block, whose words reach the decoder
+in successive cycles, and no such cycle arose. :doc:`interface` (Transport
+words) defines an SDP as a header and two SDP_DATA words, which only another
+word can abort. A packet that straddles two blocks must therefore be counted
+once. The ``sdp_ecc`` run now places five packets across a block boundary,
+four of them between their two data words, and checks SDP_COUNT, the fields,
+ECC_COUNT and the interrupt bits after each one. On a copy of the RTL with the
+mutant the run fails at the first of them, where SDP_COUNT reads 0x20C and
+0x20A is expected.
+
+The mutant runs on the two testbench changes gave these figures. The draw of
+the second did not include the SDP mutant, so the copy of the RTL above is
+what shows it caught.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Figure
      - r08b
-     - Testbench change
+     - BIST start sweep
+     - Straddled SDPs
    * - mutants_percent
      - 86.7 (26 of 30)
+     - 86.7 (26 of 30, 3 proved equivalent)
      - 86.7 (26 of 30, 3 proved equivalent)
    * - control_mutants_percent
      - 90.0 (18 of 20)
      - 95.0 (19 of 20, 1 proved equivalent)
+     - 95.0 (19 of 20, 1 proved equivalent)
    * - Survivors
      - 0, 9, 15, 20, 92, 102
+     - 0, 9, 15, 20, 92
      - 0, 9, 15, 20, 92
    * - Line and branch coverage
      - 99.3% and 97.6%
      - 99.3% and 97.6%
+     - 99.3% and 97.5%
 
-Note that the draw over all modules still stands exactly at its bar, so one
-of its three equivalence proofs left undecided on a loaded machine fails the
-check. The five survivors change nothing that :doc:`interface` defines, so no
+Note that the draw over all modules still stands exactly at its bar. A draw
+that takes one more of the mutants below, or an equivalence proof left
+undecided on a loaded machine, fails the check, so CI runs the top's check
+alone. The five survivors change nothing that :doc:`interface` defines, so no
 test is written for them and the margin cannot be raised by the bench.
 
 .. list-table::
