@@ -155,11 +155,12 @@ check with a square outline, a turned macro, a macro off its M4 tracks and
 an M2 wire across the keep-out, each reported by name
 (``make check-floorplan-case``, in CI).
 
-On the final netlists and databases of run r08b, the scan shift passed all
-16 chains and the target check passed; flat timing failed on pixel hold
-(-18.3 ps, 5 endpoints, as sign-off reads it) and on link hold into lane 0
-from the PHY data ports (-4.4 ps, 6 endpoints), which sign-off, timing the
-lane from its views, does not show. Both stand in ``signoff/pending``.
+On the final netlists and databases of run r09, the scan shift passed all
+16 chains and the target check passed. Flat timing failed on the hold of one
+scan input in shift mode at the slow corner (-11.3 ps, as sign-off reads it)
+and on link hold into lane 0 from the PHY data ports at the fast corner
+(-5.1 ps, 6 endpoints), which sign-off, timing the lane from its views, does
+not show. Both stand in ``signoff/pending``.
 
 Surviving mutants
 -----------------

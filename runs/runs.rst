@@ -130,7 +130,18 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0 violations (router)
      - 5,886.2 (final stage, top)
 
+   * - r09
+     - ``c11eb48`` and ``1309d11`` (testbench)
+     - both levels rebuilt from synthesis to GDS and sign-off in ``make signoff``; ECO in two rounds on the touched nets; lane ``SIGNOFF PASS``, top open
+     - +189.6 / +13.6 / +394.4 (final stage; sign-off setup met)
+     - 0
+     - -11.2 (1 endpoint, slow corner, shift mode; +5.2 at the final stage)
+     - 0
+     - 0 violations (router)
+     - 5,891.1 (final stage, top)
+
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
-:doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b).
+:doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
+:doc:`r09_eco_rounds`.
