@@ -389,8 +389,9 @@ port meets logic without a buffer, it is repaired in up to two rounds:
 - Hold is repaired with a margin of 5 ps, and an endpoint that hold repair
   leaves gets delay buffers ahead of its pin, as long as its setup slack is
   at least 50 ps. The inputs of the lane partitions get a margin of 15 ps,
-  because the lanes' timing views read hold there about 10 ps better than
-  flat timing does (run r08b).
+  because the lanes' timing views read hold there better than flat timing
+  does, by about 10 ps in run r08b and by more than 20 ps on lane 0's PHY
+  inputs in run r09.
 - The new and changed cells are legalized, and only the nets that they
   touch lose their wires and are routed again. The clock tree and every
   other net keep their routes, so the repair is not undone by a new route

@@ -88,7 +88,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on its extracted and written parasitics and, if it misses, repairs slew, hold and setup and routes it again; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on its extracted and written parasitics and, if it misses, repairs slew, hold and setup and routes the nets that the repair touched again, in up to two rounds; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
 | `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
