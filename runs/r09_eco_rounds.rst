@@ -151,7 +151,10 @@ it gone the top is open on ``slack`` and ``clocks`` alone. The misses:
   clocks  slew/func/TT fail : 88.439 ps (at most 60), u_line_buffer.bank_we[10]$_SDFF_PP0_/CLK; 1 of 5788 pins over
 
 The same port skew and clock slew misses stand in the ``mbist`` mode, and
-the clock slew in ``shift``. Every other item of ``slack`` (53 of 54),
+the clock slew in ``shift``. With the row removed, ``signoff run --only
+electrical,slack,clocks`` on the same databases (its own out folder) gave
+``PASS electrical 19 of 19``, ``OPEN slack 53 of 54`` and ``OPEN clocks 28
+of 33``. Every other item of ``slack`` (53 of 54),
 ``clocks`` (28 of 33) and ``electrical`` passed.
 
 The one hold miss is a scan input. The shift constraints time
