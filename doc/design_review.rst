@@ -188,3 +188,32 @@ Second review
        transfer and inserts wait states until the rest of the domain is out
        of reset.
      - ``reset_ahb`` (write in the first cycle after reset, read back)
+
+Found in verification
+---------------------
+
+This fault was found in the frozen RTL while a surviving mutant of the
+tracker's clock gate was examined. Its fix changed the RTL after run r09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - An AHB reset that cuts a REPLAY_DATA read during Panel Replay drops
+       the table request in the cycle in which the tracker issues its macro
+       read. The tracker's gate closes with the request, and the read stays
+       in the tracker. When the reset ends, the held answer trips the
+       assertion on the answer handshake, and with assertions off the next
+       read returns the cut read's region (17a42 where region 6 holds 035ea).
+     - serious
+     - The tracker's gate stays open for two pixel cycles after the request
+       falls, which lets the read leave the tracker.
+     - ``replay`` (a read cut by an AHB reset at each half cycle of its data
+       phase, then a read of another region). It fails on the RTL before the
+       fix at two of the 12 cut points, and passes after it.

@@ -295,8 +295,18 @@ Registers
 The registers sit on a 32-bit AHB-Lite slave with 12 address bits. Only word
 transfers (``ahb_hsize`` = 2) to word-aligned addresses are supported, and any
 other size gets an ERROR response. ERROR takes the usual two cycles. Reads
-have one wait state. Writes have none, except where stated below.
-``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
+have one wait state, except REPLAY_DATA. Writes have none, except where
+stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
+
+A REPLAY_DATA read waits for the replay tracker. The request crosses to the
+pixel clock, the tracker reads the region's entry from its table macro in
+three pixel cycles, and the answer crosses back, so the read's wait states
+depend on the phase of the pixel clock against the AHB clock. At the
+specified clocks a read takes 8 or 9 wait states in simulation, during Panel
+Replay too, where the request first opens the tracker's clock gate. During
+Panel Replay a read never takes more than 10 wait states. Outside it a read
+can wait longer, because the tracker serves the band-end write-back first
+and waits while it clears its table (see below).
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,15 @@ module dprx_pix_ctrl (
   // for a few cycles.
   localparam int MBIST_TAIL = 4;
 
+  // An AHB reset can drop a table request in the cycle the tracker issues
+  // its read, and the read needs three more edges to leave the tracker. Keep
+  // the tracker's gate open for two cycles after the request falls.
+  localparam int TRACKER_TAIL = 2;
+
   logic                  line_buffer_open;
   logic                  raster_open;
   logic                  tracker_open;
+  logic [TRACKER_TAIL-1:0] tracker_tail;
   logic                  mbist_open;
   logic [MBIST_TAIL-1:0] mbist_tail;
   logic                  replay_entry;
@@ -60,12 +66,14 @@ module dprx_pix_ctrl (
       line_buffer_open <= 1'b1;
       raster_open      <= 1'b1;
       tracker_open     <= 1'b1;
+      tracker_tail     <= '0;
       mbist_open       <= 1'b1;
       mbist_tail       <= '0;
     end else begin
       line_buffer_open <= !replay_mode;
       raster_open      <= !replay_mode;
-      tracker_open     <= !replay_mode || tracker_request;
+      tracker_tail     <= {tracker_tail[TRACKER_TAIL-2:0], tracker_request};
+      tracker_open     <= !replay_mode || tracker_request || (tracker_tail != '0);
       mbist_tail       <= {mbist_tail[MBIST_TAIL-2:0], mbist_active};
       mbist_open       <= mbist_active || (mbist_tail != '0);
     end

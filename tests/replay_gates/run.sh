@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# Panel Replay clock gate check
+#
+# Usage: tests/replay_gates/run.sh [--replace FILE.sv]... [--work DIR]
+# A replacement file is compiled in place of the rtl/ file of the module that
+# it declares. The build and logs go to build/replay_gates unless --work names
+# another folder.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/replay_gates
+replacements=()
+passed=0
+failed=0
+started=$(date +%s)
+
+give_up() {
+  echo "$1"
+  echo "$passed passed, $((failed + 1)) failed"
+  exit 1
+}
+
+# Read the options
+while [ $# -gt 0 ]; do
+  case $1 in
+    --replace)
+      [ $# -ge 2 ] || give_up "--replace needs a file"
+      replacements+=("$(realpath -m "$2")")
+      shift 2
+      ;;
+    --work)
+      [ $# -ge 2 ] || give_up "--work needs a folder"
+      work=$(realpath -m "$2")
+      shift 2
+      ;;
+    *)
+      give_up "unknown option '$1'"
+      ;;
+  esac
+done
+
+# Refuse to run without the simulator
+for tool in verilator make timeout; do
+  command -v "$tool" >/dev/null || give_up "$tool not found"
+done
+version=$(verilator --version 2>&1 | sed -n 1p)
+echo "simulator: $version"
+
+# Require Verilator 5, because the bench needs its --timing support
+major=$(echo "$version" | sed -n 's/^Verilator \([0-9]*\)\..*/\1/p')
+[ -n "$major" ] && [ "$major" -ge 5 ] || give_up "Verilator 5 or later is needed"
+
+# Collect the sources, swapping in any replacement module
+declare -A replaced
+for file in "${replacements[@]}"; do
+  [ -r "$file" ] || give_up "cannot read $file"
+  module=$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$file" | sed -n 1p)
+  [ -n "$module" ] || give_up "no module declared in $file"
+  [ -r "$root/rtl/$module.sv" ] || give_up "no rtl/$module.sv to replace"
+  replaced[$module]=$file
+  echo "replacing rtl/$module.sv with $file"
+done
+
+sources=()
+for file in model/dprx_model_pkg.sv tb/dprx_tb_pkg.sv; do
+  [ -r "$root/$file" ] || give_up "$file missing"
+  sources+=("$root/$file")
+done
+for file in "$root"/rtl/*.sv; do
+  module=$(basename "$file" .sv)
+  sources+=("${replaced[$module]:-$file}")
+done
+[ -r "$root/rtl/lyrebird_dprx.sv" ] || give_up "top level rtl/lyrebird_dprx.sv missing"
+for file in sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv \
+    tb/dprx_tb_ahb_master.sv tb/dprx_tb_source.sv tests/replay_gates/replay_gates_tb.sv; do
+  [ -r "$root/$file" ] || give_up "$file missing"
+  sources+=("$root/$file")
+done
+
+# Build the bench from a clean folder, so that no earlier model is run
+rm -rf "$work/model"
+mkdir -p "$work/model"
+echo "compiling ${#sources[@]} files into $work/model"
+if ! verilator --cc --main --exe --timing --assert --timescale 1ns/1fs \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --top-module replay_gates_tb --prefix Vbench -o bench --Mdir "$work/model" \
+    --output-groups 4 --output-split-cfuncs 1000 "${sources[@]}" >"$work/compile.log" 2>&1; then
+  grep -E '%Error' "$work/compile.log" | sed -n 1,20p | sed 's/^/  /'
+  give_up "Verilator failed (see $work/compile.log)"
+fi
+
+# Keep the C++ build to 3 jobs, the share that CI gives it, and to light
+# optimization, which is enough for a run of under 100 microseconds
+if ! make -s -C "$work/model" -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+    >>"$work/compile.log" 2>&1; then
+  grep -E 'error' "$work/compile.log" | sed -n 1,20p | sed 's/^/  /'
+  give_up "C++ build failed (see $work/compile.log)"
+fi
+[ -x "$work/model/bench" ] || give_up "no bench executable in $work/model"
+echo "compiled in $(( $(date +%s) - started )) s"
+
+# Run the bench
+expected_cases=15
+log=$work/replay_gates.log
+echo "run, log $log"
+set +e
+timeout 900 "$work/model/bench" 2>&1 | tee "$log" | sed -u 's/^/  /'
+status=${PIPESTATUS[0]}
+set -e
+
+# Count the cases that the bench judged
+run_passed=$(grep -c '^case .*: PASS$' "$log" || true)
+run_failed=$(grep -c '^case .*: FAIL' "$log" || true)
+passed=$((passed + run_passed))
+failed=$((failed + run_failed))
+if [ $((run_passed + run_failed)) -lt $expected_cases ]; then
+  missing=$((expected_cases - run_passed - run_failed))
+  echo "  $missing cases never finished (simulator status $status)"
+  failed=$((failed + missing))
+elif [ "$status" -ne 0 ] || ! grep -q '^replay gate run finished' "$log"; then
+  echo "  run did not finish cleanly (simulator status $status)"
+  failed=$((failed + 1))
+fi
+
+# Treat any bench error or assertion as a failure
+errors=$(grep -c -E 'ERROR|%Error|Assertion failed' "$log" || true)
+if [ "$errors" -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "  PASS no bench error or assertion"
+else
+  failed=$((failed + 1))
+  echo "  FAIL $errors bench errors or assertions"
+fi
+
+echo "ran in $(( $(date +%s) - started )) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
