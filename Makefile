@@ -15,6 +15,10 @@ PYTHON_EXE ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 SDC_$(LANE) ?= constraints/$(LANE).func.sdc
+# Stages that time every sign-off mode read the modes from the sign-off
+# configuration, and each mode's constraints with the files they source.
+SDC_MODES_$(TOP) ?= $(wildcard constraints/$(TOP).*.sdc) signoff/$(TOP).toml
+SDC_MODES_$(LANE) ?= $(wildcard constraints/$(LANE).*.sdc) signoff/$(LANE).toml
 
 export FLOW_HOME NUM_THREADS RTL_FILES
 export TMPDIR := /tmp
@@ -41,7 +45,8 @@ TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
 .PHONY: all synth floorplan global-place place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
-  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff clean FORCE
+  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff handoff \
+  integration-figures clean FORCE
 FORCE:
 
 all: gds $(if $(filter $(TOP),$(LEVEL)),image)
@@ -116,14 +121,14 @@ build/$(1)/stamps/cts_tree.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) 
 build/$(1)/cts_tree.odb: build/$(1)/stamps/cts_tree.sha256
 	$$(call stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
 
-build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_$(1)) $(LIBRARY) flow/lib/clock_joins.tcl \
+build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_MODES_$(1)) $(LIBRARY) flow/lib/clock_joins.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
 build/$(1)/cts.odb: build/$(1)/stamps/cts.sha256
 	$$(call stage,$(1),clock_joins,$(OPENROAD) flow/lib/clock_joins.tcl)
 
-build/$(1)/stamps/global_route.sha256: build/$(1)/cts.odb $(SDC_$(1)) $(LIBRARY) \
+build/$(1)/stamps/global_route.sha256: build/$(1)/cts.odb $(SDC_MODES_$(1)) $(LIBRARY) \
     flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
@@ -137,14 +142,14 @@ build/$(1)/stamps/routed.sha256: build/$(1)/global_route.odb $(SDC_$(1)) $(LIBRA
 build/$(1)/routed.odb: build/$(1)/stamps/routed.sha256
 	$$(call stage,$(1),detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-build/$(1)/stamps/routed_eco.sha256: build/$(1)/routed.odb $(SDC_$(1)) $(LIBRARY) flow/lib/route_eco.tcl flow/lib/extract.tcl \
+build/$(1)/stamps/routed_eco.sha256: build/$(1)/routed.odb $(SDC_MODES_$(1)) $(LIBRARY) flow/lib/route_eco.tcl flow/lib/extract.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
 build/$(1)/routed_eco.odb: build/$(1)/stamps/routed_eco.sha256
 	$$(call stage,$(1),route_eco,$(OPENROAD) flow/lib/route_eco.tcl)
 
-build/$(1)/stamps/final.sha256: build/$(1)/routed_eco.odb $(SDC_$(1)) $(LIBRARY) flow/lib/final.tcl \
+build/$(1)/stamps/final.sha256: build/$(1)/routed_eco.odb $(SDC_MODES_$(1)) $(LIBRARY) flow/lib/final.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
@@ -176,7 +181,7 @@ $(foreach level,$(TOP) $(LANE),$(eval $(call level_rules,$(level))))
 
 # Lane views for the top, one corner per session so that no corner's
 # clock-to-output leaks into another's view
-build/$(LANE)/stamps/views.sha256: build/$(LANE)/final.odb build/$(LANE)/final.gds $(SDC_$(LANE)) \
+build/$(LANE)/stamps/views.sha256: build/$(LANE)/final.odb build/$(LANE)/final.gds $(SDC_MODES_$(LANE)) \
     $(LIBRARY) flow/lib/views.tcl flow/$(LANE)/setup.tcl flow/$(LANE)/clock.tcl FORCE
 	$(call digest,$(TOOL_VERSIONS))
 
@@ -190,6 +195,8 @@ $(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha2
 	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee build/$(LANE)/logs/views_$$corner.log; \
 	  echo "== $(LANE) views $$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
+
+include flow/handoff.mk
 
 # Picture of the top at a stage
 build/$(TOP)/%.png: build/$(TOP)/%.odb flow/lib/image.tcl flow/lib/image.py

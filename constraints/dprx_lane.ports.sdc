@@ -1,13 +1,11 @@
 # Lane partition ports
 
 # Drive and load the ports
-# Leave the clock port undriven while the abstract views are written, because write_timing_model adds the driver's delay to every arc of the view.
-if {[info exists ::abstract_views] && $::abstract_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# Leave the ports undriven and unloaded while the abstract views are written. write_timing_model would add the driver's delay to every input arc and the load to every output arc, and the views tabulate both slews and loads.
+if {!([info exists ::abstract_views] && $::abstract_views)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # Count every budget from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -152,9 +152,11 @@ and the first read-select level in the macro channel, and is registered at
 the east strip. The parity check and pair select take the next stage, and the
 output register drives the port. The first pair of a word reaches the port
 three or four cycles after the read request register, depending on the cycle
-of its window, and the second pair four or five, within the limit of five. To give the read path the macro's access time, the macros' clock pins
-are fed from an earlier point of the pixel tree than the registers around
-them, 40 to 60 ps ahead, which also covers the macros' 50 ps hold time.
+of its window, and the second pair four or five, within the limit of five.
+The macros' clock pins are fed from an earlier point of the pixel tree than
+the registers around them, so that the clock rather than delay buffers
+covers the macros' 50 ps hold time. The lead is derived under Sizes and
+margins.
 
 Raster and Adaptive-Sync
 ------------------------
@@ -247,7 +249,13 @@ Clocks and crossings
        both ends of every crossing are held in reset while either side is
 
 Clock gates idle the line buffer, raster and replay tracker during Panel
-Replay, and the BIST sequencer outside a BIST run. Every gate is forced open
+Replay, and the BIST sequencer outside a BIST run. A REPLAY_DATA request
+opens the tracker's gate, which stays open for two pixel cycles after the
+request falls. An AHB reset can drop the request in the cycle in which the
+tracker issues its macro read, and that read needs three more edges to leave
+the tracker. A gate that closed with the request would hold the read in the
+tracker until the next request, which would then be answered with the cut
+read's region. Every gate is forced open
 while its domain's reset is asserted, so that the flops behind it are reset,
 and the flops that make a gate's enable sit outside that gate. ``test_mode``
 opens every gate.
@@ -322,12 +330,28 @@ array, 38.61 um tall each with about 20 um between them.
 The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
 The macro's 218 ps access, derated by 10% because the macro has only a typical
 timing view, leaves about 690 ps for the bypass level, the two select levels,
-the wire to the east strip and the register's setup. The plan has the
-macros' clock pins lead their registers by about 50 ps, which the path gains
-and which covers the macros' 50 ps hold time (what the built trees give is in
-the run records). The link-side words cross in an 8-word FIFO,
-which holds the 0.65-word bursts of the link against a writer that drains one
-word per pixel cycle.
+the wire to the east strip and the register's setup. The link-side words
+cross in an 8-word FIFO, which holds the 0.65-word bursts of the link against
+a writer that drains one word per pixel cycle.
+
+The macros' clock lead is set by hold, not by the read path. In run r09 the
+worst read path (bank 12 to the reader's ``word_data[62]``) kept 165.7 ps of
+setup slack at the slow corner with its macro clocked 56.8 ps ahead of the
+registers around it, so it keeps about 109 ps with no lead at all. The worst
+write or address path (bank 15, ``wd_in[7]``) kept 211.0 ps with a lead of
+58.1 ps, and keeps about 169 ps with a lead of 100 ps. These slacks are
+sign-off's, on extracted wires with the macros' 10% derate, and the leads
+are the clock join stage's, on placement estimates. Both kinds of path have
+more setup slack at the fast corner. A lead from 0 to 100 ps therefore
+leaves every read and write path of the macros at least 100 ps of setup
+slack, and within that window a larger lead takes more of the macros' 50 ps
+hold time off the hold repair at their inputs. Every macro's lead must lie
+in that window at both corners. The flow aims the macros of each gated
+clock at a mean lead of 50 ps at the slow corner, counted against the
+registers of the branch within 40 um of each macro. The macros of one gated
+clock sit the same number of stages below one driver, while the registers
+around them arrive over a range of their own, so a single macro's lead
+differs from the mean by about as much as its registers differ from theirs.
 
 Clock trees and routing
 -----------------------
@@ -336,8 +360,29 @@ The flow builds one tree for each clock port and for each clock gate's
 branch, from LVT buffers of drive 4, 8 and 12, with the registers clustered
 in groups of up to 20 within 50 um. Clock wires are estimated on M5 and
 routed on M4 to M7. The tree builder balances the registers alone, and
-buffers long clock wires itself before it balances the branches: a wire
-buffered after balancing would slow one branch only. The 18
+buffers long clock wires itself while it builds each branch.
+
+The pixel clock has five branches: the four clock gates (line buffer,
+raster, replay tracker and BIST) and the ungated registers. Its first levels
+are laid out by the flow, so that every branch can be built to one latency:
+
+- The port drives a trunk of BUFx12 buffers, one every 70 um, to the
+  centroid of the clock's registers. The last trunk buffer drives the four
+  gates and a BUFx12 that roots the ungated registers, so that every branch
+  starts at the same level of the tree. Each gate drives a BUFx12 of its own,
+  and the tree builder builds each branch below it.
+- The slowest branch sets the clock's latency. This is the line buffer's,
+  whose registers spread over most of the die. Every other branch gets BUFx4
+  delay buffers at its root, about 25 ps each, until the mean arrival of its
+  registers is within 8 ps of that latency, and the buffer next to its root
+  is then sized from drive 2 to 12 to trim the rest.
+
+The port registers then sit near the clock's mean arrival because every
+branch has the same mean, not because they are aimed at it. What is left is
+each register's place within its own branch. The flow legalizes the tree
+before it measures the branches, since the trunk's end can fall on a macro.
+
+The 18
 SRAM clock pins and the four lanes' clock pins are held off the tree while it
 is built, and are then joined to their own branch at a point that gives each
 its lead:
@@ -346,41 +391,69 @@ its lead:
   ``line_buffer_clk``, the two replay tables on ``tracker_clk``) get a tree
   of their own, three BUFx12 stages deep: a leaf buffer between the two pins
   that face each other across a channel, a channel buffer over each
-  channel's leaves and one driver. The driver is joined to the point of the
-  branch whose arrival, plus the subtree's measured delay, gives the pins a
-  mean lead of 50 ps on the registers around them. The lead covers the
-  macros' 50 ps hold time and gives the read data that time.
-- A lane's clock pin joins the point of the link tree whose arrival leads
-  the mean arrival of the top's link registers by the lane's own tree
-  latency, which the lane's views give (102.3 ps at the slow corner). The
+  channel's leaves and one driver. Where the leaves stand in one column (the
+  replay tables), a single BUFx24 takes the place of the channel buffer and
+  the driver. The driver is joined to the point of the branch whose arrival,
+  plus the subtree's measured delay, gives the pins a mean lead of 50 ps on
+  the registers around them (see Sizes and margins).
+- The four lanes' clock pins get such a tree too, two stages deep: a BUFx12
+  leaf beside each lane's pin and one BUFx24 over the column of leaves. The
+  driver joins the link tree where the lanes' pins lead the mean arrival of
+  the top's link registers by the lane's own tree latency, which the lane's
+  views give (102.3 ps at the slow corner, 62.0 ps at the fast corner). The
   lane's registers then see the top's mean arrival, which is what the lane's
-  port budgets assume. The point is picked from an estimate of the wire's
-  delay, and the estimate is corrected by what each join measures, up to
-  six times.
+  port budgets assume. The earliest point of the link tree is its port net,
+  which the clock reaches about 57 ps after the port at the slow corner, and
+  a third stage would make the lanes too late from there. With two stages
+  they trail their lead by 11 to 20 ps at the slow corner and 7 to 15 ps at
+  the fast corner, on placement estimates.
 
-The stage prints each pin's lead against the mean arrival of the registers of
-its branch within 40 um (for a lane, of the whole link domain).
+A pin is never hung straight on a net of the tree, because its wire loads
+that net and delays every register below it. In run r09 three lanes on the
+link root net and one on the clock port's net moved the mean arrival of the
+link registers from 248.4 to 330.6 ps, so the lanes led them by 119 to
+240 ps. A subtree adds one buffer input to the net that it joins. Each
+driver's point is picked from an estimate of the wire's delay, and the
+estimate is corrected by what each join measures, up to six times, against
+the registers' arrivals as they stand after the joins.
+
+The stage prints each pin's lead against the mean arrival, after the joins,
+of the registers of its branch within 40 um (for a lane, of the whole link
+domain).
 
 The tree builder can leave a leaf buffer driving registers far from it. A
 leaf buffer whose sinks lie more than 60 um away gets a copy of itself
 beside those sinks, fed from its own input net, and the sinks are moved to
-the copy.
+the copy. It can also hang a register on an inner net of the tree, where the
+register sees the slew of a long branch wire, and it can clone a branch's
+root for a few distant registers and feed the clone from the trunk without
+a tree. Each such register is moved to the nearest leaf of its branch, and
+the clone is removed.
 
 After the tree, hold is repaired at the slow and fast corners with a margin
 of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
-flat timing than alone. The flow times the scan chains at the functional
-clocks as well, with ``scan_en`` free and each scan input on its chain's
-clock, so that hold repair covers them. Setup is repaired again on the global
-route's estimate, before detailed routing.
+flat timing than alone. From the clock joins on, every stage that times or
+repairs the level reads exactly the constraint files that sign-off reads,
+for each mode that the level's sign-off configuration lists. Each mode at
+each corner is a scene of its own, so hold and setup repair cover every
+mode at once, the scan chains in ``shift`` among them. A scene's constraints
+are read while the clocks of the scenes read before it are held at a
+constant, because the port delays count from the register nearest the mean
+clock arrival, and sign-off picks that register for one mode and corner at
+a time. Every mode holds ``scan_en`` at a constant, which would keep its net
+out of slew repair, so it is freed in the ``func`` scenes. Those scenes then
+time the chains at the functional clocks as well. Setup is repaired again
+on the global route's estimate, before detailed routing.
 
-After detailed routing the level is timed on extracted wires, read back from
-a written SPEF file, since the timer does not see the extraction otherwise
-(run r08). Each saved database is extracted in an OpenROAD session of its
-own, because extraction rewrites the wires in an order that drops some M2
-line-end extensions. The test controls ``test_mode`` and ``mbist_en`` are
-freed from their case analysis there, so that their nets are repaired for
-slew like any other. If the level misses slew, setup or hold, or an input
-port meets logic without a buffer, it is repaired in up to two rounds:
+After detailed routing the level is timed on extracted wires, read back from a
+written SPEF file, since the timer does not see the extraction otherwise (run
+r08). Each saved database is extracted in an OpenROAD session of its own,
+because extraction rewrites the wires in an order that drops some M2 line-end
+extensions. The test controls ``test_mode`` and ``mbist_en`` are freed from
+their case analysis in the ``func`` scenes there as well, so that their nets
+are repaired for slew like any other. If the level misses slew, setup or hold,
+or an input port meets logic without a buffer, it is repaired in up to two
+rounds:
 
 - Each input port whose net meets logic directly gets a buffer at the port.
 - Slew is repaired, and a pin that still misses the limit on the extracted
@@ -389,13 +462,27 @@ port meets logic without a buffer, it is repaired in up to two rounds:
 - Hold is repaired with a margin of 5 ps, and an endpoint that hold repair
   leaves gets delay buffers ahead of its pin, as long as its setup slack is
   at least 50 ps. The inputs of the lane partitions get a margin of 15 ps,
-  because the lanes' timing views read hold there better than flat timing
-  does, by about 10 ps in run r08b and by more than 20 ps on lane 0's PHY
-  inputs in run r09.
+  because the lanes' timing views read hold there up to 7 ps better than
+  flat timing does at the fast corner.
 - The new and changed cells are legalized, and only the nets that they
   touch lose their wires and are routed again. The clock tree and every
   other net keep their routes, so the repair is not undone by a new route
   of the tree.
+
+The lane's timing views are written from its final database, one corner per
+session, with its ports undriven and unloaded. The top reaches a lane's
+clock pin with 95 to 170 ps of slew (run r09), which lengthens the lane's
+tree by up to 20 ps over an ideal edge, so every arc of a view is a table on
+the clock pin's slew, from 5 to 320 ps. The setup and hold checks at the
+lane's inputs are measured on the derated paths, as flat timing takes them,
+and are tabulated on the data pin's slew as well. On run r09's databases the
+views then read hold at the lanes' inputs within 7 ps of flat timing at the
+fast corner, where they had read lane 0's PHY inputs 28 ps better. Of the
+7 ps, about 4 ps on lane 0's PHY inputs come from the input delays'
+reference register, which flat timing picks from every link register, the
+lanes' included. The clock-to-output arcs follow the latest path, so the
+views read hold at the lanes' outputs up to 7 ps better than flat timing at
+the fast corner, where flat timing leaves those paths at least 25 ps.
 
 Signals are routed on M2 to M7, with a quarter of each layer kept free for
 the detailed router. M8 and M9 carry only the power grid. The via stacks

@@ -40,7 +40,7 @@ item() {
 
 # Note the items in the order of the summary and clear old verdicts
 for name in lane_flow lane_signoff top_flow top_signoff flat_timing scan_shift \
-    four_state bist_stuck targets_lane targets_top targets_all; do
+    four_state replay_gates bist_stuck targets_lane targets_top targets_all handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
 done
@@ -53,15 +53,17 @@ item lane_signoff signoff run signoff/dprx_lane.toml -j "$side_jobs" "${record[@
 item top_flow make LEVEL=lyrebird_dprx NUM_THREADS="$jobs" gds image
 wait
 
-# The top's sign-off beside the own checks on the final databases and netlists
+# The top's sign-off beside the own checks and the hand-off views
 item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs" "${record[@]}" &
 item flat_timing make flat-timing
 item scan_shift make scan-shift
 item four_state tests/four_state/run.sh --work "$logs/four_state"
+item replay_gates tests/replay_gates/run.sh --work "$logs/replay_gates"
 item bist_stuck tests/bist_stuck/run.sh
 item targets_lane make LEVEL=dprx_lane check-final
 item targets_top make LEVEL=lyrebird_dprx check-final
 item targets_all make check-targets
+item handoff make NUM_THREADS="$side_jobs" handoff integration-figures
 wait
 
 # An item without a verdict counts as failed

@@ -4,16 +4,15 @@ source flow/lib/common.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-load_stage cts_tree {SS FF}
+load_stage_modes cts_tree {SS FF}
 source flow/$level/clock.tcl
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+read_mode_constraints
+free_test_controls $scan_enable_port
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Time the chains too, so that hold repair covers them
-time_shift_paths
 
 proc iterm_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -38,11 +37,10 @@ foreach pin [all_registers -clock_pins] {
 
 # Points of the branch below a net where a pin can join it (each tree
 # buffer's input and output, with its place and clock arrival), and the
-# registers that the branch clocks
+# clock pins of the registers that the branch clocks, with their places
 proc branch_points {root} {
   set queue [list $root]
   set points {}
-  set leaf_inputs {}
   set registers {}
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
@@ -50,43 +48,83 @@ proc branch_points {root} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[dict exists $::register_pins [iterm_pin_name $iterm]]} {
-        set pin [dict get $::register_pins [iterm_pin_name $iterm]]
-        lappend registers [list {*}[iterm_location $iterm] [clock_arrival $pin]]
+        lappend registers [list {*}[iterm_location $iterm] [dict get $::register_pins [iterm_pin_name $iterm]]]
         continue
       }
       if {![string match BUF* $master]} continue
-      set point [list $net [iterm_location $iterm] [clock_arrival [sta_pin [iterm_pin_name $iterm]]]]
-      lappend points $point
+      lappend points [list $net [iterm_location $iterm] [clock_arrival [sta_pin [iterm_pin_name $iterm]]]]
       if {[$iterm isOutputSignal]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
       lappend queue $output
-      foreach load [$output getITerms] {
-        if {[dict exists $::register_pins [iterm_pin_name $load]]} {
-          lappend leaf_inputs $point
-          break
-        }
-      }
     }
   }
-  return [list $points $registers $leaf_inputs]
+  return [list $points $registers]
 }
 
-# Mean clock arrival at the branch's registers within a radius of a point
-proc local_register_arrival {registers point radius} {
+proc nearby_registers {registers point radius} {
+  set found {}
+  foreach entry $registers {
+    lassign $entry x y pin
+    if {[distance [list $x $y] $point] <= $radius} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Mean of the latest clock arrivals at register clock pins, over every
+# corner, on one update of the timing. clock_arrival updates the timing
+# on each call, which is too slow for the thousands of pins read here.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
   set total 0.0
   set count 0
-  foreach entry $registers {
-    lassign $entry x y arrival
-    if {$arrival eq ""} continue
-    if {[distance [list $x $y] $point] > $radius} continue
-    set total [expr {$total + $arrival}]
+  foreach pin $pins {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    if {$latest eq ""} continue
+    set total [expr {$total + $latest}]
     incr count
   }
-  if {$count == 0} {
-    return ""
-  }
   return [expr {$total / $count}]
+}
+
+# Mean arrival at each pin's registers, read once for pins that share them
+proc register_means {members} {
+  set means {}
+  set by_list {}
+  foreach member $members {
+    lassign $member iterm registers lead
+    if {![dict exists $by_list $registers]} {
+      dict set by_list $registers [mean_arrival $registers]
+    }
+    dict set means [iterm_pin_name $iterm] [dict get $by_list $registers]
+  }
+  return $means
+}
+
+# How late a subtree's pins arrive on the lead that each needs, averaged
+# over the pins, against their registers' mean arrivals
+proc lead_error {members means} {
+  set total 0.0
+  foreach member $members {
+    lassign $member iterm registers lead
+    set name [iterm_pin_name $iterm]
+    set arrival [clock_arrival [sta_pin $name]]
+    set total [expr {$total + $arrival - [dict get $means $name] + $lead}]
+  }
+  return [expr {$total / [llength $members]}]
 }
 
 # The branch point whose estimated arrival at the pin, through a wire from
@@ -159,44 +197,59 @@ proc group_points {points limit axes} {
   return $groups
 }
 
-# The SRAM clock pins of one gated clock get a tree of their own: a leaf
-# buffer between the two pins that face each other across a channel, a
-# channel buffer over a channel's leaves, and one driver over the channels,
-# so that each pin sits three even stages below the driver. Each stage is a
-# BUFx12: an SRAM's clock pin loads 25 fF, and a BUFx4 on two of them took
-# 113 ps with a 172 ps slew. The driver is
-# then joined like a block, at the point of its branch whose arrival, plus
-# the subtree's own delay, gives the pins their lead on the registers around
-# them. (Joined straight to the tree's nets, several SRAMs loaded one net
-# and trailed their registers by up to 92 ps, runs/r06.)
-proc sram_subtree {root_name pins} {
+# The held-back clock pins of one branch get a tree of their own: a leaf
+# buffer beside each pin or between the two SRAM pins that face each other
+# across a channel, a channel buffer over a column of leaves, and one
+# driver, so that every pin of a subtree sits the same number of even
+# stages below the driver. The stages are BUFx12: an SRAM's clock pin loads
+# 25 fF, and a BUFx4 on two of them took 113 ps with a 172 ps slew. The
+# driver is then joined at the point of its branch whose arrival, plus the
+# subtree's own delay, gives the pins their lead. A pin joined straight to
+# a net of the tree loads that net with its wire. Several SRAMs on one net
+# trailed their registers by up to 92 ps in run r06, and in run r09 three
+# lanes on the link root net and one on its port net delayed every link
+# register by 82 ps.
+proc pin_subtree {name root_name members} {
   set leaves {}
-  foreach entry $pins {
-    lassign $entry iterm local lead
-    lappend leaves [list {*}[iterm_location $iterm] $iterm]
+  foreach member $members {
+    lappend leaves [list {*}[iterm_location [lindex $member 0]] $member]
   }
   set reach [ord::microns_to_dbu 24.0]
   set channel_points {}
   set index 0
   foreach cluster [group_points $leaves $reach {0 1}] {
-    set leaf [clock_buffer sram_clk_leaf_${root_name}_$index 12 [centroid $cluster]]
+    set leaf [clock_buffer ${name}_leaf_$index 12 [centroid $cluster]]
     foreach point $cluster {
-      [lindex $point 2] connect [[$leaf findITerm Y] getNet]
+      [lindex $point 2 0] connect [[$leaf findITerm Y] getNet]
     }
     lappend channel_points [list {*}[centroid $cluster] $leaf]
     incr index
   }
+  # Drive a single column from one BUFx24 in place of a channel buffer and
+  # a driver. The lanes' column spans 180 um, and a BUFx12 channel buffer
+  # and driver above their leaves took 111 ps at the slow corner, where the
+  # earliest point of the link tree, its port net, leaves about 90 ps.
+  set columns [group_points $channel_points $reach {0}]
+  if {[llength $columns] == 1} {
+    set driver [clock_buffer ${name}_driver 24 [centroid [lindex $columns 0]]]
+    foreach point [lindex $columns 0] {
+      [[lindex $point 2] findITerm A] connect [[$driver findITerm Y] getNet]
+    }
+    set input [$driver findITerm A]
+    $input connect [$::block findNet $root_name]
+    return $input
+  }
   set driver_points {}
   set index 0
-  foreach column [group_points $channel_points $reach {0}] {
-    set column_buffer [clock_buffer sram_clk_channel_${root_name}_$index 12 [centroid $column]]
+  foreach column $columns {
+    set column_buffer [clock_buffer ${name}_channel_$index 12 [centroid $column]]
     foreach point $column {
       [[lindex $point 2] findITerm A] connect [[$column_buffer findITerm Y] getNet]
     }
     lappend driver_points [list {*}[centroid $column] $column_buffer]
     incr index
   }
-  set driver [clock_buffer sram_clk_driver_$root_name 12 [centroid $driver_points]]
+  set driver [clock_buffer ${name}_driver 12 [centroid $driver_points]]
   foreach point $driver_points {
     [[lindex $point 2] findITerm A] connect [[$driver findITerm Y] getNet]
   }
@@ -205,16 +258,12 @@ proc sram_subtree {root_name pins} {
   return $input
 }
 
-# Join each held-back block pin, and each SRAM subtree's driver, to the net
-# of its own branch whose arrival gives the lead that the pins need. The
-# estimate's wire delay is corrected by what each join measures, a few times
-# over, and the join nearest the target is kept.
-set sram_masters {fakeram_256x128 1 fakeram_256x64 1}
-set sram_groups {}
+# Gather the held-back pins of each branch, with the registers that each
+# pin's lead is counted from: those of the branch within a radius of the
+# pin. An SRAM leads its neighbours by its hold time, and a lane leads the
+# whole domain by its own tree's latency.
 set branch_cache {}
-set joins {}
-set fixed_joins {}
-set estimates {}
+set groups {}
 set channel [open $build_dir/clock_joins.txt]
 while {[gets $channel line] >= 0} {
   lassign $line inst_name pin_name root_name clock
@@ -228,134 +277,107 @@ while {[gets $channel line] >= 0} {
   if {![dict exists $branch_cache $root_name]} {
     dict set branch_cache $root_name [branch_points [$block findNet $root_name]]
   }
-  lassign [dict get $branch_cache $root_name] points registers leaf_inputs
-  set pin_point [iterm_location $iterm]
-  set local [local_register_arrival $registers $pin_point [ord::microns_to_dbu $radius_um]]
-  if {$local eq ""} {
+  lassign [dict get $branch_cache $root_name] points registers
+  set nearby [nearby_registers $registers [iterm_location $iterm] [ord::microns_to_dbu $radius_um]]
+  if {[llength $nearby] == 0} {
     error "no register of $root_name within $radius_um um of [iterm_pin_name $iterm]"
   }
-  set target [expr {$local - $lead}]
-  set name [iterm_pin_name $iterm]
-
-  # Gather the SRAMs of each gated clock for a subtree of their own
-  if {[dict exists $sram_masters $master_name]} {
-    dict lappend sram_groups $root_name [list $iterm $local $lead]
-    lappend fixed_joins [list $iterm $local $lead]
-    continue
-  }
-
-  # Join a block to the branch point that the estimate picks
-  lassign [nearest_point $points $pin_point $target 0.0] source estimate
-  $iterm connect $source
-  lappend joins [list $iterm $points $pin_point $local $lead $target]
-  dict set estimates $name $estimate
+  set kind [expr {$master_name in $block_masters ? "block" : "sram"}]
+  dict lappend groups [list $kind $root_name] [list $iterm $nearby $lead]
 }
 close $channel
 
-# Build the SRAM subtrees, measure each one's delay from its driver's input
-# to its pins, and join the driver where the pins get their mean lead
-set drivers {}
-dict for {root_name pins} $sram_groups {
-  dict set drivers $root_name [sram_subtree $root_name $pins]
+# Build the subtrees, and join each driver where its estimate puts the
+# pins on their mean lead
+set joins {}
+set estimates {}
+dict for {key members} $groups {
+  lassign $key kind root_name
+  set input [pin_subtree ${kind}_clk_$root_name $root_name $members]
+  lappend joins [list $input [lindex [dict get $branch_cache $root_name] 0] [iterm_location $input] $members]
 }
 estimate_parasitics -placement
-dict for {root_name input} $drivers {
-  set input_name [iterm_pin_name $input]
-  set input_arrival [clock_arrival [sta_pin $input_name]]
-  set delay 0.0
-  set target 0.0
-  set pins [dict get $sram_groups $root_name]
-  foreach entry $pins {
-    lassign $entry iterm local lead
-    set delay [expr {$delay + [clock_arrival [sta_pin [iterm_pin_name $iterm]]] - $input_arrival}]
-    set target [expr {$target + $local - $lead}]
-  }
-  set delay [expr {$delay / [llength $pins]}]
-  set target [expr {$target / [llength $pins] - $delay}]
-  puts [format "SRAM subtree of %s: %d pins, %.1f ps from the driver's input, which should see %.1f ps" \
-    $root_name [llength $pins] $delay $target]
-  lassign [dict get $branch_cache $root_name] points registers leaf_inputs
-  set pin_point [iterm_location $input]
+foreach entry $joins {
+  lassign $entry input points pin_point members
+  set name [iterm_pin_name $input]
+  set arrival [clock_arrival [sta_pin $name]]
+  set target [expr {$arrival - [lead_error $members [register_means $members]]}]
+  puts [format "Subtree %s: %d pins, whose driver's input should see %.1f ps" \
+    [[$input getInst] getName] [llength $members] $target]
   lassign [nearest_point $points $pin_point $target 0.0] source estimate
   $input disconnect
   $input connect $source
-  lappend joins [list $input $points $pin_point "" "" $target]
-  dict set estimates $input_name $estimate
+  dict set estimates $name $estimate
 }
 estimate_parasitics -placement
 
+# Correct each estimate by what the join measures, a few times over, and
+# return each driver to the net that came nearest
 set join_passes 6
 set join_tolerance_ps 8
 set tried {}
 set moved 0
 for {set pass 1} {$pass <= $join_passes} {incr pass} {
-  # Measure every pin ahead of any move, since a move stales the timing
-  set arrivals {}
+  # Measure every subtree ahead of any move, since a move stales the timing
+  set errors {}
   foreach entry $joins {
-    set name [iterm_pin_name [lindex $entry 0]]
-    dict set arrivals $name [clock_arrival [sta_pin $name]]
+    lassign $entry input points pin_point members
+    dict set errors [iterm_pin_name $input] [lead_error $members [register_means $members]]
   }
   set changes 0
   foreach entry $joins {
-    lassign $entry iterm points pin_point local lead target
-    set name [iterm_pin_name $iterm]
-    set arrival [dict get $arrivals $name]
-    dict lappend tried $name [list [[$iterm getNet] getName] $arrival]
-    if {abs($arrival - $target) <= $join_tolerance_ps} continue
+    lassign $entry input points pin_point members
+    set name [iterm_pin_name $input]
+    set error [dict get $errors $name]
+    dict lappend tried $name [list [[$input getNet] getName] $error]
+    if {abs($error) <= $join_tolerance_ps} continue
+    set arrival [clock_arrival [sta_pin $name]]
     set offset [expr {$arrival - [dict get $estimates $name]}]
     set seen [lmap entry [dict get $tried $name] {lindex $entry 0}]
     set candidates [lmap point $points {
       if {[[lindex $point 0] getName] in $seen} continue
       set point
     }]
-    lassign [nearest_point $candidates $pin_point $target $offset] source estimate
+    lassign [nearest_point $candidates $pin_point [expr {$arrival - $error}] $offset] source estimate
     if {$source eq ""} continue
     dict set estimates $name [expr {$estimate - $offset}]
-    $iterm disconnect
-    $iterm connect $source
+    $input disconnect
+    $input connect $source
     incr changes
   }
   incr moved $changes
   if {$changes == 0} break
   estimate_parasitics -placement
 }
-
-# Return each pin to the best net it has seen
-set arrivals {}
 foreach entry $joins {
-  set name [iterm_pin_name [lindex $entry 0]]
-  dict set arrivals $name [clock_arrival [sta_pin $name]]
-}
-foreach entry $joins {
-  lassign $entry iterm points pin_point local lead target
-  set name [iterm_pin_name $iterm]
-  set best [list [[$iterm getNet] getName] [dict get $arrivals $name]]
+  lassign $entry input points pin_point members
+  set name [iterm_pin_name $input]
+  set best [list [[$input getNet] getName] [lead_error $members [register_means $members]]]
   foreach seen [dict get $tried $name] {
-    if {abs([lindex $seen 1] - $target) < abs([lindex $best 1] - $target)} {
+    if {abs([lindex $seen 1]) < abs([lindex $best 1])} {
       set best $seen
     }
   }
-  if {[lindex $best 0] ne [[$iterm getNet] getName]} {
-    $iterm disconnect
-    $iterm connect [$block findNet [lindex $best 0]]
+  if {[lindex $best 0] ne [[$input getNet] getName]} {
+    $input disconnect
+    $input connect [$block findNet [lindex $best 0]]
   }
 }
 estimate_parasitics -placement
-puts "Clock joins: [llength $fixed_joins] SRAMs in [dict size $sram_groups] subtrees, [llength $joins] blocks and subtree drivers in $moved moves"
+
+puts "Clock joins: [dict size $groups] subtrees, drivers joined in $moved moves"
 
 # Report each pin's lead on its neighbouring registers
 puts "Clock leads of macros and blocks (ps, slow corner):"
 puts [format "  %-48s %8s %8s %8s %8s" pin registers pin lead target]
-foreach entry [concat $joins $fixed_joins] {
-  if {[llength $entry] == 3} {
-    lassign $entry iterm local lead
-  } else {
-    lassign $entry iterm points pin_point local lead
+dict for {key members} $groups {
+  foreach member $members {
+    lassign $member iterm registers lead
+    set name [iterm_pin_name $iterm]
+    set local [mean_arrival $registers]
+    set arrival [clock_arrival [sta_pin $name]]
+    puts [format "  %-48s %8.1f %8.1f %8.1f %8.1f" $name $local $arrival [expr {$local - $arrival}] $lead]
   }
-  if {$local eq ""} continue
-  set name [iterm_pin_name $iterm]
-  set arrival [clock_arrival [sta_pin $name]]
-  puts [format "  %-48s %8.1f %8.1f %8.1f %8.1f" $name $local $arrival [expr {$local - $arrival}] $lead]
 }
 
 # Repair the tree's wires, then hold at both corners and setup at the slow one
@@ -370,6 +392,7 @@ estimate_parasitics -placement
 
 report_clock_skew
 report_floorplan_summary
+report_mode_summary
 report_timing_summary
 report_hold_summary
 report_worst_paths 5

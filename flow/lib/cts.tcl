@@ -41,13 +41,129 @@ foreach entry $hung_pins {
 }
 puts "Clock tree: [llength $hung_pins] macro and block clock pins held back"
 
-# Build the trees on the register sinks. The long clock wires are buffered
-# inside the tree builder, ahead of its latency balancing: buffered after it,
-# the 110 um root wire of pix_clk took a buffer and 36 fF of wire on the
-# clock gates' branch only, which then reached the line buffer's registers
-# about 115 ps after the registers that feed them.
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# A buffer at a point, driving a new clock net
+proc clock_buffer {name master point} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set site [ord::microns_to_dbu 0.054]
+  lassign $point x y
+  $inst setLocation [expr {($x / $site) * $site}] $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Lay out each gated clock's first levels by hand. The port drives a trunk,
+# a BUFx12 every step, to the centroid of the clock's sinks. The last trunk
+# buffer drives the clock gates and a root buffer for the ungated registers,
+# so that every branch starts at the same level and arrival. The tree builder
+# then builds each branch below its root, and moves each gate to the root of
+# its branch with the wire to it buffered.
 set clock_buffers [lmap size $clock_buffer_sizes {format "BUFx%s_ASAP7_75t_%s" $size [lindex $vt_flavors 0]}]
-clock_tree_synthesis \
+set trunk_master [lindex $clock_buffers end]
+set site [ord::microns_to_dbu 0.054]
+set tree_roots {}
+set branch_roots {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set port [$block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
+  if {$port eq "NULL"} continue
+  set root [$port getNet]
+  set gates {}
+  set ungated {}
+  foreach iterm [$root getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend ungated $iterm
+    }
+  }
+  if {[llength $gates] == 0} {
+    lappend tree_roots [$root getName]
+    continue
+  }
+
+  # Find the centroid of every sink below the port
+  set sinks $ungated
+  foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [iterm_location $iterm] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set center [list [expr {$x / [llength $sinks] / $site * $site}] [expr {$y / [llength $sinks]}]]
+
+  # Place the gates there, with a root buffer for the ungated registers
+  foreach gate $gates {
+    $gate setLocation {*}$center
+    lappend branch_roots $clock_name [$gate findITerm GCLK]
+    lappend tree_roots [[[$gate findITerm GCLK] getNet] getName]
+  }
+  set ungated_root [clock_buffer ${clock_name}_ungated $trunk_master $center]
+  foreach iterm $ungated {
+    $iterm disconnect
+    $iterm connect [[$ungated_root findITerm Y] getNet]
+  }
+  lappend branch_roots $clock_name [$ungated_root findITerm Y]
+  lappend tree_roots [[[$ungated_root findITerm Y] getNet] getName]
+
+  # Run the trunk from just inside the port to the gates
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 2]
+  set start [list \
+    [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]]
+  set length [expr {abs([lindex $center 0] - [lindex $start 0]) + abs([lindex $center 1] - [lindex $start 1])}]
+  set steps [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $clock_trunk_step_um])))}]
+  set loads [concat [lmap gate $gates {$gate findITerm CLK}] [list [$ungated_root findITerm A]]]
+  for {set index $steps} {$index >= 0} {incr index -1} {
+    set fraction [expr {double($index) / $steps}]
+    set point [list \
+      [expr {int([lindex $start 0] + $fraction * ([lindex $center 0] - [lindex $start 0]))}] \
+      [expr {int([lindex $start 1] + $fraction * ([lindex $center 1] - [lindex $start 1]))}]]
+    set trunk [clock_buffer ${clock_name}_trunk_$index $trunk_master $point]
+    foreach load $loads {
+      $load disconnect
+      $load connect [[$trunk findITerm Y] getNet]
+    }
+    set loads [list [$trunk findITerm A]]
+  }
+  [lindex $loads 0] connect $root
+  puts [format "Clock tree: %s's %d gates and ungated root at (%.1f, %.1f) um, %d trunk buffers over %.1f um" \
+    $clock_name [llength $gates] [ord::dbu_to_microns [lindex $center 0]] [ord::dbu_to_microns [lindex $center 1]] \
+    [expr {$steps + 1}] [ord::dbu_to_microns $length]]
+}
+
+# Build the trees on the register sinks. The long clock wires are buffered
+# inside the tree builder, ahead of any balancing: buffered after it, the
+# 110 um root wire of pix_clk took a buffer and 36 fF of wire on the clock
+# gates' branch only, which then reached the line buffer's registers about
+# 115 ps after the registers that feed them. With a hand-laid trunk, the tree
+# builder gets the branch nets alone, or it buffers the trunk again.
+set tree_options {}
+if {[llength $branch_roots] > 0} {
+  lappend tree_options -clk_nets $tree_roots
+}
+clock_tree_synthesis {*}$tree_options \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable \
@@ -56,6 +172,120 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Leaf buffers below a tree net
+proc leaves_below {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set inner 0
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+          set inner 1
+        }
+      }
+      if {$inner} {
+        lappend queue $output
+      } else {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves iterm} {
+  lassign [iterm_location $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set apart [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $apart < $best_apart} {
+      set best $leaf
+      set best_apart $apart
+    }
+  }
+  return $best
+}
+
+# Move registers off the inner nets of the tree. The tree builder can hang a
+# lone register on a trunk net (u_line_buffer.bank_we[10] in r09, with a
+# slew of 88 ps at the typical corner against 60 ps), where it sees the
+# trunk's slew and an early arrival. Each joins the nearest leaf below.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} continue
+  set leaves [leaves_below $net]
+  if {[llength $leaves] == 0} continue
+  foreach iterm $registers {
+    set leaf [nearest_leaf $leaves $iterm]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+    puts "Clock tree: [[$iterm getInst] getName] moved from [$net getName] to [[[$leaf findITerm Y] getNet] getName]"
+    incr moved_registers
+  }
+}
+puts "Clock tree: $moved_registers registers moved off inner tree nets"
+
+# Hang the registers of a cloned branch root back on their own branch. The
+# tree builder clones a root whose sinks lie apart and feeds the clone from
+# the trunk without a tree (the pixel reset synchronizer came 245 ps ahead
+# of its branch so). Each such register joins the nearest leaf of the
+# branch, and the clone and any buffer left without a load are removed.
+set removed 0
+foreach {clock root} $branch_roots {
+  set root_name [[$root getInst] getName]
+  set leaves [leaves_below [$root getNet]]
+  foreach inst [$block getInsts] {
+    if {![string match clone_*_$root_name [$inst getName]]} continue
+    set output [[$inst findITerm [[$root getMTerm] getName]] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set leaf [nearest_leaf $leaves $iterm]
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+      puts "Clock tree: [[$iterm getInst] getName] moved from [$inst getName] to [[[$leaf findITerm Y] getNet] getName]"
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    while {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      set driver [[lindex [$input getITerms] 0] getInst]
+      if {![is_buffer $driver]} break
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $input
+      incr removed
+      set input $next
+    }
+  }
+}
+if {[llength $branch_roots] > 0} {
+  puts "Clock tree: $removed cloned roots and idle buffers removed"
+}
 
 # Give far sinks a leaf buffer of their own. The tree builder can hang
 # registers on a leaf over 100 um away (tracker_clk's leaf 23 in r08b
@@ -113,6 +343,187 @@ foreach net [$block getNets] {
   incr split_leaves
 }
 puts "Clock tree: $split_leaves leaf buffers copied beside their far sinks"
+
+# Register clock pins of a branch, by walking its buffers from the root net
+proc branch_registers {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean clock arrival at a branch's registers, in ps at the slow corner
+proc branch_latency {root} {
+  set total 0.0
+  set count 0
+  foreach name [branch_registers [$root getNet]] {
+    set arrival [clock_arrival [sta_pin $name]]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc root_name {root} {
+  return "[[$root getInst] getName]/[[$root getMTerm] getName]"
+}
+
+# A delay buffer between a branch root and its tree
+proc insert_delay {root master name} {
+  set branch [$root getNet]
+  set delay [clock_buffer $name $master [iterm_location $root]]
+  set between [[$delay findITerm Y] getNet]
+  [$delay findITerm Y] disconnect
+  $root disconnect
+  $root connect $between
+  [$delay findITerm A] connect $between
+  [$delay findITerm Y] connect $branch
+}
+
+proc remove_delay {root} {
+  set between [$root getNet]
+  foreach iterm [$between getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set delay [$iterm getInst]
+    }
+  }
+  set branch [[$delay findITerm Y] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $between
+  $root connect $branch
+}
+
+# Balance the branches of each gated clock. The slowest branch sets the
+# clock's latency, and every other branch gets delay buffers at its root,
+# between the gate and its tree. The first count comes from the delay of one
+# buffer, and then one buffer is added or taken at a time until the branch
+# is within the tolerance, or the nearer of the two counts around the
+# target is kept.
+if {[llength $branch_roots] > 0} {
+  # Give every gate a BUFx12 of its own ahead of its tree, so that a pin
+  # that the join stage hangs on the branch's net loads the buffer, not the
+  # gate. Then legalize the tree, since the trunk's end can fall on a macro.
+  # Legalize again after every change below, because the delay buffers are
+  # stacked at their root and the measure must see their wires.
+  set delay_buffers 0
+  foreach {clock root} $branch_roots {
+    if {[string match ICG* [[[$root getInst] getMaster] getName]]} {
+      insert_delay $root $trunk_master ${clock}_branch_delay_$delay_buffers
+      incr delay_buffers
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set delay_master [lindex $clock_buffers 0]
+  set targets {}
+  set latencies {}
+  set counts {}
+  foreach {clock root} $branch_roots {
+    dict set latencies $root [branch_latency $root]
+    dict set counts $root 0
+    if {![dict exists $targets $clock] || [dict get $latencies $root] > [dict get $targets $clock]} {
+      dict set targets $clock [dict get $latencies $root]
+    }
+  }
+  set done {}
+  set last {}
+  set previous {}
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set changed {}
+    foreach {clock root} $branch_roots {
+      if {[dict exists $done $root]} continue
+      set short [expr {[dict get $targets $clock] - [dict get $latencies $root]}]
+      puts [format "Clock balance round %d: %-40s %2d delay buffers, %6.1f ps, %5.1f ps short of %6.1f ps" \
+        $round [root_name $root] [dict get $counts $root] [dict get $latencies $root] $short [dict get $targets $clock]]
+      if {abs($short) <= $clock_balance_tolerance_ps} {
+        dict set done $root 1
+        continue
+      }
+      if {[dict get $counts $root] == 0} {
+        set change [expr {max(1, int(round($short / $clock_delay_step_ps)))}]
+      } elseif {[dict get $last $root] * $short < 0} {
+        dict set done $root 1
+        if {abs($short) <= abs([dict get $previous $root])} continue
+        set change [expr {$short > 0 ? 1 : -1}]
+      } else {
+        set change [expr {$short > 0 ? 1 : -1}]
+      }
+      set change [expr {max($change, -[dict get $counts $root])}]
+      for {set index 0} {$index < $change} {incr index} {
+        insert_delay $root $delay_master ${clock}_branch_delay_$delay_buffers
+        incr delay_buffers
+      }
+      for {set index 0} {$index < -$change} {incr index} {
+        remove_delay $root
+      }
+      dict incr counts $root $change
+      dict set last $root $change
+      dict set previous $root $short
+      lappend changed $root
+    }
+    if {[llength $changed] == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+    foreach root $changed {
+      dict set latencies $root [branch_latency $root]
+    }
+  }
+
+  # Trim each branch by the size of the delay buffer next to its root, since
+  # a whole buffer is a step of about 25 ps. Every size is tried on all
+  # branches at once, and each branch keeps the one nearest its target.
+  set trims {}
+  foreach {clock root} $branch_roots {
+    if {[dict get $counts $root] == 0} continue
+    foreach iterm [[$root getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict set trims $root [list [$iterm getInst] [[[$iterm getInst] getMaster] getName] [dict get $latencies $root]]
+      }
+    }
+  }
+  foreach size $clock_trim_sizes {
+    if {[dict size $trims] == 0} break
+    set master [$db findMaster [format "BUFx%s_ASAP7_75t_%s" $size [lindex $vt_flavors 0]]]
+    dict for {root entry} $trims {
+      [lindex $entry 0] swapMaster $master
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach {clock root} $branch_roots {
+      if {![dict exists $trims $root]} continue
+      set latency [branch_latency $root]
+      lassign [dict get $trims $root] inst best best_latency
+      if {abs($latency - [dict get $targets $clock]) < abs($best_latency - [dict get $targets $clock])} {
+        dict set trims $root [list $inst [$master getName] $latency]
+      }
+    }
+  }
+  dict for {root entry} $trims {
+    lassign $entry inst best best_latency
+    $inst swapMaster [$db findMaster $best]
+    dict set latencies $root $best_latency
+  }
+  detailed_placement
+  foreach {clock root} $branch_roots {
+    puts [format "Clock balance: %-40s %2d delay buffers, %6.1f ps against %6.1f ps" \
+      [root_name $root] [dict get $counts $root] [dict get $latencies $root] [dict get $targets $clock]]
+  }
+}
 
 # Keep the tree and the list of held-back pins for the join stage
 set channel [open $build_dir/clock_joins.txt w]

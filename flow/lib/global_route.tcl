@@ -4,12 +4,12 @@ source flow/lib/common.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-load_stage cts {SS FF}
+load_stage_modes cts {SS FF}
 source flow/$level/clock.tcl
 set_dont_use $dont_use_cells
-
-# Time the chains too, so that hold repair covers them
-time_shift_paths
+estimate_parasitics -placement
+read_mode_constraints
+free_test_controls $scan_enable_port
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 file mkdir $build_dir/reports
@@ -26,6 +26,7 @@ if {[catch {
   error $message
 }
 estimate_parasitics -global_routing
+report_mode_summary
 report_timing_summary
 report_hold_summary
 
@@ -42,6 +43,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 report_floorplan_summary
+report_mode_summary
 report_timing_summary
 report_hold_summary
 report_worst_paths 5

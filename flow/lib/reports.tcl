@@ -112,6 +112,22 @@ proc report_hold_summary {} {
   }
 }
 
+# Worst setup and hold slack, and failing endpoints, of every scene
+proc report_mode_summary {} {
+  puts "Slack per mode and corner:"
+  puts [format "  %-12s %12s %8s %12s %8s" scene "setup (ps)" failing "hold (ps)" failing]
+  foreach scene $::timing_scenes {
+    set row [list $scene]
+    foreach side {max min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+      set failing [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+      lappend row $worst $failing
+    }
+    puts [format "  %-12s %12.1f %8d %12.1f %8d" {*}$row]
+  }
+}
+
 proc report_worst_paths {count} {
   foreach clock [all_clocks] {
     report_checks -path_group [get_name $clock] -group_path_count $count \

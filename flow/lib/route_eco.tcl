@@ -6,9 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-load_stage routed {SS FF}
-source flow/$level/clock.tcl
-set_dont_use $dont_use_cells
+read_db $build_dir/routed.odb
 file mkdir $build_dir/reports
 
 # Hold margin of the repair on the extracted wires, on top of sign-off's
@@ -275,17 +273,8 @@ proc route_eco {round} {
   return [llength $changed]
 }
 
-# Time the chains too, as the earlier stages did
-time_shift_paths
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-
-# The test controls are held by case analysis in the functional
-# constraints, which leaves their nets without slew, so no repair sees them;
-# sign-off measures them. Free them, so that the repair buffers them too.
-foreach port [get_ports -quiet {test_mode mbist_en}] {
-  unset_case_analysis $port
-}
 
 # Extraction rewrites the wires of the database in its own order, which
 # drops the line-end extensions of some M2 segments past their V1 vias
@@ -298,17 +287,33 @@ foreach port [get_ports -quiet {test_mode mbist_en}] {
 # Timed straight after extract_parasitics, r08's top showed 11.7 fF on a
 # clock net that the SPEF gives 53.4 fF, and pixel hold at -14.1 ps where
 # the final stage and sign-off read -29.2 ps on 100 endpoints.
-proc extract_and_read {database spef} {
+proc extract {database spef} {
   set start [clock seconds]
   set ::env(EXTRACT_DB) $database
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -exit -no_init -threads $::env(NUM_THREADS) flow/lib/extract.tcl \
     > $spef.log 2>@1
-  read_spef $spef
   puts "Extracted $database in [expr {[clock seconds] - $start}] s"
 }
 
-extract_and_read $build_dir/routed.odb $build_dir/routed.spef
+set eco_corners {SS FF}
+proc extract_and_read {database spef} {
+  extract $database $spef
+  foreach corner $::eco_corners {
+    read_spef -name $corner $spef
+  }
+}
+
+# Time every sign-off mode on the extracted wires, each mode's constraints
+# read after the wires, as sign-off reads them
+extract $build_dir/routed.odb $build_dir/routed.spef
+read_timing_modes $eco_corners $build_dir/routed.spef
+set_parasitic_rules
+source flow/$level/clock.tcl
+set_dont_use $dont_use_cells
+read_mode_constraints $build_dir/routed.spef
+report_mode_summary
+free_test_controls [list $scan_enable_port test_mode mbist_en]
 report_timing_summary
 report_hold_summary
 
@@ -358,6 +363,7 @@ if {$total_changed == 0} {
 } else {
   check_supply_connections
   save_stage routed_eco
+  report_mode_summary
   report_timing_summary
   report_hold_summary
   report_worst_paths 5

@@ -34,6 +34,16 @@ set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set clock_leaf_reach_um 60
+
+# Gated clocks. The trunk from the port to the gates has a BUFx12 every
+# 70 um. Each branch below a gate is brought within 8 ps of the slowest by
+# BUFx4 delay buffers at its root, about 25 ps each, in up to 8 rounds of
+# timing, and the buffer next to the root is then sized to trim the rest.
+set clock_trunk_step_um 70
+set clock_delay_step_ps 25
+set clock_balance_tolerance_ps 8
+set clock_balance_rounds 8
+set clock_trim_sizes {2 3 5 6f 8 12}
 set clock_leads {
   fakeram_256x128 {50 40}
   fakeram_256x64 {50 40}
