@@ -49,7 +49,10 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
        next frame back until its last line.
    * - ``replay``
      - Panel Replay entry after the frame, idle pixel port, a replay table read
-       during replay, WAKE, lane relock and the next frame.
+       during replay, WAKE, lane relock and the next frame. During replay,
+       twelve table reads are cut by an AHB reset, one at each half cycle of
+       the data phase, and the read that follows each must return its own
+       region.
    * - ``adaptive``
      - Frames at the 240 Hz and 48 Hz ends with the source 400 ppm fast and
        400 ppm slow. No underrun or overflow is counted.
@@ -61,7 +64,12 @@ every run takes a few seconds. Select a run with ``+test=NAME``.
      - A source pause past V_TIMEOUT. One frame with ``pix_replay`` high is
        counted, and the next real frame is shown with no old lines.
    * - ``skew``
-     - Lane skew of ``DESKEW_DEPTH`` - 2 blocks.
+     - Lane skew of ``DESKEW_DEPTH`` - 2 blocks, with a block left out of one
+       lane, a RELOCK and invalid headers on single lanes. Fifteen invalid
+       headers in the first 64 blocks after lane 0 locks again must leave it
+       locked, and forty take lane 2 out of lock. A control block of a type
+       other than ALIGN, whose payload would read as VIDEO words, comes every
+       64 blocks and must be ignored.
    * - ``sdp_ecc``
      - Adaptive-Sync and Panel Replay SDPs with no error, single errors in
        data, check and parity bits, and double errors. Six more packets have
@@ -93,10 +101,12 @@ name contains PATH. Without the plusargs the models behave as the macros do.
 
 Assertions in the RTL fail the testbench when they fire. Each is armed only
 after its domain's synchronized reset has been seen low on two edges, so
-that no assertion fires from a random start before reset. They check that no
-line-buffer macro gets a read and a write in one cycle, the 6-cycle bound from
-the line count's synchronizer to the first active line's ``pix_hsync``, and
-that the pixel data is valid whenever ``pix_de`` is high in a live frame.
+that no assertion fires from a random start before reset. Among others, they
+check that no line-buffer macro gets a read and a write in one cycle, the
+6-cycle bound from the line count's synchronizer to the first active line's
+``pix_hsync``, that the pixel data is valid whenever ``pix_de`` is high in a
+live frame, and that a replay table answer never meets its handshake still
+busy with the last answer.
 
 Own tests
 ---------
@@ -112,15 +122,20 @@ Own tests
        control output is unknown after a reset of all domains or of each
        domain alone, every pixel clock gate pulses during the pixel reset,
        and a BIST run ends with ``mbist_done`` high.
+   * - ``tests/replay_gates/run.sh``
+     - The top under Verilator, with a small bench of its own that uses the
+       testbench's source model and AHB master. It counts the edges of the
+       line-buffer, raster and tracker clock gates. All three run on every
+       pixel cycle before Panel Replay and after WAKE, and none gives an
+       edge during Panel Replay. Each of 12 REPLAY_DATA reads in Panel
+       Replay, nine of them swept over the phase of the pixel clock against
+       the AHB clock, gives at least one tracker edge and none of the other
+       two, takes at most 10 wait states, and is followed, from two pixel
+       cycles after its answer, by 64 cycles without an edge.
    * - ``tests/bist_stuck/run.sh``
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
        be set. A clean run passes on all 18 macros.
-   * - ``tests/replay_reset_cut/run.sh``
-     - The ``replay`` run of the testbench with a patch that cuts a
-       REPLAY_DATA read by an AHB reset at each half cycle of its data phase
-       during Panel Replay. The next read must return its own region. It
-       fails on the frozen RTL (see below) and is not part of CI.
    * - ``tests/scan_shift/run.sh``
      - A gate-level shift of all 16 chains of the final netlists (the top and
        the lane partition), with cell models that Yosys makes from the kit's
@@ -147,13 +162,14 @@ Own tests
 
 Each own test was seen failing on a bad input: the four-state test with a
 module copy from ``tests/cases`` that leaves a flop unreset or a clock gate
-closed in reset, the stuck-bit test with a wrong expectation, the scan shift
-with a chain that bypasses one flop (``make scan-shift-case``), flat timing
-with a link clock of 700 ps (``make flat-timing-case``), the target check
-with a chain list that makes one chain 610 flops long, and the floorplan
-check with a square outline, a turned macro, a macro off its M4 tracks and
-an M2 wire across the keep-out, each reported by name
-(``make check-floorplan-case``, in CI).
+closed in reset, the replay gate test with a copy from ``tests/cases`` whose
+tracker gate is always open (13 of its 15 cases fail), the stuck-bit test
+with a wrong expectation, the scan shift with a chain that bypasses one flop
+(``make scan-shift-case``), flat timing with a link clock of 700 ps
+(``make flat-timing-case``), the target check with a chain list that makes
+one chain 610 flops long, and the floorplan check with a square outline, a
+turned macro, a macro off its M4 tracks and an M2 wire across the keep-out,
+each reported by name (``make check-floorplan-case``, in CI).
 
 On the final netlists and databases of run r09, the scan shift passed all
 16 chains and the target check passed. Flat timing failed on the hold of one
@@ -190,40 +206,50 @@ ECC_COUNT and the interrupt bits after each one. On a copy of the RTL with the
 mutant the run fails at the first of them, where SDP_COUNT reads 0x20C and
 0x20A is expected.
 
-The mutant runs on the two testbench changes gave these figures. The draw of
+The mutant runs on the testbench changes gave these figures. The draw of
 the second did not include the SDP mutant, so the copy of the RTL above is
-what shows it caught.
+what shows it caught. The last column is the run after the tracker's gate
+got its two-cycle tail and the ``replay`` run got its cut table reads (see
+below), with the lane checks of the ``skew`` run described after the table.
+The decoder's survivor is number 15 or 16, because the draw orders it and
+another mutant differently from run to run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Figure
      - r08b
      - BIST start sweep
      - Straddled SDPs
+     - Tracker gate tail
    * - mutants_percent
      - 86.7 (26 of 30)
+     - 86.7 (26 of 30, 3 proved equivalent)
      - 86.7 (26 of 30, 3 proved equivalent)
      - 86.7 (26 of 30, 3 proved equivalent)
    * - control_mutants_percent
      - 90.0 (18 of 20)
      - 95.0 (19 of 20, 1 proved equivalent)
      - 95.0 (19 of 20, 1 proved equivalent)
+     - 95.0 (19 of 20, 1 proved equivalent)
    * - Survivors
      - 0, 9, 15, 20, 92, 102
      - 0, 9, 15, 20, 92
      - 0, 9, 15, 20, 92
+     - 0, 9, 16, 20, 92
    * - Line and branch coverage
      - 99.3% and 97.6%
      - 99.3% and 97.6%
+     - 99.3% and 97.5%
      - 99.3% and 97.5%
 
 Note that the draw over all modules still stands exactly at its bar. A draw
 that takes one more of the mutants below, or an equivalence proof left
 undecided on a loaded machine, fails the check, so CI runs the top's check
 alone. The five survivors change nothing that :doc:`interface` defines, so no
-test is written for them and the margin cannot be raised by the bench.
+test of the bench is written for them and the margin cannot be raised by the
+bench. Number 20 is seen by an own test instead.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +257,7 @@ test is written for them and the margin cannot be raised by the bench.
 
    * - Mutant
      - Change
-     - Why no test catches it
+     - Why the bench misses it
    * - 0, ``dprx_line_writer.sv`` line 259
      - A staged line-buffer write that waits for its macro is overwritten by
        the next word.
@@ -255,11 +281,20 @@ test is written for them and the margin cannot be raised by the bench.
        packet, so the flipped bit is never published. A formal equivalence
        check of ``dprx_sdp`` against its mutated copy (SymbiYosys, PDR
        engine) proves that none of its outputs changes.
-   * - 20, ``dprx_pix_ctrl.sv`` line 91
-     - The replay tracker's clock gate stays open during Panel Replay.
-     - The tracker is idle during Panel Replay, so only the power changes.
-       The one difference at the ports is a fault of the RTL, described
-       below, which the mutant does not have.
+   * - 20, ``dprx_pix_ctrl.sv`` line 99
+     - The replay tracker's clock gate is always open.
+     - Outside Panel Replay the gate is open anyway. During replay the
+       tracker only serves table reads, and a read that finds the gate open
+       is answered up to two pixel cycles sooner. In the ``replay`` run this
+       takes one AHB wait state off some reads (8 instead of 9), which stays
+       within the wait states that :doc:`interface` gives for REPLAY_DATA,
+       and an earlier answer breaks none of its rules. No port shows the
+       gated clock. The testbench cannot watch the gate's output either,
+       because sign-off fails a testbench that reaches inside the design,
+       and the same testbench runs on the flat netlists. The own test
+       ``tests/replay_gates/run.sh`` watches the gate inside the RTL and
+       fails on a copy with the mutant's change. Sign-off still counts the
+       mutant as a survivor, because its draw runs only the testbench.
    * - 92, ``dprx_lane.sv`` line 219
      - Lane 0's skid register keeps its beat through a flush.
      - The beat outlives only a one-cycle flush that finds the unaligned
@@ -269,20 +304,30 @@ test is written for them and the margin cannot be raised by the bench.
        ``skew`` run reaches this case four times, and with a copy of the
        mutant every output of the top follows the same trace as without it.
 
-One fault of the RTL was found while the tracker's gate was examined. If an
-AHB reset cuts a REPLAY_DATA read during Panel Replay, the pixel side drops
-the request, and the tracker's gate closes before the tracker has answered.
-When the reset ends, the held answer trips the RTL assertion on the answer
-handshake, and with assertions off the next REPLAY_DATA read returns the cut
-read's region instead of its own. A test that cuts a read at each half cycle
-of its data phase and then reads another region fails on the frozen RTL for
-a reset two to three AHB cycles into the read, and passes with the gate held
-open. The sign-off bench must pass on the frozen RTL, so the test is kept
-outside it as a patch to the testbench (``tests/cases/replay_ahb_reset_cut.patch``),
-which ``tests/replay_reset_cut/run.sh`` applies to a copy and runs with
-assertions on. It fails on the frozen RTL at the assertion on the answer
-handshake, and passes on a copy of the RTL with the tracker's gate held open.
-It stands as a miss in ``signoff/pending``. Keeping the gate open for two
-pixel cycles after the request falls lets the tracker's read leave its
-pipeline. On a copy of the RTL with that change, the test and every run of
-the patched bench passed (coverage and mutants were not run on it).
+The lane's own check (``signoff/dprx_lane.toml``) runs the same bench. It
+caught 30 of 30 and 18 of 20, and now catches 30 of 30 and 20 of 20 with 100%
+of lines and branches covered. Its two control survivors are caught by the
+``skew`` run. Number 97 (``dprx_lane_lock.sv`` line 32) starts the error
+count at 4 when a lane locks, so that 12 invalid headers in the first 64
+blocks take the lane out of lock instead of 16. The run now sends 15 invalid
+headers on lane 0 just after it locks again. Number 91 (``dprx_lane.sv`` line
+166) commits every block of a locked lane, whatever its type, to the deskew
+FIFO. The other control blocks of the run had a payload of zeros, which reads
+as FILL words once merged, and the mutant left the pixel port unchanged.
+Their payload now reads as VIDEO words, and with the mutant the first frame
+shows those words as pixels (pixel pair 430 of line 0 reads 1c3a54b01c3a54b).
+
+One fault of the RTL was found while the tracker's gate was examined (case
+V1 in :doc:`design_review`). If an AHB reset cut a REPLAY_DATA read during
+Panel Replay, the pixel side dropped the request, and the tracker's gate
+closed before the tracker had answered. When the reset ended, the held answer
+tripped the RTL assertion on the answer handshake, and with assertions off the
+next REPLAY_DATA read returned the cut read's region instead of its own. The
+tracker's gate now stays open for two pixel cycles after the request falls.
+
+The ``replay`` run cuts a read with an AHB reset at each half cycle of its
+data phase and then reads another region. On the RTL before the fix it fails
+at the assertion on the answer handshake. With that assertion taken out of a
+copy, as in the mutant runs, it fails at two of the 12 cut points, where
+region 6 reads 17a42 and 035ea is expected. It passes on the RTL with the
+fix.

@@ -33,10 +33,12 @@ sit up to 61.7 ps from their clock's mean against 47.8 ps, and one clock pin
 has 88.4 ps of slew against 60 ps. Its verdict line read `SIGNOFF FAIL`
 because `signoff/pending` still listed `electrical`, which now passes, so
 the row was removed. The run wrote both levels' rows of `runs/signoff.csv`.
-Every open item stands with its figure and cause in `signoff/pending`,
-among them an RTL fault that `tests/replay_reset_cut/run.sh` shows (an AHB
-reset that cuts a REPLAY_DATA read during Panel Replay); the closed and open
-targets are below.
+Every open item stands with its figure and cause in `signoff/pending`, and
+the closed and open targets are below. After run r09 the RTL changed once:
+an AHB reset that cut a REPLAY_DATA read during Panel Replay let the
+tracker's clock gate close before the tracker answered, and the gate now
+stays open for two pixel cycles after the request falls. The bench's
+`replay` run covers it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,13 +78,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
-alone, since the mutant check's equivalence proofs have a time limit, and
-then on the lane, with the four-state reset test and the stuck-bit BIST
-test, while it builds the lane partition to its views and the top through
-global placement, with the floorplan and scan check and `signoff run
---early` on both levels. It takes about 40 minutes at four threads and ends
-with a `N passed, M failed` line; a failed step shows its verdict lines and
-notes.
+and on the lane, and then the project's own simulations, beside the flow
+through global placement of the top. Then it runs `signoff run --early` on
+both levels and the floorplan and scan checks. The steps share 14 cores (7
+for the flow, 4 for the top's checks and 3 for the lane's), because the
+mutant check's equivalence proofs have a time limit. CI places the top on
+an abstract of the placed lane, whose LEF, scan chains and Liberty are
+written from placement with estimated wires and ideal clocks. Only the full
+flow waits for the routed lane's views. The top's CI stages and its early
+check run in `build/ci/tree`, so that check compares no lock, while the
+function checks compare it from the checkout. CI takes about 16 minutes
+when other jobs leave the machine mostly free, and more when they load it.
+It ends with a `N passed, M failed` line, and a failed step shows its
+verdict lines and notes.
 
 Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 
@@ -90,6 +98,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on its extracted and written parasitics and, if it misses, repairs slew, hold and setup and routes the nets that the repair touched again, in up to two rounds; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
 | `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
+| `make handoff`, `integration-figures` | the hand-off views of both levels from their final databases in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF for `func` and `shift`, netlist with and without the physical cells, SPEF, resolved SDC for each mode, and a listing of sources), and the figures that chip integration needs (outline, pins, straps, clock insertion, scan chains, BIST placement) in `build/handoff/integration_figures.txt` |
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
