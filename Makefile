@@ -46,7 +46,7 @@ TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 .PHONY: all synth floorplan global-place place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
   scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff handoff \
-  integration-figures clean FORCE
+  integration-figures replay-power clean FORCE
 FORCE:
 
 all: gds $(if $(filter $(TOP),$(LEVEL)),image)
@@ -232,6 +232,11 @@ flat-timing-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
 	else \
 	  echo "PASS: flat timing refused a link clock of 700 ps"; \
 	fi
+
+# Power at the typical corner on the workload and over a Panel Replay
+# interval, with the activity of the bench on the final netlists
+replay-power: build/$(TOP)/final.odb build/$(LANE)/final.odb
+	scripts/replay_power.sh
 
 # Hold both levels to the targets that sign-off doesn't measure
 check-targets: build/$(TOP)/final.odb build/$(LANE)/final.odb

@@ -40,7 +40,7 @@ item() {
 
 # Note the items in the order of the summary and clear old verdicts
 for name in lane_flow lane_signoff top_flow top_signoff flat_timing scan_shift \
-    four_state replay_gates bist_stuck targets_lane targets_top targets_all handoff; do
+    four_state replay_gates bist_stuck replay_power targets_lane targets_top targets_all handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
 done
@@ -59,7 +59,8 @@ item flat_timing make flat-timing
 item scan_shift make scan-shift
 item four_state tests/four_state/run.sh --work "$logs/four_state"
 item replay_gates tests/replay_gates/run.sh --work "$logs/replay_gates"
-item bist_stuck tests/bist_stuck/run.sh
+item bist_stuck tests/bist_stuck/run.sh --final
+item replay_power make replay-power
 item targets_lane make LEVEL=dprx_lane check-final
 item targets_top make LEVEL=lyrebird_dprx check-final
 item targets_all make check-targets

@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
 # Memory BIST stuck-bit test
 #
-# Usage: tests/bist_stuck/run.sh [icarus|verilator] [cases file]
+# Usage: tests/bist_stuck/run.sh [--final] [icarus|verilator] [cases file]
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+final=0
+if [ "${1:-}" = "--final" ]; then
+  final=1
+  shift
+fi
 simulator=${1:-icarus}
 cases=${2:-$root/tests/cases/bist_stuck_faults.txt}
 work=$root/build/bist_stuck/$simulator
@@ -45,6 +50,18 @@ if [ ! -r "$cases" ] || [ ! -r "$root/rtl/lyrebird_dprx.sv" ]; then
   echo "cannot read $cases or the top-level RTL"
   echo "0 passed, 1 failed"
   exit 1
+fi
+
+# With --final, also refuse to pass without the final netlists or the kit
+top_netlist=$root/build/lyrebird_dprx/final.v
+lane_netlist=$root/build/dprx_lane/final.v
+if [ $final -eq 1 ]; then
+  if ! command -v yosys >/dev/null || [ ! -d "${FLOW_HOME:-}/platforms/asap7" ] ||
+      [ ! -r "$top_netlist" ] || [ ! -r "$lane_netlist" ]; then
+    echo "cannot run on the final netlists: needs yosys, the ASAP7 platform under FLOW_HOME, $top_netlist and $lane_netlist"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 mkdir -p "$work"
@@ -97,6 +114,24 @@ while read -r name macro bit stuck expected; do
   run_bench bist_stuck_tb "$name.unit" "${unit_sources[@]}"
   run_bench bist_stuck_top_tb "$name.top" "${top_sources[@]}"
 done <"$cases"
+
+# Run the clean case again on the final netlists of both levels, with cell
+# models that Yosys makes from the kit's Liberty
+if [ $final -eq 1 ]; then
+  echo "case clean.final: building cell models into $work/cells.v"
+  if (cd "$root" && TMPDIR=/tmp CELL_MODELS=$work/cells yosys -q -l "$work/cells.log" \
+      -c tests/scan_shift/cell_models.tcl >/dev/null 2>&1); then
+    macro=-1
+    bit=0
+    stuck=0
+    expected=0
+    run_bench bist_stuck_top_tb clean.final "$root/tests/bist_stuck/bist_stuck_top_tb.sv" "$work/cells.v" \
+      "$root"/sim/*.sv "$lane_netlist" "$top_netlist"
+  else
+    failed=$((failed + 1))
+    echo "case clean.final: FAIL (no cell models, see $work/cells.log)"
+  fi
+fi
 
 if [ $((passed + failed)) -eq 0 ]; then
   echo "no cases found"
