@@ -1,95 +1,568 @@
-Test integration
+Integration note
 ================
 
-This note gives the test controller what it needs to shift the scan chains
-and run the memory BIST of ``lyrebird_dprx``. The figures come from the placed
-top of run r04. Chains and placement are final only after routing.
+``lyrebird_dprx`` is the link layer of a DisplayPort 2.1 receiver, delivered
+as a hard block in the ASAP7 kit. It takes four UHBR20 lanes from the receive
+PHY on its west edge and hands the pixel pipeline two 30-bit pixels per pixel
+clock on its east edge. AHB-Lite, the interrupt, the BIST port and the scan
+ports are on the north edge. It runs on three asynchronous clocks (link
+1.0 GHz, pixel 1.045 GHz, AHB 500 MHz), holds 18 SRAM macros and four copies
+of the hardened lane partition ``dprx_lane``, routes its signals on M2 to M7
+and its power on M8 and M9. This note gives what you need to place, power,
+time and wire the block into the chip. Scan and memory BIST are covered in
+:doc:`test_integration`.
 
-Scan
+Every figure below comes from the final databases of run r09, its sign-off
+or its hand-off listing, and names that run. Run r09 did not sign the top
+level off, and the open items that touch the ports are listed under Port
+budgets. When a later run replaces r09, each table row is replaced from the
+same source.
+
+Outline and keep-out
+--------------------
+
+The origin is the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x0 (um)
+     - y0 (um)
+     - x1 (um)
+     - y1 (um)
+     - Width x height (um)
+     - Run
+   * - Die
+     - 0.000
+     - 0.000
+     - 219.456
+     - 329.184
+     - 219.456 x 329.184
+     - r09
+   * - Core
+     - 2.160
+     - 2.160
+     - 217.296
+     - 326.970
+     - 215.136 x 324.810
+     - r09
+   * - Keep-out (placement blockage, routing obstruction on M1 to Pad)
+     - 0.000
+     - 0.000
+     - 73.170
+     - 82.350
+     - 73.170 x 82.350
+     - r09
+
+The keep-out is reserved for the PHY's PLL and supply filter. The block has
+no cell, row, wire or pin in it on any layer, and its M8 and M9 straps stop
+short of it. Note that the abstract LEF of the hand-off obstructs M1 to M9
+and Pad over the whole outline, keep-out included, because
+``write_abstract_lef -bloat_occupied_layers`` draws one rectangle per layer.
+To place the PLL and filter in the corner you must cut the keep-out out of
+those obstructions, or let your tools overlap the block there. No chip wire
+may cross the rest of the outline.
+
+Pins
 ----
 
-Hold ``test_mode`` high for scan. It opens every clock gate and puts each
-SRAM wrapper's read data on its test bypass, which drives the read data from
-the wrapper's observation flops. ``scan_en`` high selects shift. In shift all
-three clocks run at 5.000 ns, and every scan port has a budget of 1.0 ns on the
-clock of its own chain.
+Signal pins are 0.024 um wide and reach 0.084 um into the die, on M4 on the
+west and east edges and on M5 on the north edge, at a pitch of 0.192 um.
+The south edge has none. Positions are the pin centres, y on the west and
+east edges and x on the north edge. The full list of 301 pins, one per line
+with its edge, direction, layer and position, is ``doc/pins.csv``. It is
+generated from the final database by ``scripts/integration_figures.tcl``
+(``make integration-figures``) and must not be edited by hand.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain (``scan_in`` / ``scan_out`` bit)
+   * - Pins
+     - Edge, layer
+     - Position (um)
+     - Run
+   * - ``phy_rx_data[19:0]``, ``phy_rx_valid[0]`` (lane 0)
+     - west, M4
+     - y 112.476 to 116.316
+     - r09
+   * - ``phy_rx_data[39:20]``, ``phy_rx_valid[1]`` (lane 1)
+     - west, M4
+     - y 170.844 to 174.684
+     - r09
+   * - ``phy_rx_data[59:40]``, ``phy_rx_valid[2]`` (lane 2)
+     - west, M4
+     - y 231.324 to 235.164
+     - r09
+   * - ``phy_rx_data[79:60]``, ``phy_rx_valid[3]`` (lane 3)
+     - west, M4
+     - y 291.804 to 295.644
+     - r09
+   * - ``phy_block_lock[0]`` to ``[3]``
+     - west, M4
+     - y 133.596, 169.692, 214.044, 274.524
+     - r09
+   * - ``link_clk``, ``link_rst_n``, ``phy_standby``
+     - west, M4
+     - y 152.796, 152.988, 153.180
+     - r09
+   * - ``pix_data[59:0]``, ``pix_de``, ``pix_hsync``, ``pix_vsync``,
+       ``pix_replay``, ``pix_rst_n``, ``pix_clk``
+     - east, M4
+     - y 158.364 to 170.844 (``pix_rst_n`` 159.132, ``pix_clk`` 170.844)
+     - r09
+   * - ``scan_in[7:0]``, ``scan_en``
+     - north, M5
+     - x 34.716 to 36.252
+     - r09
+   * - AHB-Lite (but ``ahb_hwdata[31:14]`` and ``ahb_htrans[0]``), ``irq``,
+       ``mbist_en``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
+       ``test_mode``, ``scan_out[15:0]``
+     - north, M5
+     - x 102.108 to 122.652 (``ahb_hclk`` 111.324, ``ahb_hresetn``
+       107.484)
+     - r09
+   * - ``scan_in[15:8]``, ``ahb_hwdata[31:14]``, ``ahb_htrans[0]``
+     - north, M5
+     - x 212.124 to 217.116
+     - r09
+
+Each lane's 21 PHY inputs face the lane partition that takes them, so their
+order within a group follows the lane's own pins and not the bit order. The
+pixel port's bits are not in bit order either, and ``doc/pins.csv`` gives
+every position.
+
+Power
+-----
+
+The supply pins are the block's vertical M9 straps, 1.6 um wide, in VSS and
+VDD pairs 2.0 um apart centre to centre, at a pitch of 21.6 um. Your grid
+must meet them on M9, either by continuing your own M9 straps on the same
+centre lines or with vias from above, in the way that the block joins the
+lanes' M8 pins to its own M9 straps. The block's M8 straps run horizontally
+inside the outline and are not pins. Keep your own M8 outside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes
+     - Net
+     - Centre lines (um)
+     - Width (um)
+     - Span (um)
+     - Run
+   * - M9 pins, 4 per net, above the keep-out
+     - VSS / VDD
+     - x = 5.160 / 7.160 + 21.6 k, k = 0 to 3
+     - 1.600
+     - y 83.350 to 326.979
+     - r09
+   * - M9 pins, 6 per net
+     - VSS / VDD
+     - x = 91.560 / 93.560 + 21.6 k, k = 0 to 5
+     - 1.600
+     - y 2.151 to 326.979
+     - r09
+   * - M9 pins, 2 per net, narrow
+     - VDD
+     - x 2.516 and 2.596
+     - 0.200
+     - y 157.200 to 326.979 and 112.360 to 157.160
+     - r09
+   * - M9 pins, 2 per net, narrow
+     - VSS
+     - x 2.756 and 2.836
+     - 0.200
+     - y 157.200 to 326.979 and 112.360 to 157.160
+     - r09
+   * - M8 straps, inside (not pins)
+     - VSS / VDD
+     - y = 5.160 / 7.160 + 21.6 k, k = 0 to 14
+     - 1.600
+     - x from 2.4, 40.2 or 78.0 (east of the keep-out) to 213.3
+     - r09
+   * - M8 straps, inside, short, beside the lanes
+     - VSS, VDD, VSS
+     - y 143.476, 318.516, 320.516
+     - 1.600
+     - x 2.4 to 40.5
+     - r09
+
+The narrow M9 pieces at the core's west edge belong to the pins as well. The
+sign-off IR check finds every supply shape connected inside the block, so
+your grid only needs to reach the 1.6 um straps. The lanes' own grid stops at
+M8 (straps 1.6 um wide at a pitch of 10.8 um), under the top's M9.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% per rail for the block and
+shares it as 2.5% for the top level and 0.5% for the lane partition, with
+each 256x128 macro at 3.0 mW and each 256x64 macro at 1.5 mW. Sign-off
+measures each level with ideal supplies at its own pins (the top's 12 M9 pin
+shapes per net, the lane's M8 pins), so the drop in your grid up to the M9
+pins comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - VDD
+     - VSS
+     - Run
+   * - Top level, worst drop
+     - 2.5%
+     - 1.41% (9.84 mV at ``u_tracker.gen_table[0]``'s macro)
+     - 1.48% (10.4 mV at a pixel clock leaf buffer, 128.7, 324.0 um)
+     - r09
+   * - Lane partition, worst drop
+     - 0.5%
+     - 0.45% (3.15 mV)
+     - 0.33% (2.3 mV)
+     - r09
+   * - Block power on the workload, typical corner, 0.70 V
+     - 
+     - 126.6 mW, with each macro at its stated power (an estimate)
+     - 
+     - r09
+
+Clocks
+------
+
+Each clock has one port and feeds its registers through a tree built inside
+the block. The insertion delay below runs from the clock port, driven by an
+ideal edge, to the clock pins of the top's registers, on the extracted wires
+and without the on-chip variation derate. The lanes' registers are left out,
+because each lane's clock pin is joined to the link tree early by the lane's
+own tree latency (given in the last rows), so that they see about the top's
+mean.
+
+The port budgets below are counted from a different point, the mean clock
+arrival at the registers as sign-off takes it: with the input driver of the
+constraints, the derates, and midway between early and late. That column is
+the delay from the clock edge at the port to the point that every budget
+refers to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion mean (ps)
+     - Insertion min to max (ps)
+     - Budget reference, sign-off mean (ps)
+     - Run
+   * - ``link_clk``
+     - SS
+     - 2,088
+     - 244.3
+     - 219.6 to 272.6
+     - 272.2
+     - r09
+   * - ``link_clk``
+     - FF
+     - 2,088
+     - 169.2
+     - 146.3 to 192.7
+     - 177.7
+     - r09
+   * - ``pix_clk``
+     - SS
+     - 3,151
+     - 382.3
+     - 234.0 to 442.9
+     - 400.3
+     - r09
+   * - ``pix_clk``
+     - FF
+     - 3,151
+     - 235.2
+     - 146.9 to 289.8
+     - 240.8
+     - r09
+   * - ``ahb_hclk``
+     - SS
+     - 549
+     - 118.8
+     - 113.1 to 131.5
+     - 143.4
+     - r09
+   * - ``ahb_hclk``
+     - FF
+     - 549
+     - 75.8
+     - 70.1 to 86.2
+     - 83.8
+     - r09
+   * - ``link_clk`` inside ``dprx_lane``, from its own pin
+     - SS
+     - 699
+     - 97.5
+     - 94.7 to 102.0
+     - 
+     - r09
+   * - ``link_clk`` inside ``dprx_lane``, from its own pin
+     - FF
+     - 699
+     - 59.1
+     - 56.4 to 63.6
+     - 
+     - r09
+
+Port budgets
+------------
+
+Sign-off timed the block in three modes, each at SS, TT and FF with a clock
+uncertainty of 30 ps for setup and 8 ps for hold and an on-chip variation
+derate of 5% on cells and wires (10% on the SRAM macros, which have a typical
+view only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``link_clk`` (ns)
+     - ``pix_clk`` (ns)
+     - ``ahb_hclk`` (ns)
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - ``func``
+     - 1.000
+     - 0.9567
+     - 2.000
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - 5.000
+     - 5.000
+     - 5.000
+     - 1
+     - 1
+     - not held
+   * - ``mbist``
+     - 1.000
+     - 0.9567
+     - 2.000
+     - 0
+     - 0
+     - 1
+
+The constraints drive every input with a ``BUFx4_ASAP7_75t_R``. The
+maximum delay of an input is the time after the budget reference of its
+clock (see Clocks) by which the data must reach the pin, and that of an
+output is the time that the chip may take from the pin to its next register.
+Every minimum delay is 0, so inputs must hold until the budget reference,
+and outputs change no earlier than that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
      - Clock
-     - Flops
-     - ``scan_out`` against ``scan_in``
-   * - 0
-     - ``ahb_hclk``
-     - 532
-     - true
-   * - 1 to 3
+     - ``func``, ``mbist`` max (ps)
+     - ``shift`` max (ps)
+     - Load (fF)
+   * - ``phy_rx_data``, ``phy_rx_valid`` (in)
      - ``link_clk``
-     - 542
-     - true
-   * - 4 to 9
+     - 400
+     - 1,000
+     - 
+   * - ``phy_standby``, ``phy_block_lock`` (out)
      - ``link_clk``
-     - 541
-     - inverted
-   * - 10 to 15
+     - 350
+     - 1,000
+     - 5 (10 in ``shift``)
+   * - ``pix_data``, ``pix_de``, ``pix_hsync``, ``pix_vsync``,
+       ``pix_replay`` (out)
      - ``pix_clk``
-     - 520
-     - true
+     - 480
+     - 1,000
+     - 10
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hresetn``,
+       ``mbist_en``, ``mbist_start`` (in)
+     - ``ahb_hclk``
+     - 1,000
+     - 1,000
+     - 
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``,
+       ``mbist_done``, ``mbist_fail`` (out)
+     - ``ahb_hclk``
+     - 1,000
+     - 1,000
+     - 10
+   * - ``scan_in`` (in)
+     - the chain's
+     - tied to 0, not timed
+     - 1,000
+     - 
+   * - ``scan_out`` (out)
+     - the chain's
+     - not timed
+     - 1,000
+     - 10
+   * - ``link_rst_n``, ``pix_rst_n`` (in, asynchronous)
+     - own clock
+     - one period of the clock to the first synchronizer stage, no hold
+       check
+     - 1,000
+     - 
+   * - ``test_mode``, ``scan_en`` (in)
+     - 
+     - constant
+     - constant
+     - 
 
-Each chain stays in one clock domain. The lane partitions' own chains (two per
-lane, 349 and 350 flops) are joined into the link-domain chains. ASAP7's scan
-flop has only an inverted output, so the data inverts at every flop, and a
-chain with an odd number of flops gives its data out inverted. The
-flow keeps both stages of every synchronizer out of the swap, so 120 flops of
-the top are not scanned and no chain passes through or ends on a
-synchronizer stage. Builds up to run r07c scanned the 60 second stages.
+No mode times a change of ``test_mode`` or ``scan_en``, so change them only
+while the clocks are stopped. The resolved constraints of each mode are in
+the hand-off (``lyrebird_dprx.MODE.sdc``).
 
-Memory BIST
------------
-
-The March C- sequencer ``u_mbist`` runs on the pixel clock and is placed in
-the north part of the macro array, at about x = 127 um, y = 302 um, between
-the second and third column pairs. Its broadcast reaches every wrapper through
-one register stage in the wrapper.
-
-To run the test, raise ``mbist_en`` and keep it high, then raise
-``mbist_start``. The test takes 2,569 pixel cycles (about 2.5 us at 1.045 GHz)
-plus the synchronizers. ``mbist_done`` then rises and ``mbist_fail`` holds one
-bit per macro until ``mbist_en`` falls. The same results are in BIST_STATUS and
-BIST_FAIL.
+These misses of run r09 touch the ports:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``mbist_fail`` bit
-     - Macro
-     - Place (x, y in um, orientation)
-   * - 0
-     - ``u_line_buffer/gen_bank[0]``
-     - 53.9, 227.8, MY
-   * - 1 to 3
-     - ``gen_bank[1]`` to ``[3]``
-     - 86.7, from 227.8 down to 59.9, R0
-   * - 4 to 6
-     - ``gen_bank[4]`` to ``[6]``
-     - 103.4, from 227.8 down to 59.9, MY
-   * - 7 to 9
-     - ``gen_bank[7]`` to ``[9]``
-     - 136.1, from 227.8 down to 59.9, R0
-   * - 10 to 12
-     - ``gen_bank[10]`` to ``[12]``
-     - 152.9, from 227.8 down to 59.9, MY
-   * - 13 to 15
-     - ``gen_bank[13]`` to ``[15]``
-     - 185.6, from 227.8 down to 59.9, R0
-   * - 16, 17
-     - ``u_tracker/gen_table[0]``, ``[1]``
-     - 53.9, 185.8 and 143.8, MY
+   * - Check
+     - Figure
+     - Run
+   * - Hold, ``shift``, SS (sign-off ``slack``)
+     - -11.2 ps from ``scan_in[15]`` to its first flop, 1 of 13,861
+       endpoints
+     - r09
+   * - Port register skew, ``pix_clk``, SS (sign-off ``clocks``)
+     - pixel port registers up to 61.7 ps from the clock's mean against
+       47.8 ps, 10 of 64. The output budgets are met in every mode and
+       corner (worst output setup +201.5 ps at SS, worst output hold
+       +21.3 ps at FF)
+     - r09
+   * - Hold, ``func``, ``shift`` and ``mbist``, FF, flat across both levels
+     - -5.1 ps at 6 inputs of lane 0 from ``phy_rx_data``. Sign-off, which
+       times the lanes by their Liberty views, meets them
+     - r09
 
-At-speed result: the BIST passes on all 18 macros in RTL simulation at the
-pixel clock of 0.9567 ns (bench runs ``mbist`` and ``fault``), and a stuck bit
-fails exactly its macro (``fault`` run and ``tests/bist_stuck``). These use the
-project's own macro models. The BIST paths are timed in the ``mbist`` mode,
-but no gate-level BIST run and no post-route timing of that mode exist yet.
+Resets
+------
+
+Each clock domain has its own active-low reset, and every flop has a
+synchronous reset, so a reset acts only while its clock runs. Hold each reset
+for at least four cycles of its clock. ``link_rst_n`` and ``pix_rst_n`` may be
+asserted and released at any time. ``ahb_hresetn`` must be released
+synchronously to ``ahb_hclk``. No port accepts a transfer while the logic
+behind it is in reset. The interface document gives the full rules under
+Reset of one domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - What the chip sees
+   * - ``link_rst_n``
+     - The lanes lose block lock and alignment (``phy_block_lock`` low),
+       ``phy_standby`` falls and a Panel Replay request is dropped. The
+       crossing FIFO is flushed and the pixel side waits for the next frame,
+       so lines that the raster does not find count as underruns. CTRL
+       writes with WAKE or RELOCK get ERROR until the link domain is out of
+       reset. The pixel and AHB domains keep running.
+   * - ``pix_rst_n``
+     - The line buffer, raster, replay tracker and BIST sequencer are reset,
+       and the raster restarts in its stretch. The crossing FIFO is flushed
+       and the link side waits for the next frame start. REPLAY_DATA reads
+       get ERROR until the pixel domain is out of reset, and the tracker
+       then clears its table (256 pixel cycles).
+   * - ``ahb_hresetn``
+     - The registers return to their reset values and the raster settings
+       are copied to the pixel domain again. The link and pixel domains keep
+       running. A transfer in the first cycle after ``ahb_hresetn`` rises is
+       captured and completes with wait states.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. The
+GDS and SPEF are copied from the final stage, and every other view is
+written afresh in an OpenROAD session of its own on the final database. Each
+folder ends with a ``README.txt`` that lists the source database and its
+sha256, the commit and the state of the working tree, and each file with its
+size, the command that wrote it and its sha256. A view that is missing,
+empty or lacks its main statement fails the target.
+
+You need both folders. The top's netlist instantiates ``dprx_lane`` four
+times (``u_lane0`` to ``u_lane3``) without defining it, and the top's SPEF
+stops at the lanes' pins. The top's GDS already holds the lanes' layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``LEVEL.gds``
+     - Layout. The SRAM macros are the kit's abstract fakeram cells, which
+       have no layout, so their cells are empty
+     - ``def2stream.py`` of KLayout on ``final.def`` (``make gds``), copied
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins, obstructions on every occupied layer over
+       the whole outline
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``LEVEL.v``
+     - Netlist without tap, fill and decap cells
+     - ``write_verilog -remove_cells``
+   * - ``LEVEL_lvs.v``
+     - Netlist with supply pins and every physical cell
+     - ``write_verilog -include_pwr_gnd``
+   * - ``LEVEL.spef``
+     - Extracted parasitics, one file for SS, TT and FF
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and
+       ``write_spef`` in the final stage, copied
+   * - ``LEVEL.MODE.sdc``
+     - The mode's constraints as read on the final database (``func``,
+       ``shift`` and, for the top, ``mbist``)
+     - ``write_sdc -no_timestamp``, with the clocks propagated
+   * - ``LEVEL_MODE_CORNER.lib``
+     - Timing model for ``func`` and ``shift`` at SS, TT and FF
+     - ``write_timing_model``, one corner per session, on the final SPEF
+
+Take these caveats of the timing models, which the listing also states, into
+account before you time the chip with them:
+
+- The models carry no on-chip variation, because ``write_timing_model``
+  leaves out ``set_timing_derate``. The constraints add 5% on cells and
+  wires, and 10% on the SRAM macros at the top.
+- Each arc is given at one input slew only, the ``BUFx4`` drive on the
+  data inputs and an ideal edge on the clocks. The clock ports are undriven
+  and the models have no source latency.
+- One SPEF serves every corner, because the kit's extraction rules hold one
+  typical process corner.
+- The ``mbist`` mode uses the ``func`` models, since it differs only in the
+  constant on ``mbist_en``, which the BIST port's synchronizer stops.
+- Paths through the SRAM macros rest on the kit's typical-only macro view,
+  so their timing is an estimate.
+
+The lane's models in the hand-off are written the same way. They differ from
+the lane views that the top's own flow reads (``make lane-views``), which
+tabulate every arc on the clock pin's slew and measure the input checks on
+the derated paths. To time the top with its lanes, read both netlists and
+both SPEF files flat, as the project's flat timing does, rather than the
+lane's models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure
+     - Value
+     - Run
+   * - Top database sha256
+     - ``bc8b774b613ded7ec0594e7514fbad0dbe51c543c6e7d96a5d65688ff9a45c70``
+     - r09
+   * - Lane database sha256
+     - ``0ae844da75a216f9dc5e0f84f6bbf52a028dd60f51de0449885783e576f9c6ee``
+     - r09
+   * - Commit in the listings
+     - ``fa89cd3``, with 27 files changed or untracked
+     - r09

@@ -143,7 +143,7 @@ Ports
      - in, out
      - 16
      - 
-     - Scan chains, one clock domain each (see :doc:`integration`).
+     - Scan chains, one clock domain each (see :doc:`test_integration`).
 
 PHY link format
 ---------------
@@ -408,7 +408,7 @@ and waits while it clears its table (see below).
      - BIST_FAIL
      - RO
      - 0
-     - Bits 17 to 0, one per macro (see :doc:`integration`).
+     - Bits 17 to 0, one per macro (see :doc:`test_integration`).
    * - 0x044
      - REPLAY_INDEX
      - RW

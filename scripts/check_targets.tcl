@@ -59,7 +59,8 @@ lassign $limits top_limit lane_limit
 # physical only and left out; tie cells count. Macros and partitions are
 # counted apart.
 proc count_cells {block} {
-  set counts [dict create cells 0 SL 0 L 0 R 0 physical 0 blocks {}]
+  set counts [dict create cells 0 SL 0 L 0 R 0 physical 0 blocks {} \
+    synthesized 0 hold 0 clock 0 port 0 repair 0 tie 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -75,8 +76,29 @@ proc count_cells {block} {
     }
     dict incr counts cells
     dict incr counts $flavor
+    dict incr counts [cell_origin $inst]
   }
   return $counts
+}
+
+# Name what added a cell after synthesis, from the instance names that the
+# flow's tools give their cells
+proc cell_origin {inst} {
+  set name [$inst getName]
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return tie
+  }
+  foreach {origin pattern} {
+    hold {^(hold|block_hold_eco_)}
+    clock {^(clkbuf|clkload|clone|cts)|^(pix_clk|link_clk|ahb_hclk)_|_(leaf_\d+|driver|channel_\d+)$}
+    port {^(input\d|output\d|port)}
+    repair {^(place\d|load_slew|wire\d|rebuffer|split\d|max_length|max_cap|delay\d|slew_eco_)}
+  } {
+    if {[regexp $pattern $name]} {
+      return $origin
+    }
+  }
+  return synthesized
 }
 
 puts "Cells"
@@ -97,6 +119,11 @@ foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
   puts [format "  %-14s %6d standard cells (LVT %d, RVT %d, SLVT %d), %d taps, fillers and decaps left out" $name \
     [dict get $counts cells] [dict get $counts L] [dict get $counts R] [dict get $counts SL] [dict get $counts physical]]
 }
+foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
+  puts [format "  %-14s %6d from synthesis with scan, %d hold buffers, %d clock tree cells, %d port buffers, %d repair buffers, %d ties" \
+    $name [dict get $counts synthesized] [dict get $counts hold] [dict get $counts clock] [dict get $counts port] \
+    [dict get $counts repair] [dict get $counts tie]]
+}
 puts "  $lane_name placed $copies times at the top, beside $macros macros"
 
 # SLVT share of each level and of the whole design
@@ -112,13 +139,12 @@ set share [percent $total_slvt $total]
 item [expr {$share <= $slvt_limit}] [format "SLVT share of all levels %.1f %% (%d of %d cells), at most %.0f %%" \
   $share $total_slvt $total $slvt_limit]
 
-# Cell totals: about 50,000 is the aim, and only the locked limits fail
+# Cell totals against the locked limits
 set lane_cells [dict get $lane cells]
 item [expr {$lane_cells <= $lane_limit}] "$lane_name $lane_cells cells, locked limit $lane_limit"
-set aim 50000
-set over [expr {[percent $total $aim] - 100}]
-item [expr {$total <= $top_limit}] [format "all levels %d cells (%d + %d x %d), %.1f %% %s the aim of about %d, locked limit %d" \
-  $total [dict get $top cells] $copies $lane_cells [expr {abs($over)}] [expr {$over > 0 ? "over" : "under"}] $aim $top_limit]
+set synthesized [expr {[dict get $top synthesized] + $copies * [dict get $lane synthesized]}]
+item [expr {$total <= $top_limit}] [format "all levels %d cells (%d + %d x %d), %d of them from synthesis with scan, locked limit %d" \
+  $total [dict get $top cells] $copies $lane_cells $synthesized $top_limit]
 
 # Read the chain list that the stitching wrote
 puts "Scan chains"

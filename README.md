@@ -98,7 +98,7 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-eco`, `final`, `gds` | one stage, saved as `build/LEVEL/*.odb`; `route-eco` times the routed level on its extracted and written parasitics and, if it misses, repairs slew, hold and setup and routes the nets that the repair touched again, in up to two rounds; `final` also writes the hand-off netlist, DEF, LEF, SDC and SPEF |
 | `make lane-views` | the routed lane partition's LEF, GDS, chains, tree latency and Liberty for the top, one corner per session |
-| `make handoff`, `integration-figures` | the hand-off views of both levels from their final databases in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF for `func` and `shift`, netlist with and without the physical cells, SPEF, resolved SDC for each mode, and a listing of sources), and the figures that chip integration needs (outline, pins, straps, clock insertion, scan chains, BIST placement) in `build/handoff/integration_figures.txt` |
+| `make handoff`, `integration-figures` | the hand-off views of both levels from their final databases in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF for `func` and `shift`, netlist with and without the physical cells, SPEF, resolved SDC for each mode, and a listing of sources), and the figures that chip integration needs (outline, pins, straps, clock insertion, scan chains, BIST placement) in `build/handoff/integration_figures.txt`, with the pin list `doc/pins.csv` |
 | `make all` | the level to GDS, and for the top `build/lyrebird_dprx/final.png` |
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
@@ -118,5 +118,5 @@ result and can be deleted at any time.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and per-level setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
-| `doc/` | specification, interface, design review, verification and integration notes |
+| `doc/` | specification, interface, design review, verification notes, integration note with its generated pin list (`pins.csv`), and test-integration note |
 | `runs/` | run table and records |
