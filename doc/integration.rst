@@ -57,12 +57,9 @@ The origin is the south-west corner of the die.
 
 The keep-out is reserved for the PHY's PLL and supply filter. The block has
 no cell, row, wire or pin in it on any layer, and its M8 and M9 straps stop
-short of it. Note that the abstract LEF of the hand-off obstructs M1 to M9
-and Pad over the whole outline, keep-out included, because
-``write_abstract_lef -bloat_occupied_layers`` draws one rectangle per layer.
-To place the PLL and filter in the corner you must cut the keep-out out of
-those obstructions, or let your tools overlap the block there. No chip wire
-may cross the rest of the outline.
+short of it. The abstract LEF of the hand-off obstructs every layer over the
+rest of the outline and leaves the keep-out open, so your tools can place the
+PLL and filter there. No chip wire may cross the rest of the outline.
 
 Pins
 ----

@@ -92,6 +92,58 @@ read_constraints $::env(SDC_FILE)
 set_parasitic_rules
 source flow/$level/clock.tcl
 
+# Cut the keep-out out of the abstract's obstructions. The bloated abstract
+# obstructs every layer over the whole outline, which would bar the chip's
+# PLL and supply filter from the corner that the block leaves free for them.
+proc open_keepout {file} {
+  set block [ord::get_db_block]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] == 0} {
+    return
+  }
+  if {[llength $blockages] != 1} {
+    error "[llength $blockages] placement blockages, one keep-out expected"
+  }
+  set die [$block getDieArea]
+  set keepout [[lindex $blockages 0] getBBox]
+  lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+    [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {ord::dbu_to_microns $value}] \
+    die_x0 die_y0 die_x1 die_y1 x0 y0 x1 y1
+  set pieces {}
+  foreach {a b c d} [list $die_x0 $die_y0 $x0 $die_y1  $x1 $die_y0 $die_x1 $die_y1 \
+      $x0 $die_y0 $x1 $y0  $x0 $y1 $x1 $die_y1] {
+    if {$c > $a && $d > $b} {
+      lappend pieces [format "RECT  %.3f %.3f %.3f %.3f ;" $a $b $c $d]
+    }
+  }
+
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set output {}
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> a b c d] &&
+        abs($a - $die_x0) < 0.001 && abs($b - $die_y0) < 0.001 &&
+        abs($c - $die_x1) < 0.001 && abs($d - $die_y1) < 0.001} {
+      regexp {^(\s*)} $line -> indent
+      foreach piece $pieces {
+        lappend output "$indent$piece"
+      }
+      incr replaced
+    } else {
+      lappend output $line
+    }
+  }
+  if {$replaced == 0} {
+    error "$file: no obstruction over the whole outline to open the keep-out in"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $output "\n"]
+  close $channel
+  puts [format "Opened the keep-out %.3f %.3f %.3f %.3f in %d obstructions of %s" $x0 $y0 $x1 $y1 $replaced $file]
+}
+
 # Write the timing model without source latency, or the mode's constraints
 # as the session resolved them
 if {$corner ne ""} {
@@ -110,6 +162,7 @@ if {$corner ne ""} {
 if {$corner eq "" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   check_view $out_dir/$design.lef "^MACRO $design\$" "write_abstract_lef -bloat_occupied_layers"
+  open_keepout $out_dir/$design.lef
 
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/$design.v
   check_view $out_dir/$design.v "^module $design" "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*}"
