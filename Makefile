@@ -45,7 +45,7 @@ TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
 .PHONY: all synth floorplan global-place place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
-  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place early signoff handoff \
+  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place ci-floorplan-case early signoff handoff \
   integration-figures replay-power clean FORCE
 FORCE:
 
@@ -258,18 +258,16 @@ check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tc
 	done
 	echo "PASS: the check refused the wrong outline, the turned macro, the macro off its tracks and the wire in the keep-out"
 
-# Continuous integration: the top through global placement, whose stage
-# fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an open supply, then the floorplan check on its result
-ci-place: build/$(TOP)/global_place.odb
-	LEVEL=$(TOP) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
-	  2>&1 | tee build/$(TOP)/logs/check_floorplan_ci.log
+# Continuous integration: the top through global placement on the placed
+# lane's abstract (ci-place, ci-floorplan-case)
+include flow/ci.mk
 
-# Continuous integration: sign-off's lock, design, bench and mutant checks,
-# the own simulations, the flow through global placement of the top, the
-# floorplan checks and sign-off's early checks (scripts/ci.sh)
+# Continuous integration: sign-off's lock, design, bench, coverage and
+# mutant checks, the own simulations, the flow through global placement of
+# the top, the floorplan checks and sign-off's early checks, side by side on
+# 14 cores (scripts/ci.sh)
 ci:
-	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
+	scripts/ci.sh
 
 # Sign-off's constraint and tap checks on the placed level
 early: build/$(LEVEL)/placed.odb

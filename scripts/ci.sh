@@ -4,7 +4,6 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-jobs="${NUM_THREADS:-4}"
 passed=0
 failed=0
 failures=()
@@ -46,6 +45,14 @@ report_step() {
   fi
 }
 
+# Start a step in the background
+start_step() {
+  local name="$1"
+  echo "== $name: ${*:2} (in the background)"
+  rm -f "build/ci/$name.result"
+  run_step "$@" &
+}
+
 # Run a step in the foreground and report it
 step() {
   local name="$1"
@@ -55,38 +62,70 @@ step() {
   report_step "$name"
 }
 
-# Check the top's sources first, alone: lock, design, testbench, coverage
-# and mutants. The mutant check proves some mutants equivalent within a time
-# limit, and a proof left undecided on a loaded machine counts as a
-# survivor, so the flow does not run beside it.
-step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
+# Share 14 of the machine's 15 cores: 7 for the flow, and 4 and 3 for the
+# function checks of the top and the lane, side by side. The lane's bench is
+# the top's testbench, so its checks take about as long as the top's. The
+# mutant check proves some mutants equivalent within a time limit, and a
+# proof left undecided counts as a survivor, so no step may take more than
+# its share. The early checks and the floorplan checks take the flow's share
+# after it.
+flow_threads=7
+top_jobs=4
+lane_jobs=3
+early_top_jobs=5
+early_lane_jobs=2
 
-# Start the flow through global placement of the top in the background.
-# It fails on an unconstrained endpoint, a constraint that matches nothing,
-# an illegal macro or an open supply, and ends with the floorplan and scan
-# check of the top.
-echo "== flow: make ci-place (in the background)"
-rm -f build/ci/flow.result
-run_step flow make NUM_THREADS="$jobs" ci-place &
+# Start the flow through global placement of the top, on an abstract of the
+# placed lane (flow/ci.mk). It fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply, and
+# ends with the floorplan and scan check of the top. The lane's stages and
+# the top's synthesis run side by side.
+start_step flow make -j 3 NUM_THREADS="$flow_threads" ci-place
 flow_job=$!
 
-# Check the lane's sources meanwhile
-step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_lane
-
-# Run the own simulations
-step four_state tests/four_state/run.sh --work build/ci/four_state
-step bist_stuck tests/bist_stuck/run.sh
+# Check the sources of both levels meanwhile: lock, design, testbench,
+# coverage and mutants, then the own simulations
+start_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
+  -j "$top_jobs" --out build/ci/signoff_top
+top_job=$!
+echo "== lane_function, four_state, replay_gates, bist_stuck: one after another (in the background)"
+rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/bist_stuck.result
+(
+  run_step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants \
+    -j "$lane_jobs" --out build/ci/signoff_lane
+  run_step four_state tests/four_state/run.sh --work build/ci/four_state
+  run_step replay_gates tests/replay_gates/run.sh --work build/ci/replay_gates
+  run_step bist_stuck tests/bist_stuck/run.sh
+) &
+lane_job=$!
 
 wait "$flow_job"
 report_step flow
+grep -h 'done in' build/ci/flow.log 2>/dev/null | sed 's/^/   /'
 
-# Hold the lane to its floorplan targets, and show the check refusing a bad outline
+# Run sign-off's early checks of constraints and taps on what was placed,
+# in the flow's share. The top's runs in the tree that holds the CI top and
+# the lane's abstract.
+start_step early_top env -C build/ci/tree signoff run signoff/lyrebird_dprx.toml \
+  --early build/lyrebird_dprx/global_place.odb -j "$early_top_jobs" --out ../early_top
+early_top_job=$!
+step early_lane signoff run signoff/dprx_lane.toml --early build/dprx_lane/placed.odb -j "$early_lane_jobs" --out build/ci/early_lane
+
+# Hold the lane to its floorplan targets, and show the check refusing a bad
+# outline on the top that CI placed
 step floorplan_lane make LEVEL=dprx_lane check-floorplan
-step floorplan_case make check-floorplan-case
+step floorplan_case make ci-floorplan-case
 
-# Run sign-off's early checks of constraints and taps on what was placed
-step early_lane signoff run signoff/dprx_lane.toml --early build/dprx_lane/placed.odb -j "$jobs" --out build/ci/early_lane
-step early_top signoff run signoff/lyrebird_dprx.toml --early build/lyrebird_dprx/global_place.odb -j "$jobs" --out build/ci/early_top
+wait "$early_top_job"
+report_step early_top
+
+wait "$top_job"
+report_step top_function
+wait "$lane_job"
+report_step lane_function
+report_step four_state
+report_step replay_gates
+report_step bist_stuck
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
