@@ -321,6 +321,49 @@ of 219.456 x 329.184 um gives with a core margin of 2.16 um. The keep-out is
 then 73.15 x 82.30 um. The placed top uses 53.4% of the core less the
 keep-out and 49.0% of the whole core.
 
+The design is planned at about 49,700 standard cells from synthesis with
+the scan flops swapped in, and about 57,400 once placed, with the deskew
+depth at its minimum of 4 and every unit at full function. The flow adds
+hold, clock tree, port and repair buffers and tie cells, and the counts
+below are those of run r10. The requirements' figure of about 50,000 was an
+estimate, and the locked ceiling is 68,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Top
+     - Lane (each of 4)
+     - All levels
+   * - From synthesis, with scan
+     - 34,496
+     - 3,807
+     - 49,724
+   * - Hold buffers
+     - 1,461
+     - 151
+     - 2,065
+   * - Clock tree
+     - 402
+     - 40
+     - 562
+   * - Port buffers
+     - 245
+     - 65
+     - 505
+   * - Repair buffers
+     - 3,710
+     - 160
+     - 4,350
+   * - Ties
+     - 191
+     - 0
+     - 191
+   * - Placed
+     - 40,505
+     - 4,223
+     - 57,397
+
 Three column pairs of two 16.72 um macros and a 16 um channel make the
 array 148.3 um wide. Three macros make a column 252 um tall, which fits below
 the 15 um north strip but not above the keep-out, so the westmost column
@@ -377,9 +420,13 @@ are laid out by the flow, so that every branch can be built to one latency:
   registers is within 8 ps of that latency, and the buffer next to its root
   is then sized from drive 2 to 12 to trim the rest.
 
-The port registers then sit near the clock's mean arrival because every
-branch has the same mean, not because they are aimed at it. What is left is
-each register's place within its own branch. The flow legalizes the tree
+The port registers are meant to sit near the clock's mean arrival because
+every branch has the same mean, not because they are aimed at it. The layout
+does not hold this yet. The branches are balanced on placement estimates that
+give every clock wire M5's resistance, while the leaf nets are routed on M2
+and M3. In run r10 the branch means on the extracted wires lay within 22 ps
+of each other, but the line buffer's branch spread over 97 ps, and its
+``pix_data`` registers along the east strip came 63 ps after the mean. The flow legalizes the tree
 before it measures the branches, since the trunk's end can fall on a macro.
 
 The 18

@@ -139,9 +139,18 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - 0 violations (router)
      - 5,891.1 (final stage, top)
+   * - r10
+     - ``1a3f9d0`` (fresh clone)
+     - both levels rebuilt from synthesis to GDS and sign-off in ``make signoff``; every mode timed from its own constraints; lane ``SIGNOFF PASS``, top open on ``clocks`` and ``electrical``
+     - +68.2 / +7.1 / +456.2 (flat timing; sign-off setup met)
+     - 0
+     - +5.6 (fast corner, every mode; sign-off hold met)
+     - 0
+     - 0 violations (router)
+     - 5,852.3 (final stage, top)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
-:doc:`r09_eco_rounds`.
+:doc:`r09_eco_rounds`, :doc:`r10_closure`; CI's step times: :doc:`ci_time`.
