@@ -12,11 +12,11 @@ and its power on M8 and M9. This note gives what you need to place, power,
 time and wire the block into the chip. Scan and memory BIST are covered in
 :doc:`test_integration`.
 
-Every figure below comes from the final databases of run r09, its sign-off
-or its hand-off listing, and names that run. Run r09 did not sign the top
-level off, and the open items that touch the ports are listed under Port
-budgets. When a later run replaces r09, each table row is replaced from the
-same source.
+Every figure below comes from the final databases of run r10, its sign-off
+or its hand-off listing, and names that run. Run r10 did not sign the top
+level off, and the items that its sign-off leaves open are listed under
+Port budgets. When a later run replaces r10, each table row is replaced from
+the same source.
 
 Outline and keep-out
 --------------------
@@ -39,27 +39,30 @@ The origin is the south-west corner of the die.
      - 219.456
      - 329.184
      - 219.456 x 329.184
-     - r09
+     - r10
    * - Core
      - 2.160
      - 2.160
      - 217.296
      - 326.970
      - 215.136 x 324.810
-     - r09
+     - r10
    * - Keep-out (placement blockage, routing obstruction on M1 to Pad)
      - 0.000
      - 0.000
      - 73.170
      - 82.350
      - 73.170 x 82.350
-     - r09
+     - r10
 
 The keep-out is reserved for the PHY's PLL and supply filter. The block has
 no cell, row, wire or pin in it on any layer, and its M8 and M9 straps stop
-short of it. The abstract LEF of the hand-off obstructs every layer over the
-rest of the outline and leaves the keep-out open, so your tools can place the
-PLL and filter there. No chip wire may cross the rest of the outline.
+short of it. The abstract LEF that ``make handoff`` writes obstructs every
+layer over the rest of the outline and leaves the keep-out open, so your
+tools can place the PLL and filter there. The hand-off of run r10 was written
+at commit ``1a3f9d0``, before this change, and its LEF still obstructs the
+keep-out, so write the views again at the current commit. No chip wire may
+cross the rest of the outline.
 
 Pins
 ----
@@ -82,47 +85,47 @@ generated from the final database by ``scripts/integration_figures.tcl``
    * - ``phy_rx_data[19:0]``, ``phy_rx_valid[0]`` (lane 0)
      - west, M4
      - y 112.476 to 116.316
-     - r09
+     - r10
    * - ``phy_rx_data[39:20]``, ``phy_rx_valid[1]`` (lane 1)
      - west, M4
      - y 170.844 to 174.684
-     - r09
+     - r10
    * - ``phy_rx_data[59:40]``, ``phy_rx_valid[2]`` (lane 2)
      - west, M4
      - y 231.324 to 235.164
-     - r09
+     - r10
    * - ``phy_rx_data[79:60]``, ``phy_rx_valid[3]`` (lane 3)
      - west, M4
      - y 291.804 to 295.644
-     - r09
+     - r10
    * - ``phy_block_lock[0]`` to ``[3]``
      - west, M4
      - y 133.596, 169.692, 214.044, 274.524
-     - r09
+     - r10
    * - ``link_clk``, ``link_rst_n``, ``phy_standby``
      - west, M4
      - y 152.796, 152.988, 153.180
-     - r09
+     - r10
    * - ``pix_data[59:0]``, ``pix_de``, ``pix_hsync``, ``pix_vsync``,
        ``pix_replay``, ``pix_rst_n``, ``pix_clk``
      - east, M4
      - y 158.364 to 170.844 (``pix_rst_n`` 159.132, ``pix_clk`` 170.844)
-     - r09
+     - r10
    * - ``scan_in[7:0]``, ``scan_en``
      - north, M5
      - x 34.716 to 36.252
-     - r09
+     - r10
    * - AHB-Lite (but ``ahb_hwdata[31:14]`` and ``ahb_htrans[0]``), ``irq``,
        ``mbist_en``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
        ``test_mode``, ``scan_out[15:0]``
      - north, M5
      - x 102.108 to 122.652 (``ahb_hclk`` 111.324, ``ahb_hresetn``
        107.484)
-     - r09
+     - r10
    * - ``scan_in[15:8]``, ``ahb_hwdata[31:14]``, ``ahb_htrans[0]``
      - north, M5
      - x 212.124 to 217.116
-     - r09
+     - r10
 
 Each lane's 21 PHY inputs face the lane partition that takes them, so their
 order within a group follows the lane's own pins and not the bit order. The
@@ -153,37 +156,37 @@ inside the outline and are not pins. Keep your own M8 outside the outline.
      - x = 5.160 / 7.160 + 21.6 k, k = 0 to 3
      - 1.600
      - y 83.350 to 326.979
-     - r09
+     - r10
    * - M9 pins, 6 per net
      - VSS / VDD
      - x = 91.560 / 93.560 + 21.6 k, k = 0 to 5
      - 1.600
      - y 2.151 to 326.979
-     - r09
+     - r10
    * - M9 pins, 2 per net, narrow
      - VDD
      - x 2.516 and 2.596
      - 0.200
      - y 157.200 to 326.979 and 112.360 to 157.160
-     - r09
+     - r10
    * - M9 pins, 2 per net, narrow
      - VSS
      - x 2.756 and 2.836
      - 0.200
      - y 157.200 to 326.979 and 112.360 to 157.160
-     - r09
+     - r10
    * - M8 straps, inside (not pins)
      - VSS / VDD
      - y = 5.160 / 7.160 + 21.6 k, k = 0 to 14
      - 1.600
      - x from 2.4, 40.2 or 78.0 (east of the keep-out) to 213.3
-     - r09
+     - r10
    * - M8 straps, inside, short, beside the lanes
      - VSS, VDD, VSS
      - y 143.476, 318.516, 320.516
      - 1.600
      - x 2.4 to 40.5
-     - r09
+     - r10
 
 The narrow M9 pieces at the core's west edge belong to the pins as well. The
 sign-off IR check finds every supply shape connected inside the block, so
@@ -211,18 +214,19 @@ pins comes on top of these figures.
    * - Top level, worst drop
      - 2.5%
      - 1.41% (9.84 mV at ``u_tracker.gen_table[0]``'s macro)
-     - 1.48% (10.4 mV at a pixel clock leaf buffer, 128.7, 324.0 um)
-     - r09
+     - 1.53% (10.7 mV at a leaf buffer of the line buffer's gated pixel
+       clock, 125.0, 322.9 um)
+     - r10
    * - Lane partition, worst drop
      - 0.5%
      - 0.45% (3.15 mV)
      - 0.33% (2.3 mV)
-     - r09
+     - r10
    * - Block power on the workload, typical corner, 0.70 V
      - 
-     - 126.6 mW, with each macro at its stated power (an estimate)
+     - 126.7 mW, with each macro at its stated power (an estimate)
      - 
-     - r09
+     - r10
 
 Clocks
 ------
@@ -254,59 +258,59 @@ refers to.
    * - ``link_clk``
      - SS
      - 2,088
-     - 244.3
-     - 219.6 to 272.6
-     - 272.2
-     - r09
+     - 170.5
+     - 156.2 to 189.1
+     - 195.5
+     - r10
    * - ``link_clk``
      - FF
      - 2,088
-     - 169.2
-     - 146.3 to 192.7
-     - 177.7
-     - r09
+     - 113.3
+     - 99.5 to 127.2
+     - 120.3
+     - r10
    * - ``pix_clk``
      - SS
-     - 3,151
-     - 382.3
-     - 234.0 to 442.9
-     - 400.3
-     - r09
+     - 3,153
+     - 378.5
+     - 318.3 to 446.0
+     - 379.1
+     - r10
    * - ``pix_clk``
      - FF
-     - 3,151
-     - 235.2
-     - 146.9 to 289.8
-     - 240.8
-     - r09
+     - 3,153
+     - 231.5
+     - 193.0 to 288.5
+     - 231.1
+     - r10
    * - ``ahb_hclk``
      - SS
      - 549
-     - 118.8
-     - 113.1 to 131.5
-     - 143.4
-     - r09
+     - 123.8
+     - 111.4 to 136.7
+     - 147.3
+     - r10
    * - ``ahb_hclk``
      - FF
      - 549
-     - 75.8
-     - 70.1 to 86.2
-     - 83.8
-     - r09
+     - 80.2
+     - 67.3 to 93.6
+     - 87.7
+     - r10
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - SS
      - 699
      - 97.5
      - 94.7 to 102.0
      - 
-     - r09
+     - r10
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - FF
      - 699
      - 59.1
      - 56.4 to 63.6
      - 
-     - r09
+     - r10
 
 Port budgets
 ------------
@@ -418,7 +422,9 @@ No mode times a change of ``test_mode`` or ``scan_en``, so change them only
 while the clocks are stopped. The resolved constraints of each mode are in
 the hand-off (``lyrebird_dprx.MODE.sdc``).
 
-These misses of run r09 touch the ports:
+Setup and hold are met in every mode at SS, TT and FF, in sign-off and in
+the flat timing of both levels. Sign-off of run r10 leaves the items below
+open. Only the first touches the ports.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +432,20 @@ These misses of run r09 touch the ports:
    * - Check
      - Figure
      - Run
-   * - Hold, ``shift``, SS (sign-off ``slack``)
-     - -11.2 ps from ``scan_in[15]`` to its first flop, 1 of 13,861
-       endpoints
-     - r09
-   * - Port register skew, ``pix_clk``, SS (sign-off ``clocks``)
-     - pixel port registers up to 61.7 ps from the clock's mean against
-       47.8 ps, 10 of 64. The output budgets are met in every mode and
-       corner (worst output setup +201.5 ps at SS, worst output hold
-       +21.3 ps at FF)
-     - r09
-   * - Hold, ``func``, ``shift`` and ``mbist``, FF, flat across both levels
-     - -5.1 ps at 6 inputs of lane 0 from ``phy_rx_data``. Sign-off, which
-       times the lanes by their Liberty views, meets them
-     - r09
+   * - Port register skew, ``pix_clk`` (sign-off ``clocks``)
+     - pixel port registers up to 63.3 ps from the clock's mean against
+       47.8 ps at SS, 60 of 64 over (57.3 ps at TT, 53.6 ps at FF). The
+       output budgets are met in every mode and corner (worst output setup
+       +137.8 ps at SS, worst output hold +53.9 ps at FF)
+     - r10
+   * - Clock slew, TT (sign-off ``clocks``)
+     - 69.8 ps against 60 ps on 7 of 5,790 register clock pins, all in the
+       line buffer
+     - r10
+   * - Slew at scan data pins (sign-off ``electrical``)
+     - 613.5 ps against 320 ps at SS on the scan inputs of two replay
+       tracker flops (``u_tracker.running_crc``), in every mode
+     - r10
 
 Resets
 ------
@@ -505,7 +511,7 @@ stops at the lanes' pins. The top's GDS already holds the lanes' layout.
      - ``def2stream.py`` of KLayout on ``final.def`` (``make gds``), copied
    * - ``LEVEL.lef``
      - Abstract: outline, pins, obstructions on every occupied layer over
-       the whole outline
+       the whole outline but the keep-out
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``LEVEL.v``
      - Netlist without tap, fill and decap cells
@@ -555,11 +561,11 @@ lane's models.
      - Value
      - Run
    * - Top database sha256
-     - ``bc8b774b613ded7ec0594e7514fbad0dbe51c543c6e7d96a5d65688ff9a45c70``
-     - r09
+     - ``71cca378e08f14a033f9e288430415c6c26564de22f07956509354497c3e5365``
+     - r10
    * - Lane database sha256
-     - ``0ae844da75a216f9dc5e0f84f6bbf52a028dd60f51de0449885783e576f9c6ee``
-     - r09
+     - ``a1aa2161c54b18a871f4fe3939ce7e350b19fb0e1ccaa6adc882eaa2a3ea3ab0``
+     - r10
    * - Commit in the listings
-     - ``fa89cd3``, with 27 files changed or untracked
-     - r09
+     - ``1a3f9d0``, clean tree
+     - r10

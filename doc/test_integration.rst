@@ -9,7 +9,7 @@ macro's wrapper, and reports one pass or fail bit per macro on the BIST port
 and in the registers. The pins, port budgets and hand-off views are in
 :doc:`integration`.
 
-Every figure below comes from the final databases and sign-off of run r09
+Every figure below comes from the final databases and sign-off of run r10
 and names that run, so that a later run can replace it row by row.
 
 Scan
@@ -35,10 +35,9 @@ To shift and capture:
 ASAP7's scan flop has only an inverted output, so the data inverts at every
 flop, and a chain with an odd number of flops delivers its data inverted.
 Both stages of every synchronizer stay plain flops (120 flops of the top in
-run r09), so
-no chain passes through or ends on a synchronizer stage. The project
-generates no test patterns, and the hand-off has no scan DEF, so your pattern
-tool must trace the chains from the netlist ``lyrebird_dprx.v`` with
+run r10), so no chain passes through or ends on a synchronizer stage. The
+project generates no test patterns, and the hand-off has no scan DEF, so your
+pattern tool must trace the chains from the netlist ``lyrebird_dprx.v`` with
 ``dprx_lane.v``.
 
 The table gives the chains as stitched in the final netlist, traced flop by
@@ -61,91 +60,91 @@ places of their ports are given under Pins in :doc:`integration`.
      - 515
      - 
      - inverted
-     - r09
+     - r10
    * - 1
      - ``link_clk``
      - 540
      - 190
      - ``u_lane0`` chain 0 (350)
      - true
-     - r09
+     - r10
    * - 2
      - ``link_clk``
      - 540
      - 191
      - ``u_lane0`` chain 1 (349)
      - true
-     - r09
+     - r10
    * - 3
      - ``link_clk``
      - 540
      - 190
      - ``u_lane1`` chain 0 (350)
      - true
-     - r09
+     - r10
    * - 4
      - ``link_clk``
      - 540
      - 191
      - ``u_lane1`` chain 1 (349)
      - true
-     - r09
+     - r10
    * - 5
      - ``link_clk``
      - 540
      - 190
      - ``u_lane2`` chain 0 (350)
      - true
-     - r09
+     - r10
    * - 6
      - ``link_clk``
      - 540
      - 191
      - ``u_lane2`` chain 1 (349)
      - true
-     - r09
+     - r10
    * - 7
      - ``link_clk``
      - 540
      - 190
      - ``u_lane3`` chain 0 (350)
      - true
-     - r09
+     - r10
    * - 8
      - ``link_clk``
      - 540
      - 191
      - ``u_lane3`` chain 1 (349)
      - true
-     - r09
+     - r10
    * - 9
      - ``link_clk``
      - 540
      - 540
      - 
      - true
-     - r09
-   * - 10 to 14
+     - r10
+   * - 10
+     - ``pix_clk``
+     - 516
+     - 516
+     - 
+     - true
+     - r10
+   * - 11 to 15
      - ``pix_clk``
      - 515 each
      - 515 each
      - 
      - inverted
-     - r09
-   * - 15
-     - ``pix_clk``
-     - 514
-     - 514
-     - 
-     - true
-     - r09
+     - r10
    * - Spread
      - 
-     - 514 to 540 (5.1%)
+     - 515 to 540 (4.9%)
      - 
      - 
      - 
-     - r09
+     - r10
 
 Each lane partition has two chains of its own on ``link_clk``, between its
 ``scan_in[1:0]`` and ``scan_out[1:0]``, and its own ``scan_en`` pin, which
@@ -166,12 +165,12 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - ``link_clk``
      - 350
      - true
-     - r09
+     - r10
    * - 1 (``scan_in[1]`` to ``scan_out[1]``)
      - ``link_clk``
      - 349
      - inverted
-     - r09
+     - r10
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +180,17 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - Run
    * - Shift simulation of the final netlists (``tests/scan_shift``)
      - all 16 chains pass, from flops at zero, one and random values
-     - r09
+     - r10
    * - Hold in ``shift`` at SS (sign-off ``slack``)
-     - -11.2 ps from ``scan_in[15]`` to its first flop, the only miss of
-       13,861 endpoints (open)
-     - r09
+     - +16.3 ps, the worst of 13,865 endpoints
+     - r10
    * - Setup in ``shift`` at SS (sign-off ``slack``)
-     - +3,391.4 ps
-     - r09
+     - +3,456.2 ps
+     - r10
+   * - Slew at scan data pins (sign-off ``electrical``)
+     - 613.5 ps against 320 ps at SS on the scan inputs of two replay
+       tracker flops (``u_tracker.running_crc``), in every mode (open)
+     - r10
 
 The shift simulation runs under Verilator with zero delay, on cell models
 that Yosys makes from the kit's Liberty, the project's behavioral SRAM models
@@ -223,14 +225,14 @@ Placement
 ~~~~~~~~~
 
 ``u_mbist`` stands at the north end of the channel between the macro columns
-at x = 103.390 and 136.134 um, level with the top of the array and just
-south of the BIST port's pins (x 102.108 to 122.652 on the north edge). Its
+at x = 103.390 and 136.134 um, beside the top row of macros and just south
+of the BIST port's pins (x 102.108 to 122.652 on the north edge). Its
 broadcast reaches every wrapper through one register stage in the wrapper
-(``bist_*_q``), and each
-wrapper compares its own read data (``check``, ``check_expect``) and keeps a
-sticky ``bist_fail`` flag. Each unit's place is given by its flops, because
-synthesis flattens the gates and only the flops keep their hierarchical
-names. Coordinates are in um, and a macro's origin is its lower-left corner.
+(``bist_*_q``), and each wrapper compares its own read data (``check``,
+``check_expect``) and keeps a sticky ``bist_fail`` flag. Each unit's place is
+given by its flops, because synthesis flattens the gates and only the flops
+keep their hierarchical names. Coordinates are in um, and a macro's origin is
+its lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -247,154 +249,154 @@ names. Coordinates are in um, and a macro's origin is its lower-left corner.
      - ``u_mbist``
      - 
      - 55
-     - 126.277, 306.727
-     - 122.931 to 130.005
-     - 298.755 to 314.415
-     - r09
+     - 127.612, 295.092
+     - 123.039 to 130.815
+     - 279.855 to 310.095
+     - r10
    * - 0
      - ``u_line_buffer.gen_bank[0].u_sram``
      - 53.946, 227.040, MY
      - 18
-     - 93.111, 262.320
-     - 78.435 to 127.035
-     - 227.205 to 292.275
-     - r09
+     - 99.813, 268.380
+     - 76.545 to 125.415
+     - 217.755 to 295.785
+     - r10
    * - 1
      - ``gen_bank[1]``
      - 86.670, 227.040, R0
      - 18
-     - 96.735, 270.810
-     - 80.271 to 128.115
-     - 227.205 to 296.865
-     - r09
+     - 100.650, 274.980
+     - 81.135 to 125.091
+     - 225.315 to 299.835
+     - r10
    * - 2
      - ``gen_bank[2]``
      - 86.670, 142.080, R0
      - 18
-     - 90.984, 194.265
-     - 79.677 to 123.201
-     - 141.345 to 223.695
-     - r09
+     - 81.765, 195.075
+     - 80.325 to 82.485
+     - 147.015 to 222.885
+     - r10
    * - 3
      - ``gen_bank[3]``
      - 86.670, 57.120, R0
      - 18
-     - 86.745, 149.085
-     - 80.919 to 129.681
-     - 78.705 to 192.375
-     - r09
+     - 81.330, 152.085
+     - 80.703 to 81.621
+     - 90.315 to 192.105
+     - r10
    * - 4
      - ``gen_bank[4]``
      - 103.390, 227.040, MY
      - 18
-     - 126.438, 268.560
-     - 123.363 to 128.979
-     - 227.475 to 297.135
-     - r09
+     - 124.785, 274.410
+     - 122.931 to 127.467
+     - 225.585 to 303.615
+     - r10
    * - 5
      - ``gen_bank[5]``
      - 103.390, 142.080, MY
      - 18
-     - 123.843, 191.925
-     - 123.039 to 125.469
-     - 137.835 to 227.205
-     - r09
+     - 124.269, 190.125
+     - 123.039 to 126.117
+     - 141.075 to 220.185
+     - r10
    * - 6
      - ``gen_bank[6]``
      - 103.390, 57.120, MY
      - 18
-     - 125.277, 116.760
-     - 122.931 to 126.927
-     - 79.515 to 139.185
-     - r09
+     - 125.229, 119.925
+     - 123.741 to 126.981
+     - 90.045 to 140.265
+     - r10
    * - 7
      - ``gen_bank[7]``
      - 136.134, 227.040, R0
      - 18
-     - 130.974, 270.840
-     - 128.493 to 132.057
-     - 227.745 to 298.215
-     - r09
+     - 131.592, 274.725
+     - 130.221 to 132.273
+     - 226.125 to 303.885
+     - r10
    * - 8
      - ``gen_bank[8]``
      - 136.134, 142.080, R0
      - 18
-     - 129.384, 194.625
-     - 124.983 to 131.679
-     - 139.725 to 229.905
-     - r09
+     - 130.071, 192.840
+     - 124.875 to 132.543
+     - 140.265 to 224.775
+     - r10
    * - 9
      - ``gen_bank[9]``
      - 136.134, 57.120, R0
      - 18
-     - 127.794, 118.335
-     - 125.307 to 130.059
-     - 85.455 to 139.725
-     - r09
+     - 128.766, 120.255
+     - 126.981 to 131.409
+     - 90.585 to 140.265
+     - r10
    * - 10
      - ``gen_bank[10]``
      - 152.854, 227.040, MY
      - 18
-     - 173.886, 269.685
-     - 172.935 to 175.095
-     - 227.475 to 300.105
-     - r09
+     - 173.655, 278.775
+     - 172.395 to 174.609
+     - 226.395 to 306.045
+     - r10
    * - 11
      - ``gen_bank[11]``
      - 152.854, 142.080, MY
      - 18
-     - 174.237, 204.570
-     - 172.881 to 175.689
-     - 141.345 to 226.125
-     - r09
+     - 173.715, 211.245
+     - 172.989 to 174.771
+     - 161.595 to 224.775
+     - r10
    * - 12
      - ``gen_bank[12]``
      - 152.854, 57.120, MY
      - 18
-     - 149.457, 122.895
-     - 127.629 to 175.365
-     - 89.775 to 139.995
-     - r09
+     - 149.904, 122.670
+     - 127.953 to 175.527
+     - 91.935 to 139.455
+     - r10
    * - 13
      - ``gen_bank[13]``
      - 185.598, 227.040, R0
      - 18
-     - 175.779, 266.445
-     - 174.555 to 178.497
-     - 228.015 to 292.275
-     - r09
+     - 175.479, 273.480
+     - 173.853 to 179.145
+     - 226.125 to 299.835
+     - r10
    * - 14
      - ``gen_bank[14]``
      - 185.598, 142.080, R0
      - 18
-     - 177.075, 195.600
-     - 175.095 to 180.765
-     - 142.965 to 225.585
-     - r09
+     - 176.631, 197.145
+     - 174.555 to 180.711
+     - 139.725 to 224.235
+     - r10
    * - 15
      - ``gen_bank[15]``
      - 185.598, 57.120, R0
      - 18
-     - 150.600, 123.855
-     - 128.061 to 179.253
-     - 98.955 to 139.455
-     - r09
+     - 149.943, 124.770
+     - 126.603 to 179.253
+     - 98.955 to 139.725
+     - r10
    * - 16
      - ``u_tracker.gen_table[0].u_sram``
      - 53.946, 184.560, MY
      - 18
-     - 77.805, 197.580
-     - 74.223 to 81.513
-     - 186.435 to 230.985
-     - r09
+     - 77.493, 196.575
+     - 73.629 to 81.297
+     - 183.195 to 227.745
+     - r10
    * - 17
      - ``u_tracker.gen_table[1].u_sram``
      - 53.946, 142.080, MY
      - 18
-     - 82.449, 169.110
-     - 73.737 to 123.849
-     - 141.615 to 189.675
-     - r09
+     - 81.897, 171.135
+     - 74.547 to 122.931
+     - 146.205 to 186.165
+     - r10
 
 Note that the placer spreads the BIST flops of some wrappers widely (see
 their x and y ranges). The timing below includes those wires.
@@ -418,37 +420,37 @@ are estimates.
      - FF
      - Run
    * - Setup, register paths (``slack``)
-     - +13.6 ps (``u_pix_rst_sync`` to the line buffer's clock gate enable)
-     - +383.9 ps
-     - r09
+     - +7.1 ps (``u_pix_rst_sync`` to a replay tracker register)
+     - +369.5 ps
+     - r10
    * - Setup, output paths (``slack``)
-     - +201.5 ps
-     - +315.0 ps
-     - r09
+     - +137.8 ps
+     - +264.6 ps
+     - r10
    * - Hold, register paths (``slack``)
-     - +12.3 ps
-     - +4.4 ps
-     - r09
+     - +16.3 ps
+     - +5.6 ps
+     - r10
    * - Hold, output paths (``slack``)
-     - +67.3 ps
-     - +21.3 ps
-     - r09
+     - +112.6 ps
+     - +53.9 ps
+     - r10
    * - Minimum period at the SRAM clock pins (``slack``)
      - +799.7 ps
      - +799.7 ps
-     - r09
+     - r10
    * - Pixel port register skew (``clocks``)
-     - 61.7 ps against 47.8 ps, 10 of 64 over (open)
-     - 35.4 ps, passes
-     - r09
+     - 63.3 ps against 47.8 ps, 60 of 64 over (open)
+     - 53.6 ps against 47.8 ps, 60 of 64 over (open)
+     - r10
    * - Clock slew (``clocks``, typical corner)
-     - 88.4 ps against 60 ps on one clock pin (open)
+     - 69.8 ps against 60 ps on 7 clock pins in the line buffer (open)
      - 
-     - r09
+     - r10
    * - Hold, flat across both levels (``scripts/flat_timing.sh``)
-     - +12.3 ps on ``pix_clk``
-     - -5.1 ps on 6 lane 0 inputs from ``phy_rx_data``, a PHY path (open)
-     - r09
+     - +16.3 ps on ``pix_clk``
+     - +5.6 ps on ``pix_clk``
+     - r10
 
 The table below gives the BIST logic itself, as the worst slack at each group
 of endpoints. It is taken from the per-endpoint slacks that sign-off writes
@@ -466,30 +468,30 @@ endpoint may start outside the BIST logic.
      - Hold FF
      - Run
    * - ``u_mbist`` flops (55)
-     - +175.2 ps
-     - +481.7 ps
-     - +44.3 ps
-     - +16.3 ps
-     - r09
+     - +212.2 ps
+     - +482.6 ps
+     - +47.5 ps
+     - +18.3 ps
+     - r10
    * - Wrapper BIST stage flops (270)
-     - +259.5 ps
-     - +511.5 ps
-     - +58.4 ps
-     - +23.4 ps
-     - r09
+     - +191.3 ps
+     - +476.9 ps
+     - +62.8 ps
+     - +12.3 ps
+     - r10
    * - Macro address, write data, write enable and chip enable pins behind
        the BIST select (2,356)
-     - +211.0 ps
-     - +459.8 ps
-     - +80.3 ps
-     - +18.6 ps
-     - r09
+     - +232.2 ps
+     - +489.8 ps
+     - +76.7 ps
+     - +15.0 ps
+     - r10
    * - Wrapper compare and fail flags, from the macro read data (54)
-     - +313.7 ps
-     - +512.8 ps
-     - +53.5 ps
-     - +15.5 ps
-     - r09
+     - +178.1 ps
+     - +475.2 ps
+     - +60.0 ps
+     - +12.5 ps
+     - r10
 
 The BIST was also simulated, on the final netlists and on the RTL. Every
 simulation below is zero-delay, with no cell or wire delay modeled, so the
@@ -511,21 +513,21 @@ SRAM macros are simulated by the project's behavioral models
      - final netlists, Verilator, cells from the kit's Liberty
      - March C- passes on all 18 macros, from three random starts and from
        all ones
-     - r09
+     - r10
    * - Bench ``fault`` (sign-off ``gatesim``)
      - final netlists, Verilator, cells from the kit's Liberty
      - bit 37 of ``gen_bank[6]`` stuck at 1 fails exactly macro 6, a stuck
        bit in every macro fails all 18, and all pass once the faults are
        lifted, from the same four starts
-     - r09
+     - r10
    * - ``tests/bist_stuck``, six stuck bits and a clean run
      - RTL, Icarus Verilog, unit bench and top level
      - each stuck bit (macros 0, 5, 10, 15, 16, 17, both polarities) fails
        exactly its macro, and the clean run passes all 18 (14 of 14 runs
        pass)
-     - r09
+     - r10
    * - ``tests/bist_stuck --final``, clean run
-     - r09's final netlists, Icarus Verilog, cell models that Yosys makes
+     - r10's final netlists, Icarus Verilog, cell models that Yosys makes
        from the kit's Liberty
      - all 18 macros pass, ``mbist_done`` 1,235 AHB cycles after the start
-     - r09 netlists, run after r09
+     - r10 netlists, run after r10
