@@ -30,17 +30,32 @@ report_mode_summary
 report_timing_summary
 report_hold_summary
 
-# Repair on the routed estimate, then route the changed nets again
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_utilization 85
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $build_dir/reports/congestion_repaired.rpt
-global_connect
-check_placement -verbose
-estimate_parasitics -global_routing
+# Repair on the routed estimate, then route the changed nets again. The
+# routes of the changed nets are longer than the estimate that the repair
+# saw (r10: pixel setup +34.2 ps and hold +10.0 ps at the end of the
+# repair, -42.3 ps and -22.3 ps on the routes saved), so a second round
+# repairs on the new routes when the first leaves a miss.
+proc repair_round {round} {
+  global build_dir setup_margin_ps hold_margin_ps
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps -max_utilization 85
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_utilization 85
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $build_dir/reports/congestion_repaired_$round.rpt
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  set setup_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "Global route repair round %d: worst setup %.1f ps, hold %.1f ps on the new routes" \
+    $round $setup_ps $hold_ps]
+  return [expr {$setup_ps < 0 || $hold_ps < 0}]
+}
+if {[repair_round 1]} {
+  repair_round 2
+}
 
 report_floorplan_summary
 report_mode_summary

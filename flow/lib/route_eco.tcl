@@ -68,6 +68,56 @@ proc hold_buffers {margin_ps {prefix hold_eco} {endpoints {}}} {
   return $total
 }
 
+# Repeaters on a long wire to a pin, every slew_chain_step_um from the pin
+# back to its driver. A larger driver alone cannot carry such a wire: in
+# r10 two scan data pins stood 390 um from the scan input buffer at the
+# port, at 613.5 ps of slew against 320 ps after the buffer had gone from
+# BUFx3 to BUFx4. The scan inputs are constant in the functional mode, so
+# repair_design leaves their nets alone. Returns 1 when the pin got a chain.
+set slew_chain_step_um 80
+proc slew_chain {pin} {
+  global slew_chain_step_um port_buffer_cell
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set to [$db_pin getBBox]
+  set from [$driver getBBox]
+  set to_x [expr {([$to xMin] + [$to xMax]) / 2}]
+  set to_y [expr {([$to yMin] + [$to yMax]) / 2}]
+  set from_x [expr {([$from xMin] + [$from xMax]) / 2}]
+  set from_y [expr {([$from yMin] + [$from yMax]) / 2}]
+  set length [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set count [expr {int(ceil($length / $slew_chain_step_um)) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  set load $pin
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [ord::dbu_to_microns [expr {int($to_x + $fraction * ($from_x - $to_x))}]]
+    set y [ord::dbu_to_microns [expr {int($to_y + $fraction * ($from_y - $to_y))}]]
+    set name slew_chain_[incr ::slew_chain_count]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $load] -load_pins [list $load] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    # The buffer's name is made unique by the command, so find it as the
+    # load's new driver
+    set buffer [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set load [get_pins [get_full_name [$buffer instance]]/A]
+  }
+  puts [format "Slew: %s, %d repeaters over %.0f um from its driver" [get_full_name $pin] $count $length]
+  return 1
+}
+set slew_chain_count 0
+
 # Drive the pins that still miss the slew limit after repair_design from a
 # larger size of their driver, or from a buffer beside it, once each. repair_design judges slew on its
 # own wire estimate and left six such pins in r08b, each behind an OR4x1 or
@@ -84,6 +134,10 @@ proc slew_upsizes {} {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
+    if {[slew_chain $pin]} {
+      incr resized
+      continue
+    }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
       if {[dict exists $seen [$inst getName]]} continue
