@@ -148,9 +148,19 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - 0 violations (router)
      - 5,852.3 (final stage, top)
+   * - r11
+     - ``1a3f9d0`` (r10's databases)
+     - probes: the pixel tree's branch nets on estimated and extracted wires, two clock-tree changes judged at global route (both worse, neither kept), and the ECO's slew repeaters on r10's routed top (both pins pass)
+     - not timed in full
+     - not run
+     - not timed in full
+     - not run
+     - not run
+     - not run
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
-:doc:`r09_eco_rounds`, :doc:`r10_closure`; CI's step times: :doc:`ci_time`.
+:doc:`r09_eco_rounds`, :doc:`r10_closure`,
+:doc:`r11_tree_probes`; CI's step times: :doc:`ci_time`.

@@ -1,0 +1,94 @@
+Run r11: probes of the pixel tree and of the ECO's slew step
+============================================================
+
+What was run
+------------
+
+Probes on copies of run r10's databases (commit ``1a3f9d0``), each in a
+build folder of its own, with the timer at the slow corner in ``func``:
+
+- arrivals by leaf buffer and by branch net of the pixel clock on r10's
+  clock-tree database (placement estimate), global-route database
+  (global-routing estimate) and final database (its extracted SPEF);
+- the clock-tree stage run again on r10's placed database with each of two
+  changes to ``flow/lib/cts.tcl``, then a plain global route of the result,
+  and the same global route of r10's own clock-tree database as the base;
+- the ECO's new slew step on r10's routed database and its SPEF.
+
+Where the port registers lose time
+----------------------------------
+
+The 60 ``pix_data`` registers hang on leaves 64, 69, 71 and 72 of the line
+buffer's branch, in the channel between the macro columns of banks 10 to 12
+and 13 to 15. Their leaves are driven by branch net ``clknet_3_3_0``, whose
+driver stands west of two macro columns. Per branch net, from the driver's
+input to its latest leaf (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch net
+     - Leaves
+     - Clock-tree estimate
+     - Final, extracted
+   * - ``clknet_3_0_0`` (west)
+     - 13
+     - 72.5
+     - 69.4
+   * - ``clknet_3_2_0`` (5 leaves in the east channel)
+     - 11
+     - 59.5
+     - 75.2
+   * - ``clknet_3_3_0`` (11 leaves in the east channel)
+     - 16
+     - 67.6
+     - 104.3
+
+Every other branch net of the pixel clock is within 5 ps of its estimate.
+``clknet_3_3_0`` is routed over 212 um of M4 to M7; the leaf nets below it
+are short (20 to 50 um on M2 and M3), so the leaves' own stage is not the
+cause. The leaves in the channel reach their registers at 473 to 475 ps
+against 420 ps for the west leaves, while at the clock-tree stage both read
+425 ps.
+
+Two changes, judged at global route
+-----------------------------------
+
+Each is the share of the 64 port registers (of 3,153 pixel registers)
+further than 47.8 ps from the clock's mean, on a plain global route with
+the global-routing estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - Worst port register from the mean
+     - Over 47.8 ps
+   * - r10 as built (base)
+     - 47.2 ps
+     - 0 of 63
+   * - A copy of each branch driver beside its leaves across a macro
+       column, fed from the driver's input net
+     - 60.5 ps
+     - 60 of 63
+   * - Each branch driver with leaves across a macro column sized to BUFx24
+     - 64.2 ps
+     - 60 of 63
+
+With the copies, the wires from the second-level net into the channel read
+176 and 187 ps of slew at the copies' inputs, and the port registers
+arrived as late as before (482 to 488 ps) while the rest of the clock came
+earlier. With the larger drivers, the input slew of leaf 72 rose from 167
+to 201 ps. Neither went into the flow. The base's own global route puts
+the port registers at the limit already, and r10's final wires 16 ps
+further: the east channel's branch is slow because its wire is long, and
+a fix has to shorten that wire (a tree level inside the channel) or move
+the port registers' leaves onto an earlier tap, which these probes did not
+reach.
+
+ECO slew step
+-------------
+
+On r10's routed database, the step put 4 repeaters on each of the two scan
+wires (388 and 358 um from ``scan_buffer_21`` and ``_23``); both pins then
+passed on the estimate of the new nets. It went into ``flow/lib/route_eco.tcl``.
