@@ -290,11 +290,33 @@ if {[llength $branch_roots] > 0} {
 # Give far sinks a leaf buffer of their own. The tree builder can hang
 # registers on a leaf over 100 um away (tracker_clk's leaf 23 in r08b
 # reached two BIST registers 104 um from its buffer, with a 113 ps slew at
-# the typical corner against 60 ps). Each such group gets a copy of its leaf
-# buffer beside it, fed from the leaf buffer's own input net. The join stage
-# legalizes it.
+# the typical corner against 60 ps), or across a macro column (pix_clk's
+# leaf 53 in r10 stood in the channel east of bank 8 and reached the bank's
+# observe registers west of it over 86 um of M5 and M6, at 69.8 ps at the
+# typical corner). The far sinks on each side of the buffer get a copy of it
+# beside them, fed from the leaf buffer's own input net, and a buffer whose
+# sinks all stand on one far side is moved to them instead. The join stage
+# legalizes them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc across_macro {from_x from_y to_x to_y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > min($from_x, $to_x) && $x1 < max($from_x, $to_x)
+        && $y1 > min($from_y, $to_y) && $y0 < max($from_y, $to_y)} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaf_reach [ord::microns_to_dbu $clock_leaf_reach_um]
 set split_leaves 0
+set moved_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -309,40 +331,50 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
   set buffer [$driver getInst]
   lassign [$buffer getLocation] buffer_x buffer_y
-  set far {}
+  set sides {}
   foreach iterm $sinks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
-      lappend far [list $x $y $iterm]
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach
+        || [across_macro $buffer_x $buffer_y $x $y]} {
+      dict lappend sides [expr {$x > $buffer_x ? "east" : "west"}] [list $x $y $iterm]
     }
   }
-  if {[llength $far] == 0} continue
-  set x 0
-  set y 0
-  foreach point $far {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+  dict for {side far} $sides {
+    set x 0
+    set y 0
+    foreach point $far {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set site [ord::microns_to_dbu 0.054]
+    set center_x [expr {($x / [llength $far] / $site) * $site}]
+    set center_y [expr {$y / [llength $far]}]
+    if {[dict size $sides] == 1 && [llength $far] == [llength $sinks]} {
+      $buffer setLocation $center_x $center_y
+      puts "Clock tree: [$buffer getName] moved to its [llength $far] sinks"
+      incr moved_leaves
+      continue
+    }
+    set name [$buffer getName]_far_$side
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    $copy setLocation $center_x $center_y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    foreach point $far {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "Clock tree: [llength $far] sinks of [$net getName] moved to $name"
+    incr split_leaves
   }
-  set name [$buffer getName]_far
-  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  set site [ord::microns_to_dbu 0.054]
-  $copy setLocation [expr {($x / [llength $far] / $site) * $site}] [expr {$y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  foreach point $far {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  puts "Clock tree: [llength $far] sinks of [$net getName] moved to $name"
-  incr split_leaves
 }
-puts "Clock tree: $split_leaves leaf buffers copied beside their far sinks"
+puts "Clock tree: $split_leaves leaf buffers copied beside their far sinks, $moved_leaves moved to them"
 
 # Register clock pins of a branch, by walking its buffers from the root net
 proc branch_registers {net} {
