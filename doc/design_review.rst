@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any RTL was written, by reading the requirements
-and the plan and working concrete cases through them. Every fault below was
-shown with a failing case. The table gives the fix that went into the
-specification and the test or run that covers it. Bench runs are named by
-their ``+test=`` value (see :doc:`verification`). Assertions live in the RTL
-and fail the bench when they fire.
+The specification was reviewed before any RTL was written, by reading it
+with the requirements and working concrete cases through them. Every fault
+below was shown with a failing case. Each row gives the fix that went into
+the specification and the test or run that covers it. Testbench runs are
+named by their ``+test=`` value (see :doc:`verification`). Assertions are
+placed in the RTL and fail the testbench when they fire.
 
 First review
 ------------
@@ -40,8 +40,8 @@ First review
        read latency. The bound is measured to the first active line's
        ``pix_hsync``.
      - Assertions in ``dprx_raster`` (6-cycle bound) and ``dprx_line_buffer``
-       (data valid while ``pix_de`` is high); every run compares pixels with
-       the model
+       (data valid while ``pix_de`` is high), and every run compares pixels
+       with the model
    * - R3
      - A table read during Panel Replay (tracker clock stopped) or during
        MBIST waited for a macro cycle that never came, and ``ahb_hreadyout``
@@ -72,15 +72,15 @@ First review
      - The reader fetches one word ahead and has priority. The writer takes
        any cycle the reader leaves free.
      - Assertion in ``dprx_line_buffer`` (no macro gets a read and a write in
-       one cycle); ``adaptive`` with the slow source
+       one cycle), and ``adaptive`` with the slow source
    * - R7
      - Clock gates closed during reset left synchronously reset flops
        unreset, and the BIST sequencer stayed unknown.
      - moderate
      - Every clock gate is forced open while its domain's reset is asserted,
        and its enable is made outside the gate.
-     - Four-state simulation with no unknown control output after reset;
-       gate-level runs from random starts
+     - Four-state simulation with no unknown control output after reset,
+       and gate-level runs from random starts
    * - R8
      - Swapping every flop for a scan flop put synchronizer first stages into
        chains.
@@ -94,11 +94,11 @@ First review
        joins of r07c). The flow and the check now find these flops beside
        the ``sync_stage1`` flop of the same instance.
      - Floorplan and scan check (only synchronizer stages unswapped, and no
-       synchronizer stage a scan flop; seen failing on the 60 flops of run
-       r07c); crossings check on the scanned netlist, which passes on the
-       final netlist of run r08b
+       synchronizer stage a scan flop), seen failing on the 60 flops of run
+       r07c, and the crossings check on the scanned netlist, which passes on
+       the final netlist of run r08b
    * - R9
-     - The kit's macro model ORs each write into the old word, so March C-
+     - The PDK's macro model ORs each write into the old word, so March C-
        fails and reused slots read back ORed lines. Idle cycles return
        unknown data into the parity checker.
      - moderate
@@ -108,7 +108,8 @@ First review
        must fail exactly the macro with the stuck bit
    * - R10
      - Sign-off's ``utilisation_pct`` counts the whole core and reads about
-       49.5% where the plan meant 54% of the core less the keep-out.
+       49.5% where the specification meant 54% of the core less the
+       keep-out.
      - moderate
      - The specification states the definition, and the floorplan check
        measures it.

@@ -1,9 +1,12 @@
 Interface
 =========
 
-This document gives everything that can be seen at the ports and registers of
-``lyrebird_dprx``, fully enough to verify the block from outside. The link
-format and the timing of the pixel port are in :doc:`specification`.
+``lyrebird_dprx`` takes four lanes of 128b/132b blocks from the receive PHY,
+delivers pixel pairs on its pixel port and is controlled over AHB-Lite. The
+ports, link format, pixel timing and registers below are everything that you
+can see from outside the block, and they are given fully enough for you to
+verify the block from them. The design behind them is described in
+:doc:`specification`.
 
 Clocks and resets
 -----------------
@@ -107,7 +110,7 @@ Ports
      - out
      - 1
      - ``ahb_hclk``
-     - Level interrupt, the OR of IRQ_STATUS and IRQ_ENABLE.
+     - Level interrupt, asserted while any IRQ_STATUS bit is set with its IRQ_ENABLE bit.
    * - ``mbist_en``
      - in
      - 1
@@ -270,19 +273,19 @@ is an underrun, counted once per line. A line that finds no free slot, or
 that reaches the writer short because words found the crossing FIFO full, is
 an overflow and is dropped. An overflowed line is counted only as an
 overflow, and the raster shows the slot's old content in its place. Both
-counts are in LINE_ERRORS. Within one frame the line
-buffer absorbs a source line rate that differs from the raster's by 400 ppm.
+counts are in LINE_ERRORS. Within one frame the line buffer absorbs a source
+line rate that differs from the raster's by 400 ppm.
 
 Panel Replay
 ------------
 
 A Panel Replay SDP with DB0 bit 0 set requests Panel Replay after the current
 frame. ``phy_standby`` rises once that frame's last line has been received.
-When the raster has shown the last line and reached the stretch, the
-replay table holds the last band and no new frame is waiting to start,
-``pix_replay`` rises and ``pix_de``,
+Replay mode starts once three conditions hold: the raster has shown the last
+line and reached the stretch, the replay table holds the last band, and no
+new frame is waiting to start. ``pix_replay`` then rises, and ``pix_de``,
 ``pix_hsync`` and ``pix_vsync`` stay low. The line buffer, raster and replay
-tracker are then clock gated.
+tracker are clock gated.
 
 A write of 1 to CTRL.WAKE is the wake event. It clears ``phy_standby`` and
 the request and makes every lane hunt for block lock again. ``pix_replay``
@@ -297,16 +300,6 @@ transfers (``ahb_hsize`` = 2) to word-aligned addresses are supported, and any
 other size gets an ERROR response. ERROR takes the usual two cycles. Reads
 have one wait state, except REPLAY_DATA. Writes have none, except where
 stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
-
-A REPLAY_DATA read waits for the replay tracker. The request crosses to the
-pixel clock, the tracker reads the region's entry from its table macro in
-three pixel cycles, and the answer crosses back, so the read's wait states
-depend on the phase of the pixel clock against the AHB clock. At the
-specified clocks a read takes 8 or 9 wait states in simulation, during Panel
-Replay too, where the request first opens the tracker's clock gate. During
-Panel Replay a read never takes more than 10 wait states. Outside it a read
-can wait longer, because the tracker serves the band-end write-back first
-and waits while it clears its table (see below).
 
 .. list-table::
    :header-rows: 1
@@ -434,15 +427,25 @@ and waits while it clears its table (see below).
 Unmapped addresses read 0 and ignore writes. Writes to read-only registers
 are ignored. Error and event counts saturate at all ones. The SDP counts in
 SDP_COUNT wrap at 256, and the packet that wraps a count to zero sets no
-bit. An
-IRQ_STATUS bit is set when its count changes to a non-zero value (bits 0 to
-8), when BIST ends (bit 9) or when a frame's vertical blanking is measured
-(bit 10). The first copy of the counts after an AHB reset sets no bit.
+bit. An IRQ_STATUS bit is set when its count changes to a non-zero value
+(bits 0 to 8), when BIST ends (bit 9) or when a frame's vertical blanking is
+measured (bit 10). The first copy of the counts after an AHB reset sets no
+bit.
 
 Counts and SDP fields are copied from the link and pixel domains, so a
 register can lag its event by a few cycles of both clocks. V_ACTIVE,
 V_TOTAL_MIN and V_TIMEOUT are copied to the pixel domain, and the raster takes
 new values at its next frame start.
+
+A REPLAY_DATA read waits for the replay tracker. The request crosses to the
+pixel clock, the tracker reads the region's entry from its table macro in
+three pixel cycles, and the answer crosses back, so the read's wait states
+depend on the phase of the pixel clock against the AHB clock. At the
+specified clocks a read takes 8 or 9 wait states in simulation, during Panel
+Replay too, where the request first opens the tracker's clock gate. During
+Panel Replay a read never takes more than 10 wait states. Outside it a read
+can wait longer, because the tracker serves the band-end write-back first
+and waits while it clears its table (see below).
 
 Outcomes where requests meet
 ----------------------------
@@ -454,7 +457,7 @@ Outcomes where requests meet
    * - Requests
      - Outcome
    * - IRQ_STATUS write of 1 and a new event on the same bit in the same cycle
-     - The bit stays set: the event wins.
+     - The event wins, and the bit stays set.
    * - REPLAY_DATA read and the band-end write-back of the same table word
      - A read served between the write-back's read and write of the word
        returns the old value. Otherwise the read returns the table's value.

@@ -7,12 +7,13 @@ west edge, recovers 128b/132b blocks, aligns the lanes, parses the transport
 stream and hands pixels to the pixel pipeline on its east edge, two 30-bit
 pixels per pixel clock. Adaptive-Sync stretches each frame's vertical
 blanking down to 48 Hz, and Panel Replay lets the link sleep while the panel
-refreshes itself. The block is implemented in the ASAP7 kit at a 1.0 GHz link
+refreshes itself. The block is implemented in the ASAP7 PDK at a 1.0 GHz link
 clock. What is seen at the ports and registers is specified in
 :doc:`interface`.
 
-The RTL is frozen at commit ``5d5cd28``, the last commit that changed
-``rtl/``. The clock trees and routing of both levels were built on it (runs
+The RTL was frozen at commit ``5d5cd28`` and has changed once since, at
+``bab9f32``, for the failing test of row V1 in :doc:`design_review` (a
+REPLAY_DATA read cut by an AHB reset during Panel Replay). The clock trees and routing of both levels were built on it (runs
 r05 and r06). A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
@@ -85,12 +86,12 @@ everywhere they are needed.
 Data flow and rates
 -------------------
 
-Four lanes of 20 bits at 1 GHz carry 80 Gb/s, of which 128/132 is payload,
-77.6 Gb/s or 0.606 transport words of 128 bits per link cycle. A 4K frame of
-30-bit pixels at 240 Hz needs 3,840 x 2,160 x 30 x 240 = 59.7 Gb/s. The source
-spreads each line over its line time, so video words arrive at about 0.51 per
-link cycle, with bursts up to the link's 0.606 per cycle average and single
-cycles of one word.
+Four lanes of 20 bits at 1 GHz carry 80 Gb/s. Of this, 128/132 is payload,
+which is 77.6 Gb/s or 0.606 transport words of 128 bits per link cycle. A 4K
+frame of 30-bit pixels at 240 Hz needs 3,840 x 2,160 x 30 x 240 = 59.7 Gb/s.
+The source spreads each line over its line time, so video words arrive at
+about 0.51 per link cycle, with bursts up to the link's 0.606 per cycle
+average and single cycles of one word.
 
 The pixel port delivers two pixels per pixel cycle. The raster's line of
 1,960 cycles at 0.9567 ns lasts 1.875 us, which equals the source's line time
@@ -142,9 +143,10 @@ one word ahead, so each read has a two-cycle window. It takes the first cycle
 of the window unless the writer's staged word is for the same macro, and the
 second otherwise. The writer takes the port in any cycle the reader leaves,
 and a writer that meets the reader on one macro proceeds in the next cycle,
-because the reader never uses the same macro in two cycles running. A slot is written again only after its last
-read. Parity is checked only on cycles that return read data, because a
-macro's output is undefined after a cycle without a read.
+because the reader never uses the same macro in two cycles running. A slot
+is written again only after its last read. Parity is checked only on cycles
+that return read data, because a macro's output is undefined after a cycle
+without a read.
 
 The read path is the block's critical path. A read leaves the request
 register, spends 218 ps in the macro, passes the wrapper's one bypass level
@@ -267,29 +269,29 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times taller than wide, matching the PHY's
-edge. Utilization is counted as cell and macro area over the core area less
-the keep-out, which is where cells can go, and is 54%. Sign-off's
-``utilisation_pct`` counts the whole core and reads lower. The keep-out is the
-south-west corner, a third of the width by a quarter of the height, and holds
-no cells and no routing on any layer, for the PHY's PLL and supply filter.
+edge. Utilization is 54%, counted as cell and macro area over the area where
+cells can go, which is the core area less the keep-out. Sign-off's
+``utilisation_pct`` counts the whole core and reads lower. The keep-out in the
+south-west corner, a third of the width by a quarter of the height, is left
+for the PHY's PLL and supply filter. It holds no cells and no routing on any
+layer.
 
 The macro array stands against the east edge below a north strip of about
 15 um. Macro columns are paired, one mirrored (MY) and one not (R0), so that
 both face one channel of about 16 um that holds their BIST selects, scan
-taps, write-data pipeline and first read-select level. A column of three
-256 x 128 macros is 253.92 um tall with its gaps, more than the height above
-the keep-out, so
-only the five eastern columns hold three places and the westmost column holds
-two and stands clear above the keep-out. The two 256 x 64 macros are stacked
-in the westmost column next to the line writer. Macro pins are on M4, so
-macros are never turned by 90 degrees. The top of the macro array and the
+taps, write-data pipeline and first read-select level. The five eastern
+columns hold three places each. The westmost column holds two and stands
+clear above the keep-out, because a column of three does not fit there (see
+Sizes and margins). The two 256 x 64 macros are stacked in the westmost
+column next to the line writer. Macro pins are on M4, so macros are never
+turned by 90 degrees. The top of the macro array and the
 lanes stand on multiples of 2.16 um, the least common multiple of the 0.27 um
 rows and the 0.048 um M4 tracks, and every macro below stands on a multiple
 of 0.048 um, so that the M4 pins lie on the top's tracks, where the detailed
 router can reach them. Stacked macros stand 0.96 um apart, and the two
-256 x 64 macros 0.48 um apart: abutting, the wire into a macro's lowest M4
-pin, 48 nm above its bottom edge, comes within M4 spacing of the macro
-below.
+256 x 64 macros 0.48 um apart. They are not abutted, because the wire into a
+macro's lowest M4 pin, 48 nm above its bottom edge, would then come within M4
+spacing of the macro below.
 
 A strip of about 15 um along the east edge holds the last read-select level,
 the output registers and the pixel pins. The north strip holds the AHB slave,
@@ -318,8 +320,8 @@ The 16 macros of 16.72 x 84 um and the two of 16.72 x 42 um take 23,876 um2,
 and the four lane partitions of 31.32 x 38.61 um take 4,837 um2. At 54% of the
 core less the keep-out this needs about 64,200 um2 of free core, which a die
 of 219.456 x 329.184 um gives with a core margin of 2.16 um. The keep-out is
-then 73.15 x 82.30 um. The placed top uses 53.4% of the core less the
-keep-out and 49.0% of the whole core.
+then 73.15 x 82.30 um. In run r04 the placed top used 53.4% of the core
+less the keep-out and 49.0% of the whole core.
 
 The design is planned at about 49,700 standard cells from synthesis with
 the scan flops swapped in, and about 57,400 once placed, with the deskew
@@ -365,10 +367,11 @@ estimate, and the locked ceiling is 68,000.
      - 57,397
 
 Three column pairs of two 16.72 um macros and a 16 um channel make the
-array 148.3 um wide. Three macros make a column 252 um tall, which fits below
-the 15 um north strip but not above the keep-out, so the westmost column
-holds two places. The lanes stand in the 50 um between the west edge and the
-array, 38.61 um tall each with about 20 um between them.
+array 148.3 um wide. Three 256 x 128 macros make a column 252 um tall, or
+253.92 um with its gaps. This fits below the 15 um north strip but not above
+the keep-out, so the westmost column holds two places. The lanes stand in the
+50 um between the west edge and the array, 38.61 um tall each with about
+20 um between them.
 
 The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
 The macro's 218 ps access, derated by 10% because the macro has only a typical
@@ -420,19 +423,20 @@ are laid out by the flow, so that every branch can be built to one latency:
   registers is within 8 ps of that latency, and the buffer next to its root
   is then sized from drive 2 to 12 to trim the rest.
 
+The flow legalizes the tree before it measures the branches, because the
+trunk's end can fall on a macro.
+
 The port registers are meant to sit near the clock's mean arrival because
 every branch has the same mean, not because they are aimed at it. The layout
 does not hold this yet. The branches are balanced on placement estimates that
 give every clock wire M5's resistance, while the leaf nets are routed on M2
 and M3. In run r10 the branch means on the extracted wires lay within 22 ps
 of each other, but the line buffer's branch spread over 97 ps, and its
-``pix_data`` registers along the east strip came 63 ps after the mean. The flow legalizes the tree
-before it measures the branches, since the trunk's end can fall on a macro.
+``pix_data`` registers along the east strip came 63 ps after the mean.
 
-The 18
-SRAM clock pins and the four lanes' clock pins are held off the tree while it
-is built, and are then joined to their own branch at a point that gives each
-its lead:
+The 18 SRAM clock pins and the four lanes' clock pins are held off the tree
+while it is built. Each group is then joined to its branch at a point that
+gives the pins their lead:
 
 - The SRAM clock pins of each gated clock (16 line-buffer banks on
   ``line_buffer_clk``, the two replay tables on ``tracker_clk``) get a tree

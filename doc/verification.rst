@@ -3,8 +3,8 @@ Verification
 
 The block is verified by a self-checking top-level testbench, written from
 :doc:`interface` and :doc:`specification` against a reference model, and by a
-few tests of the project's own. Sign-off runs the testbench on the RTL and on
-the netlists, and measures coverage and mutants.
+few project tests. Sign-off runs the testbench on the RTL and on the
+netlists, and measures coverage and mutants.
 
 Reference model
 ---------------
@@ -108,8 +108,8 @@ check that no line-buffer macro gets a read and a write in one cycle, the
 live frame, and that a replay table answer never meets its handshake still
 busy with the last answer.
 
-Own tests
----------
+Project tests
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Own tests
        domain alone, every pixel clock gate pulses during the pixel reset,
        and a BIST run ends with ``mbist_done`` high.
    * - ``tests/replay_gates/run.sh``
-     - The top under Verilator, with a small bench of its own that uses the
+     - The top under Verilator, with a small testbench that uses the main
        testbench's source model and AHB master. It counts the edges of the
        line-buffer, raster and tracker clock gates. All three run on every
        pixel cycle before Panel Replay and after WAKE, and none gives an
@@ -138,7 +138,7 @@ Own tests
        be set. A clean run passes on all 18 macros.
    * - ``tests/scan_shift/run.sh``
      - A gate-level shift of all 16 chains of the final netlists (the top and
-       the lane partition), with cell models that Yosys makes from the kit's
+       the lane partition), with cell models that Yosys makes from the PDK's
        Liberty at run time. ``test_mode`` and ``scan_en`` are high, the three
        clocks run together and every other input toggles at random. Each
        ``scan_out`` must follow its ``scan_in`` after exactly the chain's
@@ -160,53 +160,71 @@ Own tests
        balance and clock domains, pin sides, macro orientation and the
        keep-out, wires included.
 
-Each own test was seen failing on a bad input: the four-state test with a
-module copy from ``tests/cases`` that leaves a flop unreset or a clock gate
-closed in reset, the replay gate test with a copy from ``tests/cases`` whose
-tracker gate is always open (13 of its 15 cases fail), the stuck-bit test
-with a wrong expectation, the scan shift with a chain that bypasses one flop
-(``make scan-shift-case``), flat timing with a link clock of 700 ps
-(``make flat-timing-case``), the target check with a chain list that makes
-one chain 610 flops long, and the floorplan check with a square outline, a
-turned macro, a macro off its M4 tracks and an M2 wire across the keep-out,
-each reported by name (``make check-floorplan-case``, in CI).
+Each project test was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - Bad input
+   * - Four-state test
+     - A module copy from ``tests/cases`` that leaves a flop unreset or a
+       clock gate closed in reset.
+   * - Replay gate test
+     - A copy from ``tests/cases`` whose tracker gate is always open (13 of
+       its 15 cases fail).
+   * - Stuck-bit test
+     - A wrong expectation.
+   * - Scan shift
+     - A chain that bypasses one flop (``make scan-shift-case``).
+   * - Flat timing
+     - A link clock of 700 ps (``make flat-timing-case``).
+   * - Target check
+     - A chain list that makes one chain 610 flops long.
+   * - Floorplan check
+     - A square outline, a turned macro, a macro off its M4 tracks and an M2
+       wire across the keep-out, each reported by name
+       (``make check-floorplan-case``, in CI).
 
 On the final netlists and databases of run r09, the scan shift passed all
 16 chains and the target check passed. Flat timing failed on the hold of one
 scan input in shift mode at the slow corner (-11.3 ps, as sign-off reads it)
 and on link hold into lane 0 from the PHY data ports at the fast corner
 (-5.1 ps, 6 endpoints), which sign-off, timing the lane from its views, does
-not show. Both stand in ``signoff/pending``.
+not show. Both were fixed for run r10, where the flow times every mode
+from its own constraints and the lane's views carry clock slew and derates.
+Flat timing has passed in every mode since.
 
 Surviving mutants
 -----------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench must catch 26 and 14 of them. In run r08b six mutants survived. The
-late start edges of the ``mbist`` run now catch the one in ``dprx_mbist.sv``
-(number 102), which kept ``mbist_done`` set when a start reached a finished
-test and cleared it only on a start during a run. A start edge that reaches
-the sequencer in the last cycle of a run and in the first cycle after it then
-begins a new test with ``mbist_done`` still high, and BIST_STATUS reads done
-and running together.
+the testbench must catch 26 and 14 of them. In run r08b six mutants
+survived. The late start edges of the ``mbist`` run now catch the one in
+``dprx_mbist.sv`` (number 102), which kept ``mbist_done`` set when a start
+reached a finished test and cleared it only on a start during a run. A start
+edge that reaches the sequencer in the last cycle of a run and in the first
+cycle after it then begins a new test with ``mbist_done`` still high, and
+BIST_STATUS reads done and running together.
 
 The draw changes a little from run to run. A run from a clean checkout drew,
 as its number 17, a mutant that takes ``word_valid`` as always set in the
-condition that publishes an SDP (``dprx_sdp.sv`` line 124). The bench let it
-through, and that draw gave 25 of 30. With the mutant, every link cycle
-without a transport word between a packet's first and second data word
-publishes the packet early, and the second data word publishes it again. Every
-packet of the bench sat inside one lane block, whose words reach the decoder
-in successive cycles, and no such cycle arose. :doc:`interface` (Transport
-words) defines an SDP as a header and two SDP_DATA words, which only another
-word can abort. A packet that straddles two blocks must therefore be counted
-once. The ``sdp_ecc`` run now places five packets across a block boundary,
-four of them between their two data words, and checks SDP_COUNT, the fields,
-ECC_COUNT and the interrupt bits after each one. On a copy of the RTL with the
-mutant the run fails at the first of them, where SDP_COUNT reads 0x20C and
-0x20A is expected.
+condition that publishes an SDP (``dprx_sdp.sv`` line 124). The testbench
+let it through, and that draw gave 25 of 30. With the mutant, every link
+cycle without a transport word between a packet's first and second data word
+publishes the packet early, and the second data word publishes it again.
+Every packet of the testbench sat inside one lane block, whose words reach
+the decoder in successive cycles, and no such cycle arose. :doc:`interface`
+(Transport words) defines an SDP as a header and two SDP_DATA words, which
+only another word can abort. A packet that straddles two blocks must
+therefore be counted once. The ``sdp_ecc`` run now places five packets
+across a block boundary, four of them between their two data words, and
+checks SDP_COUNT, the fields, ECC_COUNT and the interrupt bits after each
+one. On a copy of the RTL with the mutant the run fails at the first of
+them, where SDP_COUNT reads 0x20C and 0x20A is expected.
 
-The mutant runs on the testbench changes gave these figures. The draw of
+The mutant runs after each testbench change gave these figures. The draw of
 the second did not include the SDP mutant, so the copy of the RTL above is
 what shows it caught. The last column is the run after the tracker's gate
 got its two-cycle tail and the ``replay`` run got its cut table reads (see
@@ -248,8 +266,8 @@ Note that the draw over all modules still stands exactly at its bar. A draw
 that takes one more of the mutants below, or an equivalence proof left
 undecided on a loaded machine, fails the check, so CI runs the top's check
 alone. The five survivors change nothing that :doc:`interface` defines, so no
-test of the bench is written for them and the margin cannot be raised by the
-bench. Number 20 is seen by an own test instead.
+testbench check is written for them, and the testbench cannot raise the
+margin. Number 20 is seen by a project test instead.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +275,7 @@ bench. Number 20 is seen by an own test instead.
 
    * - Mutant
      - Change
-     - Why the bench misses it
+     - Why the testbench misses it
    * - 0, ``dprx_line_writer.sv`` line 259
      - A staged line-buffer write that waits for its macro is overwritten by
        the next word.
@@ -267,7 +285,7 @@ bench. Number 20 is seen by an own test instead.
        transport puts at least a BS and a BE between them, and the writer
        takes each word as soon as it arrives, so the two never reach it in
        successive cycles. An instrumented copy of the RTL saw no wait in any
-       bench run.
+       testbench run.
    * - 9, ``lyrebird_dprx.sv`` line 745
      - The PARITY flag is also raised when the parity count is zero and its
        held copy is not.
@@ -291,7 +309,7 @@ bench. Number 20 is seen by an own test instead.
        and an earlier answer breaks none of its rules. No port shows the
        gated clock. The testbench cannot watch the gate's output either,
        because sign-off fails a testbench that reaches inside the design,
-       and the same testbench runs on the flat netlists. The own test
+       and the same testbench runs on the flat netlists. The project test
        ``tests/replay_gates/run.sh`` watches the gate inside the RTL and
        fails on a copy with the mutant's change. Sign-off still counts the
        mutant as a survivor, because its draw runs only the testbench.
@@ -304,7 +322,7 @@ bench. Number 20 is seen by an own test instead.
        ``skew`` run reaches this case four times, and with a copy of the
        mutant every output of the top follows the same trace as without it.
 
-The lane's own check (``signoff/dprx_lane.toml``) runs the same bench. It
+The lane's check (``signoff/dprx_lane.toml``) runs the same testbench. It
 caught 30 of 30 and 18 of 20, and now catches 30 of 30 and 20 of 20 with 100%
 of lines and branches covered. Its two control survivors are caught by the
 ``skew`` run. Number 97 (``dprx_lane_lock.sv`` line 32) starts the error
@@ -325,9 +343,7 @@ tripped the RTL assertion on the answer handshake, and with assertions off the
 next REPLAY_DATA read returned the cut read's region instead of its own. The
 tracker's gate now stays open for two pixel cycles after the request falls.
 
-The ``replay`` run cuts a read with an AHB reset at each half cycle of its
-data phase and then reads another region. On the RTL before the fix it fails
-at the assertion on the answer handshake. With that assertion taken out of a
-copy, as in the mutant runs, it fails at two of the 12 cut points, where
-region 6 reads 17a42 and 035ea is expected. It passes on the RTL with the
-fix.
+On the RTL before the fix, the ``replay`` run fails at the assertion on the
+answer handshake. With that assertion taken out of a copy, as in the mutant
+runs, it fails at two of the 12 cut points, where region 6 reads 17a42 and
+035ea is expected. It passes on the RTL with the fix.
