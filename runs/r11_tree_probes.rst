@@ -51,8 +51,8 @@ cause. The leaves in the channel reach their registers at 473 to 475 ps
 against 420 ps for the west leaves, while at the clock-tree stage both read
 425 ps.
 
-Two changes, judged at global route
------------------------------------
+Three changes, judged at global route
+-------------------------------------
 
 Each is the share of the 64 port registers (of 3,153 pixel registers)
 further than 47.8 ps from the clock's mean, on a plain global route with
@@ -74,17 +74,38 @@ the global-routing estimate:
    * - Each branch driver with leaves across a macro column sized to BUFx24
      - 64.2 ps
      - 60 of 63
+   * - A copy of the branch driver beside its leaves east of a macro column,
+       fed one level earlier (from the first-level net)
+     - 34.8 ps
+     - 0 of 63
 
-With the copies, the wires from the second-level net into the channel read
-176 and 187 ps of slew at the copies' inputs, and the port registers
-arrived as late as before (482 to 488 ps) while the rest of the clock came
-earlier. With the larger drivers, the input slew of leaf 72 rose from 167
-to 201 ps. Neither went into the flow. The base's own global route puts
+The third reads best, but for the wrong reason. The port registers still
+arrive at 490 to 495 ps. The wire from the first-level net into the channel
+takes 105 ps and reaches the copy with 214 ps of slew, and the extra load
+slows the whole branch, so the clock's mean rises from 443.4 to 459.7 ps
+towards the port registers. With the first copies, the wires from the
+second-level net into the channel read 176 and 187 ps of slew at the copies'
+inputs, and the port registers arrived as late as before (482 to 488 ps)
+while the rest of the clock came earlier. With the larger drivers, the input
+slew of leaf 72 rose from 167 to 201 ps. The base's own global route puts
 the port registers at the limit already, and r10's final wires 16 ps
-further: the east channel's branch is slow because its wire is long, and
-a fix has to shorten that wire (a tree level inside the channel) or move
-the port registers' leaves onto an earlier tap, which these probes did not
-reach.
+further. Every clock wire that enters the east channel from the west, over
+the macro columns of banks 7 to 12, is slow at global route whatever drives
+it, while the trunk's wire into the channel from the pixel clock's port on
+the east edge takes 37 ps with its buffer. The next step is to read the
+congestion over those columns and feed the channel's leaves from the east.
+None of the three changes went into the flow.
+
+Clock slew at the leaves
+------------------------
+
+The 7 clock pins over 60 ps of slew in r10 hang on leaf 53 of the line
+buffer's branch, which stands in the east channel and clocks bank 8's
+observe registers west of the column over 86 um of M5 and M6. The step
+that gives far sinks a copy of their leaf buffer now also splits off sinks
+across a macro column, by side. On r10's placement it copied four leaves
+(two of them on the pixel clock) and left the branches' balance at 406.3
+to 410.2 ps. It went into ``flow/lib/cts.tcl``.
 
 ECO slew step
 -------------
