@@ -92,9 +92,14 @@ the port registers at the limit already, and r10's final wires 16 ps
 further. Every clock wire that enters the east channel from the west, over
 the macro columns of banks 7 to 12, is slow at global route whatever drives
 it, while the trunk's wire into the channel from the pixel clock's port on
-the east edge takes 37 ps with its buffer. The next step is to read the
-congestion over those columns and feed the channel's leaves from the east.
-None of the three changes went into the flow.
+the east edge takes 37 ps with its buffer. A global route of r10's own tree
+with the flow's layer settings shows why. The router takes the clock wires
+round the horizontal tracks over those columns: the trunk's wire between
+buffers 50 um and 13 um apart is routed over 115 um (19.7 fF), up to 25 um
+north of both ends, and ``clknet_3_3_0`` spans 147 um of M5 and 40 um of M6.
+The next step is to route the clock nets ahead of the signal nets, or to
+keep tracks on M6 and M7 over the columns for them. None of the three
+changes went into the flow.
 
 Clock slew at the leaves
 ------------------------
