@@ -327,7 +327,7 @@ The design is planned at about 49,700 standard cells from synthesis with
 the scan flops swapped in, and about 57,400 once placed, with the deskew
 depth at its minimum of 4 and every unit at full function. The flow adds
 hold, clock tree, port and repair buffers and tie cells, and the counts
-below are those of run r10. The requirements' figure of about 50,000 was an
+below are those of run r12. The requirements' figure of about 50,000 was an
 estimate, and the locked ceiling is 68,000.
 
 .. list-table::
@@ -338,33 +338,33 @@ estimate, and the locked ceiling is 68,000.
      - Lane (each of 4)
      - All levels
    * - From synthesis, with scan
-     - 34,496
+     - 34,509
      - 3,807
-     - 49,724
+     - 49,737
    * - Hold buffers
-     - 1,461
+     - 1,431
      - 151
-     - 2,065
+     - 2,035
    * - Clock tree
-     - 402
+     - 405
      - 40
-     - 562
+     - 565
    * - Port buffers
      - 245
      - 65
      - 505
    * - Repair buffers
-     - 3,710
+     - 3,715
      - 160
-     - 4,350
+     - 4,355
    * - Ties
      - 191
      - 0
      - 191
    * - Placed
-     - 40,505
+     - 40,496
      - 4,223
-     - 57,397
+     - 57,388
 
 Three column pairs of two 16.72 um macros and a 16 um channel make the
 array 148.3 um wide. Three 256 x 128 macros make a column 252 um tall, or
@@ -427,12 +427,12 @@ The flow legalizes the tree before it measures the branches, because the
 trunk's end can fall on a macro.
 
 The port registers are meant to sit near the clock's mean arrival because
-every branch has the same mean, not because they are aimed at it. The layout
-does not hold this yet. The branches are balanced on placement estimates that
-give every clock wire M5's resistance, while the leaf nets are routed on M2
-and M3. In run r10 the branch means on the extracted wires lay within 22 ps
-of each other, but the line buffer's branch spread over 97 ps, and its
-``pix_data`` registers along the east strip came 63 ps after the mean.
+every branch has the same mean, not because they are aimed at it. In run r12
+the pixel port registers sit within 26.3 ps of the mean. Their leaves stand
+in the channel east of the macro columns, and the branch net that feeds them
+crosses two columns. Its delay depends on how the router takes it over the
+columns' busy horizontal tracks: 156 um of wire in r12, and 212 um in r10,
+where the same registers came 63 ps after the mean.
 
 The 18 SRAM clock pins and the four lanes' clock pins are held off the tree
 while it is built. Each group is then joined to its branch at a point that

@@ -157,10 +157,28 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - not run
      - not run
      - not run
+   * - r12
+     - ``dccfeb4`` (fresh clone), and ``c0d806e`` in the same clone
+     - both levels rebuilt from synthesis to GDS and sign-off in ``make signoff``; top open only on a stale ``clocks`` row in pending; after the row was removed, ``make signoff`` again, rebuilding nothing: both levels ``SIGNOFF PASS``, release 1.0
+     - +68.2 / +27.9 / +460.2 (flat timing; sign-off setup met)
+     - 0
+     - +5.3 (fast corner, every mode; sign-off hold met)
+     - 0
+     - 0 violations (router)
+     - 5,851.0 (final stage, top)
+   * - r13
+     - ``6881dae`` on a copy of r12's build folder
+     - resistance-aware global route of the top; the lane routed again to the same views; stopped during the top's global-route repair once r12 met ``clocks``
+     - not timed
+     - 0 (global route)
+     - not timed
+     - not run
+     - not run
+     - not run
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
-:doc:`r11_tree_probes`; CI's step times: :doc:`ci_time`.
+:doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13); CI's step times: :doc:`ci_time`.

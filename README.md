@@ -11,7 +11,7 @@ hardened once and placed four times.
 
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the routed top (run r10): the four lane partitions along
+The picture shows the routed top (run r12): the four lane partitions along
 the west edge above the keep-out (red), the line-buffer and replay-table
 macros against the east edge, stacked with a small gap between them, the
 flops (green) and other cells (grey) in the channels and strips, and the M8
@@ -20,51 +20,61 @@ and M9 power straps. It is drawn from the final database by
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not cut. The RTL was
-frozen at commit `5d5cd28` and changed once since, at `bab9f32`, for a
-failing test: an AHB reset that cut a REPLAY_DATA read during Panel Replay
-let the tracker's clock gate close before the tracker answered, and the gate
-now stays open for two pixel cycles after the request falls. The bench's
-`replay` run covers it.
+Release 1.0 is tag `v1.0`. Its design, constraints and flow are those of
+commit `c0d806e`, which run r12 signed off. `make signoff` gives
+`SIGNOFF PASS` for the lane partition and for the top, in `func`, `shift` and `mbist`
+at the slow, typical and fast corners, and every own check of `make signoff`
+passes. `signoff run --release` on the same databases gives `SIGNOFF PASS`
+on both levels. The commits after `c0d806e` change documents and run
+records, and take the lanes' clock-lead note, which no check reads, out of
+`signoff/pending`.
 
-Both levels are routed to GDS. `make signoff` ran in full three times, last
-in run r10 from a fresh clone of `1a3f9d0` with an empty build folder. The
-lane partition gives `SIGNOFF PASS` in both of its modes at every corner.
-The top meets setup and hold in all three modes (`func`, `shift`, `mbist`)
-at the slow, typical and fast corners, because the flow now times every
-mode from the constraint files that sign-off reads, and flat timing of both
-levels passes too. It stays open on two checks. In `clocks`, the pixel
-outputs' registers sit up to 63.3 ps from their clock's mean against
-47.8 ps (60 of 64 over), and 7 clock pins have up to 69.8 ps of slew
-against 60 ps. In `electrical`, two scan data pins have 613.5 ps of slew
-against 320 ps. Every open item stands with its figure and cause in
-`signoff/pending`, and the closed and open targets are below.
+Run r12 built both levels from synthesis in a fresh clone of `dccfeb4` with
+an empty build folder. Its only miss was a stale row in `signoff/pending`
+for a check that now passes, which sign-off fails. `c0d806e` removes the row
+and otherwise changes only documents and records, and `make signoff` at
+`c0d806e` in the same clone rebuilt nothing and signed both levels off
+(runs/r12_release.rst).
+
+The RTL was frozen at commit `5d5cd28` and changed once since, at
+`bab9f32`, for a failing test: an AHB reset that cut a REPLAY_DATA read
+during Panel Replay let the tracker's clock gate close before the tracker
+answered, and the gate now stays open for two pixel cycles after the
+request falls. The testbench's `replay` run covers it.
+
+`signoff/pending` is empty. One figure stays short of the flow's own aim:
+the lanes' clock pins lead their registers by 83.2 to 91.3 ps at the clock
+joins, against the lanes' own tree latency of 102.3 ps (119 to 240 ps in
+r09), and flat timing of both levels passes with it. The pixel port
+registers' margin rests on how the router takes one branch wire of the pixel
+tree into the channel east of the macro columns (26.3 ps against 47.8 ps in
+r12, 63.3 ps in r10), as the run record explains.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | sign-off setup +26.1 ps, hold +12.8 ps | r10 (as r07 to r09) |
-| Link clock, top | 1.000 ns | flat timing setup +68.2 ps, hold +6.3 ps, in every mode | r10 |
-| Pixel clock | 0.9567 ns | flat timing setup +7.1 ps, hold +5.6 ps, in every mode; sign-off setup and hold met in every mode and corner | r10 |
-| AHB clock | 2.000 ns | flat timing setup +456.2 ps, hold +7.6 ps | r10 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports up to 63.3 ps from the mean against 47.8 ps, 60 of 64 over (open; 61.7 ps and 10 over in r09) | r10 |
-| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 31.3 to 75.7 ps at the clock joins | r10 |
-| Lane clock lead | the lane's tree latency, 102.3 ps | 83.2 to 91.3 ps at the clock joins (open, was 119 to 240 ps in r09); hold buffers at the joins 980, were 1,287 | r10 |
-| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,397 standard cells placed (top 40,505, lane 4,223 x 4), 49,724 of them from synthesis with scan; sign-off counts 49,386 from the synthesized netlists, buffers and ties aside | r10 |
+| Link clock, lane partition | 1.000 ns | sign-off setup +26.1 ps, hold +12.8 ps | r12 (as r07 to r10) |
+| Link clock, top | 1.000 ns | flat timing setup +68.2 ps, hold +7.6 ps, in every mode | r12 |
+| Pixel clock | 0.9567 ns | sign-off setup +27.9 ps, hold +5.3 ps over every mode and corner; flat timing the same | r12 |
+| AHB clock | 2.000 ns | flat timing setup +460.2 ps, hold +7.4 ps | r12 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 26.3 ps of the mean (63.3 ps in r10); every clock's port skew passes in every mode and corner | r12 |
+| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 31.3 to 76.8 ps at the clock joins | r12 |
+| Lane clock lead | the lane's tree latency, 102.3 ps | 83.2 to 91.3 ps at the clock joins, 11 to 19 ps short of the aim (119 to 240 ps in r09); hold buffers at the joins 997 (1,287 in r09) | r12 |
+| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,388 standard cells placed (top 40,496, lane 4,223 x 4), 49,737 of them from synthesis with scan; sign-off counts 49,386 from the synthesized netlists, buffers and ties aside | r12 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.9% (lane 57.0% of its core) | r10, r07 |
-| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r10 |
-| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r10 |
-| SLVT share | at most 35% of cells | 2.7% (lane 2.8%) | r10 |
-| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops, one clock each, 120 synchronizer stages plain; all 16 chains shift in simulation of the final netlists | r10 |
-| Static IR drop | 2.5% top, 0.5% lane | top VDD 1.41%, VSS 1.53%; lane 0.45% | r10 |
-| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 44,872 markers in 17 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r10 |
-| Power | on the workload, typical corner | top 126.7 mW on the workload, of which about 111.6 mW the SRAM macros (their Liberty and the stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`) | r10 |
+| Utilization | 54% of the core less the keep-out | 53.9% at the final stage, 53.8% in the targets check (lane 57.0% of its core) | r12 |
+| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r12 |
+| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r12 |
+| SLVT share | at most 35% of cells | 2.7% (lane 2.8%) | r12 |
+| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops, one clock each, 120 synchronizer stages plain; all 16 chains shift in simulation of the final netlists | r12 |
+| Static IR drop | 2.5% top, 0.5% lane | top VDD 1.41%, VSS 1.53%; lane 0.45% | r12 |
+| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 44,803 markers in 17 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r12 |
+| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 111.6 mW the SRAM macros (their Liberty and the stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`) | r12 |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the bench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r10 |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r12 |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), five survivors listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); lane 30 of 30, 20 of 20 | r10 |
-| Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r10 |
-| Equivalence | final netlist against synthesis and RTL | equal to synthesis and to the RTL, with 3 of 20,383 compare points resting on random cycles and 13 registers that synthesis packs or merges listed under `[[retimed]]` | r10 |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), five survivors listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); lane 30 of 30, 20 of 20 | r12 |
+| Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r12 |
+| Equivalence | final netlist against synthesis and RTL | equal to synthesis and to the RTL, with 3 of 20,383 compare points resting on random cycles and 13 registers that synthesis packs or merges listed under `[[retimed]]` | r12 |
 
 ## Using the repository
 
