@@ -94,12 +94,12 @@ midpoint of early and late arrival, reads 47.8 ps.
 A global route in resistance-aware mode takes such wires straight. On r10's
 tree it put the port registers within 12.2 ps of the mean at global route
 (47.2 ps routed plainly), and on r12's tree it routed with no overflow and
-616,644 um of wire (623,966 um routed plainly). It was run as
-r13, a ``make signoff`` of ``6881dae`` on a copy of r12's build folder,
-which routed the lane again to the same views and then the top's global
-route. r13 was stopped during that stage's repair once r12's sign-off had
-met ``clocks``, and the change was taken out again (``248c2d6``), so the
-release keeps the flow that ran.
+616,644 um of wire (623,966 um routed plainly). It was run as r13, a ``make
+signoff`` of ``6881dae`` on a copy of r12's build folder, which routed the
+lane again to the same LEF and timing views and then the top's global route.
+r13 was stopped during that stage's repair once r12's sign-off had met
+``clocks``, and the change was taken out again (``e229817``), so the release
+keeps the flow that ran.
 
 Figures
 -------
