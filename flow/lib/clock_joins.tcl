@@ -380,6 +380,10 @@ dict for {key members} $groups {
   }
 }
 
+# Stitch the scan chains again in the tree's order
+source flow/lib/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair the tree's wires, then hold at both corners and setup at the slow one
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_utilization 80

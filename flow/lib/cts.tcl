@@ -293,10 +293,12 @@ if {[llength $branch_roots] > 0} {
 # the typical corner against 60 ps), or across a macro column (pix_clk's
 # leaf 53 in r10 stood in the channel east of bank 8 and reached the bank's
 # observe registers west of it over 86 um of M5 and M6, at 69.8 ps at the
-# typical corner). The far sinks on each side of the buffer get a copy of it
-# beside them, fed from the leaf buffer's own input net, and a buffer whose
-# sinks all stand on one far side is moved to them instead. The join stage
-# legalizes them.
+# typical corner). The tree builder's own repeaters on long clock wires
+# count as leaves too: in r12 one drove the pixel reset synchronizer 117 um
+# away, at 62 ps on the global routes. The far sinks on each side of the
+# buffer get a copy of it beside them, fed from the leaf buffer's own input
+# net, and a buffer whose sinks all stand on one far side is moved to them
+# instead. The join stage legalizes them.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -328,7 +330,7 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  if {$driver eq "" || ![regexp {^(clkbuf_leaf_|wire)} [[$driver getInst] getName]]} continue
   set buffer [$driver getInst]
   lassign [$buffer getLocation] buffer_x buffer_y
   set sides {}
