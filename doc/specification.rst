@@ -87,11 +87,16 @@ Data flow and rates
 -------------------
 
 Four lanes of 20 bits at 1 GHz carry 80 Gb/s. Of this, 128/132 is payload,
-which is 77.6 Gb/s or 0.606 transport words of 128 bits per link cycle. A 4K
-frame of 30-bit pixels at 240 Hz needs 3,840 x 2,160 x 30 x 240 = 59.7 Gb/s.
-The source spreads each line over its line time, so video words arrive at
-about 0.51 per link cycle, with bursts up to the link's 0.606 per cycle
-average and single cycles of one word.
+which is 77.6 Gb/s or 0.606 transport words of 128 bits per link cycle. Each
+lane completes a 132-bit block every 6.6 link cycles, and the deskew merges
+the four lanes' blocks into four transport words, one 32-bit beat of each
+lane per word, which leave in four consecutive cycles. Words therefore come
+in runs of four at one per cycle, and at 0.606 per cycle over any whole
+number of blocks, which is the link's burst rate. A 4K frame of 30-bit
+pixels at 240 Hz needs 3,840 x 2,160 x 30 x 240 = 59.7 Gb/s. The source
+spreads each line over its line time, so video words arrive at about 0.51
+per link cycle on average, and at the burst rate while the source sends
+video alone.
 
 The pixel port delivers two pixels per pixel cycle. The raster's line of
 1,960 cycles at 0.9567 ns lasts 1.875 us, which equals the source's line time
@@ -376,9 +381,17 @@ the keep-out, so the westmost column holds two places. The lanes stand in the
 The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
 The macro's 218 ps access, derated by 10% because the macro has only a typical
 timing view, leaves about 690 ps for the bypass level, the two select levels,
-the wire to the east strip and the register's setup. The link-side words
-cross in an 8-word FIFO, which holds the 0.65-word bursts of the link against
-a writer that drains one word per pixel cycle.
+the wire to the east strip and the register's setup.
+
+The link-side words cross in an 8-word FIFO. The link fills it at the burst
+rate derived under Data flow and rates, in runs of four words, and the writer
+drains one word per pixel cycle, so the FIFO holds only the words written
+while a place crosses to the pixel side and back. A place is read at the
+third pixel clock edge after its write, and the link can write it again at
+the third link clock edge after the read. That is four or five link cycles
+after the write, or seven when both synchronizers resolve late. No seven
+consecutive link cycles carry more than five words, which leaves three of the
+eight places for a writer that pauses.
 
 The macros' clock lead is set by hold, not by the read path. In run r09 the
 worst read path (bank 12 to the reader's ``word_data[62]``) kept 165.7 ps of
