@@ -391,9 +391,12 @@ dict for {key members} $groups {
   }
 }
 
-# Stitch the scan chains again in the tree's order
-source flow/lib/scan_restitch.tcl
-estimate_parasitics -placement
+# Stitch the top's scan chains again in the tree's order. The lane keeps
+# its chains, so that its views stay the ones that the top is placed against.
+if {[llength $block_masters] > 0} {
+  source flow/lib/scan_restitch.tcl
+  estimate_parasitics -placement
+}
 
 # Repair the tree's wires, then hold at both corners and setup at the slow one
 repair_design -slew_margin 10 -cap_margin 10

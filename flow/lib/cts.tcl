@@ -293,12 +293,10 @@ if {[llength $branch_roots] > 0} {
 # the typical corner against 60 ps), or across a macro column (pix_clk's
 # leaf 53 in r10 stood in the channel east of bank 8 and reached the bank's
 # observe registers west of it over 86 um of M5 and M6, at 69.8 ps at the
-# typical corner). The tree builder's own repeaters on long clock wires
-# count as leaves too: in r12 one drove the pixel reset synchronizer 117 um
-# away, at 62 ps on the global routes. The far sinks on each side of the
-# buffer get a copy of it beside them, fed from the leaf buffer's own input
-# net, and a buffer whose sinks all stand on one far side is moved to them
-# instead. The join stage legalizes them.
+# typical corner). The far sinks on each side of the buffer get a copy of it
+# beside them, fed from the leaf buffer's own input net, and a buffer whose
+# sinks all stand on one far side is moved to them instead. The join stage
+# legalizes them.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -330,7 +328,7 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![regexp {^(clkbuf_leaf_|wire)} [[$driver getInst] getName]]} continue
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
   set buffer [$driver getInst]
   lassign [$buffer getLocation] buffer_x buffer_y
   set sides {}
@@ -557,6 +555,44 @@ if {[llength $branch_roots] > 0} {
     puts [format "Clock balance: %-40s %2d delay buffers, %6.1f ps against %6.1f ps" \
       [root_name $root] [dict get $counts $root] [dict get $latencies $root] [dict get $targets $clock]]
   }
+}
+
+# Drive the leaves with sinks over 40 um away from the largest tree buffer.
+# In r12 two BUFx8 leaves of the top with sinks 58 um away gave the worst
+# clock slew, 58.4 ps at the typical corner against 60 ps. Each keeps its
+# place and its sinks, so that the balanced tree and its routes stay as
+# they are. The lane's tree is left alone, so that its views stay the ones
+# that the top is placed against.
+if {[llength $block_masters] > 0} {
+  set upsize_reach [ord::microns_to_dbu 40]
+  set largest [$db findMaster [lindex $clock_buffers end]]
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+    if {[$driver getMaster] eq $largest} continue
+    lassign [$driver getLocation] buffer_x buffer_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [iterm_location $iterm] x y
+      set far [expr {max($far, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    if {$far > $upsize_reach} {
+      puts [format "Clock tree: %s from %s to %s, sinks %.1f um away" [$driver getName] \
+        [[$driver getMaster] getName] [$largest getName] [ord::dbu_to_microns $far]]
+      $driver swapMaster $largest
+      incr upsized
+    }
+  }
+  puts "Clock tree: $upsized leaf buffers upsized"
+  detailed_placement
 }
 
 # Keep the tree and the list of held-back pins for the join stage

@@ -14,13 +14,9 @@ buffer_ports
 # placer spreads cells where routing would crowd
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# Place for wire length, timing and routing. Keep none of the timing
-# mode's repairs: made on a placement that is still spreading, they were
-# most of the flow's repair buffers (3,398 kept at an overflow of 0.19 in
-# r12). The placement stage repairs on the legal placement instead.
+# Place for wire length, timing and routing
 global_placement \
   -timing_driven \
-  -keep_resize_below_overflow 0 \
   -routability_driven \
   -density $place_density \
   -pad_left 1 \

@@ -14,20 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 file mkdir $build_dir/reports
 
-# Route a level with macros resistance-aware. Routed plainly, r10's pixel
-# clock wires into the channel east of the line buffer's columns went round
-# the busy horizontal tracks over them (212 um for a 67.6 ps estimate, 104.3
-# ps once extracted), which left the port registers 63 ps after the clock's
-# mean. Resistance-aware, the same tree read 12.2 ps at global route.
-set route_options {}
-if {[llength $macro_masters] > 0} {
-  lappend route_options -resistance_aware
-}
-
 # Route globally and keep a failing database for the congestion map
 pin_access
 if {[catch {
-  global_route {*}$route_options \
+  global_route \
     -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/congestion.rpt \
     -verbose

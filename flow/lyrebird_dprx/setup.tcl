@@ -33,11 +33,7 @@ set setup_margin_ps 20
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-
-# Sinks over 40 um from their leaf buffer get a copy of it beside them. At
-# 60 um, a BUFx8 leaf with sinks 58 um away read 55.5 ps of slew at the
-# typical corner on r12's global routes.
-set clock_leaf_reach_um 40
+set clock_leaf_reach_um 60
 
 # Gated clocks. The trunk from the port to the gates has a BUFx12 every
 # 70 um. Each branch below a gate is brought within 8 ps of the slowest by
