@@ -11,9 +11,15 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 
-# Route on the signal layers and write the markers out
+# Route on the signal and clock layers and write the markers out. The
+# detailed router takes the signals' top layer unless told, and refuses
+# clock guides above it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+regexp {M(\d+)$} $signal_layers -> signal_top
+regexp {M(\d+)$} $clock_layers -> clock_top
+set top_layer M[expr {max($signal_top, $clock_top)}]
 detailed_route \
+  -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1

@@ -317,6 +317,7 @@ proc route_eco {round} {
   puts "ECO round $round: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 
   detailed_route \
+    -top_routing_layer $::top_layer \
     -output_drc $build_dir/reports/eco_route_drc_$round.rpt \
     -droute_end_iter $route_iterations \
     -verbose 1
@@ -329,6 +330,9 @@ proc route_eco {round} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+regexp {M(\d+)$} $signal_layers -> signal_top
+regexp {M(\d+)$} $clock_layers -> clock_top
+set top_layer M[expr {max($signal_top, $clock_top)}]
 
 # Extraction rewrites the wires of the database in its own order, which
 # drops the line-end extensions of some M2 segments past their V1 vias
