@@ -12,14 +12,13 @@ if {![grt::have_routes]} {
 }
 
 # Route on the signal and clock layers and write the markers out. The
-# detailed router takes the signals' top layer unless told, and refuses
-# clock guides above it.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-regexp {M(\d+)$} $signal_layers -> signal_top
+# detailed router takes the signal range as its own and refuses clock
+# guides above it, so the range reaches the clocks' top layer here. The
+# signals keep the layers of their global routes.
+regexp {^(M\d+)-M(\d+)$} $signal_layers -> signal_bottom signal_top
 regexp {M(\d+)$} $clock_layers -> clock_top
-set top_layer M[expr {max($signal_top, $clock_top)}]
+set_routing_layers -signal $signal_bottom-M[expr {max($signal_top, $clock_top)}] -clock $clock_layers
 detailed_route \
-  -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1
