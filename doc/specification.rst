@@ -298,14 +298,81 @@ router can reach them. Stacked macros stand 0.96 um apart, and the two
 macro's lowest M4 pin, 48 nm above its bottom edge, would then come within M4
 spacing of the macro below.
 
-A strip of about 15 um along the east edge holds the last read-select level,
-the output registers and the pixel pins. The north strip holds the AHB slave,
-the registers, the BIST port and the scan pins. The four lane partitions stand
-in a column along the west edge above the keep-out, each next to its PHY pins.
-The deskew, transport, SDP decoder and crossing FIFO sit in the band south of
-the array and east of the keep-out, and the line writer and replay tracker at
-the array's south-west corner. Data therefore flows from the west edge through
-the south band into the array and out of its east side.
+The north strip holds the AHB slave, the registers, the BIST port and the
+scan pins. The four lane partitions stand in a column along the west edge
+above the keep-out, each next to its PHY pins, and the link side stands in
+the 18 um between the lanes and the array and in the gaps between the lanes.
+The deskew's 128-bit word register and the transport's input register follow
+the lanes' east edges, with each lane's 32 bits beside the beat pins that
+feed them, and the crossing FIFO's storage fills the space around them. The
+SDP decoder spreads from there into the westmost channel, and the count and
+status crossings lead up to the registers in the north strip. The line
+writer stands in the westmost channel next to the two 256 x 64 macros, and
+the replay tracker's CRC registers below the short westmost column, above
+the keep-out. Data therefore flows from the west edge eastward into the
+array. The pixel data registers stand in the eastmost channel, so the east
+strip holds the pixel pins with their output buffers and few other cells. In
+release 1.0's layout (run r12b, which rebuilt r12's flow to the same cells)
+the link-side units stand as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - West of the array
+     - Channels
+     - North strip
+     - Below the short column
+     - South band
+   * - ``dprx_deskew``
+     - 316
+     - 99.4%
+     - 0
+     - 0.6%
+     - 0
+     - 0
+   * - ``dprx_transport``
+     - 875
+     - 78.1%
+     - 6.5%
+     - 15.4%
+     - 0
+     - 0
+   * - ``dprx_sdp``
+     - 1,647
+     - 46.8%
+     - 37.9%
+     - 15.4%
+     - 0
+     - 0
+   * - ``dprx_pixel_fifo``
+     - 4,599
+     - 96.6%
+     - 2.6%
+     - 0
+     - 0.8%
+     - 0
+
+Registers are counted by their names. Synthesis numbers the logic between
+them without a unit, so each such cell is counted with its nearest
+registers, preferring those that it feeds. You can print the table for every
+unit and region with ``scripts/unit_placement.tcl``.
+
+The band south of the array and east of the keep-out stays nearly empty. It
+holds 2 of the top's 40,496 cells in the same layout, both repeaters on read
+data of bank 12 just above them. Nothing in the band draws cells. It has no
+ports, because the PHY is on the west edge, the pixel port on the east and
+the bus on the north, and the macros' pins face the channels. Every
+connection of the link side lies north of the band, and most of them west of
+it. The lanes stand above the keep-out, and a lane's beat pin lies 184 um
+from the band on average, while the farthest load that it drives now lies
+17 um from it on average. The 159 nets from the lanes to the deskew span
+20 um on average, and the 150 nets from the crossing FIFO to the line buffer
+13 um. The placer moves cells away from their connections only where a region
+would exceed its target density of 65%, and the west of the array, the
+channels and the space below the short column hold cells on 17%, 27% and 34%
+of their free area, so no cell is pushed into the band.
 
 The power grid has M8 horizontal and M9 vertical straps, with narrow M5
 straps tying the M1 and M2 rails and the macros' M4 supply pins up to M8.
@@ -407,7 +474,8 @@ slack, and within that window a larger lead takes more of the macros' 50 ps
 hold time off the hold repair at their inputs. Every macro's lead must lie
 in that window at both corners. The flow aims the macros of each gated
 clock at a mean lead of 50 ps at the slow corner, counted against the
-registers of the branch within 40 um of each macro. The macros of one gated
+registers of the branch within 40 um of each macro, or within 80, 160 or
+320 um where no register of the branch stands nearer. The macros of one gated
 clock sit the same number of stages below one driver, while the registers
 around them arrive over a range of their own, so a single macro's lead
 differs from the mean by about as much as its registers differ from theirs.
@@ -418,7 +486,12 @@ Clock trees and routing
 The flow builds one tree for each clock port and for each clock gate's
 branch, from LVT buffers of drive 4, 8 and 12, with the registers clustered
 in groups of up to 20 within 50 um. Clock wires are estimated on M5 and
-routed on M4 to M7. The tree builder balances the registers alone, and
+routed on M4 to M7 in the lane and on M4 to M8 at the top. The macros block
+M1 to M4, so a clock net that crosses a macro column has only M6 above it,
+which the signals crowd, and the router took the pixel tree's branch nets
+round the columns by a margin that changed with every change of the routes'
+congestion. M8 carries no signal, between its power straps. The tree
+builder balances the registers alone, and
 buffers long clock wires itself while it builds each branch.
 
 The pixel clock has five branches: the four clock gates (line buffer,
@@ -486,13 +559,17 @@ of the registers of its branch within 40 um (for a lane, of the whole link
 domain).
 
 The tree builder can leave a leaf buffer driving registers far from it. A
-leaf buffer whose sinks lie more than 60 um away gets a copy of itself
+leaf buffer whose sinks lie more than 40 um away (60 um in the lane) gets a copy of itself
 beside those sinks, fed from its own input net, and the sinks are moved to
 the copy. It can also hang a register on an inner net of the tree, where the
 register sees the slew of a long branch wire, and it can clone a branch's
 root for a few distant registers and feed the clone from the trunk without
 a tree. Each such register is moved to the nearest leaf of its branch, and
-the clone is removed.
+the clone is removed. In run r12 the worst clock slew, 58.4 ps at the
+typical corner against 60 ps, was at the far sinks of two BUFx8 leaves 58 um
+away, which the copies at 40 um remove. Once the branches are balanced, any
+leaf buffer of the top whose sinks still reach over 40 um becomes a BUFx12
+in its place.
 
 After the tree, hold is repaired at the slow and fast corners with a margin
 of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
@@ -561,7 +638,14 @@ Test
 Scan uses 16 chains, each in one clock domain, within 10% of each other in
 length. The flow swaps each plain flop for a scan flop in the database and
 stitches the chains by script. Synchronizer stages stay out of the swap, so no
-chain passes through or ends on a first stage. ``test_mode`` opens the clock
+chain passes through or ends on a first stage. The chains are stitched by
+location at global placement. Once the clock tree is built, the top's chains
+are stitched again in the tree's order, leaf by leaf, with the same ports,
+lengths and lane segments. A link between flops on two leaves sees the
+derates of every tree stage below the point where the two clock paths part,
+and in run r12 such links took 965 of the 997 hold buffers of the clock-join
+stage. The lane's chains keep their order, so that its views stay those that
+the top is placed against. ``test_mode`` opens the clock
 gates and selects each wrapper's read bypass, and ``scan_en`` selects shift.
 In the ``shift`` mode all three clocks run at 200 MHz. In the ``mbist`` mode
 ``mbist_en`` is high and the clocks run at their functional periods.
