@@ -557,44 +557,6 @@ if {[llength $branch_roots] > 0} {
   }
 }
 
-# Drive the leaves with sinks over 40 um away from the largest tree buffer.
-# In r12 two BUFx8 leaves of the top with sinks 58 um away gave the worst
-# clock slew, 58.4 ps at the typical corner against 60 ps. Each keeps its
-# place and its sinks, so that the balanced tree and its routes stay as
-# they are. The lane's tree is left alone, so that its views stay the ones
-# that the top is placed against.
-if {[llength $block_masters] > 0} {
-  set upsize_reach [ord::microns_to_dbu 40]
-  set largest [$db findMaster [lindex $clock_buffers end]]
-  set upsized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set far 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
-    if {[$driver getMaster] eq $largest} continue
-    lassign [$driver getLocation] buffer_x buffer_y
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [iterm_location $iterm] x y
-      set far [expr {max($far, abs($x - $buffer_x) + abs($y - $buffer_y))}]
-    }
-    if {$far > $upsize_reach} {
-      puts [format "Clock tree: %s from %s to %s, sinks %.1f um away" [$driver getName] \
-        [[$driver getMaster] getName] [$largest getName] [ord::dbu_to_microns $far]]
-      $driver swapMaster $largest
-      incr upsized
-    }
-  }
-  puts "Clock tree: $upsized leaf buffers upsized"
-  detailed_placement
-}
-
 # Keep the tree and the list of held-back pins for the join stage
 set channel [open $build_dir/clock_joins.txt w]
 foreach entry $hung_pins {
