@@ -175,10 +175,47 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - not run
      - not run
      - not run
+   * - r12b
+     - ``a49730e`` (empty build folder)
+     - release 1.0's flow rebuilt from synthesis to the final stage at 10 threads; the same joins, leads, cell counts, clock slew and power as r12; the figures before release 1.1's changes
+     - not run (no sign-off)
+     - not run
+     - not run
+     - 0
+     - not run
+     - not measured
+   * - r14
+     - ``6d406ba``, ``558e0b7`` (fresh clone, empty build folder)
+     - chains stitched again in tree order, no placer repairs kept, resistance-aware global route, leaf copies at 40 um; stopped at detailed routing with the pixel port registers up to 55.5 ps from the mean on the global routes
+     - not timed in full (global route +20.1 ps setup after its second repair)
+     - 0 (global route)
+     - +10.0 (global route)
+     - 0
+     - not run
+     - not measured
+   * - r15
+     - ``fc30df6`` (fresh clone, on a copy of r12b's build folder)
+     - release 1.0's placement and tree, chains stitched again, three leaves upsized; stopped in the ECO with the pixel port registers up to 64.5 ps from the mean on the global routes
+     - not timed in full (global route +5.0 ps setup after its second repair)
+     - 0 (global route)
+     - +10.1 (global route)
+     - 0
+     - not run
+     - not measured
+   * - r16
+     - ``f4ada6a``, ``5403728``, ``22628a8`` (r15's clone and build folder)
+     - clock nets of the top on M4 to M8, leaf copies at 40 um; the top rebuilt from synthesis, the lane kept; detailed routing stopped at the M8 guides, then with the range widened routed a signal on M8 (6 shorts); no sign-off of its own databases
+     - global route +20.4 ps setup after its repair
+     - 0 (global route)
+     - +9.2 (global route)
+     - 0
+     - 6 shorts on M8 (router)
+     - not measured
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
-:doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13); CI's step times: :doc:`ci_time`.
+:doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
+r15, r16); CI's step times: :doc:`ci_time`.

@@ -20,21 +20,55 @@ and M9 power straps. It is drawn from the final database by
 
 ## Status
 
-Release 1.0 is tag `v1.0`. Its design, constraints and flow are those of
-commit `c0d806e`, which run r12 signed off. `make signoff` gives
-`SIGNOFF PASS` for the lane partition and for the top, in `func`, `shift` and `mbist`
-at the slow, typical and fast corners, and every own check of `make signoff`
-passes. `signoff run --release` on the same databases gives `SIGNOFF PASS`
-on both levels. The commits after `c0d806e` change documents and run
-records, and take the lanes' clock-lead note, which no check reads, out of
-`signoff/pending`.
+Release 1.0 is commit `c0d806e`, which run r12 signed off: `make signoff`
+gives `SIGNOFF PASS` for the lane partition and for the top, in `func`,
+`shift` and `mbist` at the slow, typical and fast corners, every own check
+of `make signoff` passes, and `signoff run --release` on the same databases
+gives `SIGNOFF PASS` on both levels. A release is named by its signed-off
+commit, so a clone of `main` finds it without a tag (a tag `v1.0` on
+`a49730e`, whose design and flow are `c0d806e`'s, is a convenience only). Run r12b rebuilt that flow from an empty build folder and
+reproduced r12's cells, leads, clock slew and power. The table below gives
+release 1.0's figures.
 
-Run r12 built both levels from synthesis in a fresh clone of `dccfeb4` with
-an empty build folder. Its only miss was a stale row in `signoff/pending`
-for a check that now passes, which sign-off fails. `c0d806e` removes the row
-and otherwise changes only documents and records, and `make signoff` at
-`c0d806e` in the same clone rebuilt nothing and signed both levels off
-(runs/r12_release.rst).
+| Release | Signed-off commit | Run | Verdicts | Main figures |
+|---|---|---|---|---|
+| 1.0 | `c0d806e` | r12 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +27.9 ps and hold +5.3 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 26.3 ps of their clock's mean, worst clock slew 58.4 ps, power 126.6 mW on the workload at the typical corner, 57,388 cells placed (top 40,496, lane 4,223 x 4) |
+| 1.1 | not cut | r14 to r16 | no run of a 1.1 candidate reached sign-off | see below |
+
+Release 1.1 is not cut, and the flow on `main` is release 1.0's
+(`a49730e`'s, which run r12b rebuilt to r12's figures). Three candidates
+were built, runs r14 to r16, each stopped or failed before a sign-off of its
+own databases. `runs/r16_release.rst` gives their figures against r12b's
+and what each found:
+
+- Hold buffers. In release 1.0, 965 of the 997 hold buffers of the clock
+  joins sat on scan links between flops of different leaves, because the
+  chains are stitched by location before the tree exists. Stitched again in
+  clock-tree order after the joins (commit `6d406ba`), the joins inserted
+  79 to 89 (runs r15 and r16) and global route brought the count to 97,
+  against 1,226 in r12b, and 277 on r16's final database against 1,431.
+- The pixel tree. The macros block M1 to M4, so a clock net that crosses a
+  macro column has only M6 above it, and the router takes the pixel tree's
+  branch nets round the columns by a margin that changes with every change
+  of congestion: the pixel port registers stood 18.8 ps from the clock's
+  mean on r12b's global routes, 55.5 ps in r14 and 64.5 ps in r15. With
+  clock nets allowed on M8 (run r16) they stood 37.6 ps from it on the
+  global routes and 42.0 ps on the extracted final wires, but the detailed
+  router takes one layer range for signals and clocks and put a signal on
+  M8 (6 shorts), and the raster's port registers hung 112 um from their
+  tree buffer at 114.1 ps of slew.
+- Clock slew. Leaf copies for sinks over 40 um from their leaf took the
+  worst leaf slew from 58.4 ps to 52 ps or less on r16's global routes.
+
+The repair buffers (3,715 in release 1.0) were not brought down. Keeping
+none of the placer's repairs cut them by 29% at global route (run r14) but
+moved the pixel tree, and a denser placement and a lower-resistance wire
+estimate changed them by 1 to 2% at placement. The power was split for release 1.0 (run
+r12b, bench activity, typical corner): standard cells 22.6 mW on the
+workload and 11.6 mW over a Panel Replay interval, of which the clock 6.3
+and 3.7 mW. On r16's final netlists the same measure read 22.5 and 11.6 mW,
+and 6.3 and 3.7 mW: the hold buffers that it saves sit on scan links, which
+switch only in shift.
 
 The RTL was frozen at commit `5d5cd28` and changed once since, at
 `bab9f32`, for a failing test: an AHB reset that cut a REPLAY_DATA read
@@ -42,13 +76,10 @@ during Panel Replay let the tracker's clock gate close before the tracker
 answered, and the gate now stays open for two pixel cycles after the
 request falls. The testbench's `replay` run covers it.
 
-`signoff/pending` is empty. One figure stays short of the flow's own aim:
-the lanes' clock pins lead their registers by 83.2 to 91.3 ps at the clock
-joins, against the lanes' own tree latency of 102.3 ps (119 to 240 ps in
-r09), and flat timing of both levels passes with it. The pixel port
-registers' margin rests on how the router takes one branch wire of the pixel
-tree into the channel east of the macro columns (26.3 ps against 47.8 ps in
-r12, 63.3 ps in r10), as the run record explains.
+`signoff/pending` is empty. The lanes' clock pins lead their registers by
+83.2 to 91.3 ps at the clock joins, against the lanes' own tree latency of
+102.3 ps, and flat timing of both levels passes with it. The figures in the
+table below are release 1.0's (run r12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,8 +128,8 @@ an abstract of the placed lane, whose LEF, scan chains and Liberty are
 written from placement with estimated wires and ideal clocks. Only the full
 flow waits for the routed lane's views. The top's CI stages and its early
 check run in `build/ci/tree`, so that check compares no lock, while the
-function checks compare it from the checkout. CI takes about 16 minutes
-when other jobs leave the machine mostly free, and more when they load it.
+function checks compare it from the checkout. CI took 264 s on a fresh clone of `5403728` beside one
+10-thread flow, and takes longer when other jobs load the machine.
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
