@@ -121,7 +121,7 @@ build/$(1)/stamps/cts_tree.sha256: build/$(1)/placed.odb $(SDC_$(1)) $(LIBRARY) 
 build/$(1)/cts_tree.odb: build/$(1)/stamps/cts_tree.sha256
 	$$(call stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
 
-build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_MODES_$(1)) $(LIBRARY) flow/lib/clock_joins.tcl \
+build/$(1)/stamps/cts.sha256: build/$(1)/cts_tree.odb $(SDC_MODES_$(1)) $(LIBRARY) flow/lib/clock_joins.tcl flow/lib/scan_restitch.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 

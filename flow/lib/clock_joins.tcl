@@ -278,9 +278,20 @@ while {[gets $channel line] >= 0} {
     dict set branch_cache $root_name [branch_points [$block findNet $root_name]]
   }
   lassign [dict get $branch_cache $root_name] points registers
+  # Widen the radius where the branch has no register near the pin. Placed
+  # without the placer's repairs, bank 0's neighbours on its branch stood
+  # over 40 um from its clock pin.
   set nearby [nearby_registers $registers [iterm_location $iterm] [ord::microns_to_dbu $radius_um]]
+  set reach_um $radius_um
+  while {[llength $nearby] == 0 && $reach_um < 8 * $radius_um} {
+    set reach_um [expr {2 * $reach_um}]
+    set nearby [nearby_registers $registers [iterm_location $iterm] [ord::microns_to_dbu $reach_um]]
+  }
   if {[llength $nearby] == 0} {
-    error "no register of $root_name within $radius_um um of [iterm_pin_name $iterm]"
+    error "no register of $root_name within $reach_um um of [iterm_pin_name $iterm]"
+  }
+  if {$reach_um != $radius_um} {
+    puts "Clock joins: [iterm_pin_name $iterm] leads [llength $nearby] registers of $root_name within $reach_um um"
   }
   set kind [expr {$master_name in $block_masters ? "block" : "sram"}]
   dict lappend groups [list $kind $root_name] [list $iterm $nearby $lead]
@@ -378,6 +389,13 @@ dict for {key members} $groups {
     set arrival [clock_arrival [sta_pin $name]]
     puts [format "  %-48s %8.1f %8.1f %8.1f %8.1f" $name $local $arrival [expr {$local - $arrival}] $lead]
   }
+}
+
+# Stitch the top's scan chains again in the tree's order. The lane keeps
+# its chains, so that its views stay the ones that the top is placed against.
+if {[llength $block_masters] > 0} {
+  source flow/lib/scan_restitch.tcl
+  estimate_parasitics -placement
 }
 
 # Repair the tree's wires, then hold at both corners and setup at the slow one

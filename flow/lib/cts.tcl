@@ -328,8 +328,27 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  if {$driver eq ""} continue
   set buffer [$driver getInst]
+  set keep_buffer 0
+  if {![string match clkbuf_leaf_* [$buffer getName]]} {
+    # In the top, a buffer of a small tree's last level also drives
+    # registers, and gets the same treatment for those. r16's raster tree
+    # hung pix_de, pix_hsync and pix_vsync, beside the pixel pins, on
+    # clkbuf_4_5_0_raster_clk 112 um away, at 114.8 ps of clock slew.
+    if {[llength $block_masters] == 0 || ![string match clkbuf_* [$buffer getName]]} continue
+    set registers {}
+    foreach iterm $sinks {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match *DFF* $master_name] || [string match SDF* $master_name]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] < [llength $sinks]} {
+      set sinks $registers
+      set keep_buffer 1
+    }
+  }
   lassign [$buffer getLocation] buffer_x buffer_y
   set sides {}
   foreach iterm $sinks {
@@ -351,7 +370,7 @@ foreach net [$block getNets] {
     set site [ord::microns_to_dbu 0.054]
     set center_x [expr {($x / [llength $far] / $site) * $site}]
     set center_y [expr {$y / [llength $far]}]
-    if {[dict size $sides] == 1 && [llength $far] == [llength $sinks]} {
+    if {!$keep_buffer && [dict size $sides] == 1 && [llength $far] == [llength $sinks]} {
       $buffer setLocation $center_x $center_y
       puts "Clock tree: [$buffer getName] moved to its [llength $far] sinks"
       incr moved_leaves
@@ -555,6 +574,44 @@ if {[llength $branch_roots] > 0} {
     puts [format "Clock balance: %-40s %2d delay buffers, %6.1f ps against %6.1f ps" \
       [root_name $root] [dict get $counts $root] [dict get $latencies $root] [dict get $targets $clock]]
   }
+}
+
+# Drive the leaves with sinks over 40 um away from the largest tree buffer.
+# In r12 two BUFx8 leaves of the top with sinks 58 um away gave the worst
+# clock slew, 58.4 ps at the typical corner against 60 ps. Each keeps its
+# place and its sinks, so that the balanced tree and its routes stay as
+# they are. The lane's tree is left alone, so that its views stay the ones
+# that the top is placed against.
+if {[llength $block_masters] > 0} {
+  set upsize_reach [ord::microns_to_dbu 40]
+  set largest [$db findMaster [lindex $clock_buffers end]]
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+    if {[$driver getMaster] eq $largest} continue
+    lassign [$driver getLocation] buffer_x buffer_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [iterm_location $iterm] x y
+      set far [expr {max($far, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    if {$far > $upsize_reach} {
+      puts [format "Clock tree: %s from %s to %s, sinks %.1f um away" [$driver getName] \
+        [[$driver getMaster] getName] [$largest getName] [ord::dbu_to_microns $far]]
+      $driver swapMaster $largest
+      incr upsized
+    }
+  }
+  puts "Clock tree: $upsized leaf buffers upsized"
+  detailed_placement
 }
 
 # Keep the tree and the list of held-back pins for the join stage

@@ -10,8 +10,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 read_mode_constraints
 free_test_controls $scan_enable_port
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layers
 file mkdir $build_dir/reports
 
 # Route globally and keep a failing database for the congestion map

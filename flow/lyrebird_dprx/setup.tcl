@@ -17,9 +17,16 @@ set power_straps {
   {M9 1.6 0.4 21.6 3.0}
 }
 
-# Routing layers. M1 carries only the cells' own pins and rails.
+# Routing layers. M1 carries only the cells' own pins and rails. The macros
+# block M1 to M4, so a clock net that crosses a macro column has only M6 to
+# cross it on, which the signals crowd. The router then took the pixel
+# tree's branch nets round the columns (322 um for a span of 107 um in run
+# r15), and the port registers that they feed stood up to 64.5 ps after the
+# clock's mean. Clock nets may also use M8, between the power straps. The
+# global router's grid then reaches M8 for the signals too, which took it on
+# about 140 nets in r16 (set_global_routing_layers in the library).
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M4-M8
 
 # Placement
 set place_density 0.65
@@ -33,7 +40,11 @@ set setup_margin_ps 20
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-set clock_leaf_reach_um 60
+
+# Sinks over 40 um from their leaf buffer get a copy of it beside them. At
+# 60 um, a leaf with sinks 58 um away read up to 72 ps of clock slew at the
+# typical corner on the global routes.
+set clock_leaf_reach_um 40
 
 # Gated clocks. The trunk from the port to the gates has a BUFx12 every
 # 70 um. Each branch below a gate is brought within 8 ps of the slowest by
