@@ -355,31 +355,3 @@ proc mean_register_latency {clock} {
   }
   return [expr {$total / $count}]
 }
-
-# Routing layers for the global router. Where the clock range reaches above
-# the signals' top layer, the router's grid reaches that layer for every net
-# and counts no blockage on it: in r16, with clocks up to M8, 139 signal
-# nets took M8 tracks, and phy_block_lock[1] crossed lane 1 on M8 through
-# the lane's abstract and the VSS straps, which left 6 shorts after
-# detailed routing. Take those layers over each hardened block out of the
-# router's capacity.
-proc set_global_routing_layers {} {
-  global signal_layers clock_layers route_adjustment
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  regexp {^M\d+-M(\d+)$} $signal_layers -> signal_top
-  regexp {M(\d+)$} $clock_layers -> clock_top
-  if {$clock_top <= $signal_top} {
-    return
-  }
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $::block_masters} continue
-    set box [$inst getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    for {set layer [expr {$signal_top + 1}]} {$layer <= $clock_top} {incr layer} {
-      set_global_routing_region_adjustment $area -layer M$layer -adjustment 1.0
-      puts "Global routing: M$layer over [$inst getName] taken out of the router's capacity"
-    }
-  }
-}

@@ -11,13 +11,8 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 
-# Route on the signal and clock layers and write the markers out. The
-# detailed router takes the signal range as its own and refuses clock
-# guides above it, so the range reaches the clocks' top layer here. The
-# signals keep the layers of their global routes.
-regexp {^(M\d+)-M(\d+)$} $signal_layers -> signal_bottom signal_top
-regexp {M(\d+)$} $clock_layers -> clock_top
-set_routing_layers -signal $signal_bottom-M[expr {max($signal_top, $clock_top)}] -clock $clock_layers
+# Route on the signal layers and write the markers out
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $route_iterations \

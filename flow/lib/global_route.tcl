@@ -10,13 +10,24 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 read_mode_constraints
 free_test_controls $scan_enable_port
-set_global_routing_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 file mkdir $build_dir/reports
+
+# Route a level with macros resistance-aware. The macros block M1 to M4, so
+# a clock net that crosses a macro column has only M6 to cross on, and routed
+# plainly the router took the pixel tree's branch nets round the columns by
+# a margin that changed with every change of congestion (port registers up
+# to 64.5 ps after the clock's mean in r15, against 47.8 ps allowed).
+set route_options {}
+if {[llength $macro_masters] > 0} {
+  lappend route_options -resistance_aware
+}
 
 # Route globally and keep a failing database for the congestion map
 pin_access
 if {[catch {
-  global_route \
+  global_route {*}$route_options \
     -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/congestion.rpt \
     -verbose

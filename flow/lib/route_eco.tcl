@@ -316,12 +316,10 @@ proc route_eco {round} {
   check_placement -verbose
   puts "ECO round $round: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 
-  set_routing_layers -signal $::detail_layers -clock $::clock_layers
   detailed_route \
     -output_drc $build_dir/reports/eco_route_drc_$round.rpt \
     -droute_end_iter $route_iterations \
     -verbose 1
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
   if {![design_is_routed]} {
     save_stage routed_eco-failed
     error "unrouted nets remain after the ECO"
@@ -329,13 +327,8 @@ proc route_eco {round} {
   return [llength $changed]
 }
 
-set_global_routing_layers
-
-# The detailed router takes the signal range as its own, so it gets one
-# that reaches the clocks' top layer, as in the routing stage
-regexp {^(M\d+)-M(\d+)$} $signal_layers -> signal_bottom signal_top
-regexp {M(\d+)$} $clock_layers -> clock_top
-set detail_layers $signal_bottom-M[expr {max($signal_top, $clock_top)}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Extraction rewrites the wires of the database in its own order, which
 # drops the line-end extensions of some M2 segments past their V1 vias

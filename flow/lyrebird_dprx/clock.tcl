@@ -16,7 +16,3 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     }
   }
 }
-
-# Clock wires may run on M8, which the kit's rules give no capacitance.
-# Estimate them with M7's, the nearest layer that has one.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01

@@ -17,16 +17,10 @@ set power_straps {
   {M9 1.6 0.4 21.6 3.0}
 }
 
-# Routing layers. M1 carries only the cells' own pins and rails. The macros
-# block M1 to M4, so a clock net that crosses a macro column has only M6 to
-# cross it on, which the signals crowd. The router then took the pixel
-# tree's branch nets round the columns (322 um for a span of 107 um in run
-# r15), and the port registers that they feed stood up to 64.5 ps after the
-# clock's mean. Clock nets may also use M8, between the power straps. The
-# global router's grid then reaches M8 for the signals too, which took it on
-# about 140 nets in r16 (set_global_routing_layers in the library).
+# Routing layers. M1 carries only the cells' own pins and rails, and M8 and
+# M9 carry power alone, as the specification's layer rule asks.
 set signal_layers M2-M7
-set clock_layers M4-M8
+set clock_layers M4-M7
 
 # Placement
 set place_density 0.65
