@@ -316,10 +316,37 @@ proc route_eco {round} {
   check_placement -verbose
   puts "ECO round $round: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 
-  detailed_route \
-    -output_drc $build_dir/reports/eco_route_drc_$round.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+  # Take the wires off a net whose pin the router finds without an access
+  # point, and route again. The moved cells can leave such a pin on a net
+  # that kept its wires, and the router then stops (DRT-1231 on
+  # u_tracker.last_line_index[1]/SE in r18's first round).
+  for {set attempt 1} {1} {incr attempt} {
+    set command [list detailed_route \
+      -output_drc $build_dir/reports/eco_route_drc_$round.rpt \
+      -droute_end_iter $route_iterations \
+      -verbose 1]
+    set failed [catch {tee -variable route_log $command} message]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0 || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin_name} $pins {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO round $round: no instance for $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO round $round: $pin_name has no access point, [$net getName] routed again"
+    }
+  }
   if {![design_is_routed]} {
     save_stage routed_eco-failed
     error "unrouted nets remain after the ECO"
