@@ -474,7 +474,8 @@ slack, and within that window a larger lead takes more of the macros' 50 ps
 hold time off the hold repair at their inputs. Every macro's lead must lie
 in that window at both corners. The flow aims the macros of each gated
 clock at a mean lead of 50 ps at the slow corner, counted against the
-registers of the branch within 40 um of each macro. The macros of one gated
+registers of the branch within 40 um of each macro, or within 80, 160 or
+320 um where no register of the branch stands nearer. The macros of one gated
 clock sit the same number of stages below one driver, while the registers
 around them arrive over a range of their own, so a single macro's lead
 differs from the mean by about as much as its registers differ from theirs.
@@ -485,10 +486,17 @@ Clock trees and routing
 The flow builds one tree for each clock port and for each clock gate's
 branch, from LVT buffers of drive 4, 8 and 12, with the registers clustered
 in groups of up to 20 within 50 um. Clock wires are estimated on M5 and
-routed on M4 to M7. The macros block M1 to M4, so a clock net that crosses
-a macro column has only M6 above it, which the signals crowd. The tree
-builder balances the registers alone, and
-buffers long clock wires itself while it builds each branch.
+routed on M4 to M7, since M8 and M9 carry power alone. The macros block M1
+to M4, so a clock net that crosses a macro column has only M6 to cross on,
+which the signals crowd. Routed plainly, the global router took the pixel
+tree's branch nets round the columns by a margin that changed with every
+change of congestion. The top is therefore routed resistance-aware, so that
+the router weighs a clock wire's detour by its resistance. On release 1.0's
+placement with the chains restitched, the pixel port registers then stood
+11.8 ps from the clock's mean on the global routes, against 59.9 ps routed
+plainly (probes recorded with run r17). The tree builder
+balances the registers alone, and buffers long clock wires itself while it
+builds each branch.
 
 The pixel clock has five branches: the four clock gates (line buffer,
 raster, replay tracker and BIST) and the ungated registers. Its first levels
@@ -514,10 +522,10 @@ the pixel port registers sit within 26.3 ps of the mean. Their leaves stand
 in the channel east of the macro columns, and the branch net that feeds them
 crosses two columns. Its delay depends on how the router takes it over the
 columns' busy horizontal tracks: 156 um of wire in r12, and 212 um in r10,
-where the same registers came 63 ps after the mean. Flows that changed the
-hold buffers or the placement moved those routes again, to 55.5 ps (run
-r14) and 64.5 ps (run r15) on the global routes, so this margin rests on
-the router until clock nets get a crossing of their own.
+where the same registers came 63 ps after the mean. Routed resistance-aware
+(run r18), the registers stood 23.0 ps from the mean on the global routes
+and 30.7 ps on the extracted wires at the typical corner, and sign-off read
+32.0 ps at the slow corner.
 
 The 18 SRAM clock pins and the four lanes' clock pins are held off the tree
 while it is built. Each group is then joined to its branch at a point that
@@ -558,7 +566,7 @@ of the registers of its branch within 40 um (for a lane, of the whole link
 domain).
 
 The tree builder can leave a leaf buffer driving registers far from it. A
-leaf buffer whose sinks lie more than 60 um away gets a copy of itself
+leaf buffer whose sinks lie more than 40 um away (60 um in the lane) gets a copy of itself
 beside those sinks, fed from its own input net, and the sinks are moved to
 the copy. It can also hang a register on an inner net of the tree, where the
 register sees the slew of a long branch wire, and it can clone a branch's
@@ -566,7 +574,13 @@ root for a few distant registers and feed the clone from the trunk without
 a tree. Each such register is moved to the nearest leaf of its branch, and
 the clone is removed. In run r12 the worst clock slew, 58.4 ps at the
 typical corner against 60 ps, was at the far sinks of two BUFx8 leaves 58 um
-away, just inside that reach.
+away, which the copies at 40 um remove. At the top, a buffer of a small
+tree's last level that drives registers itself gets the same copy for
+those registers: in run r16 the raster's tree hung its three port registers,
+beside the pixel pins, on a level-4 BUFx12 112 um away, at 114.8 ps of
+clock slew. Once the branches are balanced, any
+leaf buffer of the top whose sinks still reach over 40 um becomes a BUFx12
+in its place.
 
 After the tree, hold is repaired at the slow and fast corners with a margin
 of 10 ps at the top and 15 ps in the lane, whose hold reads a few ps worse in
@@ -636,10 +650,13 @@ Scan uses 16 chains, each in one clock domain, within 10% of each other in
 length. The flow swaps each plain flop for a scan flop in the database and
 stitches the chains by script. Synchronizer stages stay out of the swap, so no
 chain passes through or ends on a first stage. The chains are stitched by
-location at global placement. A link between flops on two leaves of the
-clock tree sees the derates of every tree stage below the point where the
-two clock paths part, and in run r12 such links took 965 of the 997 hold
-buffers of the clock-join stage. ``test_mode`` opens the clock
+location at global placement. Once the clock tree is built, the top's chains
+are stitched again in the tree's order, leaf by leaf, with the same ports,
+lengths and lane segments. A link between flops on two leaves sees the
+derates of every tree stage below the point where the two clock paths part,
+and in run r12 such links took 965 of the 997 hold buffers of the clock-join
+stage. The lane's chains keep their order, so that its views stay those that
+the top is placed against. ``test_mode`` opens the clock
 gates and selects each wrapper's read bypass, and ``scan_en`` selects shift.
 In the ``shift`` mode all three clocks run at 200 MHz. In the ``mbist`` mode
 ``mbist_en`` is high and the clocks run at their functional periods.

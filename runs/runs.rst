@@ -211,6 +211,24 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - 6 shorts on M8 (router)
      - not measured
+   * - r17
+     - ``ca32f0a`` (fresh clone, empty build folder)
+     - r16's flow with M8 over the lanes kept from the global router and far-sink copies for a small tree's last level; signed off in every item but routing, which found 66 signal nets on M8 against the layer rule
+     - pixel setup +30.0 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,438
+   * - r18
+     - ``387cc59`` (fresh clone, empty build folder), then ``22d09c4`` from the ECO in the same clone
+     - clock nets back on M4 to M7, the top's global route resistance-aware; the ECO stopped on DRT-1231, and with the fix ``make signoff`` passed every item on both levels, and ``signoff run --release`` on both; not a release, since the build folder was not empty
+     - link +68.2 (flat), pixel +43.9 (sign-off), AHB +452.1 (flat)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,460
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -218,4 +236,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18); CI's step times: :doc:`ci_time`.

@@ -11,7 +11,8 @@ hardened once and placed four times.
 
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the routed top (run r12): the four lane partitions along
+The picture shows the routed top of release 1.0 (run r12; r18's is
+`runs/r18_top_routed.png`): the four lane partitions along
 the west edge above the keep-out (red), the line-buffer and replay-table
 macros against the east edge, stacked with a small gap between them, the
 flops (green) and other cells (grey) in the channels and strips, and the M8
@@ -26,49 +27,50 @@ gives `SIGNOFF PASS` for the lane partition and for the top, in `func`,
 of `make signoff` passes, and `signoff run --release` on the same databases
 gives `SIGNOFF PASS` on both levels. A release is named by its signed-off
 commit, so a clone of `main` finds it without a tag (a tag `v1.0` on
-`a49730e`, whose design and flow are `c0d806e`'s, is a convenience only). Run r12b rebuilt that flow from an empty build folder and
-reproduced r12's cells, leads, clock slew and power. The table below gives
-release 1.0's figures.
+`a49730e`, whose design and flow are `c0d806e`'s, is a convenience only).
+Run r12b rebuilt that flow from an empty build folder and reproduced r12's
+cells, leads, clock slew and power.
 
 | Release | Signed-off commit | Run | Verdicts | Main figures |
 |---|---|---|---|---|
-| 1.0 | `c0d806e` | r12 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +27.9 ps and hold +5.3 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 26.3 ps of their clock's mean, worst clock slew 58.4 ps, power 126.6 mW on the workload at the typical corner, 57,388 cells placed (top 40,496, lane 4,223 x 4) |
-| 1.1 | not cut | r14 to r16 | no run of a 1.1 candidate reached sign-off | see below |
+| 1.0 | `c0d806e` | r12 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +27.9 ps and hold +5.3 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 26.3 ps of their clock's mean, worst clock slew 58.4 ps, power 126.6 mW on the workload at the typical corner, 57,388 cells placed (top 40,496, lane 4,223 x 4), 1,431 hold buffers in the top |
+| 1.1 | not cut (candidate `22d09c4`) | r18 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release`, but the last stages were rebuilt in a build folder that was not empty | top setup +43.9 ps and hold +5.5 ps, lane as 1.0, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW, 56,166 cells placed (top 39,274), 200 hold buffers in the top |
 
-Release 1.1 is not cut, and the flow on `main` is release 1.0's
-(`a49730e`'s, which run r12b rebuilt to r12's figures). Three candidates
-were built, runs r14 to r16, each stopped or failed before a sign-off of its
-own databases. `runs/r16_release.rst` gives their figures against r12b's
-and what each found:
+Release 1.1 is not cut. The flow on `main` is its candidate, `22d09c4`.
+Run r18 built it in a fresh clone from an empty build folder up to the top's
+ECO, which stopped on a routing error (DRT-1231, a pin left without an
+access point). The ECO was fixed, and `make signoff` in the same clone
+rebuilt the ECO and the stages after it and signed both levels off. A
+release needs one `make signoff` of its commit from an empty build folder,
+which takes about 90 minutes and was not run. `runs/r18_release.rst`
+records runs r17 and r18, class by class against release 1.0 (run r12b):
 
 - Hold buffers. In release 1.0, 965 of the 997 hold buffers of the clock
   joins sat on scan links between flops of different leaves, because the
-  chains are stitched by location before the tree exists. Stitched again in
-  clock-tree order after the joins (commit `6d406ba`), the joins inserted
-  79 to 89 (runs r15 and r16) and global route brought the count to 97,
-  against 1,226 in r12b, and 277 on r16's final database against 1,431.
+  chains are stitched by location before the tree exists. The join stage
+  now stitches the top's chains again in the tree's order, and the joins
+  insert 89 hold buffers, the final top holds 200 (1,431 in r12b).
 - The pixel tree. The macros block M1 to M4, so a clock net that crosses a
-  macro column has only M6 above it, and the router takes the pixel tree's
-  branch nets round the columns by a margin that changes with every change
-  of congestion: the pixel port registers stood 18.8 ps from the clock's
-  mean on r12b's global routes, 55.5 ps in r14 and 64.5 ps in r15. With
-  clock nets allowed on M8 (run r16) they stood 37.6 ps from it on the
-  global routes and 42.0 ps on the extracted final wires, but the detailed
-  router takes one layer range for signals and clocks and put a signal on
-  M8 (6 shorts), and the raster's port registers hung 112 um from their
-  tree buffer at 114.1 ps of slew.
-- Clock slew. Leaf copies for sinks over 40 um from their leaf took the
-  worst leaf slew from 58.4 ps to 52 ps or less on r16's global routes.
-
-The repair buffers (3,715 in release 1.0) were not brought down. Keeping
-none of the placer's repairs cut them by 29% at global route (run r14) but
-moved the pixel tree, and a denser placement and a lower-resistance wire
-estimate changed them by 1 to 2% at placement. The power was split for release 1.0 (run
-r12b, bench activity, typical corner): standard cells 22.6 mW on the
-workload and 11.6 mW over a Panel Replay interval, of which the clock 6.3
-and 3.7 mW. On r16's final netlists the same measure read 22.5 and 11.6 mW,
-and 6.3 and 3.7 mW: the hold buffers that it saves sit on scan links, which
-switch only in shift.
+  macro column has only M6 to cross on, and routed plainly the router took
+  the pixel tree's branch nets round the columns by a margin that changed
+  with every change of congestion (port registers 18.8 to 64.5 ps from the
+  clock's mean on the global routes of r12b to r15). The top is now routed
+  resistance-aware: on one joined database that took the port registers
+  from 59.9 to 11.8 ps. In r18 they read 23.0 ps on the global routes and
+  30.7 ps on the extracted wires (typical corner), so the two readings
+  still differ by 7.7 ps, and every clock pin is within 45.3 ps of slew.
+  Run r17 routed clock nets on M4 to M8 instead and failed sign-off's
+  layer limit: the specification keeps M8 and M9 for power, and the router
+  had put 66 signal nets on M8.
+- Repair buffers. The top holds 3,715 in r18, as in release 1.0, and this
+  class stays open. The nets that need repeaters run 60 to 170 um between
+  the channels of the macro array. Keeping none of the placer's repairs cut
+  them by 29% at global route (run r14) but moved the pixel tree.
+- Power (bench activity, typical corner, the total less the macros).
+  Standard cells 22.6 mW on the workload and 11.6 mW over a Panel Replay
+  interval in both r12b and r18 (22.648 and 11.602 against 22.612 and
+  11.586 mW), of which the clock 6.3 and 3.7 mW. The hold buffers saved sit
+  on scan links, which switch only in shift.
 
 The RTL was frozen at commit `5d5cd28` and changed once since, at
 `bab9f32`, for a failing test: an AHB reset that cut a REPLAY_DATA read
@@ -79,7 +81,7 @@ request falls. The testbench's `replay` run covers it.
 `signoff/pending` is empty. The lanes' clock pins lead their registers by
 83.2 to 91.3 ps at the clock joins, against the lanes' own tree latency of
 102.3 ps, and flat timing of both levels passes with it. The figures in the
-table below are release 1.0's (run r12).
+table below are release 1.0's (run r12), since release 1.1 is not cut.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
