@@ -12,9 +12,9 @@ and its power on M8 and M9. This note gives what you need to place, power,
 time and wire the block into the chip. Scan and memory BIST are covered in
 :doc:`test_integration`.
 
-Every figure below comes from the final databases of run r12, the run that
-signed off release 1.0, from its sign-off or from its hand-off listing, and
-names that run.
+Every figure below comes from the final databases of run r19, the run that
+signed off release 1.1 (commit ``db92e06``), from its sign-off or from its
+hand-off listing, and names that run.
 
 Outline and keep-out
 --------------------
@@ -37,21 +37,21 @@ The origin is the south-west corner of the die.
      - 219.456
      - 329.184
      - 219.456 x 329.184
-     - r12
+     - r19
    * - Core
      - 2.160
      - 2.160
      - 217.296
      - 326.970
      - 215.136 x 324.810
-     - r12
+     - r19
    * - Keep-out (placement blockage, routing obstruction on M1 to Pad)
      - 0.000
      - 0.000
      - 73.170
      - 82.350
      - 73.170 x 82.350
-     - r12
+     - r19
 
 The keep-out is reserved for the PHY's PLL and supply filter. The block has
 no cell, row, wire or pin in it on any layer, and its M8 and M9 straps stop
@@ -81,47 +81,47 @@ generated from the final database by ``scripts/integration_figures.tcl``
    * - ``phy_rx_data[19:0]``, ``phy_rx_valid[0]`` (lane 0)
      - west, M4
      - y 112.476 to 116.316
-     - r12
+     - r19
    * - ``phy_rx_data[39:20]``, ``phy_rx_valid[1]`` (lane 1)
      - west, M4
      - y 170.844 to 174.684
-     - r12
+     - r19
    * - ``phy_rx_data[59:40]``, ``phy_rx_valid[2]`` (lane 2)
      - west, M4
      - y 231.324 to 235.164
-     - r12
+     - r19
    * - ``phy_rx_data[79:60]``, ``phy_rx_valid[3]`` (lane 3)
      - west, M4
      - y 291.804 to 295.644
-     - r12
+     - r19
    * - ``phy_block_lock[0]`` to ``[3]``
      - west, M4
      - y 133.596, 169.692, 214.044, 274.524
-     - r12
+     - r19
    * - ``link_clk``, ``link_rst_n``, ``phy_standby``
      - west, M4
      - y 152.796, 152.988, 153.180
-     - r12
+     - r19
    * - ``pix_data[59:0]``, ``pix_de``, ``pix_hsync``, ``pix_vsync``,
        ``pix_replay``, ``pix_rst_n``, ``pix_clk``
      - east, M4
      - y 158.364 to 170.844 (``pix_rst_n`` 159.132, ``pix_clk`` 170.844)
-     - r12
+     - r19
    * - ``scan_in[7:0]``, ``scan_en``
      - north, M5
      - x 34.716 to 36.252
-     - r12
+     - r19
    * - AHB-Lite (but ``ahb_hwdata[31:14]`` and ``ahb_htrans[0]``), ``irq``,
        ``mbist_en``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
        ``test_mode``, ``scan_out[15:0]``
      - north, M5
      - x 102.108 to 122.652 (``ahb_hclk`` 111.324, ``ahb_hresetn``
        107.484)
-     - r12
+     - r19
    * - ``scan_in[15:8]``, ``ahb_hwdata[31:14]``, ``ahb_htrans[0]``
      - north, M5
      - x 212.124 to 217.116
-     - r12
+     - r19
 
 Each lane's 21 PHY inputs face the lane partition that takes them, so their
 order within a group follows the lane's own pins and not the bit order. The
@@ -152,37 +152,37 @@ inside the outline and are not pins. Keep your own M8 outside the outline.
      - x = 5.160 / 7.160 + 21.6 k, k = 0 to 3
      - 1.600
      - y 83.350 to 326.979
-     - r12
+     - r19
    * - M9 pins, 6 per net
      - VSS / VDD
      - x = 91.560 / 93.560 + 21.6 k, k = 0 to 5
      - 1.600
      - y 2.151 to 326.979
-     - r12
+     - r19
    * - M9 pins, 2 per net, narrow
      - VDD
      - x 2.516 and 2.596
      - 0.200
      - y 157.200 to 326.979 and 112.360 to 157.160
-     - r12
+     - r19
    * - M9 pins, 2 per net, narrow
      - VSS
      - x 2.756 and 2.836
      - 0.200
      - y 157.200 to 326.979 and 112.360 to 157.160
-     - r12
+     - r19
    * - M8 straps, inside (not pins)
      - VSS / VDD
      - y = 5.160 / 7.160 + 21.6 k, k = 0 to 14
      - 1.600
      - x from 2.4, 40.2 or 78.0 (east of the keep-out) to 213.3
-     - r12
+     - r19
    * - M8 straps, inside, short, beside the lanes
      - VSS, VDD, VSS
      - y 143.476, 318.516, 320.516
      - 1.600
      - x 2.4 to 40.5
-     - r12
+     - r19
 
 The narrow M9 pieces at the core's west edge belong to the pins as well. The
 sign-off IR check finds every supply shape connected inside the block, so
@@ -212,17 +212,17 @@ pins comes on top of these figures.
      - 1.41% (9.84 mV at ``u_tracker.gen_table[0]``'s macro)
      - 1.53% (10.7 mV at a leaf buffer of the line buffer's gated pixel
        clock, 125.0, 322.9 um)
-     - r12
+     - r19
    * - Lane partition, worst drop
      - 0.5%
      - 0.45% (3.15 mV)
      - 0.33% (2.3 mV)
-     - r12
+     - r19
    * - Block power on the workload, typical corner, 0.70 V
      - 
      - 126.6 mW, with each macro at its stated power (an estimate)
      - 
-     - r12
+     - r19
 
 Clocks
 ------
@@ -254,59 +254,59 @@ refers to.
    * - ``link_clk``
      - SS
      - 2,088
-     - 169.9
-     - 155.9 to 187.3
-     - 195.0
-     - r12
+     - 161.4
+     - 143.2 to 175.8
+     - 192.7
+     - r19
    * - ``link_clk``
      - FF
      - 2,088
-     - 112.9
-     - 99.7 to 126.8
-     - 120.0
-     - r12
+     - 105.5
+     - 90.8 to 120.6
+     - 115.2
+     - r19
    * - ``pix_clk``
      - SS
      - 3,153
-     - 394.3
-     - 340.8 to 457.5
-     - 394.9
-     - r12
+     - 382.2
+     - 323.0 to 450.0
+     - 383.0
+     - r19
    * - ``pix_clk``
      - FF
      - 3,153
-     - 243.3
-     - 208.4 to 290.8
-     - 242.9
-     - r12
+     - 232.1
+     - 192.4 to 281.5
+     - 231.9
+     - r19
    * - ``ahb_hclk``
      - SS
      - 549
-     - 124.2
-     - 112.1 to 135.8
-     - 148.4
-     - r12
+     - 121.8
+     - 110.9 to 132.0
+     - 144.6
+     - r19
    * - ``ahb_hclk``
      - FF
      - 549
-     - 80.7
-     - 68.0 to 92.9
-     - 88.4
-     - r12
+     - 78.5
+     - 67.0 to 89.6
+     - 85.8
+     - r19
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - SS
      - 699
      - 97.5
      - 94.7 to 102.0
      - 
-     - r12
+     - r19
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - FF
      - 699
      - 59.1
      - 56.4 to 63.6
      - 
-     - r12
+     - r19
 
 Port budgets
 ------------
@@ -428,16 +428,16 @@ the flat timing of both levels. The port figures of sign-off are below.
      - Figure
      - Run
    * - Output budgets
-     - worst output setup +105.2 ps at SS (``pix_de``), worst output hold
-       +55.7 ps at FF (``ahb_hrdata[24]``)
-     - r12
+     - worst output setup +117.3 ps at SS (``pix_de``), worst output hold
+       +54.6 ps at FF (``ahb_hrdata[24]``)
+     - r19
    * - Port register skew, ``pix_clk``
-     - port registers within 26.3 ps of the clock's mean at SS (22.4 ps at
-       TT, 20.0 ps at FF), against 47.8 ps
-     - r12
+     - port registers within 32.0 ps of the clock's mean at SS (28.0 ps at
+       TT, 25.4 ps at FF), against 47.8 ps
+     - r19
    * - Clock slew at register clock pins
-     - 58.4 ps at most, against 60 ps
-     - r12
+     - 45.3 ps at most, against 60 ps
+     - r19
 
 Resets
 ------
@@ -553,11 +553,12 @@ lane's models.
      - Value
      - Run
    * - Top database sha256
-     - ``7bd99382247b3ae7d0ce9be5e89ad20825a6a482e44ec580c6142fa806076b18``
-     - r12
+     - ``e8c594482664d8e7a468a8f0b49ff5896be24d09d90c8f309bef1f483df45b60``
+     - r19
    * - Lane database sha256
-     - ``d48efd50b788356a81da1f33877030884f8cca2b5d938e212a90bc0396d2ff01``
-     - r12
+     - ``a1aa2161c54b18a871f4fe3939ce7e350b19fb0e1ccaa6adc882eaa2a3ea3ab0``
+     - r19
    * - Commit in the listings
-     - ``c0d806e``, with ``runs/signoff.csv`` rewritten by the run's record
-     - r12
+     - ``db92e0619cfc72b8357012297fe767b417f5eb03``, with one file changed,
+       ``runs/signoff.csv``, rewritten by the run's record
+     - r19

@@ -399,8 +399,9 @@ The design is planned at about 49,700 standard cells from synthesis with
 the scan flops swapped in, and about 57,400 once placed, with the deskew
 depth at its minimum of 4 and every unit at full function. The flow adds
 hold, clock tree, port and repair buffers and tie cells, and the counts
-below are those of run r12. The requirements' figure of about 50,000 was an
-estimate, and the locked ceiling is 68,000.
+below are those of run r19 (release 1.1, whose joins insert 89 hold
+buffers where release 1.0's inserted 997). The requirements' figure of
+about 50,000 was an estimate, and the locked ceiling is 68,000.
 
 .. list-table::
    :header-rows: 1
@@ -410,17 +411,17 @@ estimate, and the locked ceiling is 68,000.
      - Lane (each of 4)
      - All levels
    * - From synthesis, with scan
-     - 34,509
+     - 34,514
      - 3,807
-     - 49,737
+     - 49,742
    * - Hold buffers
-     - 1,431
+     - 200
      - 151
-     - 2,035
+     - 804
    * - Clock tree
-     - 405
+     - 409
      - 40
-     - 565
+     - 569
    * - Port buffers
      - 245
      - 65
@@ -434,9 +435,9 @@ estimate, and the locked ceiling is 68,000.
      - 0
      - 191
    * - Placed
-     - 40,496
+     - 39,274
      - 4,223
-     - 57,388
+     - 56,166
 
 Three column pairs of two 16.72 um macros and a 16 um channel make the
 array 148.3 um wide. Three 256 x 128 macros make a column 252 um tall, or
@@ -523,9 +524,9 @@ in the channel east of the macro columns, and the branch net that feeds them
 crosses two columns. Its delay depends on how the router takes it over the
 columns' busy horizontal tracks: 156 um of wire in r12, and 212 um in r10,
 where the same registers came 63 ps after the mean. Routed resistance-aware
-(run r18), the registers stood 23.0 ps from the mean on the global routes
-and 30.7 ps on the extracted wires at the typical corner, and sign-off read
-32.0 ps at the slow corner.
+(runs r18 and r19, release 1.1), the registers stood 23.0 ps from the mean
+on the global routes and 30.7 ps on the extracted wires at the typical
+corner, and sign-off read 32.0 ps at the slow corner.
 
 The 18 SRAM clock pins and the four lanes' clock pins are held off the tree
 while it is built. Each group is then joined to its branch at a point that

@@ -9,8 +9,9 @@ macro's wrapper, and reports one pass or fail bit per macro on the BIST port
 and in the registers. The pins, port budgets and hand-off views are in
 :doc:`integration`.
 
-Every figure below comes from the final databases and sign-off of run r12
-and names that run, so that a later run can replace it row by row.
+Every figure below comes from the final databases and sign-off of run r19,
+which signed off release 1.1 (commit ``db92e06``), and names that run, so
+that a later run can replace it row by row.
 
 Scan
 ----
@@ -35,7 +36,7 @@ To shift and capture:
 ASAP7's scan flop has only an inverted output, so the data inverts at every
 flop, and a chain with an odd number of flops delivers its data inverted.
 Both stages of every synchronizer stay plain flops (120 flops of the top in
-run r12), so no chain passes through or ends on a synchronizer stage. The
+run r19), so no chain passes through or ends on a synchronizer stage. The
 project generates no test patterns, and the hand-off has no scan DEF, so your
 pattern tool must trace the chains from the netlist ``lyrebird_dprx.v`` with
 ``dprx_lane.v``.
@@ -60,91 +61,91 @@ places of their ports are given under Pins in :doc:`integration`.
      - 515
      - 
      - inverted
-     - r12
+     - r19
    * - 1
      - ``link_clk``
      - 540
      - 190
      - ``u_lane0`` chain 0 (350)
      - true
-     - r12
+     - r19
    * - 2
      - ``link_clk``
      - 540
      - 191
      - ``u_lane0`` chain 1 (349)
      - true
-     - r12
+     - r19
    * - 3
      - ``link_clk``
      - 540
      - 190
      - ``u_lane1`` chain 0 (350)
      - true
-     - r12
+     - r19
    * - 4
      - ``link_clk``
      - 540
      - 191
      - ``u_lane1`` chain 1 (349)
      - true
-     - r12
+     - r19
    * - 5
      - ``link_clk``
      - 540
      - 190
      - ``u_lane2`` chain 0 (350)
      - true
-     - r12
+     - r19
    * - 6
      - ``link_clk``
      - 540
      - 191
      - ``u_lane2`` chain 1 (349)
      - true
-     - r12
+     - r19
    * - 7
      - ``link_clk``
      - 540
      - 190
      - ``u_lane3`` chain 0 (350)
      - true
-     - r12
+     - r19
    * - 8
      - ``link_clk``
      - 540
      - 191
      - ``u_lane3`` chain 1 (349)
      - true
-     - r12
+     - r19
    * - 9
      - ``link_clk``
      - 540
      - 540
      - 
      - true
-     - r12
+     - r19
    * - 10
      - ``pix_clk``
      - 516
      - 516
      - 
      - true
-     - r12
+     - r19
    * - 11 to 15
      - ``pix_clk``
      - 515 each
      - 515 each
      - 
      - inverted
-     - r12
+     - r19
    * - Spread
      - 
      - 515 to 540 (4.9%)
      - 
      - 
      - 
-     - r12
+     - r19
 
 Each lane partition has two chains of its own on ``link_clk``, between its
 ``scan_in[1:0]`` and ``scan_out[1:0]``, and its own ``scan_en`` pin, which
@@ -165,12 +166,12 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - ``link_clk``
      - 350
      - true
-     - r12
+     - r19
    * - 1 (``scan_in[1]`` to ``scan_out[1]``)
      - ``link_clk``
      - 349
      - inverted
-     - r12
+     - r19
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +181,17 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - Run
    * - Shift simulation of the final netlists (``tests/scan_shift``)
      - all 16 chains pass, from flops at zero, one and random values
-     - r12
+     - r19
    * - Hold in ``shift`` at SS (sign-off ``slack``)
-     - +6.3 ps, the worst of 13,865 endpoints
-     - r12
+     - +18.9 ps, the worst of 13,865 endpoints
+     - r19
    * - Setup in ``shift`` at SS (sign-off ``slack``)
-     - +3,454.5 ps
-     - r12
+     - +3,449.3 ps
+     - r19
    * - Slew at scan data pins (sign-off ``electrical``)
      - no pin over 320 ps at SS in any mode, the worst pin of the block at
-       314.8 ps (met)
-     - r12
+       288.8 ps (met)
+     - r19
 
 The shift simulation runs under Verilator with zero delay, on cell models
 that Yosys makes from the kit's Liberty, the project's behavioral SRAM models
@@ -252,7 +253,7 @@ its lower-left corner.
      - 127.612, 295.092
      - 123.039 to 130.815
      - 279.855 to 310.095
-     - r12
+     - r19
    * - 0
      - ``u_line_buffer.gen_bank[0].u_sram``
      - 53.946, 227.040, MY
@@ -260,7 +261,7 @@ its lower-left corner.
      - 99.813, 268.380
      - 76.545 to 125.415
      - 217.755 to 295.785
-     - r12
+     - r19
    * - 1
      - ``gen_bank[1]``
      - 86.670, 227.040, R0
@@ -268,7 +269,7 @@ its lower-left corner.
      - 100.650, 274.980
      - 81.135 to 125.091
      - 225.315 to 299.835
-     - r12
+     - r19
    * - 2
      - ``gen_bank[2]``
      - 86.670, 142.080, R0
@@ -276,7 +277,7 @@ its lower-left corner.
      - 81.765, 195.075
      - 80.325 to 82.485
      - 147.015 to 222.885
-     - r12
+     - r19
    * - 3
      - ``gen_bank[3]``
      - 86.670, 57.120, R0
@@ -284,7 +285,7 @@ its lower-left corner.
      - 81.330, 152.085
      - 80.703 to 81.621
      - 90.315 to 192.105
-     - r12
+     - r19
    * - 4
      - ``gen_bank[4]``
      - 103.390, 227.040, MY
@@ -292,7 +293,7 @@ its lower-left corner.
      - 124.785, 274.410
      - 122.931 to 127.467
      - 225.585 to 303.615
-     - r12
+     - r19
    * - 5
      - ``gen_bank[5]``
      - 103.390, 142.080, MY
@@ -300,7 +301,7 @@ its lower-left corner.
      - 124.269, 190.125
      - 123.039 to 126.117
      - 141.075 to 220.185
-     - r12
+     - r19
    * - 6
      - ``gen_bank[6]``
      - 103.390, 57.120, MY
@@ -308,7 +309,7 @@ its lower-left corner.
      - 125.229, 119.925
      - 123.741 to 126.981
      - 90.045 to 140.265
-     - r12
+     - r19
    * - 7
      - ``gen_bank[7]``
      - 136.134, 227.040, R0
@@ -316,7 +317,7 @@ its lower-left corner.
      - 131.592, 274.725
      - 130.221 to 132.273
      - 226.125 to 303.885
-     - r12
+     - r19
    * - 8
      - ``gen_bank[8]``
      - 136.134, 142.080, R0
@@ -324,7 +325,7 @@ its lower-left corner.
      - 130.071, 192.840
      - 124.875 to 132.543
      - 140.265 to 224.775
-     - r12
+     - r19
    * - 9
      - ``gen_bank[9]``
      - 136.134, 57.120, R0
@@ -332,7 +333,7 @@ its lower-left corner.
      - 128.766, 120.255
      - 126.981 to 131.409
      - 90.585 to 140.265
-     - r12
+     - r19
    * - 10
      - ``gen_bank[10]``
      - 152.854, 227.040, MY
@@ -340,7 +341,7 @@ its lower-left corner.
      - 173.655, 278.775
      - 172.395 to 174.609
      - 226.395 to 306.045
-     - r12
+     - r19
    * - 11
      - ``gen_bank[11]``
      - 152.854, 142.080, MY
@@ -348,7 +349,7 @@ its lower-left corner.
      - 173.715, 211.245
      - 172.989 to 174.771
      - 161.595 to 224.775
-     - r12
+     - r19
    * - 12
      - ``gen_bank[12]``
      - 152.854, 57.120, MY
@@ -356,7 +357,7 @@ its lower-left corner.
      - 149.904, 122.670
      - 127.953 to 175.527
      - 91.935 to 139.455
-     - r12
+     - r19
    * - 13
      - ``gen_bank[13]``
      - 185.598, 227.040, R0
@@ -364,7 +365,7 @@ its lower-left corner.
      - 175.479, 273.480
      - 173.853 to 179.145
      - 226.125 to 299.835
-     - r12
+     - r19
    * - 14
      - ``gen_bank[14]``
      - 185.598, 142.080, R0
@@ -372,7 +373,7 @@ its lower-left corner.
      - 176.631, 197.145
      - 174.555 to 180.711
      - 139.725 to 224.235
-     - r12
+     - r19
    * - 15
      - ``gen_bank[15]``
      - 185.598, 57.120, R0
@@ -380,7 +381,7 @@ its lower-left corner.
      - 149.943, 124.770
      - 126.603 to 179.253
      - 98.955 to 139.725
-     - r12
+     - r19
    * - 16
      - ``u_tracker.gen_table[0].u_sram``
      - 53.946, 184.560, MY
@@ -388,7 +389,7 @@ its lower-left corner.
      - 77.493, 196.575
      - 73.629 to 81.297
      - 183.195 to 227.745
-     - r12
+     - r19
    * - 17
      - ``u_tracker.gen_table[1].u_sram``
      - 53.946, 142.080, MY
@@ -396,7 +397,7 @@ its lower-left corner.
      - 81.897, 171.135
      - 74.547 to 122.931
      - 146.205 to 186.165
-     - r12
+     - r19
 
 Note that the placer spreads the BIST flops of some wrappers widely (see
 their x and y ranges). The timing below includes those wires.
@@ -420,45 +421,47 @@ are estimates.
      - FF
      - Run
    * - Setup, register paths (``slack``)
-     - +27.9 ps (a line buffer reader register to
-       ``u_line_buffer.u_writer.write_valid``)
-     - +334.5 ps
-     - r12
+     - +43.9 ps (the pixel reset synchronizer ``u_pix_rst_sync`` to the
+       enable of the tracker's clock gate ``u_pix_ctrl.u_cg_tracker``)
+     - +379.9 ps
+     - r19
    * - Setup, output paths (``slack``)
-     - +105.2 ps
-     - +257.9 ps
-     - r12
+     - +117.3 ps
+     - +259.2 ps
+     - r19
    * - Hold, register paths (``slack``)
-     - +14.9 ps
-     - +5.3 ps
-     - r12
+     - +18.9 ps
+     - +5.5 ps
+     - r19
    * - Hold, output paths (``slack``)
-     - +116.9 ps
-     - +55.7 ps
-     - r12
+     - +113.7 ps
+     - +54.6 ps
+     - r19
    * - Minimum period at the SRAM clock pins (``slack``)
      - +799.7 ps
      - +799.7 ps
-     - r12
+     - r19
    * - Pixel port register skew (``clocks``)
-     - 26.3 ps against 47.8 ps, 0 of 64 over (met)
-     - 20.0 ps against 47.8 ps, 0 of 64 over (met)
-     - r12
+     - 32.0 ps against 47.8 ps, 0 of 64 over (met)
+     - 25.4 ps against 47.8 ps, 0 of 64 over (met)
+     - r19
    * - Clock slew (``clocks``, typical corner)
-     - 58.4 ps against 60 ps at the worst clock pin (in the line buffer),
+     - 45.3 ps against 60 ps at the worst clock pin (in the line buffer),
        0 of 5,790 over (met)
      - 
-     - r12
+     - r19
    * - Hold, flat across both levels (``scripts/flat_timing.sh``)
-     - +14.9 ps on ``pix_clk``
-     - +5.3 ps on ``pix_clk``
-     - r12
+     - +18.9 ps on ``pix_clk``
+     - +5.5 ps on ``pix_clk``
+     - r19
 
 The table below gives the BIST logic itself, as the worst slack at each group
 of endpoints. It is taken from the per-endpoint slacks that sign-off writes
 for the ``mbist`` mode (``sta.tsv`` under
 ``build/signoff/lyrebird_dprx/timing/mbist/``), and the worst path to an
-endpoint may start outside the BIST logic.
+endpoint may start outside the BIST logic. The flops are taken at their data
+pins only, because their scan inputs belong to the chains and are covered by
+the register rows above.
 
 .. list-table::
    :header-rows: 1
@@ -470,30 +473,30 @@ endpoint may start outside the BIST logic.
      - Hold FF
      - Run
    * - ``u_mbist`` flops (55)
-     - +208.7 ps
-     - +480.6 ps
-     - +47.5 ps
-     - +16.3 ps
-     - r12
+     - +194.5 ps
+     - +471.0 ps
+     - +43.8 ps
+     - +15.3 ps
+     - r19
    * - Wrapper BIST stage flops (270)
-     - +225.8 ps
-     - +509.3 ps
-     - +102.1 ps
-     - +40.0 ps
-     - r12
+     - +226.1 ps
+     - +490.8 ps
+     - +74.7 ps
+     - +22.8 ps
+     - r19
    * - Macro address, write data, write enable and chip enable pins behind
        the BIST select (2,356)
-     - +193.8 ps
-     - +480.9 ps
-     - +74.4 ps
-     - +15.4 ps
-     - r12
+     - +218.7 ps
+     - +478.0 ps
+     - +77.7 ps
+     - +15.1 ps
+     - r19
    * - Wrapper compare and fail flags, from the macro read data (54)
-     - +212.9 ps
-     - +494.9 ps
-     - +44.7 ps
-     - +12.1 ps
-     - r12
+     - +211.9 ps
+     - +472.6 ps
+     - +46.2 ps
+     - +13.1 ps
+     - r19
 
 The BIST was also simulated, on the final netlists and on the RTL. Every
 simulation below is zero-delay, with no cell or wire delay modeled, so the
@@ -515,21 +518,21 @@ SRAM macros are simulated by the project's behavioral models
      - final netlists, Verilator, cells from the kit's Liberty
      - March C- passes on all 18 macros, from three random starts and from
        all ones
-     - r12
+     - r19
    * - Bench ``fault`` (sign-off ``gatesim``)
      - final netlists, Verilator, cells from the kit's Liberty
      - bit 37 of ``gen_bank[6]`` stuck at 1 fails exactly macro 6, a stuck
        bit in every macro fails all 18, and all pass once the faults are
        lifted, from the same four starts
-     - r12
+     - r19
    * - ``tests/bist_stuck``, six stuck bits and a clean run
      - RTL, Icarus Verilog, unit bench and top level
      - each stuck bit (macros 0, 5, 10, 15, 16, 17, both polarities) fails
        exactly its macro, and the clean run passes all 18 (14 of 14 runs
        pass)
-     - r12
+     - r19
    * - ``tests/bist_stuck --final``, clean run
-     - r12's final netlists, Icarus Verilog, cell models that Yosys makes
+     - r19's final netlists, Icarus Verilog, cell models that Yosys makes
        from the kit's Liberty
      - all 18 macros pass, ``mbist_done`` 1,235 AHB cycles after the start
-     - r12, run by ``make signoff``
+     - r19, run by ``make signoff``

@@ -440,8 +440,8 @@ What was not run
   on a database of 8 threads where the flow runs 10.
 - No ``make signoff`` of the candidate from an empty build folder, so
   release 1.1 is not cut, and the integration and test-integration notes
-  and the README's picture stay release 1.0's. r18's layout picture is
-  ``runs/r18_top_routed.png``.
+  and the README's picture stay release 1.0's. r18's layout picture is the
+  same, byte for byte, as r19's (``runs/top_routed.png``).
 - The resistance-aware route is not applied to the global route's repair
   rounds, whose incremental routes moved the port registers from the
   probe's 11.8 ps to 23.0 ps.

@@ -229,6 +229,15 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,460
+   * - r19
+     - ``db92e06`` (fresh clone, empty build folder)
+     - release 1.1: r18's flow in one ``make signoff``, every item passed on both levels, and ``signoff run --release`` on both; r18's figures but the wire (535,117 um)
+     - link +68.2 (flat), pixel +43.9 (sign-off), AHB +452.1 (flat)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,460
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -236,4 +245,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`; CI's step times: :doc:`ci_time`.

@@ -19,16 +19,16 @@ lyrebird_dprx,bench_cycles,134397
 lyrebird_dprx,bench_pixels_per_cycle,2
 lyrebird_dprx,bench_workload_end_ns,127307
 lyrebird_dprx,bench_workload_start_ns,20451
-lyrebird_dprx,cell_area_um2,5548.03
+lyrebird_dprx,cell_area_um2,5459.95
 lyrebird_dprx,core_area_um2,69878.3
 lyrebird_dprx,die_area_um2,72241.4
 lyrebird_dprx,excepted_endpoints,3260
 lyrebird_dprx,exceptions,27
-lyrebird_dprx,hold_slack_ns,0.005296
+lyrebird_dprx,hold_slack_ns,0.00551
 lyrebird_dprx,max_delays_ns,6.9567
 lyrebird_dprx,period_ns,1
-lyrebird_dprx,power_mw,126.626
-lyrebird_dprx,setup_slack_ns,0.027869
+lyrebird_dprx,power_mw,126.601
+lyrebird_dprx,setup_slack_ns,0.043908
 lyrebird_dprx,synth_cells,37529
 lyrebird_dprx,timed_endpoints,42124
-lyrebird_dprx,wire_length_um,539426
+lyrebird_dprx,wire_length_um,535117

@@ -11,39 +11,37 @@ hardened once and placed four times.
 
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the routed top of release 1.0 (run r12; r18's is
-`runs/r18_top_routed.png`): the four lane partitions along
-the west edge above the keep-out (red), the line-buffer and replay-table
-macros against the east edge, stacked with a small gap between them, the
-flops (green) and other cells (grey) in the channels and strips, and the M8
-and M9 power straps. It is drawn from the final database by
+The picture shows the routed top of release 1.1 (run r19): the four lane
+partitions along the west edge above the keep-out (red), the line-buffer and
+replay-table macros against the east edge, stacked with a small gap between
+them, the flops (green) and other cells (grey) in the channels and strips,
+and the M8 and M9 power straps. It is drawn from the final database by
 `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
-Release 1.0 is commit `c0d806e`, which run r12 signed off: `make signoff`
-gives `SIGNOFF PASS` for the lane partition and for the top, in `func`,
-`shift` and `mbist` at the slow, typical and fast corners, every own check
-of `make signoff` passes, and `signoff run --release` on the same databases
-gives `SIGNOFF PASS` on both levels. A release is named by its signed-off
-commit, so a clone of `main` finds it without a tag (a tag `v1.0` on
-`a49730e`, whose design and flow are `c0d806e`'s, is a convenience only).
-Run r12b rebuilt that flow from an empty build folder and reproduced r12's
-cells, leads, clock slew and power.
+Release 1.1 is commit `db92e06`, which run r19 signed off: one
+`make signoff` from a fresh clone with an empty build folder gives
+`SIGNOFF PASS` for the lane partition and for the top, in `func`, `shift`
+and `mbist` at the slow, typical and fast corners, every own check of
+`make signoff` passes, and `signoff run --release` on the same databases
+gives `SIGNOFF PASS` on both levels. Release 1.0 is commit `c0d806e`
+(run r12), and stays buildable from it. A release is named by its
+signed-off commit, so a clone of `main` finds it without a tag (a tag
+`v1.0` on `a49730e`, whose design and flow are `c0d806e`'s, is a
+convenience only).
 
 | Release | Signed-off commit | Run | Verdicts | Main figures |
 |---|---|---|---|---|
 | 1.0 | `c0d806e` | r12 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +27.9 ps and hold +5.3 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 26.3 ps of their clock's mean, worst clock slew 58.4 ps, power 126.6 mW on the workload at the typical corner, 57,388 cells placed (top 40,496, lane 4,223 x 4), 1,431 hold buffers in the top |
-| 1.1 | not cut (candidate `22d09c4`) | r18 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release`, but the last stages were rebuilt in a build folder that was not empty | top setup +43.9 ps and hold +5.5 ps, lane as 1.0, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW, 56,166 cells placed (top 39,274), 200 hold buffers in the top |
+| 1.1 | `db92e06` | r19 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +43.9 ps and hold +5.5 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW on the workload at the typical corner, 56,166 cells placed (top 39,274, lane 4,223 x 4), 200 hold buffers in the top |
 
-Release 1.1 is not cut. The flow on `main` is its candidate, `22d09c4`.
-Run r18 built it in a fresh clone from an empty build folder up to the top's
-ECO, which stopped on a routing error (DRT-1231, a pin left without an
-access point). The ECO was fixed, and `make signoff` in the same clone
-rebuilt the ECO and the stages after it and signed both levels off. A
-release needs one `make signoff` of its commit from an empty build folder,
-which takes about 90 minutes and was not run. `runs/r18_release.rst`
-records runs r17 and r18, class by class against release 1.0 (run r12b):
+Release 1.1 changes the flow, the clock tree and the documents, and keeps
+the RTL, the testbench, the constraints and the locked limits of 1.0. Run
+r19 (`make signoff NUM_THREADS=10 RECORD=1`, 1 h 43 min with the hand-off)
+gave r18's figures to the last digit but the wire length (535,117 against
+535,120 um). `runs/r19_release.rst` records it, and `runs/r18_release.rst`
+gives each class against release 1.0 (run r12b, which rebuilt r12):
 
 - Hold buffers. In release 1.0, 965 of the 997 hold buffers of the clock
   joins sat on scan links between flops of different leaves, because the
@@ -56,21 +54,20 @@ records runs r17 and r18, class by class against release 1.0 (run r12b):
   with every change of congestion (port registers 18.8 to 64.5 ps from the
   clock's mean on the global routes of r12b to r15). The top is now routed
   resistance-aware: on one joined database that took the port registers
-  from 59.9 to 11.8 ps. In r18 they read 23.0 ps on the global routes and
-  30.7 ps on the extracted wires (typical corner), so the two readings
-  still differ by 7.7 ps, and every clock pin is within 45.3 ps of slew.
-  Run r17 routed clock nets on M4 to M8 instead and failed sign-off's
-  layer limit: the specification keeps M8 and M9 for power, and the router
-  had put 66 signal nets on M8.
-- Repair buffers. The top holds 3,715 in r18, as in release 1.0, and this
-  class stays open. The nets that need repeaters run 60 to 170 um between
-  the channels of the macro array. Keeping none of the placer's repairs cut
+  from 59.9 to 11.8 ps. In r19 they read 23.0 ps on the global routes and
+  30.7 ps on the extracted wires (typical corner), and every clock pin is
+  within 45.3 ps of slew. The two readings still differ by 7.7 ps, more
+  than the few ps aimed at, so this class stays open on agreement.
+- Repair buffers. The top holds 3,715, as in release 1.0, and this class
+  stays open. The nets that need repeaters run 60 to 170 um between the
+  channels of the macro array. Keeping none of the placer's repairs cut
   them by 29% at global route (run r14) but moved the pixel tree.
 - Power (bench activity, typical corner, the total less the macros).
   Standard cells 22.6 mW on the workload and 11.6 mW over a Panel Replay
-  interval in both r12b and r18 (22.648 and 11.602 against 22.612 and
+  interval in both r12b and r19 (22.648 and 11.602 against 22.612 and
   11.586 mW), of which the clock 6.3 and 3.7 mW. The hold buffers saved sit
-  on scan links, which switch only in shift.
+  on scan links, which switch only in shift. No change aimed at power
+  itself, and this class stays open.
 
 The RTL was frozen at commit `5d5cd28` and changed once since, at
 `bab9f32`, for a failing test: an AHB reset that cut a REPLAY_DATA read
@@ -78,36 +75,34 @@ during Panel Replay let the tracker's clock gate close before the tracker
 answered, and the gate now stays open for two pixel cycles after the
 request falls. The testbench's `replay` run covers it.
 
-`signoff/pending` is empty. The lanes' clock pins lead their registers by
-83.2 to 91.3 ps at the clock joins, against the lanes' own tree latency of
-102.3 ps, and flat timing of both levels passes with it. The figures in the
-table below are release 1.0's (run r12), since release 1.1 is not cut.
+`signoff/pending` is empty. The figures in the table below are release
+1.1's (run r19).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | sign-off setup +26.1 ps, hold +12.8 ps | r12 (as r07 to r10) |
-| Link clock, top | 1.000 ns | flat timing setup +68.2 ps, hold +7.6 ps, in every mode | r12 |
-| Pixel clock | 0.9567 ns | sign-off setup +27.9 ps, hold +5.3 ps over every mode and corner; flat timing the same | r12 |
-| AHB clock | 2.000 ns | flat timing setup +460.2 ps, hold +7.4 ps | r12 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 26.3 ps of the mean (63.3 ps in r10); every clock's port skew passes in every mode and corner | r12 |
-| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 31.3 to 76.8 ps at the clock joins | r12 |
-| Lane clock lead | the lane's tree latency, 102.3 ps | 83.2 to 91.3 ps at the clock joins, 11 to 19 ps short of the aim (119 to 240 ps in r09); hold buffers at the joins 997 (1,287 in r09) | r12 |
-| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,388 standard cells placed (top 40,496, lane 4,223 x 4), 49,737 of them from synthesis with scan; sign-off counts 49,386 from the synthesized netlists, buffers and ties aside | r12 |
+| Link clock, lane partition | 1.000 ns | sign-off setup +26.1 ps, hold +12.8 ps | r19 (as r07 to r18) |
+| Link clock, top | 1.000 ns | flat timing setup +68.2 ps, hold +9.5 ps, in every mode | r19 |
+| Pixel clock | 0.9567 ns | sign-off setup +43.9 ps, hold +5.5 ps over every mode and corner; flat timing the same | r19 |
+| AHB clock | 2.000 ns | flat timing setup +452.1 ps, hold +9.1 ps | r19 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 32.0 ps of the mean at the slow corner (26.3 ps in r12, 63.3 ps in r10); every clock's port skew passes in every mode and corner | r19 |
+| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 31.3 to 84.1 ps at the clock joins | r19 |
+| Lane clock lead | the lane's tree latency, 102.3 ps | 83.7 to 91.8 ps at the clock joins, 10.5 to 18.6 ps short of the aim (119 to 240 ps in r09); hold buffers at the joins 89 (997 in r12, 1,287 in r09) | r19 |
+| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 56,166 standard cells placed (top 39,274, lane 4,223 x 4), 49,742 of them from synthesis with scan; sign-off counts 49,386 from the synthesized netlists, buffers and ties aside | r19 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.9% at the final stage, 53.8% in the targets check (lane 57.0% of its core) | r12 |
-| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r12 |
-| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r12 |
-| SLVT share | at most 35% of cells | 2.7% (lane 2.8%) | r12 |
-| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops, one clock each, 120 synchronizer stages plain; all 16 chains shift in simulation of the final netlists | r12 |
-| Static IR drop | 2.5% top, 0.5% lane | top VDD 1.41%, VSS 1.53%; lane 0.45% | r12 |
-| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 44,803 markers in 17 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r12 |
-| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 111.6 mW the SRAM macros (their Liberty and the stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`) | r12 |
+| Utilization | 54% of the core less the keep-out | 53.7% at the final stage and in the targets check (lane 57.0% of its core) | r19 |
+| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r19 |
+| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r19 |
+| SLVT share | at most 35% of cells | 2.8% (lane 2.8%) | r19 |
+| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops, one clock each, 120 synchronizer stages plain; all 16 chains shift in simulation of the final netlists | r19 |
+| Static IR drop | 2.5% top, 0.5% lane | top VDD 1.41%, VSS 1.53%; lane 0.45% | r19 |
+| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 44,758 markers in 17 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r19 |
+| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 111.6 mW the SRAM macros (their Liberty and the stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`); standard cells 22.6 and 11.6 mW of these, the clock 6.3 and 3.7 mW | r19 |
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r12 |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r19 |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), five survivors listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); lane 30 of 30, 20 of 20 | r12 |
-| Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r12 |
-| Equivalence | final netlist against synthesis and RTL | equal to synthesis and to the RTL, with 3 of 20,383 compare points resting on random cycles and 13 registers that synthesis packs or merges listed under `[[retimed]]` | r12 |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), five survivors listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); lane 30 of 30, 20 of 20 | r19 |
+| Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r19 |
+| Equivalence | final netlist against synthesis and RTL | equal to synthesis and to the RTL: 5,916 of the top's 5,919 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles, with 13 registers that synthesis packs or merges listed under `[[retimed]]` | r19 |
 
 ## Using the repository
 
