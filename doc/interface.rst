@@ -334,12 +334,13 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
      - 0
      - Bit 0 Adaptive-Sync SDP, 1 Panel Replay SDP, 2 ECC corrected, 3 ECC
        uncorrectable, 4 alignment lost, 5 underrun, 6 overflow, 7 timeout, 8
-       parity error, 9 BIST done, 10 frame measured.
+       parity error, 9 BIST done, 10 frame measured, 11 Panel Replay entered,
+       12 Panel Replay ended.
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - Same bits as IRQ_STATUS.
+     - Bits 12 to 0, the same bits as IRQ_STATUS.
    * - 0x014
      - V_ACTIVE
      - RW
@@ -428,9 +429,9 @@ Unmapped addresses read 0 and ignore writes. Writes to read-only registers
 are ignored. Error and event counts saturate at all ones. The SDP counts in
 SDP_COUNT wrap at 256, and the packet that wraps a count to zero sets no
 bit. An IRQ_STATUS bit is set when its count changes to a non-zero value
-(bits 0 to 8), when BIST ends (bit 9) or when a frame's vertical blanking is
-measured (bit 10). The first copy of the counts after an AHB reset sets no
-bit.
+(bits 0 to 8), when BIST ends (bit 9), when a frame's vertical blanking is
+measured (bit 10), or when ``pix_replay`` rises (bit 11) or falls (bit 12).
+The first copy of the counts after an AHB reset sets no bit.
 
 Counts and SDP fields are copied from the link and pixel domains, so a
 register can lag its event by a few cycles of both clocks. V_ACTIVE,
@@ -447,6 +448,88 @@ Panel Replay a read never takes more than 10 wait states. Outside it a read
 can wait longer, because the tracker serves the band-end write-back first
 and waits while it clears its table (see below).
 
+Panel Replay interrupts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE are the register change of
+release 1.2. The registers see ``pix_replay`` through two flops on
+``ahb_hclk``, the copy that STATUS bit 7 shows. Bit 11 is set when this copy
+rises and bit 12 when it falls, at the third rising edge of ``ahb_hclk``
+after ``pix_replay`` changes at the port, or at the fourth when the first
+flop resolves late. ``irq`` follows an enabled bit one cycle later. Both
+bits are cleared by a write of 1, like the others. A frame forced by the
+timeout has ``pix_replay`` high as well, so it sets both bits too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - AHB reset while ``pix_replay`` is high
+     - The first sample after the registers leave reset only loads the copy
+       and sets no bit, as the first copy of the counts sets none. The end
+       of Panel Replay then sets bit 12.
+   * - Pixel reset during Panel Replay
+     - ``pix_replay`` falls, which sets bit 12. The link still requests
+       Panel Replay, so it starts again once the replay tracker has cleared
+       its table (256 pixel cycles), and sets bit 11.
+   * - Link reset during Panel Replay
+     - The request is dropped, so ``pix_replay`` falls and sets bit 12.
+       Panel Replay is not entered again.
+   * - ``mbist_en`` rises during Panel Replay
+     - ``pix_replay`` falls, which sets bit 12, and stays low while
+       ``mbist_en`` is high. Once ``mbist_en`` falls, Panel Replay starts
+       again after the table clear and sets bit 11.
+   * - Write of 1 to bit 11 or 12 in the cycle in which its event sets it
+     - The event wins, and the bit stays set. The other bits of the write
+       are cleared.
+   * - Bit 11 or 12 set with its IRQ_ENABLE bit set
+     - ``irq`` rises one cycle later, and falls once the bit is cleared or
+       disabled, unless another enabled bit is set. A disabled bit is set in
+       IRQ_STATUS without ``irq``.
+
+When the request and the other conditions already hold at the end of line
+V_TOTAL_MIN - 1, Panel Replay starts with the stretch. ``pix_hsync`` is then
+high for the first cycle of the stretch line alone, and ``pix_replay`` rises
+in its second cycle. A wake takes effect in the link domain when
+``phy_standby`` falls, and ``pix_replay`` falls at the fourth rising edge of
+``pix_clk`` after that. Two of those edges carry the request through its
+synchronizer, and replay mode and ``pix_replay`` are one register each.
+
+A WAKE write can therefore reach the link domain as Panel Replay starts, or
+still be crossing when the conditions for it come true. Replay mode then
+starts all the same and ends at that fourth edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``phy_standby`` falls before ``pix_replay`` would rise by
+     - ``pix_replay`` is high for
+   * - More than 3 pixel cycles
+     - No time. Panel Replay is not entered.
+   * - 2 to 3 pixel cycles
+     - 1 pixel cycle (0.957 ns)
+   * - 1 to 2 pixel cycles
+     - 2 pixel cycles (1.913 ns)
+   * - 0 to 1 pixel cycle
+     - 3 pixel cycles (2.870 ns)
+
+A link reset drops the request at the same point as a wake, and a pixel
+reset can end Panel Replay one pixel cycle after it starts. No interval is
+shorter than one pixel cycle, because ``pix_replay`` is a register on
+``pix_clk``.
+
+The shortest Panel Replay is therefore one pixel cycle (0.957 ns), which is
+less than the 2.0 ns AHB cycle that the two flops need to be sure of a
+sample. An interval of one or two pixel cycles is reported by both bits if a
+rising edge of ``ahb_hclk`` falls within it, and by neither if it falls
+between two edges, but never by one bit alone. Panel Replay of three pixel
+cycles (2.870 ns) or more is always reported by both bits. Bits 11 and 12
+therefore come in pairs, and you can miss a pair that lasted less than
+2.0 ns.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -456,7 +539,8 @@ Outcomes where requests meet
 
    * - Requests
      - Outcome
-   * - IRQ_STATUS write of 1 and a new event on the same bit in the same cycle
+   * - IRQ_STATUS write of 1 and a new event on the same bit (0 to 12) in the
+       same cycle
      - The event wins, and the bit stays set.
    * - REPLAY_DATA read and the band-end write-back of the same table word
      - A read served between the write-back's read and write of the word
