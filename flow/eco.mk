@@ -29,8 +29,14 @@ $(ECO_SRC)/applied.txt: $(ECO_SRC)/stamps/sources.sha256
 	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv model/*.sv >> applied.txt.new
 	mv $@.new $@
 
+# Sum the patched RTL alone, so that a testbench change does not
+# synthesize again
+$(ECO_SRC)/rtl.sha256: $(ECO_SRC)/applied.txt
+	cd $(ECO_SRC) && sha256sum $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES)) > rtl.sha256.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesize the patched RTL with the released synthesis script
-build/$(ECO)/stamps/synth.sha256: $(ECO_SRC)/applied.txt flow/lib/synth.tcl flow/lib/libraries.tcl \
+build/$(ECO)/stamps/synth.sha256: $(ECO_SRC)/rtl.sha256 flow/lib/synth.tcl flow/lib/libraries.tcl \
     flow/$(TOP)/setup.tcl FORCE
 	$(call digest,$(TOOL_VERSIONS) $(ECO_RTL_FILES))
 
@@ -45,7 +51,7 @@ build/$(ECO)/synth.v: build/$(ECO)/stamps/synth.sha256
 # Compare the released and patched netlists and list the cones to take
 ECO_LIBERTY = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/lib/libraries.tcl; puts [cell_liberty SS]')
 
-build/$(ECO)/stamps/cones.sha256: build/$(TOP)/synth.v build/$(ECO)/synth.v flow/lib/eco_netlist.tcl \
+build/$(ECO)/stamps/cones.sha256: build/$(TOP)/synth.v build/$(TOP)/final.v build/$(ECO)/synth.v flow/lib/eco_netlist.tcl \
     flow/lib/eco_cones.py flow/lib/libraries.tcl flow/$(TOP)/setup.tcl $(BLOCK_VIEWS_$(TOP)) FORCE
 	$(call digest,$(TOOL_VERSIONS))
 
@@ -56,7 +62,7 @@ build/$(ECO)/cones/plan.tcl: build/$(ECO)/stamps/cones.sha256
 	  yosys -q -c flow/lib/eco_netlist.tcl > build/$(ECO)/logs/cones_released.log 2>&1
 	LEVEL=$(TOP) ECO_NETLIST=build/$(ECO)/synth.v ECO_JSON=build/$(ECO)/cones/patched.json \
 	  yosys -q -c flow/lib/eco_netlist.tcl > build/$(ECO)/logs/cones_patched.log 2>&1
-	python3 flow/lib/eco_cones.py build/$(ECO)/cones/released.json build/$(ECO)/cones/patched.json \
+	python3 flow/lib/eco_cones.py build/$(ECO)/cones/released.json build/$(ECO)/cones/patched.json build/$(TOP)/final.v \
 	  $@ $(ECO_LIBERTY) 2>&1 | tee build/$(ECO)/logs/cones.log
 
 # Run one stage of the ECO in its own build folder

@@ -12,8 +12,18 @@ gds = "build/lyrebird_dprx_eco/final.gds"
 [frozen]
 start = "build/lyrebird_dprx/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.2 adds two interrupt sources to the register block as an ECO on release 1.1's routed top"
+except = [
+  # new registers, each a new sink of an AHB clock leaf
+  "u_regs.irq_enable[11]$_SDFFE_PN0P_", "u_regs.irq_enable[12]$_SDFFE_PN0P_",
+  "u_regs.irq_status[11]$_SDFF_PN0_", "u_regs.irq_status[12]$_SDFF_PN0_",
+  "u_regs.replay_last$_SDFF_PN0_", "u_regs.replay_primed$_DFF_P_",
+  # released gates and repair buffers of the old read-data and irq cones, left without a load
+  "_30388_", "_30389_", "_30391_", "_30392_", "_55090_", "_55091_", "_55092_", "_55093_",
+  "_55095_", "_55096_", "_55097_", "_55098_", "_55099_", "_55104_", "_55105_", "_55106_",
+  "_55107_", "_55108_", "_55109_", "_55110_", "_55111_", "_55112_", "_55551_", "_55552_",
+  "_55553_", "_55554_", "_55555_", "_55556_", "place7356", "place7357",
+]
+reason = "release 1.2 adds two interrupt sources to the register block as an ECO on release 1.1's routed top: the six new registers are new sinks of the AHB tree's leaves, and the 30 cells removed are the released gates and repair buffers of the old cones of ahb_hrdata bits 11 and 12 and irq, which nothing reads after the new cones replace them"
 
 # ECO targets, set from the cone estimate on the patched netlist before
 # the first ECO run (flow/lib/eco_cones.py): 206 gates and 6 registers to

@@ -120,7 +120,7 @@ class Netlist:
                     found[("port", port, index)] = bit
         return found
 
-    def cone(self, bits):
+    def cone(self, bits, stop=()):
         """Combinational cells behind the bits, and the leaves where they stop"""
         cells = set()
         leaves = set()
@@ -134,7 +134,7 @@ class Netlist:
             source = self.driver.get(bit)
             if source is None:
                 sys.exit(f"ERROR: net bit {bit} in an ECO cone has no driver")
-            if source[0] == "port" or self.sequential(source[1]):
+            if source[0] == "port" or self.sequential(source[1]) or bit in stop:
                 leaves.add(bit)
                 continue
             name = source[1]
@@ -146,6 +146,20 @@ class Netlist:
                 if cell["port_directions"][pin] == "input":
                     stack.extend(b for b in pin_bits if not isinstance(b, str))
         return cells, leaves
+
+
+def placed_instances(path):
+    """Instance names of a netlist that the database wrote"""
+    names = set()
+    pattern = re.compile(r"^\s*[A-Za-z0-9_]+\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                names.add(match.group(1).lstrip("\\").replace("\\[", "[").replace("\\]", "]"))
+    if not names:
+        sys.exit(f"ERROR: no instance found in {path}")
+    return names
 
 
 def escape(name):
@@ -239,12 +253,13 @@ def tcl(text):
 
 
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: eco_cones.py RELEASED.json PATCHED.json PLAN.tcl LIBERTY...")
+    if len(sys.argv) < 6:
+        sys.exit("usage: eco_cones.py RELEASED.json PATCHED.json RELEASED_FINAL.v PLAN.tcl LIBERTY...")
     old = Netlist(sys.argv[1])
     new = Netlist(sys.argv[2])
-    plan_path = sys.argv[3]
-    liberty_files = sys.argv[4:]
+    placed = placed_instances(sys.argv[3])
+    plan_path = sys.argv[4]
+    liberty_files = sys.argv[5:]
     work = plan_path.rsplit("/", 1)[0] if "/" in plan_path else "."
 
     # Compare each endpoint's cone by structure
@@ -287,9 +302,24 @@ def main():
     if ports_changed:
         sys.exit(f"ERROR: output ports change: {ports_changed}")
 
-    # Take the cones of the changed and new data pins
+    # Reuse a released gate wherever the patched cone holds one of the same
+    # structure over the same leaves, so that only logic that is new is
+    # added. A gate qualifies only if the released database still holds it.
+    released_gates = {}
+    for bit, signature in old.signatures.items():
+        source = old.driver.get(bit)
+        if source is None or source[0] != "cell" or old.sequential(source[1]):
+            continue
+        if source[1] in placed:
+            released_gates.setdefault(signature, (source[1], pin_name(old, source[1], source[2], source[3])))
     targets = [key for key in changed + added if key[1] != "CLK"]
-    cells, leaves = new.cone([new_ends[key] for key in targets])
+    for key in targets:
+        new.signature(new_ends[key]) if not isinstance(new_ends[key], str) else None
+    reused = {bit: released_gates[signature] for bit, signature in new.signatures.items()
+              if signature in released_gates}
+
+    # Take the cones of the changed and new data pins
+    cells, leaves = new.cone([new_ends[key] for key in targets], reused)
 
     # Estimate what the released netlist loses: cells of the old cones that
     # no unchanged endpoint reaches
@@ -307,7 +337,10 @@ def main():
     leaf_lines = []
     for bit in sorted(leaves):
         source = new.driver[bit]
-        if source[0] == "port":
+        if bit in reused:
+            name, pin = reused[bit]
+            leaf_lines.append(f"  {{{net_names[bit]} pin {tcl(name)} {tcl(pin)}}}")
+        elif source[0] == "port":
             port = source[1]
             width = len(new.ports[port]["bits"])
             name = f"{port}[{source[2]}]" if width > 1 else port
@@ -354,7 +387,8 @@ def main():
                      f"cells_removed {len(dead)} nets {len(net_names)}}}\n")
 
     print(f"ECO cones: {len(targets)} data pins to take, {len(cells)} gates and "
-          f"{len(new_registers)} new registers, {len(leaves)} leaves")
+          f"{len(new_registers)} new registers, {len(leaves)} leaves, "
+          f"{len([bit for bit in leaves if bit in reused])} of them released gates")
     print(f"ECO cones: the released netlist's cones of the changed pins hold {len(old_cells)} gates, "
           f"{len(dead)} of which serve no other endpoint")
     print(f"Wrote {plan_path}")
