@@ -13,6 +13,16 @@ CORNERS := SS FF TT
 PYTHON_EXE ?= python3
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# Own checks read the top from TOP_BUILD and the RTL, testbench and model
+# from SOURCE_ROOT, and write under CHECK_DIR. A check of another top keeps
+# its outputs in that top's folder, apart from the release's.
+TOP_BUILD ?= build/$(TOP)
+SOURCE_ROOT ?= .
+CHECK_DIR ?= $(if $(filter build/$(TOP),$(TOP_BUILD)),build,$(TOP_BUILD)/checks)
+LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(TOP_BUILD),build/$(LEVEL))
+export TOP_BUILD SOURCE_ROOT CHECK_DIR
+
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 SDC_$(LANE) ?= constraints/$(LANE).func.sdc
 # Stages that time every sign-off mode read the modes from the sign-off
@@ -197,6 +207,7 @@ $(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha2
 	done
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # Picture of the top at a stage
 build/$(TOP)/%.png: build/$(TOP)/%.odb flow/lib/image.tcl flow/lib/image.py
@@ -209,25 +220,25 @@ check-floorplan: build/$(LEVEL)/placed.odb
 	  2>&1 | tee build/$(LEVEL)/logs/check_floorplan.log
 
 # Hold the final database to the same targets, wires included
-check-final: build/$(LEVEL)/final.odb
+check-final: $(LEVEL_BUILD)/final.odb
 	LEVEL=$(LEVEL) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
-	  2>&1 | tee build/$(LEVEL)/logs/check_final.log
+	  2>&1 | tee $(LEVEL_BUILD)/logs/check_final.log
 
 # Shift every scan chain of the final netlists in simulation
-scan-shift: build/$(TOP)/final.odb build/$(LANE)/final.odb
+scan-shift: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	tests/scan_shift/run.sh
 
 # Show the scan shift refusing a chain with one flop bypassed
-scan-shift-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
+scan-shift-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	tests/scan_shift/run.sh --case bypass
 
 # Time the final netlists flat across the hierarchy
-flat-timing: build/$(TOP)/final.odb build/$(LANE)/final.odb
+flat-timing: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	scripts/flat_timing.sh
 
 # Show flat timing refusing a link clock 300 ps too fast
-flat-timing-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
-	if FLAT_OUT=build/flat_case FLAT_SDC_FUNC=tests/cases/flat_timing_tight_link.sdc scripts/flat_timing.sh; then \
+flat-timing-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
+	if FLAT_OUT=$(CHECK_DIR)/flat_case FLAT_SDC_FUNC=tests/cases/flat_timing_tight_link.sdc scripts/flat_timing.sh; then \
 	  echo "FAIL: flat timing passed a link clock of 700 ps"; exit 1; \
 	else \
 	  echo "PASS: flat timing refused a link clock of 700 ps"; \
@@ -235,11 +246,11 @@ flat-timing-case: build/$(TOP)/final.odb build/$(LANE)/final.odb
 
 # Power at the typical corner on the workload and over a Panel Replay
 # interval, with the activity of the bench on the final netlists
-replay-power: build/$(TOP)/final.odb build/$(LANE)/final.odb
+replay-power: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	scripts/replay_power.sh
 
 # Hold both levels to the targets that sign-off doesn't measure
-check-targets: build/$(TOP)/final.odb build/$(LANE)/final.odb
+check-targets: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	openroad -exit -no_init scripts/check_targets.tcl
 
 # Show the check refusing a top with a square outline, a turned macro, a
@@ -263,9 +274,10 @@ check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tc
 include flow/ci.mk
 
 # Continuous integration: sign-off's lock, design, bench, coverage and
-# mutant checks, the own simulations, the flow through global placement of
-# the top, the floorplan checks and sign-off's early checks, side by side on
-# 14 cores (scripts/ci.sh)
+# mutant checks, the same but lock on the ECO's patched sources, the own
+# simulations, the flow through global placement of the top, the floorplan
+# checks and sign-off's early checks, side by side on 14 cores
+# (scripts/ci.sh)
 ci:
 	scripts/ci.sh
 
@@ -273,8 +285,9 @@ ci:
 early: build/$(LEVEL)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.odb
 
-# Rebuild every level to GDS and run sign-off and the own checks on it
-# (scripts/signoff.sh). It takes hours and runs outside CI.
+# Rebuild every level to GDS, apply the ECO, sign off the lane, the released
+# top and the ECO, and run the own checks on the ECO (scripts/signoff.sh).
+# It takes hours and runs outside CI.
 signoff:
 	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 

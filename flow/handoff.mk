@@ -11,13 +11,17 @@ HANDOFF_MODEL_MODES := func shift
 HANDOFF_DERATES_$(TOP) := 5% on cells and wires, 10% on the SRAM macros
 HANDOFF_DERATES_$(LANE) := 5% on cells and wires
 
+# The top's views come from TOP_BUILD, which may be an ECO's build folder.
+HANDOFF_BUILD_$(TOP) = $(TOP_BUILD)
+HANDOFF_BUILD_$(LANE) = build/$(LANE)
+
 handoff: $(HANDOFF_DIR)/$(TOP)/README.txt $(HANDOFF_DIR)/$(LANE)/README.txt
 
 define handoff_stamp
-$(HANDOFF_DIR)/stamps/$(1).sha256: build/$(1)/final.odb build/$(1)/final.gds \
+$(HANDOFF_DIR)/stamps/$(1).sha256: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.gds \
     $(wildcard constraints/$(1).*.sdc) $(LIBRARY) flow/lib/handoff.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
-	$$(call digest,$$(TOOL_VERSIONS) $$(shell sha256sum build/$(1)/final.spef 2>/dev/null))
+	$$(call digest,$$(TOOL_VERSIONS) $$(shell sha256sum $(HANDOFF_BUILD_$(1))/final.spef 2>/dev/null))
 endef
 
 $(foreach level,$(TOP) $(LANE),$(eval $(call handoff_stamp,$(level))))
@@ -27,7 +31,7 @@ $(foreach level,$(TOP) $(LANE),$(eval $(call handoff_stamp,$(level))))
 define handoff_session
 echo "== $(1) handoff $(2) $(or $(3),constraints)"; \
 start=$$(date +%s); \
-LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).$(2).sdc MODE=$(2) CORNER=$(3) \
+LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC_FILE=constraints/$(1).$(2).sdc MODE=$(2) CORNER=$(3) \
   HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/lib/handoff.tcl \
   2>&1 | tee $(HANDOFF_DIR)/logs/$(1)_$(2)_$(or $(3),constraints).log; \
 echo "== $(1) handoff $(2) $(or $(3),constraints) done in $$(( $$(date +%s) - start )) s"
@@ -48,8 +52,8 @@ $(HANDOFF_DIR)/%/README.txt: $(HANDOFF_DIR)/stamps/%.sha256
 	@mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs
 	@: > $(HANDOFF_DIR)/logs/$*.files
 	@begin=$$(date +%s); \
-	$(call handoff_copy,$*,build/$*/final.gds,$*.gds,klayout $$(klayout -v | cut -d' ' -f2): def2stream.py on final.def (make build/$*/final.gds)$(comma) copied); \
-	$(call handoff_copy,$*,build/$*/final.spef,$*.spef,openroad $$(openroad -version | tr -d " "): extract_parasitics -ext_model_file rcx_patterns.rules and write_spef (flow/lib/final.tcl)$(comma) copied); \
+	$(call handoff_copy,$*,$(HANDOFF_BUILD_$*)/final.gds,$*.gds,klayout $$(klayout -v | cut -d' ' -f2): def2stream.py on final.def (make $(HANDOFF_BUILD_$*)/final.gds)$(comma) copied); \
+	$(call handoff_copy,$*,$(HANDOFF_BUILD_$*)/final.spef,$*.spef,openroad $$(openroad -version | tr -d " "): extract_parasitics -ext_model_file rcx_patterns.rules and write_spef (flow/lib/final.tcl)$(comma) copied); \
 	for mode in $(HANDOFF_MODES_$*); do \
 	  $(call handoff_session,$*,$${mode},); \
 	done; \
@@ -71,8 +75,8 @@ if [ "$$dirty" -eq 0 ]; then tree="clean tree"; else tree="dirty tree, $$dirty f
 { \
   echo "Hand-off views of $(1)"; \
   echo; \
-  echo "Source database: build/$(1)/final.odb"; \
-  echo "Database sha256: $$(sha256sum build/$(1)/final.odb | cut -d' ' -f1)"; \
+  echo "Source database: $(HANDOFF_BUILD_$(1))/final.odb"; \
+  echo "Database sha256: $$(sha256sum $(HANDOFF_BUILD_$(1))/final.odb | cut -d' ' -f1)"; \
   echo "Commit: $$(git rev-parse HEAD) ($$tree)"; \
   echo "Written: $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
   echo; \
@@ -103,17 +107,18 @@ endef
 
 # Figures for chip integration. The lane goes first, since the top's chains
 # run through the lanes.
-integration-figures: build/$(TOP)/final.odb build/$(LANE)/final.odb
+integration-figures: $(HANDOFF_BUILD_$(TOP))/final.odb $(HANDOFF_BUILD_$(LANE))/final.odb
 	@rm -rf $(HANDOFF_DIR)/figures $(HANDOFF_DIR)/integration_figures.txt
 	@mkdir -p $(HANDOFF_DIR)/figures $(HANDOFF_DIR)/logs
-	for level in $(LANE) $(TOP); do \
+	for entry in $(LANE):$(HANDOFF_BUILD_$(LANE)) $(TOP):$(HANDOFF_BUILD_$(TOP)); do \
+	  level=$${entry%%:*}; \
 	  echo "== $$level integration figures"; \
-	  LEVEL=$$level BUILD_DIR=build/$$level FIGURES_DIR=$(HANDOFF_DIR)/figures \
+	  LEVEL=$$level BUILD_DIR=$${entry#*:} FIGURES_DIR=$(HANDOFF_DIR)/figures \
 	    $(OPENROAD) scripts/integration_figures.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/figures_$$level.log; \
 	done
 	@{ \
 	  echo "Integration figures of $(TOP) and $(LANE)"; \
-	  echo "From build/$(TOP)/final.odb and build/$(LANE)/final.odb at commit $$(git rev-parse HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "From $(HANDOFF_BUILD_$(TOP))/final.odb and $(HANDOFF_BUILD_$(LANE))/final.odb at commit $$(git rev-parse HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  cat $(HANDOFF_DIR)/figures/$(TOP).txt $(HANDOFF_DIR)/figures/$(LANE).txt; \
 	} > $(HANDOFF_DIR)/integration_figures.txt.new
 	@mv $(HANDOFF_DIR)/integration_figures.txt.new $(HANDOFF_DIR)/integration_figures.txt

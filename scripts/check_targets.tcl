@@ -1,8 +1,9 @@
 # Cell, threshold-voltage and scan chain targets
 
-set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/lyrebird_dprx/final.odb"}]
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/lyrebird_dprx"}]
+set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "$top_build/final.odb"}]
 set lane_db [expr {[info exists ::env(LANE_DB)] ? $::env(LANE_DB) : "build/dprx_lane/final.odb"}]
-set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "build/lyrebird_dprx/scan_chains.txt"}]
+set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$top_build/scan_chains.txt"}]
 set top_limits signoff/lyrebird_dprx.limits.toml
 set lane_limits signoff/dprx_lane.limits.toml
 set passed 0

@@ -3,16 +3,19 @@
 #
 # Usage: scripts/replay_power.sh [--top-dir DIR] [--lane-dir DIR] [--bench-root DIR]
 #                                [--replay-test NAME] [--work DIR] [--out FILE]
+# The defaults come from TOP_BUILD (build/lyrebird_dprx), SOURCE_ROOT (the
+# checkout) and CHECK_DIR (build): the report goes to the top's reports/, and
+# the work folder is CHECK_DIR/power_modes.
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-top_dir=build/lyrebird_dprx
+top_dir=${TOP_BUILD:-build/lyrebird_dprx}
 lane_dir=build/dprx_lane
-bench_root=$root
+bench_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
 replay_test=replay
-work=build/power_modes
-out=build/lyrebird_dprx/reports/power_modes.txt
+work=${CHECK_DIR:-build}/power_modes
+out=""
 python=${PYTHON_EXE:-python3}
 
 give_up() {
@@ -35,6 +38,7 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
+out=${out:-$top_dir/reports/power_modes.txt}
 cd "$root"
 
 # Refuse to run without the tools or the inputs

@@ -2,10 +2,15 @@
 # Memory BIST stuck-bit test
 #
 # Usage: tests/bist_stuck/run.sh [--final] [icarus|verilator] [cases file]
+# The RTL comes from SOURCE_ROOT/rtl (the checkout's rtl/), the top's final
+# netlist from TOP_BUILD (build/lyrebird_dprx), and the work folder is
+# CHECK_DIR/bist_stuck (build/bist_stuck).
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
+top_build=$(cd "$root" && realpath -ms "${TOP_BUILD:-build/lyrebird_dprx}")
 final=0
 if [ "${1:-}" = "--final" ]; then
   final=1
@@ -13,19 +18,19 @@ if [ "${1:-}" = "--final" ]; then
 fi
 simulator=${1:-icarus}
 cases=${2:-$root/tests/cases/bist_stuck_faults.txt}
-work=$root/build/bist_stuck/$simulator
+work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/bist_stuck/$simulator")
 
 # The sequencer with the 18 wrappers, and the whole design
 unit_sources=(
-  "$root/rtl/dprx_mbist.sv"
-  "$root/rtl/sram_256x128.sv"
-  "$root/rtl/sram_256x64.sv"
+  "$source_root/rtl/dprx_mbist.sv"
+  "$source_root/rtl/sram_256x128.sv"
+  "$source_root/rtl/sram_256x64.sv"
   "$root/sim/fakeram_256x128.sv"
   "$root/sim/fakeram_256x64.sv"
   "$root/tests/bist_stuck/bist_stuck_tb.sv"
 )
 top_sources=(
-  "$root"/rtl/*.sv
+  "$source_root"/rtl/*.sv
   "$root"/sim/*.sv
   "$root/tests/bist_stuck/bist_stuck_top_tb.sv"
 )
@@ -46,14 +51,14 @@ for tool in $tools; do
     exit 1
   fi
 done
-if [ ! -r "$cases" ] || [ ! -r "$root/rtl/lyrebird_dprx.sv" ]; then
-  echo "cannot read $cases or the top-level RTL"
+if [ ! -r "$cases" ] || [ ! -r "$source_root/rtl/lyrebird_dprx.sv" ]; then
+  echo "cannot read $cases or the top-level RTL $source_root/rtl/lyrebird_dprx.sv"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
 # With --final, also refuse to pass without the final netlists or the kit
-top_netlist=$root/build/lyrebird_dprx/final.v
+top_netlist=$top_build/final.v
 lane_netlist=$root/build/dprx_lane/final.v
 if [ $final -eq 1 ]; then
   if ! command -v yosys >/dev/null || [ ! -d "${FLOW_HOME:-}/platforms/asap7" ] ||
@@ -65,7 +70,10 @@ if [ $final -eq 1 ]; then
 fi
 
 mkdir -p "$work"
-echo "BIST stuck-bit test with $simulator, cases from $cases"
+echo "BIST stuck-bit test with $simulator, cases from $cases, RTL from $source_root/rtl"
+if [ $final -eq 1 ]; then
+  echo "final netlists $top_netlist and $lane_netlist"
+fi
 
 # Build and run one testbench for one case, and judge it from its log
 run_bench() {

@@ -3,12 +3,15 @@
 #
 # Usage: tests/four_state/run.sh [--replace FILE.sv]... [--work DIR]
 # A replacement file is compiled in place of the rtl/ file of the module that
-# it declares. Logs go to build/four_state unless --work names another folder.
+# it declares. The RTL comes from SOURCE_ROOT/rtl (the checkout's rtl/), and
+# logs go to CHECK_DIR/four_state (build/four_state) unless --work names
+# another folder.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/four_state
+source_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
+work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/four_state")
 replacements=()
 passed=0
 failed=0
@@ -55,17 +58,18 @@ for file in "${replacements[@]}"; do
   [ -r "$file" ] || give_up "cannot read $file"
   module=$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$file" | sed -n 1p)
   [ -n "$module" ] || give_up "no module declared in $file"
-  [ -r "$root/rtl/$module.sv" ] || give_up "no rtl/$module.sv to replace"
+  [ -r "$source_root/rtl/$module.sv" ] || give_up "no $source_root/rtl/$module.sv to replace"
   replaced[$module]=$file
   echo "replacing rtl/$module.sv with $file"
 done
 
+echo "RTL from $source_root/rtl"
 sources=()
-for file in "$root"/rtl/*.sv; do
+for file in "$source_root"/rtl/*.sv; do
   module=$(basename "$file" .sv)
   sources+=("${replaced[$module]:-$file}")
 done
-[ -r "$root/rtl/lyrebird_dprx.sv" ] || give_up "top level rtl/lyrebird_dprx.sv missing"
+[ -r "$source_root/rtl/lyrebird_dprx.sv" ] || give_up "top level $source_root/rtl/lyrebird_dprx.sv missing"
 for file in sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv tests/four_state/four_state_tb.sv; do
   [ -r "$root/$file" ] || give_up "$file missing"
   sources+=("$root/$file")

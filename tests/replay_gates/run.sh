@@ -3,13 +3,15 @@
 #
 # Usage: tests/replay_gates/run.sh [--replace FILE.sv]... [--work DIR]
 # A replacement file is compiled in place of the rtl/ file of the module that
-# it declares. The build and logs go to build/replay_gates unless --work names
-# another folder.
+# it declares. The RTL, testbench and model come from SOURCE_ROOT (the
+# checkout), and the build and logs go to CHECK_DIR/replay_gates
+# (build/replay_gates) unless --work names another folder.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/replay_gates
+source_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
+work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/replay_gates")
 replacements=()
 passed=0
 failed=0
@@ -57,25 +59,26 @@ for file in "${replacements[@]}"; do
   [ -r "$file" ] || give_up "cannot read $file"
   module=$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$file" | sed -n 1p)
   [ -n "$module" ] || give_up "no module declared in $file"
-  [ -r "$root/rtl/$module.sv" ] || give_up "no rtl/$module.sv to replace"
+  [ -r "$source_root/rtl/$module.sv" ] || give_up "no $source_root/rtl/$module.sv to replace"
   replaced[$module]=$file
   echo "replacing rtl/$module.sv with $file"
 done
 
+echo "RTL, testbench and model from $source_root"
 sources=()
 for file in model/dprx_model_pkg.sv tb/dprx_tb_pkg.sv; do
-  [ -r "$root/$file" ] || give_up "$file missing"
-  sources+=("$root/$file")
+  [ -r "$source_root/$file" ] || give_up "$source_root/$file missing"
+  sources+=("$source_root/$file")
 done
-for file in "$root"/rtl/*.sv; do
+for file in "$source_root"/rtl/*.sv; do
   module=$(basename "$file" .sv)
   sources+=("${replaced[$module]:-$file}")
 done
-[ -r "$root/rtl/lyrebird_dprx.sv" ] || give_up "top level rtl/lyrebird_dprx.sv missing"
-for file in sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv \
-    tb/dprx_tb_ahb_master.sv tb/dprx_tb_source.sv tests/replay_gates/replay_gates_tb.sv; do
-  [ -r "$root/$file" ] || give_up "$file missing"
-  sources+=("$root/$file")
+[ -r "$source_root/rtl/lyrebird_dprx.sv" ] || give_up "top level $source_root/rtl/lyrebird_dprx.sv missing"
+for file in "$root"/sim/fakeram_256x128.sv "$root"/sim/fakeram_256x64.sv "$root"/sim/ICGx1_ASAP7_75t_R.sv \
+    "$source_root"/tb/dprx_tb_ahb_master.sv "$source_root"/tb/dprx_tb_source.sv "$root"/tests/replay_gates/replay_gates_tb.sv; do
+  [ -r "$file" ] || give_up "$file missing"
+  sources+=("$file")
 done
 
 # Build the bench from a clean folder, so that no earlier model is run

@@ -3,14 +3,17 @@
 #
 # Usage: tests/scan_shift/run.sh [--top-netlist FILE] [--lane-netlist FILE] [--chains FILE]
 #                                [--work DIR] [--simulator verilator|icarus] [--case bypass]
+# The top's netlist and chain list come from TOP_BUILD (build/lyrebird_dprx),
+# and the work folder is CHECK_DIR/scan_shift (build/scan_shift).
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-top_netlist=$root/build/lyrebird_dprx/final.v
+top_build=$(cd "$root" && realpath -ms "${TOP_BUILD:-build/lyrebird_dprx}")
+top_netlist=$top_build/final.v
 lane_netlist=$root/build/dprx_lane/final.v
-chains=$root/build/lyrebird_dprx/scan_chains.txt
-work=$root/build/scan_shift
+chains=$top_build/scan_chains.txt
+work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/scan_shift")
 simulator=verilator
 case_name=""
 python=${PYTHON_EXE:-python3}
