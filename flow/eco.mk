@@ -116,3 +116,13 @@ build/$(ECO)/final.gds: build/$(ECO)/final.odb $(GDS_BLOCKS_$(TOP))
 	  -rd in_files="$(CELL_GDS) $(GDS_BLOCKS_$(TOP))" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=build/$(ECO)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(ECO)/logs/gds.log
+
+# Picture of the ECO's final top
+.PHONY: eco-image
+eco-image: build/$(ECO)/final.png
+
+build/$(ECO)/final.png: build/$(ECO)/final.odb flow/lib/image.tcl flow/lib/image.py
+	@mkdir -p build/$(ECO)/logs
+	LEVEL=$(TOP) BUILD_DIR=build/$(ECO) IMAGE_STAGE=final $(OPENROAD) flow/lib/image.tcl \
+	  2>&1 | tee build/$(ECO)/logs/image.log
+	$(PYTHON_EXE) flow/lib/image.py build/$(ECO)/final_shapes.txt $@ 2>&1 | tee -a build/$(ECO)/logs/image.log
