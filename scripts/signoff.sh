@@ -58,7 +58,7 @@ wait
 
 # The released top's sign-off beside the ECO's build
 item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$side_jobs" "${record[@]}" &
-item eco_flow make NUM_THREADS="$jobs" eco-gds
+item eco_flow make NUM_THREADS="$jobs" eco-gds eco-image
 wait
 
 # The ECO's sign-off beside the own checks and the hand-off views, all on
