@@ -12,9 +12,14 @@ and its power on M8 and M9. This note gives what you need to place, power,
 time and wire the block into the chip. Scan and memory BIST are covered in
 :doc:`test_integration`.
 
-Every figure below comes from the final databases of run r19, the run that
-signed off release 1.1 (commit ``db92e06``), from its sign-off or from its
-hand-off listing, and names that run.
+Release 1.2 adds two interrupt bits to the registers as an ECO on release
+1.1's routed top, and leaves the lane partition as it was (see Release 1.2
+below). Every figure below comes from a run's final databases, its sign-off
+or its hand-off listing, and names that run. Run r19 signed off release 1.1
+(commit ``db92e06``), and a figure that names r19 is unchanged in release
+1.2. Run r21, the release run of release 1.2 (commit ``d18a14a``), signed
+off the ECO's configuration and gives each figure that release 1.2 changes;
+the development run r20b gave the same figures.
 
 Outline and keep-out
 --------------------
@@ -236,10 +241,12 @@ own tree latency (given in the last rows), so that they see about the top's
 mean.
 
 The port budgets below are counted from a different point, the mean clock
-arrival at the registers as sign-off takes it: with the input driver of the
-constraints, the derates, and midway between early and late. That column is
-the delay from the clock edge at the port to the point that every budget
-refers to.
+arrival as sign-off takes it. Sign-off times the lanes and the SRAM macros by
+their Liberty views, so this mean is taken over the top's own registers alone
+(the Registers column), with the input driver of the constraints and the
+derates, and each register counts midway between its early and late
+arrival. That column is the delay from the clock edge at the port to the
+point that every budget refers to.
 
 .. list-table::
    :header-rows: 1
@@ -255,44 +262,44 @@ refers to.
      - SS
      - 2,088
      - 161.4
-     - 143.2 to 175.8
+     - 143.2 to 175.3
      - 192.7
-     - r19
+     - r21
    * - ``link_clk``
      - FF
      - 2,088
      - 105.5
-     - 90.8 to 120.6
-     - 115.2
-     - r19
+     - 90.8 to 120.2
+     - 115.1
+     - r21
    * - ``pix_clk``
      - SS
      - 3,153
      - 382.2
      - 323.0 to 450.0
-     - 383.0
-     - r19
+     - 382.9
+     - r21
    * - ``pix_clk``
      - FF
      - 3,153
      - 232.1
      - 192.4 to 281.5
-     - 231.9
-     - r19
+     - 231.8
+     - r21
    * - ``ahb_hclk``
      - SS
-     - 549
-     - 121.8
-     - 110.9 to 132.0
-     - 144.6
-     - r19
+     - 555
+     - 122.7
+     - 111.8 to 133.0
+     - 145.8
+     - r21
    * - ``ahb_hclk``
      - FF
-     - 549
-     - 78.5
-     - 67.0 to 89.6
-     - 85.8
-     - r19
+     - 555
+     - 79.1
+     - 67.5 to 90.3
+     - 86.5
+     - r21
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - SS
      - 699
@@ -418,8 +425,9 @@ No mode times a change of ``test_mode`` or ``scan_en``, so change them only
 while the clocks are stopped. The resolved constraints of each mode are in
 the hand-off (``lyrebird_dprx.MODE.sdc``).
 
-Setup and hold are met in every mode at SS, TT and FF, in sign-off and in
-the flat timing of both levels. The port figures of sign-off are below.
+Setup and hold are met in every mode, in sign-off at SS, TT and FF and in
+the flat timing of both levels at SS and FF. The port figures of sign-off
+are below, with the flat timing's reading of the pixel port registers.
 
 .. list-table::
    :header-rows: 1
@@ -428,12 +436,25 @@ the flat timing of both levels. The port figures of sign-off are below.
      - Figure
      - Run
    * - Output budgets
-     - worst output setup +117.3 ps at SS (``pix_de``), worst output hold
-       +54.6 ps at FF (``ahb_hrdata[24]``)
-     - r19
-   * - Port register skew, ``pix_clk``
-     - port registers within 32.0 ps of the clock's mean at SS (28.0 ps at
-       TT, 25.4 ps at FF), against 47.8 ps
+     - worst output setup +117.5 ps at SS (``pix_de``), worst output hold
+       +54.9 ps at FF (``ahb_hrdata[24]``)
+     - r21
+   * - Port register skew, ``pix_clk``, sign-off
+     - The 64 registers that drive ``pix_data``, ``pix_de``, ``pix_hsync``,
+       ``pix_vsync`` and ``pix_replay`` are within 32.0 ps at SS (28.1 ps
+       at TT, 25.5 ps at FF) of the sign-off mean given under Clocks
+       (382.9 ps at SS, over the top's 3,153 ``pix_clk`` registers), against
+       47.8 ps, 5% of the pixel period
+     - r21
+   * - Port register distance from the mean, ``pix_clk``, flat timing
+     - 52.9 ps at SS, for the first stage of the ``pix_rst_n`` synchronizer
+       (``u_pix_rst_sync.sync_stage1``). The flat timing takes its mean
+       (382.7 ps) over every ``pix_clk`` clock pin, the 18 SRAM macros'
+       included, and counts the 65 registers that capture from an input or
+       drive an output, that stage among them. The stage's input is bounded
+       by one pixel period regardless of clock latency and counts no budget
+       from the mean, so sign-off leaves it out of the skew check. This
+       figure is not held to 47.8 ps and is not a failure
      - r19
    * - Clock slew at register clock pins
      - 45.3 ps at most, against 60 ps
@@ -475,17 +496,63 @@ Reset of one domain.
        running. A transfer in the first cycle after ``ahb_hresetn`` rises is
        captured and completes with wait states.
 
+Release 1.2
+-----------
+
+Release 1.2 adds two interrupt sources, Panel Replay entered and Panel
+Replay ended, as bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE.
+:doc:`interface` defines them under Panel Replay interrupts. The change adds
+no port, pin, clock or crossing. The registers take ``pix_replay`` from the
+copy on ``ahb_hclk`` that STATUS bit 7 already shows, and ``irq`` stays the
+same pin with the same budget, now also raised by an enabled bit 11 or 12.
+If your software enables every bit of IRQ_ENABLE, note that these two bits
+now take part.
+
+The change is an ECO on release 1.1's routed top, so the outline, pins,
+power grid, macros and clock tree buffers stay as they were, and the lane
+partition is the same database. The ECO moves no cell, hangs its six new
+flops on existing leaves of the ``ahb_hclk`` tree and routes again only the
+nets that it touches. Its new cells are standard cells placed in the rows,
+so release 1.2 needs new masks for the base layers as well as for the metal
+(see Known limits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run
+   * - Top cells placed
+     - 39,382 (39,274 in release 1.1), with 138 cells added (132 gates and
+       6 scan flops) and 30 removed
+     - r21
+   * - Cells moved, nets routed again
+     - 0, 343
+     - r21
+   * - Scan chains
+     - chain 0 (``ahb_hclk``) 521 flops (515 in release 1.1), chains 1 to 9
+       540 each, chain 10 516 and chains 11 to 15 515 each, as in release
+       1.1
+     - r21
+
+:doc:`test_integration` gives every chain of release 1.2 and where the six
+new flops sit in chain 0. The top's hand-off views of release 1.2 come from
+the ECO's final database (see Hand-off views).
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. The
-GDS and SPEF are copied from the final stage, and every other view is
-written afresh in an OpenROAD session of its own on the final database. Each
-folder ends with a ``README.txt`` that lists the source database and its
-sha256, the commit and the state of the working tree, and each file with its
-size, the command that wrote it and its sha256. A view that is missing,
-empty or lacks its main statement fails the target.
+into ``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. For
+release 1.2 the top's views are written from the ECO's final database,
+``build/lyrebird_dprx_eco/final.odb``, which ``make signoff`` selects by
+setting ``TOP_BUILD=build/lyrebird_dprx_eco``. The GDS and SPEF are copied
+from the final stage, and every other view is written afresh in an OpenROAD
+session of its own on the final database. Each folder ends with a
+``README.txt`` that lists the source database and its sha256, the commit and
+the state of the working tree, and each file with its size, the command that
+wrote it and its sha256. A view that is missing, empty or lacks its main
+statement fails the target.
 
 You need both folders. The top's netlist instantiates ``dprx_lane`` four
 times (``u_lane0`` to ``u_lane3``) without defining it, and the top's SPEF
@@ -552,13 +619,37 @@ lane's models.
    * - Hand-off figure
      - Value
      - Run
-   * - Top database sha256
+   * - Top database sha256, release 1.2 (the ECO's final database)
+     - ``8e9434c574807e8300b1567c87839c465b4328ac259c51c631c8d04e3795d90b``
+     - r21
+   * - Top database sha256, release 1.1
      - ``e8c594482664d8e7a468a8f0b49ff5896be24d09d90c8f309bef1f483df45b60``
      - r19
-   * - Lane database sha256
+   * - Lane database sha256, release 1.1, and release 1.2's lane rebuilt
+       alone from ``d18a14a``
      - ``a1aa2161c54b18a871f4fe3939ce7e350b19fb0e1ccaa6adc882eaa2a3ea3ab0``
      - r19
-   * - Commit in the listings
+   * - Lane database sha256 in release 1.2's hand-off listing (same DEF,
+       netlist and SPEF as the one above, see the run record)
+     - ``85664e3a28d650dbcc8c072286055569a294fbb7006b9fbc6c06987e58bf06b0``
+     - r21
+   * - Commit in the listings, release 1.1
      - ``db92e0619cfc72b8357012297fe767b417f5eb03``, with one file changed,
        ``runs/signoff.csv``, rewritten by the run's record
      - r19
+   * - Commit in the listings, release 1.2
+     - ``d18a14acdcf1b5c75620548c23c19ac685819bf9``, clean tree (``make
+       integration-figures`` rewrites ``doc/pins.csv`` after the views, and its
+       new header names the ECO's database)
+     - r21
+
+Known limits
+------------
+
+The layout of release 1.1 (run r19) contains no spare cells. Of the top's
+39,274 logic cells and each lane's 4,223, none is named as a spare and none
+has an output that drives nothing, and the rest of the rows hold only tap,
+filler and decap cells. A change after the masks are made can therefore not
+be made in the metal layers alone. It needs new base layers as well, so
+plan for that if your chip may need a late fix in this block. This is a
+known limit of this base.

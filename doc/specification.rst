@@ -14,7 +14,9 @@ clock. What is seen at the ports and registers is specified in
 The RTL was frozen at commit ``5d5cd28`` and has changed once since, at
 ``bab9f32``, for the failing test of row V1 in :doc:`design_review` (a
 REPLAY_DATA read cut by an AHB reset during Panel Replay). The clock trees and routing of both levels were built on it (runs
-r05 and r06). A later RTL change needs a reason from a report, a review or a
+r05 and r06). Release 1.2 leaves ``rtl/`` as it is: its register change
+(IRQ_STATUS and IRQ_ENABLE bits 11 and 12) is a patch in ``eco/`` that the
+build applies to a copy, for the ECO on release 1.1's routed top. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
 Levels and units
@@ -400,7 +402,10 @@ the scan flops swapped in, and about 57,400 once placed, with the deskew
 depth at its minimum of 4 and every unit at full function. The flow adds
 hold, clock tree, port and repair buffers and tie cells, and the counts
 below are those of run r19 (release 1.1, whose joins insert 89 hold
-buffers where release 1.0's inserted 997). The requirements' figure of
+buffers where release 1.0's inserted 997). The last three rows give
+release 1.2, an ECO on release 1.1's routed top, from run r21
+(the development run r20b gave the same counts). Its route
+ECO found nothing to repair and added no cell. The requirements' figure of
 about 50,000 was an estimate, and the locked ceiling is 68,000.
 
 .. list-table::
@@ -434,10 +439,22 @@ about 50,000 was an estimate, and the locked ceiling is 68,000.
      - 191
      - 0
      - 191
-   * - Placed
+   * - Placed, release 1.1
      - 39,274
      - 4,223
      - 56,166
+   * - Added by the release 1.2 ECO (132 gates and 6 scan flops)
+     - 138
+     - 0
+     - 138
+   * - Removed by the release 1.2 ECO
+     - 30
+     - 0
+     - 30
+   * - Placed, release 1.2
+     - 39,382
+     - 4,223
+     - 56,274
 
 Three column pairs of two 16.72 um macros and a 16 um channel make the
 array 148.3 um wide. Three 256 x 128 macros make a column 252 um tall, or

@@ -9,9 +9,16 @@ macro's wrapper, and reports one pass or fail bit per macro on the BIST port
 and in the registers. The pins, port budgets and hand-off views are in
 :doc:`integration`.
 
-Every figure below comes from the final databases and sign-off of run r19,
-which signed off release 1.1 (commit ``db92e06``), and names that run, so
-that a later run can replace it row by row.
+Release 1.2 adds two interrupt bits to the registers as an ECO on release
+1.1's routed top (see :doc:`integration`). The ECO adds six flops to chain 0
+on existing leaves of the AHB clock tree and moves no cell, so most figures
+below are those of release 1.1. Every figure names the run that made it, so
+that a later run can replace it row by row. Run r19 signed off release 1.1
+(commit ``db92e06``), and a figure that names r19 alone is unchanged in
+release 1.2. Run r21, the release run of release 1.2 (commit ``d18a14a``),
+signed off the ECO's configuration and gives each figure that release 1.2
+changes; the development run r20b gave the same figures. Where a row names both runs, each gave the
+same result on its own release's netlists.
 
 Scan
 ----
@@ -36,14 +43,16 @@ To shift and capture:
 ASAP7's scan flop has only an inverted output, so the data inverts at every
 flop, and a chain with an odd number of flops delivers its data inverted.
 Both stages of every synchronizer stay plain flops (120 flops of the top in
-run r19), so no chain passes through or ends on a synchronizer stage. The
-project generates no test patterns, and the hand-off has no scan DEF, so your
-pattern tool must trace the chains from the netlist ``lyrebird_dprx.v`` with
-``dprx_lane.v``.
+runs r19 and r21), so no chain passes through or ends on a synchronizer
+stage. The project generates no test patterns, and the hand-off has no scan
+DEF, so your pattern tool must trace the chains from the netlist
+``lyrebird_dprx.v`` with ``dprx_lane.v``.
 
 The table gives the chains as stitched in the final netlist, traced flop by
-flop and held against the stitch record by ``make integration-figures``. The
-places of their ports are given under Pins in :doc:`integration`.
+flop and held against the stitch record by ``make integration-figures``. In
+run r21 the scan shift test traced release 1.2's chains the same way
+against the ECO's chain list. The places of their ports are given under Pins
+in :doc:`integration`.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +66,11 @@ places of their ports are given under Pins in :doc:`integration`.
      - Run
    * - 0
      - ``ahb_hclk``
-     - 515
-     - 515
+     - 521 (515 in release 1.1)
+     - 521
      - 
      - inverted
-     - r19
+     - r21
    * - 1
      - ``link_clk``
      - 540
@@ -147,11 +156,61 @@ places of their ports are given under Pins in :doc:`integration`.
      - 
      - r19
 
+The ECO of release 1.2 clocks each of its six new flops from the nearest
+leaf buffer of the ``ahb_hclk`` tree and stitches it into chain 0 just ahead
+of a flop of that chain. Chain 0 therefore grows from 515 to 521 flops and
+still delivers its data inverted. The positions below count from
+``scan_in[0]``, whose first flop is 1, in the traced final netlist. The
+names leave out the suffix that synthesis appends to each flop's name (for
+example ``$_SDFFE_PN0P_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - New flop
+     - Position in chain 0
+     - Next flop in the chain
+     - Clock leaf net
+     - Run
+   * - ``u_regs.replay_last``
+     - 325
+     - ``u_regs.v_timeout[11]``
+     - ``clknet_leaf_14_ahb_hclk``
+     - r21
+   * - ``u_regs.replay_primed``
+     - 383
+     - ``u_regs.irq_enable[1]``
+     - ``clknet_leaf_8_ahb_hclk``
+     - r21
+   * - ``u_regs.irq_status[11]``
+     - 427
+     - ``u_ahb.hreadyout``
+     - ``clknet_leaf_15_ahb_hclk``
+     - r21
+   * - ``u_regs.irq_enable[12]``
+     - 444
+     - ``u_regs.irq_status[12]``
+     - ``clknet_leaf_14_ahb_hclk``
+     - r21
+   * - ``u_regs.irq_status[12]``
+     - 445
+     - ``u_ahb.access_write``
+     - ``clknet_leaf_14_ahb_hclk``
+     - r21
+   * - ``u_regs.irq_enable[11]``
+     - 450
+     - ``u_regs.v_total_min[13]``
+     - ``clknet_leaf_16_ahb_hclk``
+     - r21
+
+Both bit-12 flops were stitched ahead of ``u_ahb.access_write``, so
+``u_regs.irq_enable[12]`` now feeds ``u_regs.irq_status[12]``.
+
 Each lane partition has two chains of its own on ``link_clk``, between its
 ``scan_in[1:0]`` and ``scan_out[1:0]``, and its own ``scan_en`` pin, which
 the top drives from ``scan_en``. The stitch puts each lane chain at the head
-of one of the top's link-domain chains, as the table above gives for the
-final netlist. The top's ``scan_in`` bit passes a buffer into the lane, and
+of one of the top's link-domain chains, as the table of chains gives for
+the final netlist. The top's ``scan_in`` bit passes a buffer into the lane, and
 the chain continues from the lane's ``scan_out`` through the top's flops.
 
 .. list-table::
@@ -180,14 +239,16 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - Figure
      - Run
    * - Shift simulation of the final netlists (``tests/scan_shift``)
-     - all 16 chains pass, from flops at zero, one and random values
-     - r19
+     - all 16 chains pass, from flops at zero, one and random values (in
+       release 1.2 with 521 flops in chain 0)
+     - r19, r21
    * - Hold in ``shift`` at SS (sign-off ``slack``)
-     - +18.9 ps, the worst of 13,865 endpoints
-     - r19
+     - +18.6 ps, the worst of 13,877 endpoints (+18.9 ps of 13,865 in
+       release 1.1)
+     - r21
    * - Setup in ``shift`` at SS (sign-off ``slack``)
-     - +3,449.3 ps
-     - r19
+     - +3,452.9 ps (+3,449.3 ps in release 1.1)
+     - r21
    * - Slew at scan data pins (sign-off ``electrical``)
      - no pin over 320 ps at SS in any mode, the worst pin of the block at
        288.8 ps (met)
@@ -233,7 +294,8 @@ broadcast reaches every wrapper through one register stage in the wrapper
 ``check_expect``) and keeps a sticky ``bist_fail`` flag. Each unit's place is
 given by its flops, because synthesis flattens the gates and only the flops
 keep their hierarchical names. Coordinates are in um, and a macro's origin is
-its lower-left corner.
+its lower-left corner. The ECO of release 1.2 moves no cell (run r21), so
+the table holds for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -426,42 +488,43 @@ are estimates.
      - +379.9 ps
      - r19
    * - Setup, output paths (``slack``)
-     - +117.3 ps
-     - +259.2 ps
-     - r19
+     - +117.5 ps
+     - +259.1 ps
+     - r21
    * - Hold, register paths (``slack``)
-     - +18.9 ps
+     - +18.6 ps
      - +5.5 ps
-     - r19
+     - r21
    * - Hold, output paths (``slack``)
-     - +113.7 ps
-     - +54.6 ps
-     - r19
+     - +114.3 ps
+     - +54.9 ps
+     - r21
    * - Minimum period at the SRAM clock pins (``slack``)
      - +799.7 ps
      - +799.7 ps
      - r19
    * - Pixel port register skew (``clocks``)
      - 32.0 ps against 47.8 ps, 0 of 64 over (met)
-     - 25.4 ps against 47.8 ps, 0 of 64 over (met)
-     - r19
+     - 25.5 ps against 47.8 ps, 0 of 64 over (met)
+     - r21
    * - Clock slew (``clocks``, typical corner)
      - 45.3 ps against 60 ps at the worst clock pin (in the line buffer),
-       0 of 5,790 over (met)
+       0 of 5,796 over (met)
      - 
-     - r19
+     - r21
    * - Hold, flat across both levels (``scripts/flat_timing.sh``)
-     - +18.9 ps on ``pix_clk``
+     - +18.6 ps on ``pix_clk``
      - +5.5 ps on ``pix_clk``
-     - r19
+     - r21
 
 The table below gives the BIST logic itself, as the worst slack at each group
 of endpoints. It is taken from the per-endpoint slacks that sign-off writes
 for the ``mbist`` mode (``sta.tsv`` under
-``build/signoff/lyrebird_dprx/timing/mbist/``), and the worst path to an
-endpoint may start outside the BIST logic. The flops are taken at their data
-pins only, because their scan inputs belong to the chains and are covered by
-the register rows above.
+``build/signoff/lyrebird_dprx/timing/mbist/``, and under
+``build/signoff/lyrebird_dprx_eco/timing/mbist/`` for release 1.2), and the
+worst path to an endpoint may start outside the BIST logic. The flops are
+taken at their data pins only, because their scan inputs belong to the
+chains and are covered by the register rows above.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +538,9 @@ the register rows above.
    * - ``u_mbist`` flops (55)
      - +194.5 ps
      - +471.0 ps
-     - +43.8 ps
-     - +15.3 ps
-     - r19
+     - +43.5 ps
+     - +15.1 ps
+     - r21
    * - Wrapper BIST stage flops (270)
      - +226.1 ps
      - +490.8 ps
@@ -518,21 +581,21 @@ SRAM macros are simulated by the project's behavioral models
      - final netlists, Verilator, cells from the kit's Liberty
      - March C- passes on all 18 macros, from three random starts and from
        all ones
-     - r19
+     - r19, r21
    * - Bench ``fault`` (sign-off ``gatesim``)
      - final netlists, Verilator, cells from the kit's Liberty
      - bit 37 of ``gen_bank[6]`` stuck at 1 fails exactly macro 6, a stuck
        bit in every macro fails all 18, and all pass once the faults are
        lifted, from the same four starts
-     - r19
+     - r19, r21
    * - ``tests/bist_stuck``, six stuck bits and a clean run
      - RTL, Icarus Verilog, unit bench and top level
      - each stuck bit (macros 0, 5, 10, 15, 16, 17, both polarities) fails
        exactly its macro, and the clean run passes all 18 (14 of 14 runs
        pass)
-     - r19
+     - r19, r21
    * - ``tests/bist_stuck --final``, clean run
-     - r19's final netlists, Icarus Verilog, cell models that Yosys makes
-       from the kit's Liberty
+     - each run's final netlists, Icarus Verilog, cell models that Yosys
+       makes from the kit's Liberty
      - all 18 macros pass, ``mbist_done`` 1,235 AHB cycles after the start
-     - r19, run by ``make signoff``
+     - r19 (``make signoff``), r21

@@ -25,7 +25,9 @@ pixels of every frame against the model, ``pix_de`` and the sync timing
 against the line and frame timing, the AHB-Lite protocol, and that no control
 output is unknown after reset. The frames use the full horizontal timing and a
 few lines each, programmed through V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT, so that
-every run takes a few seconds. Select a run with ``+test=NAME``.
+every run takes a few seconds. Select a run with ``+test=NAME``. The table
+gives the runs of release 1.1. Release 1.2 replaces ``replay`` with
+``replay_irq`` (see Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +349,136 @@ On the RTL before the fix, the ``replay`` run fails at the assertion on the
 answer handshake. With that assertion taken out of a copy, as in the mutant
 runs, it fails at two of the 12 cut points, where region 6 reads 17a42 and
 035ea is expected. It passes on the RTL with the fix.
+
+Release 1.2
+-----------
+
+Release 1.2 adds bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE, which
+:doc:`interface` defines under Panel Replay interrupts, as an ECO. The RTL
+and testbench in the repository stay those of release 1.1, and everything
+above describes that release. Release 1.2 differs only as given here. Its
+changes are patches (``eco/replay_irq_rtl.patch`` and
+``eco/replay_irq_tb.patch``), which ``make eco-sources`` applies to a copy
+under ``build/eco``. The ECO's sign-off configuration runs the testbench of
+that copy.
+
+Sign-off accepts at most 12 runs in a bench, so in release 1.2's bench the
+new run ``replay_irq`` takes the place of ``replay``. It begins with the
+whole ``replay`` run, so every check of that run is kept, and then goes on
+with the steps below. The case numbers count the rows of the table under
+Panel Replay interrupts in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - What it checks
+   * - End of the ``replay`` run
+     - Only bit 12 is set. After each of the twelve AHB resets during Panel
+       Replay the first sample only loads the copy, so the end is reported
+       and the entry is not (case 1).
+   * - IRQ_ENABLE
+     - A write of all ones reads back 0x1FFF, and bit 12 set while only
+       bit 11 is enabled leaves ``irq`` low (case 6).
+   * - Entry against a clear
+     - A write of 1 to both bits completes in the cycle in which the entry
+       sets bit 11. Bit 11 stays set, bit 12 is cleared and ``irq`` rises
+       one cycle later (cases 5 and 6).
+   * - Pixel reset
+     - Panel Replay ends, which sets bit 12 and raises ``irq``. Clearing the
+       bit lowers ``irq``. Once the reset ends, Panel Replay starts again
+       and sets bit 11, which leaves ``irq`` low because bit 11 is now
+       disabled (cases 2 and 6).
+   * - Pixel reset at the entry
+     - Two more pixel resets cut the new Panel Replay after one pixel
+       cycle, once between two ``ahb_hclk`` edges and once across one. The
+       first sets neither bit and the second sets both.
+   * - ``mbist_en`` during Panel Replay
+     - Panel Replay ends, and the end meets a write of 1 to both bits,
+       which leaves bit 12 set. Once ``mbist_en`` falls, Panel Replay
+       starts again and sets bit 11 (cases 4 and 5).
+   * - AHB reset
+     - An IRQ_STATUS read in the first cycle after the reset returns 0 with
+       OKAY, and no bit is set while Panel Replay goes on (case 1).
+   * - Link reset
+     - Panel Replay ends with bit 12 and ``irq``, and it is not entered
+       again (case 3).
+   * - WAKE at the entry
+     - With the source 150 ppm fast, WAKE writes are aimed so that
+       ``phy_standby`` falls 8 pixel cycles after the entry, 3.5 and 1.5
+       cycles before it, and then 2.5 cycles before it until Panel Replay
+       lasts one pixel cycle. Each time ``pix_replay`` must rise at the
+       predicted edge and stay high for the number of cycles that
+       :doc:`interface` gives, and the two bits must report it together or
+       not at all. The run ends with clean frames.
+
+In run r21 (as in r20b) Panel Replay started again 249 ns after the pixel reset and
+251 ns after ``mbist_en`` fell, and the WAKE writes gave 13, 0, 2 and 1
+pixel cycles of Panel Replay, each reported by both bits. The ``timeout``
+run of release 1.2's bench also checks that the frame forced at V_TIMEOUT,
+with ``pix_replay`` high, sets bits 11 and 12. In run r21 all 12 runs
+passed on the RTL and, from three random starts and from all ones, on the
+synthesized and final netlists of the ECO. The project tests ran on the
+patched sources and the ECO's final netlists and passed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 1.1 (run r19)
+     - Release 1.2 (run r21)
+   * - Line coverage
+     - 99.3% (1,353 of 1,362)
+     - 99.3% (1,362 of 1,371)
+   * - Branch coverage
+     - 97.5% (574 of 589)
+     - 97.5% (576 of 591)
+   * - mutants_percent
+     - 86.7 (26 of 30, 3 proved equivalent)
+     - 86.7 (26 of 30, 3 proved equivalent)
+   * - control_mutants_percent
+     - 95.0 (19 of 20, 1 proved equivalent)
+     - 95.0 (19 of 20, 1 proved equivalent)
+   * - Survivors
+     - 0, 9, 15, 20, 92
+     - 0, 9, 16, 20, 92
+
+The nine coverable lines and two branches that the patch adds are all
+covered, and the uncovered ones are those of release 1.1. The survivors are the five
+described under Surviving mutants, with the decoder's as number 16 (the
+same draw numbers it 15 in ``make signoff``'s run of r21, which orders the
+mutants differently), and
+none lies in the new logic. The draw holds no mutant of the new lines
+either. A run of the design, bench, coverage and mutant checks alone on the
+ECO's configuration, before r20b, gave the same figures and the same draw.
+
+The new logic was therefore also tested with six mutants made by hand in a
+scratch copy of the patched ``dprx_regs.sv``. They are not part of any
+check. The copies were run against an earlier version of ``replay_irq``,
+without the pixel resets at the entry, and each failed at a check that the
+final run still makes at the same point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First failure in ``replay_irq``
+   * - The flag that marks the first sample after an AHB reset
+       (``replay_primed``) resets to 1
+     - At the end of the ``replay`` run, where bit 11 is set beside bit 12,
+       because an AHB reset during Panel Replay reported an entry.
+   * - Bit 11 is set when the copy falls instead of when it rises
+     - At the end of the ``replay`` run, where bit 11 is set beside bit 12.
+   * - Bit 12 is set in every cycle in which the last sample of the copy
+       is high, not only when the copy falls
+     - Entry against a clear, where bit 12 reads set during Panel Replay.
+   * - A write of 1 clears bits 10 to 0 of IRQ_STATUS only
+     - Entry against a clear, where bit 12 is still set.
+   * - IRQ_ENABLE takes bits 10 to 0 only
+     - A write of all ones to IRQ_ENABLE reads back 0x7FF.
+   * - A write of 1 wins over an event in the same cycle
+     - Entry against a clear, where ``irq`` does not rise and bit 11 reads
+       clear.

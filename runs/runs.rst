@@ -229,6 +229,24 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,460
+   * - r20
+     - ``dc2c48c`` (ECO on r19's top)
+     - release 1.2's ECO with whole cones: 212 cells added, 448 nets routed again against a target of 400; sign-off of the ECO failed frozen (no except list yet), goals and record
+     - pixel +43.9 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,475
+   * - r20b
+     - ``9772230`` (ECO on r19's top)
+     - released gates reused: 138 cells added, 30 removed, 0 moved, 343 nets routed again; ``SIGNOFF PASS`` on the ECO configuration, own checks passed on the ECO
+     - link +68.2, pixel +43.9, AHB +460.8 (flat)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,471
    * - r19
      - ``db92e06`` (fresh clone, empty build folder)
      - release 1.1: r18's flow in one ``make signoff``, every item passed on both levels, and ``signoff run --release`` on both; r18's figures but the wire (535,117 um)
@@ -238,6 +256,15 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,460
+   * - r21
+     - ``d18a14a`` (fresh clone, empty build folder)
+     - release 1.2: one ``make signoff`` built release 1.1's databases (the top's final database has r19's sha256), applied the ECO and passed every item on the lane, the released top and the ECO, then ``signoff run --release`` on the lane and the ECO; r20b's figures to the last digit
+     - link +68.2, pixel +43.9, AHB +460.8 (flat)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,471
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -245,4 +272,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`; CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21); CI's step times: :doc:`ci_time`.
