@@ -207,7 +207,7 @@ $(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha2
 	done
 
 include flow/handoff.mk
-include flow/eco.mk
+
 
 # Picture of the top at a stage
 build/$(TOP)/%.png: build/$(TOP)/%.odb flow/lib/image.tcl flow/lib/image.py

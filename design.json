@@ -80,7 +80,7 @@
       "+test=reset_link",
       "+test=reset_pix",
       "+test=reset_ahb",
-      "+test=replay",
+      "+test=replay_irq",
       "+test=adaptive",
       "+test=hsync_edge",
       "+test=timeout",

@@ -91,6 +91,8 @@ package dprx_model_pkg;
   localparam logic [31:0] IRQ_PARITY            = 32'h100;
   localparam logic [31:0] IRQ_BIST_DONE         = 32'h200;
   localparam logic [31:0] IRQ_FRAME             = 32'h400;
+  localparam logic [31:0] IRQ_REPLAY_ENTRY      = 32'h800;
+  localparam logic [31:0] IRQ_REPLAY_EXIT       = 32'h1000;
 
   // Content of one source frame. A patched frame replaces one region column
   // with other content, so that the replay tracker sees both flag values.

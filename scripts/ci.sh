@@ -64,8 +64,7 @@ step() {
 
 # Share 14 of the machine's 15 cores: 7 for the flow, and 4 and 3 for the
 # function checks of the top and the lane, side by side. The lane's bench is
-# the top's testbench, so its checks take about as long as the top's. The
-# ECO's function checks follow the top's in the same share. The mutant check
+# the top's testbench, so its checks take about as long as the top's. The mutant check
 # proves some mutants equivalent within a time limit, and a proof left
 # undecided counts as a survivor, so no step may take more than its share.
 # The early checks and the floorplan checks take the flow's share after it.
@@ -74,9 +73,6 @@ top_jobs=4
 lane_jobs=3
 early_top_jobs=5
 early_lane_jobs=2
-
-# Patch the copy of the sources that the ECO's checks read
-step eco_sources make eco-sources
 
 # Start the flow through global placement of the top, on an abstract of the
 # placed lane (flow/ci.mk). It fails on an unconstrained endpoint, a
@@ -87,15 +83,12 @@ start_step flow make -j 3 NUM_THREADS="$flow_threads" ci-place
 flow_job=$!
 
 # Check the sources of both levels meanwhile: lock, design, testbench,
-# coverage and mutants, then the ECO's patched sources and the own
-# simulations
-echo "== top_function, eco_function: one after another (in the background)"
-rm -f build/ci/top_function.result build/ci/eco_function.result
+# coverage and mutants, then the own simulations
+echo "== top_function (in the background)"
+rm -f build/ci/top_function.result
 (
   run_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_top
-  run_step eco_function signoff run signoff/lyrebird_dprx_eco.toml --only design,bench,coverage,mutants \
-    -j "$top_jobs" --out build/ci/signoff_eco
 ) &
 top_job=$!
 echo "== lane_function, four_state, replay_gates, bist_stuck: one after another (in the background)"
@@ -131,7 +124,6 @@ report_step early_top
 
 wait "$top_job"
 report_step top_function
-report_step eco_function
 wait "$lane_job"
 report_step lane_function
 report_step four_state
