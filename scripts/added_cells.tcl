@@ -256,6 +256,50 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Launching clock of a hold path and its earliest arrival at the launching
+# register's clock pin, in ps from the clock edge. The path end's
+# source_clk_latency leaves out a propagated tree's delay and reads zero, so
+# read the arrival from the clock pin's own paths.
+proc launch_clock {path_end} {
+  set start [[$path_end path] start_path]
+  set start_pin [$start pin]
+  if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) } [$start tag] -> scene clock mark]} {
+    error "launch of [get_full_name [$path_end pin]] has no clock: [$start tag]"
+  }
+  if {[get_property $start_pin is_port]} {
+    return [list $clock port]
+  }
+
+  # Find the clock pin that carries the launching edge
+  set cell [get_cells -of_objects $start_pin]
+  set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+  set edge_time [[sta::find_clock $clock] time $edge]
+  set earliest ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach vertex [$pin vertices] {
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition min]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set tag [$path tag]
+          lassign [split $tag] -> tag_scene -> tag_clock tag_mark
+          if {$tag_scene ne $scene || $tag_clock ne $clock || $tag_mark ne $mark
+              || [string first "(clock prop)" $tag] < 0} continue
+          set arrival [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+          if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "no $clock arrival at a clock pin of [get_full_name $cell] in $scene"
+  }
+  return [list $clock $earliest]
+}
+
 # Read each hold group's clock skew on its worst hold path at the fast corner
 sta::worst_slack_cmd min
 dict for {group members} $hold_groups {
@@ -271,8 +315,11 @@ dict for {group members} $hold_groups {
       dict set endpoints $name 1
     }
   }
+  puts "Timing hold group \"$group\": [dict size $endpoints] endpoints"
   set skews {}
   set launches {}
+  set launch_clocks {}
+  set port_launches 0
   set captures {}
   set slacks {}
   foreach name [dict keys $endpoints] {
@@ -288,8 +335,18 @@ dict for {group members} $hold_groups {
     if {[llength $ends] == 0} continue
     set path_end [lindex $ends 0]
     if {[$path_end is_unconstrained]} continue
+    if {[catch {launch_clock $path_end} launch_result]} {
+      fail $launch_result
+      continue
+    }
+    lassign $launch_result clock arrival
+    dict set launch_clocks $clock 1
+    if {$arrival eq "port"} {
+      incr port_launches
+    } else {
+      lappend launches $arrival
+    }
     lappend skews [expr {[$path_end clk_skew] * 1e12}]
-    lappend launches [expr {[$path_end source_clk_latency] * 1e12}]
     lappend captures [expr {[$path_end target_clk_delay] * 1e12}]
     lappend slacks [expr {[$path_end slack] * 1e12}]
   }
@@ -298,8 +355,16 @@ dict for {group members} $hold_groups {
     continue
   }
   set sorted [lsort -real $skews]
-  lappend lines [format "hold %-28s %5d buffers %5d endpoints, launch clock %6.1f ps, capture clock %6.1f ps, skew %6.1f ps (%.1f to %.1f), worst hold slack %6.1f ps" \
-    "\"$group\"" [llength $members] [dict size $endpoints] [mean $launches] [mean $captures] [mean $skews] \
+  set launch "  none"
+  if {[llength $launches] > 0} {
+    set launch [format "%6.1f" [mean $launches]]
+  }
+  set sources [join [lsort [dict keys $launch_clocks]] ","]
+  if {$port_launches > 0} {
+    append sources " and $port_launches from ports"
+  }
+  lappend lines [format "hold %-28s %5d buffers %5d endpoints, launch clock %s ps (%s), capture clock %6.1f ps, skew %6.1f ps (%.1f to %.1f), worst hold slack %6.1f ps" \
+    "\"$group\"" [llength $members] [dict size $endpoints] $launch $sources [mean $captures] [mean $skews] \
     [lindex $sorted 0] [lindex $sorted end] [lindex [lsort -real $slacks] 0]]
 }
 dict for {group members} $repair_groups {
