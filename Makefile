@@ -53,9 +53,9 @@ GDS_BLOCKS_$(LANE) =
 # Tool versions count as inputs of every stage.
 TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan global-place place cts global-route route route-eco final gds eco lane-views \
+.PHONY: all synth floorplan global-place spares place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
-  scan-shift-case flat-timing flat-timing-case check-targets ci ci-place ci-floorplan-case early signoff handoff \
+  scan-shift-case flat-timing flat-timing-case check-targets check-spares check-spares-case ci ci-place ci-floorplan-case early signoff handoff \
   integration-figures replay-power clean FORCE
 FORCE:
 
@@ -64,6 +64,7 @@ all: gds $(if $(filter $(TOP),$(LEVEL)),image)
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 global-place: build/$(LEVEL)/global_place.odb
+spares: build/$(LEVEL)/spares.odb
 place: build/$(LEVEL)/placed.odb
 cts: build/$(LEVEL)/cts.odb
 global-route: build/$(LEVEL)/global_route.odb
@@ -117,7 +118,14 @@ build/$(1)/stamps/global_place.sha256: build/$(1)/floorplan.odb $(SDC_$(1)) $(LI
 build/$(1)/global_place.odb: build/$(1)/stamps/global_place.sha256
 	$$(call stage,$(1),global_place,$(OPENROAD) flow/lib/global_place.tcl)
 
-build/$(1)/stamps/place.sha256: build/$(1)/global_place.odb $(SDC_$(1)) $(LIBRARY) \
+build/$(1)/stamps/spares.sha256: build/$(1)/global_place.odb $(SDC_$(1)) $(LIBRARY) \
+    flow/lib/spares.tcl flow/lib/spare_plan.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(call digest,$$(TOOL_VERSIONS))
+
+build/$(1)/spares.odb: build/$(1)/stamps/spares.sha256
+	$$(call stage,$(1),spares,$(OPENROAD) flow/lib/spares.tcl)
+
+build/$(1)/stamps/place.sha256: build/$(1)/spares.odb $(SDC_$(1)) $(LIBRARY) \
     flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
@@ -223,6 +231,31 @@ check-floorplan: build/$(LEVEL)/placed.odb
 check-final: $(LEVEL_BUILD)/final.odb
 	LEVEL=$(LEVEL) CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl \
 	  2>&1 | tee $(LEVEL_BUILD)/logs/check_final.log
+
+# Find every planned spare cell of a level tied, unloaded and in place, and
+# measure the distance from the registers to the spare groups
+SPARE_DB ?= $(LEVEL_BUILD)/final.odb
+check-spares: $(SPARE_DB)
+	@mkdir -p $(LEVEL_BUILD)/logs
+	LEVEL=$(LEVEL) CHECK_DB=$(SPARE_DB) SPARE_PLAN=$(LEVEL_BUILD)/spares_plan.txt openroad -exit -no_init \
+	  scripts/check_spares.tcl 2>&1 | tee $(LEVEL_BUILD)/logs/check_spares.log
+
+# Show the spare check refusing a lane with a spare moved, one used, one
+# removed and one left free to repair
+check-spares-case: build/$(LANE)/placed.odb tests/cases/broken_spares.tcl
+	LEVEL=$(LANE) CASE_IN=$< CASE_OUT=build/$(LANE)/broken_spares.odb openroad -exit -no_init tests/cases/broken_spares.tcl
+	if LEVEL=$(LANE) CHECK_DB=build/$(LANE)/broken_spares.odb SPARE_PLAN=build/$(LANE)/spares_plan.txt \
+	    openroad -exit -no_init scripts/check_spares.tcl > build/$(LANE)/logs/check_spares_case.log 2>&1; then \
+	  echo "FAIL: the spare check passed a broken lane"; exit 1; \
+	fi
+	for fault in 'spare_g00_inv1 moved' 'spare_g00_nand1 .*A is not tied' 'spare_g00_inv2 .*Y drives 1 pins' \
+	    'spare_g01_flop1 is missing' 'spare_g02_buf1 has no dont_touch' 'spare_g01 is not complete' \
+	    'largest distance .* bar 20.0 um'; do \
+	  if ! grep -q "FAIL: $$fault" build/$(LANE)/logs/check_spares_case.log; then \
+	    echo "FAIL: the spare check did not report '$$fault'"; exit 1; \
+	  fi; \
+	done
+	echo "PASS: the spare check refused the moved, used, removed and unprotected spares and the group too far"
 
 # Shift every scan chain of the final netlists in simulation
 scan-shift: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb

@@ -21,6 +21,12 @@ set power_straps {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Spare cells: groups of the plan in flow/lib/spare_plan.tcl, and the bar
+# on the distance from any register to the nearest group, set before the
+# first run with spares
+set spare_groups 5
+set spare_distance_bar_um 20
+
 # Placement
 set place_density 0.65
 set setup_margin_ps 20

@@ -303,6 +303,11 @@ proc load_stage_modes {stage corners} {
   set_parasitic_rules
 }
 
+# Spare cells and their ties, which stay off the chains, the tree and repair
+proc is_spare {inst} {
+  return [string match spare_g* [$inst getName]]
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -16,6 +16,7 @@ STYLES = {
     "M8": (0x4080FF, 9),
     "M9": (0x40C0FF, 9),
     "pins": (0xFFD000, 0),
+    "spares": (0xFF30FF, 0),
 }
 
 

@@ -30,6 +30,26 @@ foreach inst [$block getInsts] {
   }
   write_box $channel $kind [$inst getBBox]
 }
+
+# Mark each spare group by a box 2 um wider than its cells all round
+set margin [ord::microns_to_dbu 2.0]
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $spare_boxes $group]} {
+    lassign [dict get $spare_boxes $group] left bottom right top
+  } else {
+    lassign {Inf Inf -Inf -Inf} left bottom right top
+  }
+  dict set spare_boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+    [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+}
+dict for {group box} $spare_boxes {
+  lassign $box left bottom right top
+  puts $channel [format "spares %d %d %d %d" [expr {$left - $margin}] [expr {$bottom - $margin}] \
+    [expr {$right + $margin}] [expr {$top + $margin}]]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/reports.tcl
 
-load_stage global_place SS
+load_stage spares SS
 source flow/$level/clock.tcl
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -181,6 +181,7 @@ foreach clock [all_clocks] {
   }
 }
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $flop_seen [$inst getName]]} {
     error "scan flop [$inst getName] hangs on no clock tree"
   }
@@ -193,6 +194,7 @@ set removed 0
 set segments {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[is_spare $inst]} continue
   if {[string match SDFH* $master]} {
     set si [$inst findITerm SI]
     set net [$si getNet]
