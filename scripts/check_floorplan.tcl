@@ -207,10 +207,15 @@ if {$keepout ne ""} {
 # fill what is left, so they are not counted.
 puts "Utilization"
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_g* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
 set free [expr {[um [$core dx]] * [um [$core dy]]}]
 if {$keepout_box ne ""} {
@@ -219,6 +224,8 @@ if {$keepout_box ne ""} {
                           [um [expr {min($y1, [$core yMax]) - max($y0, [$core yMin])}]]}]
 }
 set utilization [expr {100.0 * $area / $free}]
+puts [format "  %.2f %% with the spare cells and their ties, %.2f %% without" $utilization \
+  [expr {100.0 * ($area - $spare_area) / $free}]]
 set limits [dict get $target utilization]
 if {$limits eq ""} {
   pass [format "%.1f %% over the core (no target)" $utilization]
@@ -334,6 +341,7 @@ proc synchronizer_stage {name} {
     [dict exists $sync_prefixes $prefix]}]
 }
 set scan_flops 0
+set spare_flops 0
 set plain {}
 set scanned_syncs {}
 set sync_stages 0
@@ -341,7 +349,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   set sync [synchronizer_stage $name]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_g* $name]} {
+    if {[string match SDFH* $master]} {
+      incr spare_flops
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {$sync} {
       lappend scanned_syncs $name
@@ -361,7 +373,7 @@ if {[llength $plain] > 0} {
 } elseif {$scan_flops == 0} {
   fail "no scan flops"
 } else {
-  pass "$scan_flops scan flops and $sync_stages plain synchronizer stages"
+  pass "$scan_flops scan flops and $sync_stages plain synchronizer stages, $spare_flops spare flops off the chains"
 }
 
 # The clock port that a clock pin's net comes from, through buffers,

@@ -61,7 +61,7 @@ lassign $limits top_limit lane_limit
 # counted apart.
 proc count_cells {block} {
   set counts [dict create cells 0 SL 0 L 0 R 0 physical 0 blocks {} \
-    synthesized 0 hold 0 clock 0 port 0 repair 0 tie 0]
+    synthesized 0 hold 0 clock 0 port 0 repair 0 tie 0 spare 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -86,6 +86,9 @@ proc count_cells {block} {
 # flow's tools give their cells
 proc cell_origin {inst} {
   set name [$inst getName]
+  if {[string match spare_g* $name]} {
+    return spare
+  }
   if {[string match TIE* [[$inst getMaster] getName]]} {
     return tie
   }
@@ -121,9 +124,9 @@ foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
     [dict get $counts cells] [dict get $counts L] [dict get $counts R] [dict get $counts SL] [dict get $counts physical]]
 }
 foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
-  puts [format "  %-14s %6d from synthesis with scan, %d hold buffers, %d clock tree cells, %d port buffers, %d repair buffers, %d ties" \
+  puts [format "  %-14s %6d from synthesis with scan, %d hold buffers, %d clock tree cells, %d port buffers, %d repair buffers, %d ties, %d spare cells with their ties" \
     $name [dict get $counts synthesized] [dict get $counts hold] [dict get $counts clock] [dict get $counts port] \
-    [dict get $counts repair] [dict get $counts tie]]
+    [dict get $counts repair] [dict get $counts tie] [dict get $counts spare]]
 }
 puts "  $lane_name placed $copies times at the top, beside $macros macros"
 
