@@ -78,14 +78,24 @@ $(CI_TOP)/stamps/global_place.sha256: $(CI_TOP)/floorplan.odb $(SDC_$(TOP)) $(LI
 $(CI_TOP)/global_place.odb: $(CI_TOP)/stamps/global_place.sha256
 	$(call ci_stage,global_place)
 
-# Hold the placed top to the floorplan and scan targets. Its global
-# placement fails on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an open supply.
-ci-place: $(CI_TOP)/global_place.odb
+$(CI_TOP)/stamps/spares.sha256: $(CI_TOP)/global_place.odb $(SDC_$(TOP)) $(LIBRARY) \
+    flow/lib/spares.tcl flow/lib/spare_plan.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl $(CI_LANE_VIEWS) FORCE
+	$(call digest,$(TOOL_VERSIONS))
+
+$(CI_TOP)/spares.odb: $(CI_TOP)/stamps/spares.sha256
+	$(call ci_stage,spares)
+
+# Hold the placed top to the floorplan and scan targets, and its spare
+# cells to their plan. Its global placement fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an open
+# supply.
+ci-place: $(CI_TOP)/spares.odb
 	$(link_tree)
 	cd $(CI_TREE); \
-	LEVEL=$(TOP) CHECK_DB=build/$(TOP)/global_place.odb openroad -exit -no_init scripts/check_floorplan.tcl \
-	  2>&1 | tee build/$(TOP)/logs/check_floorplan_ci.log
+	LEVEL=$(TOP) CHECK_DB=build/$(TOP)/spares.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	  2>&1 | tee build/$(TOP)/logs/check_floorplan_ci.log; \
+	LEVEL=$(TOP) CHECK_DB=build/$(TOP)/spares.odb SPARE_PLAN=build/$(TOP)/spares_plan.txt openroad -exit -no_init \
+	  scripts/check_spares.tcl 2>&1 | tee build/$(TOP)/logs/check_spares_ci.log
 
 # Show the check refusing a bad outline on the CI top, with the rule of the
 # full flow run in the tree on its database as it stands

@@ -110,14 +110,17 @@ grep -h 'done in' build/ci/flow.log 2>/dev/null | sed 's/^/   /'
 # in the flow's share. The top's runs in the tree that holds the CI top and
 # the lane's abstract.
 start_step early_top env -C build/ci/tree signoff run signoff/lyrebird_dprx.toml \
-  --early build/lyrebird_dprx/global_place.odb -j "$early_top_jobs" --out ../early_top
+  --early build/lyrebird_dprx/spares.odb -j "$early_top_jobs" --out ../early_top
 early_top_job=$!
 step early_lane signoff run signoff/dprx_lane.toml --early build/dprx_lane/placed.odb -j "$early_lane_jobs" --out build/ci/early_lane
 
-# Hold the lane to its floorplan targets, and show the check refusing a bad
-# outline on the top that CI placed
+# Hold the lane to its floorplan targets and its spare cells to their
+# plan, and show each check refusing a bad input: an outline on the top
+# that CI placed, and broken spares in the lane
 step floorplan_lane make LEVEL=dprx_lane check-floorplan
 step floorplan_case make ci-floorplan-case
+step spares_lane make LEVEL=dprx_lane SPARE_DB=build/dprx_lane/placed.odb check-spares
+step spares_case make check-spares-case
 
 wait "$early_top_job"
 report_step early_top
