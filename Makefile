@@ -302,15 +302,14 @@ check-floorplan-case: build/$(TOP)/global_place.odb tests/cases/wrong_outline.tc
 	done
 	echo "PASS: the check refused the wrong outline, the turned macro, the macro off its tracks and the wire in the keep-out"
 
-# Continuous integration: the top through global placement on the placed
-# lane's abstract (ci-place, ci-floorplan-case)
+# Continuous integration: the top through global placement and spare cells
+# on the placed lane's abstract (ci-place, ci-floorplan-case)
 include flow/ci.mk
 
 # Continuous integration: sign-off's lock, design, bench, coverage and
-# mutant checks, the same but lock on the ECO's patched sources, the own
-# simulations, the flow through global placement of the top, the floorplan
-# checks and sign-off's early checks, side by side on 14 cores
-# (scripts/ci.sh)
+# mutant checks, the own simulations, the flow through global placement and
+# spare cells of the top, the floorplan and spare checks and sign-off's
+# early checks, side by side on 14 cores (scripts/ci.sh)
 ci:
 	scripts/ci.sh
 
@@ -318,9 +317,8 @@ ci:
 early: build/$(LEVEL)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.odb
 
-# Rebuild every level to GDS, apply the ECO, sign off the lane, the released
-# top and the ECO, and run the own checks on the ECO (scripts/signoff.sh).
-# It takes hours and runs outside CI.
+# Rebuild every level to GDS, sign off the lane and the top, and run the
+# own checks (scripts/signoff.sh). It takes hours and runs outside CI.
 signoff:
 	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 
