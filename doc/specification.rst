@@ -13,11 +13,13 @@ clock. What is seen at the ports and registers is specified in
 
 The RTL was frozen at commit ``5d5cd28`` and has changed once since, at
 ``bab9f32``, for the failing test of row V1 in :doc:`design_review` (a
-REPLAY_DATA read cut by an AHB reset during Panel Replay). The clock trees and routing of both levels were built on it (runs
-r05 and r06). Release 1.2 leaves ``rtl/`` as it is: its register change
-(IRQ_STATUS and IRQ_ENABLE bits 11 and 12) is a patch in ``eco/`` that the
-build applies to a copy, for the ECO on release 1.1's routed top. A later RTL change needs a reason from a report, a review or a
-failing test, and its commit names that reason.
+REPLAY_DATA read cut by an AHB reset during Panel Replay). The clock trees
+and routing of both levels were built on it (runs r05 and r06). Release 1.2
+added IRQ_STATUS and IRQ_ENABLE bits 11 and 12 as a functional ECO on
+release 1.1's routed top, and release 1.3 takes that change into ``rtl/``
+and its test into ``tb/`` and ``model/`` unchanged (commit ``3cc17fb``).
+The RTL is frozen again from there. A later RTL change needs a reason from
+a report, a review or a failing test, and its commit names that reason.
 
 Levels and units
 ----------------
@@ -383,6 +385,92 @@ partition's grid stops at M8, whose straps are its pins, and the top's M9
 straps cross them. The static IR-drop limit of 3% per rail is shared out as
 2.5% for the top and 0.5% for the lane partition, at 3.0 mW for each
 256 x 128 macro and 1.5 mW for each 256 x 64 macro.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix found after masks can be made
+in metal only. The spares stand in groups, each group one stretch of a row
+with a tie cell (TIELOx1) at its west end and these cells, a site apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Serves as
+   * - INVx1
+     - 2
+     - inverter, and the select inverter of the multiplexer
+   * - NAND2x1
+     - 2
+     - two-input NAND
+   * - NOR2x1
+     - 2
+     - two-input NOR
+   * - AOI21x1
+     - 1
+     - AND-OR invert
+   * - XNOR2x2
+     - 1
+     - XNOR, or XOR with an inverter
+   * - AO22x1
+     - 1
+     - two-input multiplexer with an inverter, since the kit has no mux cell
+   * - BUFx8
+     - 1
+     - driver for a wire of a few hundred um
+   * - SDFHx1
+     - 1
+     - flop, the scan flop of the netlists
+
+Each cell is the size that the synthesized netlists use most for its
+function (AO21, NAND2, NOR2, INV and XNOR2 lead the top's netlist, and every
+register is an SDFHx1). A group holds 11 spares and its tie over 5.94 um of
+one row, 5.1 um2 of cells. The top has 50 groups (550 spares, about 1.4% of
+its placed cells) and the lane 5 groups (55 spares, about 1.3%), which
+every copy of the lane carries.
+
+The groups are placed by ``flow/lib/spares.tcl`` after global placement,
+which finds their places by query. It weighs the placed logic in 5 um bins
+and moves each group to the centre of the logic nearest to it, so that the
+groups are denser where the logic is denser. Where registers are then more
+than the bar less 10 um from every group, the lightest group is moved onto
+them and held there, and the arrangement whose farthest register is nearest
+is kept. Each group then takes the free stretch of row nearest to its
+centre that stands at least 2 um from every macro and lane, whose blockages
+cover M1 to M4, and from every other group, outside the keep-out and any
+placement blockage. The groups' cells therefore have their M1 pins and the
+M2 to M4 tracks above them free of any macro's blockage. The groups fall in
+the north strip, the strip beside the lanes, each channel of the macro
+array, and the pixel port on the east edge.
+
+The bar on the largest distance from any register to the centre of the
+nearest complete group, measured along the axes on the final database, is
+40 um at the top and 20 um in the lane, whose core is 29 by 36 um. Both
+were set before the first run with spares. At the top, a wire from a
+register to its spare then stays under the 60 um from which the nets
+between the macro channels take repeaters.
+
+Every input of a spare is tied to its group's TIELO and every output is
+open. The spares, their ties and the tie nets carry ``dont_touch``, and the
+cells are LOCKED, so that no repair, resizing, legalization or sweep
+removes or moves them. The spare flop's clock, scan enable, scan input and
+data inputs are tied low too, so it is on no clock tree and on no scan
+chain, and the 16 chains keep their lengths. It has no reset, like every
+scan flop of the kit. A fix that uses it reconnects its CLK pin to the
+nearest leaf net of the domain that it serves, a new sink of an existing
+leaf, and its SE and SI stay tied, so the flop is not scanned. A fix that
+needs a reset gates the data input with a spare NAND or NOR.
+
+The own check ``scripts/check_spares.tcl`` (``make check-spares``) reads
+the plan that the spare step writes and finds each spare on the final
+database as planned: of its master, on its site and orientation, LOCKED and
+``dont_touch``, every input on its group's tie and no output loaded. It
+counts the spares by type and group, the share of placed cells, and the
+distance figure against its bar. ``make check-spares-case`` shows it
+refusing a lane with a spare moved, one used by another, one removed and
+one left free to repair.
 
 Sizes and margins
 -----------------
