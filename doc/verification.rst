@@ -25,9 +25,7 @@ pixels of every frame against the model, ``pix_de`` and the sync timing
 against the line and frame timing, the AHB-Lite protocol, and that no control
 output is unknown after reset. The frames use the full horizontal timing and a
 few lines each, programmed through V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT, so that
-every run takes a few seconds. Select a run with ``+test=NAME``. The table
-gives the runs of release 1.1. Release 1.2 replaces ``replay`` with
-``replay_irq`` (see Release 1.2).
+every run takes a few seconds. Select a run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +47,13 @@ gives the runs of release 1.1. Release 1.2 replaces ``replay`` with
        the reset ends must not be lost. A table read before the reset is not
        answered again after it, and a frame of 1,039 lines holds the buffered
        next frame back until its last line.
-   * - ``replay``
+   * - ``replay_irq``
      - Panel Replay entry after the frame, idle pixel port, a replay table read
        during replay, WAKE, lane relock and the next frame. During replay,
        twelve table reads are cut by an AHB reset, one at each half cycle of
        the data phase, and the read that follows each must return its own
-       region.
+       region. The run then checks the Panel Replay interrupts (see Panel
+       Replay interrupts).
    * - ``adaptive``
      - Frames at the 240 Hz and 48 Hz ends with the source 400 ppm fast and
        400 ppm slow. No underrun or overflow is counted.
@@ -64,7 +63,8 @@ gives the runs of release 1.1. Release 1.2 replaces ``replay`` with
        line has its own ``pix_hsync`` rising edge.
    * - ``timeout``
      - A source pause past V_TIMEOUT. One frame with ``pix_replay`` high is
-       counted, and the next real frame is shown with no old lines.
+       counted and sets IRQ_STATUS bits 11 and 12, and the next real frame
+       is shown with no old lines.
    * - ``skew``
      - Lane skew of ``DESKEW_DEPTH`` - 2 blocks, with a block left out of one
        lane, a RELOCK and invalid headers on single lanes. Fifteen invalid
@@ -134,6 +134,10 @@ Project tests
        the AHB clock, gives at least one tracker edge and none of the other
        two, takes at most 10 wait states, and is followed, from two pixel
        cycles after its answer, by 64 cycles without an edge.
+   * - ``tests/replay_irq_mutants/run.sh``
+     - Six mutants of the Panel Replay interrupt logic, each a patch on a
+       copy of the sources that the ``replay_irq`` run must fail (see
+       Panel Replay interrupts).
    * - ``tests/bist_stuck/run.sh``
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
@@ -176,6 +180,8 @@ Each project test was seen to fail on a bad input:
    * - Replay gate test
      - A copy from ``tests/cases`` whose tracker gate is always open (13 of
        its 15 cases fail).
+   * - Interrupt mutants
+     - An empty patch, which is reported as a surviving mutant.
    * - Stuck-bit test
      - A wrong expectation.
    * - Scan shift
@@ -305,16 +311,16 @@ margin. Number 20 is seen by a project test instead.
      - The replay tracker's clock gate is always open.
      - Outside Panel Replay the gate is open anyway. During replay the
        tracker only serves table reads, and a read that finds the gate open
-       is answered up to two pixel cycles sooner. In the ``replay`` run this
-       takes one AHB wait state off some reads (8 instead of 9), which stays
-       within the wait states that :doc:`interface` gives for REPLAY_DATA,
-       and an earlier answer breaks none of its rules. No port shows the
-       gated clock. The testbench cannot watch the gate's output either,
-       because sign-off fails a testbench that reaches inside the design,
-       and the same testbench runs on the flat netlists. The project test
-       ``tests/replay_gates/run.sh`` watches the gate inside the RTL and
-       fails on a copy with the mutant's change. Sign-off still counts the
-       mutant as a survivor, because its draw runs only the testbench.
+       is answered up to two pixel cycles sooner. In the ``replay_irq`` run
+       this takes one AHB wait state off some reads (8 instead of 9), which
+       stays within the wait states that :doc:`interface` gives for
+       REPLAY_DATA, and an earlier answer breaks none of its rules. No port
+       shows the gated clock. The testbench cannot watch the gate's output
+       either, because sign-off fails a testbench that reaches inside the
+       design, and the same testbench runs on the flat netlists. The project
+       test ``tests/replay_gates/run.sh`` watches the gate inside the RTL
+       and fails on a copy with the mutant's change. Sign-off still counts
+       the mutant as a survivor, because its draw runs only the testbench.
    * - 92, ``dprx_lane.sv`` line 219
      - Lane 0's skid register keeps its beat through a flush.
      - The beat outlives only a one-cycle flush that finds the unaligned
@@ -345,28 +351,24 @@ tripped the RTL assertion on the answer handshake, and with assertions off the
 next REPLAY_DATA read returned the cut read's region instead of its own. The
 tracker's gate now stays open for two pixel cycles after the request falls.
 
-On the RTL before the fix, the ``replay`` run fails at the assertion on the
-answer handshake. With that assertion taken out of a copy, as in the mutant
-runs, it fails at two of the 12 cut points, where region 6 reads 17a42 and
-035ea is expected. It passes on the RTL with the fix.
+On the RTL before the fix, the ``replay`` run of that time failed at the
+assertion on the answer handshake. With that assertion taken out of a copy,
+as in the mutant runs, it failed at two of the 12 cut points, where region 6
+read 17a42 and 035ea was expected. It passed on the RTL with the fix.
 
-Release 1.2
------------
+Panel Replay interrupts
+-----------------------
 
-Release 1.2 adds bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE, which
-:doc:`interface` defines under Panel Replay interrupts, as an ECO. The RTL
-and testbench in the repository stay those of release 1.1, and everything
-above describes that release. Release 1.2 differs only as given here. Its
-changes are patches (``eco/replay_irq_rtl.patch`` and
-``eco/replay_irq_tb.patch``), which ``make eco-sources`` applies to a copy
-under ``build/eco``. The ECO's sign-off configuration runs the testbench of
-that copy.
+Bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE, which :doc:`interface` defines
+under Panel Replay interrupts, came with release 1.2. That release was signed
+off as an ECO on release 1.1's database in run r21. The sources have held its
+register change and its testbench since commit 3cc17fb.
 
-Sign-off accepts at most 12 runs in a bench, so in release 1.2's bench the
-new run ``replay_irq`` takes the place of ``replay``. It begins with the
-whole ``replay`` run, so every check of that run is kept, and then goes on
-with the steps below. The case numbers count the rows of the table under
-Panel Replay interrupts in :doc:`interface`.
+Sign-off accepts at most 12 runs in a bench, so ``replay_irq`` takes the
+place of the earlier ``replay`` run. It begins with the Panel Replay checks
+given in the table of testbench runs and then goes on with the steps below.
+The case numbers count the rows of the table under Panel Replay interrupts
+in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +376,7 @@ Panel Replay interrupts in :doc:`interface`.
 
    * - Step
      - What it checks
-   * - End of the ``replay`` run
+   * - End of the Panel Replay run
      - Only bit 12 is set. After each of the twelve AHB resets during Panel
        Replay the first sample only loads the copy, so the end is reported
        and the entry is not (case 1).
@@ -413,72 +415,109 @@ Panel Replay interrupts in :doc:`interface`.
        :doc:`interface` gives, and the two bits must report it together or
        not at all. The run ends with clean frames.
 
-In run r21 (as in r20b) Panel Replay started again 249 ns after the pixel reset and
-251 ns after ``mbist_en`` fell, and the WAKE writes gave 13, 0, 2 and 1
-pixel cycles of Panel Replay, each reported by both bits. The ``timeout``
-run of release 1.2's bench also checks that the frame forced at V_TIMEOUT,
-with ``pix_replay`` high, sets bits 11 and 12. In run r21 all 12 runs
-passed on the RTL and, from three random starts and from all ones, on the
-synthesized and final netlists of the ECO. The project tests ran on the
-patched sources and the ECO's final netlists and passed as well.
+In the verification run of 3cc17fb, as in run r21, Panel Replay started
+again 249 ns after the pixel reset and 251 ns after ``mbist_en`` fell. The
+WAKE writes gave 13, 0, 2 and 1 pixel cycles of Panel Replay. Both bits
+reported each of the three intervals, and neither was set when Panel Replay
+was not entered.
+
+Verification run of 3cc17fb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock, design, bench, coverage and mutant checks were run on the sources
+of commit 3cc17fb for both levels, with their output in ``build/verif_top``
+and ``build/verif_lane``::
+
+   signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/verif_top
+   signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/verif_lane
+
+Every check passed at both levels, and both runs ended with SIGNOFF PARTIAL,
+because ``--only`` leaves the other checks out. Gate-level runs were not
+made. They last ran in run r21, on the ECO's netlists.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Figure
-     - Release 1.1 (run r19)
-     - Release 1.2 (run r21)
+     - Top level (``build/verif_top``)
+     - Lane partition (``build/verif_lane``)
    * - Line coverage
-     - 99.3% (1,353 of 1,362)
      - 99.3% (1,362 of 1,371)
+     - 100% (205 of 205)
    * - Branch coverage
-     - 97.5% (574 of 589)
      - 97.5% (576 of 591)
+     - 100% (118 of 118)
    * - mutants_percent
      - 86.7 (26 of 30, 3 proved equivalent)
-     - 86.7 (26 of 30, 3 proved equivalent)
+     - 100 (30 of 30, 1 proved equivalent)
    * - control_mutants_percent
      - 95.0 (19 of 20, 1 proved equivalent)
-     - 95.0 (19 of 20, 1 proved equivalent)
+     - 100 (20 of 20)
    * - Survivors
      - 0, 9, 15, 20, 92
-     - 0, 9, 16, 20, 92
+     - None
 
-The nine coverable lines and two branches that the patch adds are all
-covered, and the uncovered ones are those of release 1.1. The survivors are the five
-described under Surviving mutants, with the decoder's as number 16 (the
-same draw numbers it 15 in ``make signoff``'s run of r21, which orders the
-mutants differently), and
-none lies in the new logic. The draw holds no mutant of the new lines
-either. A run of the design, bench, coverage and mutant checks alone on the
-ECO's configuration, before r20b, gave the same figures and the same draw.
+The top's figures are those of release 1.2 in run r21. Nine lines and 15
+branches stay uncovered, as in release 1.1, and every line and branch of the
+interrupt logic is reached. The survivors are the five described under
+Surviving mutants, with the decoder's as number 15, as in ``make signoff``'s
+run of r21. No mutant survived that had not survived before, and the draw
+holds no mutant of the interrupt logic.
 
-The new logic was therefore also tested with six mutants made by hand in a
-scratch copy of the patched ``dprx_regs.sv``. They are not part of any
-check. The copies were run against an earlier version of ``replay_irq``,
-without the pixel resets at the entry, and each failed at a check that the
-final run still makes at the same point.
+Mutants of the interrupt logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the draw misses the interrupt logic, six mutants of it are kept as
+patches on ``rtl/dprx_regs.sv`` in ``tests/cases/replay_irq_mutants``. They
+were first made by hand for release 1.2 and run on an earlier version of
+``replay_irq``. ``tests/replay_irq_mutants/run.sh`` now runs them on the
+testbench in ``tb/``. For each patch it copies ``rtl``, ``tb`` and ``model``
+to a folder under ``build/replay_irq_mutants`` (``--work`` names another),
+applies the patch and runs ``replay_irq`` under Verilator, with the files
+and plusargs that ``design.json`` gives the bench. A clean copy must pass
+first, and every mutant must fail. A mutant that passes, or a copy that
+cannot be patched, built or run to a verdict, fails the script. Patch files
+given as arguments take the place of the six. The mutants are built and run
+four at a time, and the script takes about three minutes.
+
+In the verification run of 3cc17fb the clean copy passed and every mutant
+failed, at the same step as on the earlier version of the run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 36 42
 
-   * - Change
+   * - Patch
+     - Change
      - First failure in ``replay_irq``
-   * - The flag that marks the first sample after an AHB reset
-       (``replay_primed``) resets to 1
-     - At the end of the ``replay`` run, where bit 11 is set beside bit 12,
-       because an AHB reset during Panel Replay reported an entry.
-   * - Bit 11 is set when the copy falls instead of when it rises
-     - At the end of the ``replay`` run, where bit 11 is set beside bit 12.
-   * - Bit 12 is set in every cycle in which the last sample of the copy
-       is high, not only when the copy falls
-     - Entry against a clear, where bit 12 reads set during Panel Replay.
-   * - A write of 1 clears bits 10 to 0 of IRQ_STATUS only
-     - Entry against a clear, where bit 12 is still set.
-   * - IRQ_ENABLE takes bits 10 to 0 only
-     - A write of all ones to IRQ_ENABLE reads back 0x7FF.
-   * - A write of 1 wins over an event in the same cycle
-     - Entry against a clear, where ``irq`` does not rise and bit 11 reads
-       clear.
+   * - ``primed_reset_high``
+     - The flag that marks the first sample after an AHB reset
+       (``replay_primed``) resets to 1.
+     - End of the Panel Replay run, where IRQ_STATUS reads 0x1C00. Bit 11
+       is set beside bit 12, because an AHB reset during Panel Replay
+       reported an entry.
+   * - ``entry_on_fall``
+     - Bit 11 is set when the copy falls instead of when it rises.
+     - End of the Panel Replay run, where IRQ_STATUS reads 0x1C00.
+   * - ``exit_while_high``
+     - Bit 12 is set in every cycle in which the last sample of the copy is
+       high, not only when the copy falls.
+     - Entry against a clear, where IRQ_STATUS reads 0x1C02 with bit 12 set
+       during Panel Replay.
+   * - ``clear_low_bits``
+     - A write of 1 clears bits 10 to 0 of IRQ_STATUS only.
+     - Entry against a clear, where IRQ_STATUS reads 0x1C02 with bit 12
+       still set.
+   * - ``enable_low_bits``
+     - IRQ_ENABLE takes bits 10 to 0 only.
+     - IRQ_ENABLE, where a write of all ones reads back 0x7FF.
+   * - ``clear_wins``
+     - A write of 1 wins over an event in the same cycle.
+     - Entry against a clear, where ``irq`` does not rise one cycle after
+       the entry that met the write.
+
+The script was also given an empty patch
+(``tests/replay_irq_mutants/run.sh /dev/null``) and a patch that changes
+only a comment. It reported both mutants as surviving and failed. A patch
+that no longer applied was reported as not run and failed it as well.
