@@ -282,15 +282,29 @@ Panel Replay
 A Panel Replay SDP with DB0 bit 0 set requests Panel Replay after the current
 frame. ``phy_standby`` rises once that frame's last line has been received.
 Replay mode starts once three conditions hold: the raster has shown the last
-line and reached the stretch, the replay table holds the last band, and no
-new frame is waiting to start. ``pix_replay`` then rises, and ``pix_de``,
-``pix_hsync`` and ``pix_vsync`` stay low. The line buffer, raster and replay
-tracker are clock gated.
+line and reached the stretch, the replay tracker is idle with the last band
+written back to its table, and no new frame is waiting to start.
+``pix_replay`` then rises, and ``pix_de``, ``pix_hsync`` and ``pix_vsync``
+stay low. The line buffer, raster and replay tracker are clock gated.
 
 A write of 1 to CTRL.WAKE is the wake event. It clears ``phy_standby`` and
 the request and makes every lane hunt for block lock again. ``pix_replay``
 falls and the raster resumes in its stretch with the timeout counted anew,
 until the source's next frame is buffered.
+
+The replay table is not kept across a pixel reset or a BIST run. When the
+pixel reset ends or ``mbist_en`` falls, the tracker writes zeros to the
+whole table (256 pixel cycles) before it answers a REPLAY_DATA read or lets
+Panel Replay start. A request that still stands then starts Panel Replay
+again on the cleared table, in which every region reads 0 with its update
+flag clear until the next frame's band write-backs. The first frame after
+the clear sets the update flag of every region whose CRC is not 0.
+
+The clear gives a known table after any reset or test. March C- writes over
+every word of both macros and leaves its own patterns there when it is
+stopped early or meets a faulty bit, and a reset can cut a band's
+write-back between its read and its write. A table kept across either
+would hold CRCs of no frame.
 
 Registers
 ---------
@@ -559,9 +573,9 @@ Outcomes where requests meet
      - While ``mbist_en`` is high only BIST reaches the macros. The writer,
        reader, raster and replay tracker are held as in a pixel reset, and
        the pixel port is blank (``pix_de``, syncs and ``pix_replay`` low).
-       When ``mbist_en`` falls they restart as after a pixel reset, and the
-       replay table contents are undefined until the next frame's band
-       write-backs.
+       When ``mbist_en`` falls they restart as after a pixel reset. The
+       tracker clears the replay table, and REPLAY_DATA reads return 0
+       until the next frame's band write-backs.
    * - CTRL write with WAKE or RELOCK set while the link domain is in reset
      - One wait state, then ERROR, with no effect.
    * - CTRL write while an earlier WAKE or RELOCK is still crossing to the

@@ -280,8 +280,8 @@ To run the test:
    ``mbist_done`` is high. BIST_STATUS and BIST_FAIL give the same results
    over AHB-Lite.
 #. Lower ``mbist_en``. ``mbist_done`` falls, and the pixel side restarts as
-   after a pixel reset. The replay table holds no valid entry until the
-   next frame's band write-backs.
+   after a pixel reset. The replay tracker clears its table, and
+   REPLAY_DATA reads return 0 until the next frame's band write-backs.
 
 Placement
 ~~~~~~~~~
