@@ -83,12 +83,14 @@ start_step flow make -j 3 NUM_THREADS="$flow_threads" ci-place
 flow_job=$!
 
 # Check the sources of both levels meanwhile: lock, design, testbench,
-# coverage and mutants, then the own simulations
-echo "== top_function (in the background)"
-rm -f build/ci/top_function.result
+# coverage and mutants, the hand-made mutants of the Panel Replay interrupts,
+# then the own simulations
+echo "== top_function, replay_irq_mutants: one after another (in the background)"
+rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result
 (
   run_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_top
+  run_step replay_irq_mutants tests/replay_irq_mutants/run.sh --work build/ci/replay_irq_mutants
 ) &
 top_job=$!
 echo "== lane_function, four_state, replay_gates, bist_stuck: one after another (in the background)"
@@ -127,6 +129,7 @@ report_step early_top
 
 wait "$top_job"
 report_step top_function
+report_step replay_irq_mutants
 wait "$lane_job"
 report_step lane_function
 report_step four_state
