@@ -49,7 +49,7 @@ First review
      - serious
      - A pending table request opens the tracker's clock gate. A request
        while ``mbist_en`` is high gets an ERROR response at once.
-     - ``replay`` (table read completes), ``mbist`` (table read gets ERROR)
+     - ``replay_irq`` (in its Panel Replay part, table read completes), ``mbist`` (table read gets ERROR)
    * - R4
      - The westmost column of three macros (252 um) overlapped the keep-out,
        which leaves 242 um above it.
@@ -165,14 +165,14 @@ Second review
      - serious
      - ``link_clk`` must run during standby. A WAKE write over AHB-Lite is
        the wake event. It clears ``phy_standby`` and relocks the lanes.
-     - ``replay`` (WAKE, relock, next frame shown)
+     - ``replay_irq`` (in its Panel Replay part, WAKE, relock, next frame shown)
    * - S4
      - Panel Replay entry stopped the raster in the middle of the last line
        with ``pix_de`` high.
      - serious
      - Replay mode starts only in the stretch, after the last line and the
        tracker's write-back, with ``pix_de`` and both syncs low.
-     - ``replay`` (port idle and ``pix_replay`` high during replay)
+     - ``replay_irq`` (in its Panel Replay part, port idle and ``pix_replay`` high during replay)
    * - S5
      - After a timeout the slots filled with lines that the raster never
        showed, and later frames showed old lines.
@@ -215,6 +215,6 @@ tracker's clock gate was examined. Its fix changed the RTL after run r09.
      - serious
      - The tracker's gate stays open for two pixel cycles after the request
        falls, which lets the read leave the tracker.
-     - ``replay`` (a read cut by an AHB reset at each half cycle of its data
+     - ``replay_irq`` (in its Panel Replay part, a read cut by an AHB reset at each half cycle of its data
        phase, then a read of another region). It fails on the RTL before the
        fix at two of the 12 cut points, and passes after it.
