@@ -252,6 +252,23 @@ section Parasitics {
   }
 }
 
+# A spare flop's clock pin, tied low by its group's tie cell
+proc tied_spare_clock {pin} {
+  if {![regexp {(^|/)spare_g\d+_flop\d+/CLK$} [get_full_name $pin]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Propagate the clocks, as after the tree
 section Constraints {
   set ::clock_tree_built 1
@@ -263,8 +280,12 @@ section Constraints {
     }
   }
   set unclocked {}
+  set spare_flops 0
   foreach pin [all_registers -clock_pins] {
-    if {[llength [get_property $pin clocks]] == 0} {
+    if {[llength [get_property $pin clocks]] > 0} continue
+    if {[tied_spare_clock $pin]} {
+      incr spare_flops
+    } else {
       lappend unclocked [get_full_name $pin]
     }
   }
@@ -273,7 +294,7 @@ section Constraints {
   } elseif {[llength $unclocked] > 0} {
     fail "[llength $unclocked] registers reached by no clock, first [lrange $unclocked 0 4]"
   } else {
-    pass "$sdc_file, clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }] propagated to every register"
+    pass "$sdc_file, clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }] propagated to every register but $spare_flops spare flops, whose clock is tied low"
   }
 }
 
