@@ -173,13 +173,15 @@ foreach group $groups {
 }
 puts [format "  %-10s %s" total [join [lmap kind $kinds {format %5d [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]}] ""]]
 
-# Share of the level's placed standard cells, ties included and spares' ties
-# apart, within 1 to 2 %
+# Share of the level's placed standard cells, counted as the target check
+# counts them (ties and the spares' ties in, taps, fillers and decaps out),
+# within 1 to 2 %
 set cells 0
 set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} ||
+      [string match ENDCAP* [$master getType]]} continue
   incr cells
   if {[regexp {^spare_g\d+_} [$inst getName]] && ![string match TIE* [$master getName]]} {
     incr spares
