@@ -70,14 +70,14 @@ proc branch_loads {} {
   }
   return $loads
 }
-proc rehang_late_leaves {} {
+proc late_leaf_moves {} {
   global late_leaf_ps leaf_reach_um
   set loads [branch_loads]
   foreach load [lrange [lsort -real -decreasing -index 3 $loads] 0 4] {
     puts [format "Late leaves: %s %.1f ps after its branch buffer" [[[lindex $load 0] getInst] getName] [lindex $load 3]]
   }
   set reach [ord::microns_to_dbu $leaf_reach_um]
-  set moved 0
+  set moves {}
   foreach load $loads {
     lassign $load iterm net tree wire_ps x y
     if {$wire_ps <= $late_leaf_ps} continue
@@ -97,21 +97,25 @@ proc rehang_late_leaves {} {
       puts [format "Late leaves: %s %.1f ps after its branch, no branch nearby in time" $name $wire_ps]
       continue
     }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    puts [format "Late leaves: %s %.1f ps after %s, hung on %s" $name $wire_ps [$net getName] [$best getName]]
+    lappend moves [list $iterm $best]
+    puts [format "Late leaves: %s %.1f ps after %s, to hang on %s" $name $wire_ps [$net getName] [$best getName]]
   }
-  return $moved
+  return $moves
 }
+
 # Repair on the routed estimate, then route the changed nets again. The
 # routes of the changed nets are longer than the estimate that the repair
 # saw (r10: pixel setup +34.2 ps and hold +10.0 ps at the end of the
 # repair, -42.3 ps and -22.3 ps on the routes saved), so a second round
 # repairs on the new routes when the first leaves a miss.
-proc repair_round {round} {
+proc repair_round {round {moves {}}} {
   global build_dir setup_margin_ps hold_margin_ps
   global_route -start_incremental
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps -max_utilization 85
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_utilization 85
@@ -133,14 +137,11 @@ if {[repair_round 1]} {
 
 # Hang late leaves on other branches after the repair rounds, whose routes
 # took r22's branch round the columns, and repair once more on the new
-# routes if any moved
-global_route -start_incremental
-set late_leaves [rehang_late_leaves]
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_leaves.rpt
-puts "Late leaves: $late_leaves leaf buffers hung on another branch"
-if {$late_leaves > 0} {
-  estimate_parasitics -global_routing
-  repair_round 3
+# routes if any move
+set moves [late_leaf_moves]
+puts "Late leaves: [llength $moves] leaf buffers to hang on another branch"
+if {[llength $moves] > 0} {
+  repair_round 3 $moves
 }
 
 report_floorplan_summary
