@@ -147,7 +147,7 @@ build/$(1)/cts.odb: build/$(1)/stamps/cts.sha256
 	$$(call stage,$(1),clock_joins,$(OPENROAD) flow/lib/clock_joins.tcl)
 
 build/$(1)/stamps/global_route.sha256: build/$(1)/cts.odb $(SDC_MODES_$(1)) $(LIBRARY) \
-    flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
+    flow/lib/global_route.tcl flow/lib/route_repair.tcl flow/lib/global_route_leaves.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS))
 
 build/$(1)/global_route.odb: build/$(1)/stamps/global_route.sha256
