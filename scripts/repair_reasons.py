@@ -10,6 +10,7 @@ FLOW_ORDER = [
     "synth",
     "floorplan",
     "global_place",
+    "spares",
     "place",
     "cts",
     "clock_joins",
