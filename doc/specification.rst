@@ -427,7 +427,7 @@ with a tie cell (TIELOx1) at its west end and these cells, a site apart:
 Each cell is the size that the synthesized netlists use most for its
 function (AO21, NAND2, NOR2, INV and XNOR2 lead the top's netlist, and every
 register is an SDFHx1). A group holds 11 spares and its tie over 5.94 um of
-one row, 5.1 um2 of cells. The top has 50 groups (550 spares, about 1.4% of
+one row, 1.43 um2 of cells. The top has 50 groups (550 spares, about 1.4% of
 its placed cells) and the lane 5 groups (55 spares, about 1.3%), which
 every copy of the lane carries.
 

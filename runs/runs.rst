@@ -247,6 +247,42 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,471
+   * - r22
+     - ``da7bd00`` (fresh clone, empty build folder)
+     - release 1.3 candidate: both levels with spare cells to GDS and signed off; the lane passed, the top failed ``clocks`` (7 pixel port registers up to 86.9 ps from the mean against 47.8 ps, a branch net detoured round the macro columns) and flat timing failed on the unclocked spare flops
+     - link +70.3, pixel +29.5, AHB +376.5 (flat)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,537
+   * - r23
+     - ``53aa62f``
+     - stopped in the top's global route, whose late-leaf step stopped with EST-0104 in a copy run beside it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r24
+     - ``65dd858``
+     - stopped at the top's clock joins, the late-leaf step inside the third repair round having stopped with EST-0104 in a copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r25
+     - ``c8c3cf1`` (fresh clone, empty build folder)
+     - release 1.3: both levels with spare cells to GDS, every item of ``make signoff`` passed (lane 25, top 28), then ``signoff run --release`` on both levels; five late leaves of the pixel tree moved at global route, pixel port registers 43.8 ps from the mean
+     - link +70.3, pixel +37.6, AHB +388.3 (flat)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,538
    * - r19
      - ``db92e06`` (fresh clone, empty build folder)
      - release 1.1: r18's flow in one ``make signoff``, every item passed on both levels, and ``signoff run --release`` on both; r18's figures but the wire (535,117 um)
@@ -272,4 +308,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25); CI's step times: :doc:`ci_time`.
