@@ -12,14 +12,14 @@ and its power on M8 and M9. This note gives what you need to place, power,
 time and wire the block into the chip. Scan and memory BIST are covered in
 :doc:`test_integration`.
 
-Release 1.2 adds two interrupt bits to the registers as an ECO on release
-1.1's routed top, and leaves the lane partition as it was (see Release 1.2
-below). Every figure below comes from a run's final databases, its sign-off
-or its hand-off listing, and names that run. Run r19 signed off release 1.1
-(commit ``db92e06``), and a figure that names r19 is unchanged in release
-1.2. Run r21, the release run of release 1.2 (commit ``d18a14a``), signed
-off the ECO's configuration and gives each figure that release 1.2 changes;
-the development run r20b gave the same figures.
+Release 1.3 rebuilds both levels from synthesis, with release 1.2's two
+interrupt bits in the sources and spare cells for changes in metal only (see
+Release 1.3 below). Every figure below comes from a run's final databases,
+its sign-off or its hand-off listing, and names that run. Run r25 is the
+release run of release 1.3 (commit ``c8c3cf1``) and signed off both levels.
+The outline, keep-out, pins and power grid are those of release 1.1, and
+their figures still name run r19, which signed off release 1.1 (commit
+``db92e06``).
 
 Outline and keep-out
 --------------------
@@ -215,19 +215,19 @@ pins comes on top of these figures.
    * - Top level, worst drop
      - 2.5%
      - 1.41% (9.84 mV at ``u_tracker.gen_table[0]``'s macro)
-     - 1.53% (10.7 mV at a leaf buffer of the line buffer's gated pixel
-       clock, 125.0, 322.9 um)
-     - r19
+     - 1.55% (10.9 mV at a leaf buffer of the pixel clock's ungated branch,
+       130.4, 325.1 um)
+     - r25
    * - Lane partition, worst drop
      - 0.5%
-     - 0.45% (3.15 mV)
+     - 0.45% (3.14 mV)
      - 0.33% (2.3 mV)
-     - r19
+     - r25
    * - Block power on the workload, typical corner, 0.70 V
      - 
      - 126.6 mW, with each macro at its stated power (an estimate)
      - 
-     - r19
+     - r25
 
 Clocks
 ------
@@ -261,59 +261,59 @@ point that every budget refers to.
    * - ``link_clk``
      - SS
      - 2,088
-     - 161.4
-     - 143.2 to 175.3
-     - 192.7
-     - r21
+     - 164.0
+     - 149.2 to 188.4
+     - 195.2
+     - r25
    * - ``link_clk``
      - FF
      - 2,088
-     - 105.5
-     - 90.8 to 120.2
-     - 115.1
-     - r21
+     - 107.5
+     - 93.3 to 129.0
+     - 117.1
+     - r25
    * - ``pix_clk``
      - SS
      - 3,153
-     - 382.2
-     - 323.0 to 450.0
-     - 382.9
-     - r21
+     - 384.0
+     - 320.3 to 441.1
+     - 384.6
+     - r25
    * - ``pix_clk``
      - FF
      - 3,153
-     - 232.1
-     - 192.4 to 281.5
-     - 231.8
-     - r21
+     - 235.1
+     - 194.9 to 281.5
+     - 234.8
+     - r25
    * - ``ahb_hclk``
      - SS
      - 555
-     - 122.7
-     - 111.8 to 133.0
-     - 145.8
-     - r21
+     - 115.7
+     - 107.4 to 120.5
+     - 144.0
+     - r25
    * - ``ahb_hclk``
      - FF
      - 555
-     - 79.1
-     - 67.5 to 90.3
-     - 86.5
-     - r21
+     - 73.3
+     - 67.3 to 78.7
+     - 82.6
+     - r25
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - SS
      - 699
-     - 97.5
-     - 94.7 to 102.0
+     - 97.4
+     - 94.2 to 101.8
      - 
-     - r19
+     - r25
    * - ``link_clk`` inside ``dprx_lane``, from its own pin
      - FF
      - 699
-     - 59.1
-     - 56.4 to 63.6
+     - 59.0
+     - 56.2 to 63.5
      - 
-     - r19
+     - r25
 
 Port budgets
 ------------
@@ -436,29 +436,28 @@ are below, with the flat timing's reading of the pixel port registers.
      - Figure
      - Run
    * - Output budgets
-     - worst output setup +117.5 ps at SS (``pix_de``), worst output hold
-       +54.9 ps at FF (``ahb_hrdata[24]``)
-     - r21
+     - worst output setup +129.9 ps at SS (``pix_vsync``), worst output hold
+       +58.6 ps at FF (``ahb_hrdata[1]``)
+     - r25
    * - Port register skew, ``pix_clk``, sign-off
      - The 64 registers that drive ``pix_data``, ``pix_de``, ``pix_hsync``,
-       ``pix_vsync`` and ``pix_replay`` are within 32.0 ps at SS (28.1 ps
-       at TT, 25.5 ps at FF) of the sign-off mean given under Clocks
-       (382.9 ps at SS, over the top's 3,153 ``pix_clk`` registers), against
+       ``pix_vsync`` and ``pix_replay`` are within 43.8 ps at SS (38.8 ps
+       at TT, 35.9 ps at FF) of the sign-off mean given under Clocks
+       (384.6 ps at SS, over the top's 3,153 ``pix_clk`` registers), against
        47.8 ps, 5% of the pixel period
-     - r21
+     - r25
    * - Port register distance from the mean, ``pix_clk``, flat timing
-     - 52.9 ps at SS, for the first stage of the ``pix_rst_n`` synchronizer
-       (``u_pix_rst_sync.sync_stage1``). The flat timing takes its mean
-       (382.7 ps) over every ``pix_clk`` clock pin, the 18 SRAM macros'
-       included, and counts the 65 registers that capture from an input or
-       drive an output, that stage among them. The stage's input is bounded
-       by one pixel period regardless of clock latency and counts no budget
-       from the mean, so sign-off leaves it out of the skew check. This
-       figure is not held to 47.8 ps and is not a failure
-     - r19
+     - 44.1 ps at SS, for the pixel port register
+       ``u_line_buffer.u_reader.pix_data[9]``, which is also the farthest
+       in sign-off. The flat timing takes its mean (384.4 ps) over every
+       ``pix_clk`` clock pin, the 18 SRAM macros' included, and counts the
+       65 registers that capture from an input or drive an output, the first
+       stage of the ``pix_rst_n`` synchronizer among them. The figure is
+       within the 47.8 ps that sign-off holds the port registers to
+     - r25
    * - Clock slew at register clock pins
-     - 45.3 ps at most, against 60 ps
-     - r19
+     - 41.3 ps at most, against 60 ps
+     - r25
 
 Resets
 ------
@@ -496,63 +495,107 @@ Reset of one domain.
        running. A transfer in the first cycle after ``ahb_hresetn`` rises is
        captured and completes with wait states.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds two interrupt sources, Panel Replay entered and Panel
-Replay ended, as bits 11 and 12 of IRQ_STATUS and IRQ_ENABLE.
-:doc:`interface` defines them under Panel Replay interrupts. The change adds
-no port, pin, clock or crossing. The registers take ``pix_replay`` from the
-copy on ``ahb_hclk`` that STATUS bit 7 already shows, and ``irq`` stays the
-same pin with the same budget, now also raised by an enabled bit 11 or 12.
-If your software enables every bit of IRQ_ENABLE, note that these two bits
-now take part.
+Release 1.3 is a new base, built from sources that hold release 1.2's
+register change (IRQ_STATUS and IRQ_ENABLE bits 11 and 12, defined in
+:doc:`interface` under Panel Replay interrupts), with spare cells for
+changes made in metal only. Release 1.2 added those bits as an ECO on
+release 1.1's routed top, and release 1.3 rebuilds both levels from
+synthesis. Its outline, keep-out, pins and macro places are release 1.1's,
+and the lane partition keeps its outline and pins. Every cell of the top and
+the lane stands where this release's own placement put it, so a database of
+release 1.1 or 1.2 does not carry over.
 
-The change is an ECO on release 1.1's routed top, so the outline, pins,
-power grid, macros and clock tree buffers stay as they were, and the lane
-partition is the same database. The ECO moves no cell, hangs its six new
-flops on existing leaves of the ``ahb_hclk`` tree and routes again only the
-nets that it touches. Its new cells are standard cells placed in the rows,
-so release 1.2 needs new masks for the base layers as well as for the metal
-(see Known limits).
+Spare cells
+-----------
+
+Both levels hold spare cells in groups, each a stretch of one row with a
+tie cell and eleven spares: two INVx1, two NAND2x1, two NOR2x1, an
+AOI21x1, an XNOR2x2, an AO22x1 (a multiplexer with one of the inverters on
+its select), a BUFx8 and an SDFHx1 flop. The specification's floorplan
+section gives the plan and how the groups were placed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
+     - Top
+     - Lane (each copy)
      - Run
-   * - Top cells placed
-     - 39,382 (39,274 in release 1.1), with 138 cells added (132 gates and
-       6 scan flops) and 30 removed
-     - r21
-   * - Cells moved, nets routed again
-     - 0, 343
-     - r21
-   * - Scan chains
-     - chain 0 (``ahb_hclk``) 521 flops (515 in release 1.1), chains 1 to 9
-       540 each, chain 10 516 and chains 11 to 15 515 each, as in release
-       1.1
-     - r21
+   * - Groups, spare cells, ties
+     - 50, 550, 50
+     - 5, 55, 5
+     - XX
+   * - Share of the level's placed standard cells
+     - XX
+     - XX
+     - XX
+   * - Largest distance from a register to the nearest group (bar)
+     - XX
+     - XX
+     - XX
+   * - Utilization with and without the spares and their ties
+     - XX
+     - XX
+     - XX
 
-:doc:`test_integration` gives every chain of release 1.2 and where the six
-new flops sit in chain 0. The top's hand-off views of release 1.2 come from
-the ECO's final database (see Hand-off views).
+.. image:: ../runs/top_spares.png
+   :width: 300
+   :alt: Spare groups of the top
+
+The picture marks each group of the top's final database in magenta, in a
+box 2 um wider than its cells. The groups stand in the north strip by the
+registers and the AHB interface, in the strip beside the lanes, in each
+channel of the macro array, and one by the pixel port on the east edge.
+The plan, with each spare's name, master and site, is
+``build/LEVEL/spares_plan.txt``, and ``make check-spares`` prints each group
+with its place.
+
+Each spare's inputs are tied to its group's TIELO cell and its outputs are
+open. The spares, their ties and the tie nets are ``dont_touch``, and the
+cells are LOCKED. The spare flop has its clock, scan enable, scan input and
+data tied low, so it is on no clock tree and no scan chain, and every chain
+keeps its length (see :doc:`test_integration`).
+
+A metal-only fix uses them as follows:
+
+#. Take the nearest complete group to the logic that you change. Its cells
+   are named ``spare_gNN_KIND1`` and so on, with ``spare_gNN_tie`` for the
+   tie.
+#. Clear ``dont_touch`` on each spare that you use and on its group's tie
+   net (``spare_gNN_tie_lo``). OpenROAD refuses to disconnect a pin of a
+   ``dont_touch`` cell or net (ODB-0370, ODB-0372) and to move a LOCKED
+   cell (ODB-0359).
+#. Disconnect the used inputs from the tie net, connect them and the output
+   to the fix's nets, and leave every unused pin as it is.
+#. For a flop, connect CLK to the nearest leaf net of the clock that it
+   joins. It then becomes a new sink of an existing leaf, which the ECO's
+   ``[frozen]`` check must list under ``except``. Leave SE and SI tied, so
+   the flop stays off the chains, and gate D with a spare NAND or NOR if it
+   needs a reset.
+#. Route only the touched nets, and keep the base layers, the placement and
+   the clock tree as they are. The lower metals over each group are free of
+   any macro's blockage, so the new wires can stay on M2 to M4.
+
+The flow library keeps release 1.2's ECO stages (``flow/lib/eco_function.tcl``,
+``eco_cones.py`` and ``eco_netlist.tcl``) for such a change, and the
+released ``route_eco`` and ``final`` stages then time the extracted wires
+and fill.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. For
-release 1.2 the top's views are written from the ECO's final database,
-``build/lyrebird_dprx_eco/final.odb``, which ``make signoff`` selects by
-setting ``TOP_BUILD=build/lyrebird_dprx_eco``. The GDS and SPEF are copied
-from the final stage, and every other view is written afresh in an OpenROAD
-session of its own on the final database. Each folder ends with a
-``README.txt`` that lists the source database and its sha256, the commit and
-the state of the working tree, and each file with its size, the command that
-wrote it and its sha256. A view that is missing, empty or lacks its main
-statement fails the target.
+``make handoff`` writes the views of both levels from their final databases,
+``build/lyrebird_dprx/final.odb`` and ``build/dprx_lane/final.odb``, into
+``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. The GDS
+and SPEF are copied from the final stage, and every other view is written
+afresh in an OpenROAD session of its own on the final database. Each folder
+ends with a ``README.txt`` that lists the source database and its sha256,
+the commit and the state of the working tree, and each file with its size,
+the command that wrote it and its sha256. A view that is missing, empty or
+lacks its main statement fails the target.
 
 You need both folders. The top's netlist instantiates ``dprx_lane`` four
 times (``u_lane0`` to ``u_lane3``) without defining it, and the top's SPEF
@@ -619,37 +662,20 @@ lane's models.
    * - Hand-off figure
      - Value
      - Run
-   * - Top database sha256, release 1.2 (the ECO's final database)
+   * - Top database sha256, release 1.3
+     - ``f73f4e6d721cacaf6301ba37c0801b7d655d29b4d57180646cb92214a2ea6163``
+     - r25
+   * - Lane database sha256, release 1.3
+     - ``5dc41b2fccf4635284d07bf2358cde6c08498d827c31d23a8e7606af56ef82fa``
+     - r25
+   * - Commit in the listings, release 1.3
+     - ``c8c3cf112f70686aea05f6dc03154e492ea35b6f``, with one file changed,
+       ``runs/signoff.csv``, rewritten by the run's record
+     - r25
+   * - Top database sha256, release 1.2 (the ECO's final database), for
+       reference
      - ``8e9434c574807e8300b1567c87839c465b4328ac259c51c631c8d04e3795d90b``
      - r21
-   * - Top database sha256, release 1.1
+   * - Top database sha256, release 1.1, for reference
      - ``e8c594482664d8e7a468a8f0b49ff5896be24d09d90c8f309bef1f483df45b60``
      - r19
-   * - Lane database sha256, release 1.1, and release 1.2's lane rebuilt
-       alone from ``d18a14a``
-     - ``a1aa2161c54b18a871f4fe3939ce7e350b19fb0e1ccaa6adc882eaa2a3ea3ab0``
-     - r19
-   * - Lane database sha256 in release 1.2's hand-off listing (same DEF,
-       netlist and SPEF as the one above, see the run record)
-     - ``85664e3a28d650dbcc8c072286055569a294fbb7006b9fbc6c06987e58bf06b0``
-     - r21
-   * - Commit in the listings, release 1.1
-     - ``db92e0619cfc72b8357012297fe767b417f5eb03``, with one file changed,
-       ``runs/signoff.csv``, rewritten by the run's record
-     - r19
-   * - Commit in the listings, release 1.2
-     - ``d18a14acdcf1b5c75620548c23c19ac685819bf9``, clean tree (``make
-       integration-figures`` rewrites ``doc/pins.csv`` after the views, and its
-       new header names the ECO's database)
-     - r21
-
-Known limits
-------------
-
-The layout of release 1.1 (run r19) contains no spare cells. Of the top's
-39,274 logic cells and each lane's 4,223, none is named as a spare and none
-has an output that drives nothing, and the rest of the rows hold only tap,
-filler and decap cells. A change after the masks are made can therefore not
-be made in the metal layers alone. It needs new base layers as well, so
-plan for that if your chip may need a late fix in this block. This is a
-known limit of this base.

@@ -9,16 +9,13 @@ macro's wrapper, and reports one pass or fail bit per macro on the BIST port
 and in the registers. The pins, port budgets and hand-off views are in
 :doc:`integration`.
 
-Release 1.2 adds two interrupt bits to the registers as an ECO on release
-1.1's routed top (see :doc:`integration`). The ECO adds six flops to chain 0
-on existing leaves of the AHB clock tree and moves no cell, so most figures
-below are those of release 1.1. Every figure names the run that made it, so
-that a later run can replace it row by row. Run r19 signed off release 1.1
-(commit ``db92e06``), and a figure that names r19 alone is unchanged in
-release 1.2. Run r21, the release run of release 1.2 (commit ``d18a14a``),
-signed off the ECO's configuration and gives each figure that release 1.2
-changes; the development run r20b gave the same figures. Where a row names both runs, each gave the
-same result on its own release's netlists.
+Release 1.3 rebuilds both levels from synthesis, with release 1.2's two
+interrupt bits in the sources and spare cells for changes in metal only (see
+:doc:`integration`). The chains are therefore stitched afresh, and the spare
+flops stay off them. Every figure names the run that made it, so that a later
+run can replace it row by row. Run r25 is the release run of release 1.3
+(commit ``c8c3cf1``) and signed off both levels. The macro places are those
+of release 1.1, which run r19 signed off (commit ``db92e06``).
 
 Scan
 ----
@@ -43,16 +40,14 @@ To shift and capture:
 ASAP7's scan flop has only an inverted output, so the data inverts at every
 flop, and a chain with an odd number of flops delivers its data inverted.
 Both stages of every synchronizer stay plain flops (120 flops of the top in
-runs r19 and r21), so no chain passes through or ends on a synchronizer
-stage. The project generates no test patterns, and the hand-off has no scan
-DEF, so your pattern tool must trace the chains from the netlist
-``lyrebird_dprx.v`` with ``dprx_lane.v``.
+run r25), so no chain passes through or ends on a synchronizer stage. The
+project generates no test patterns, and the hand-off has no scan DEF, so your
+pattern tool must trace the chains from the netlist ``lyrebird_dprx.v`` with
+``dprx_lane.v``.
 
 The table gives the chains as stitched in the final netlist, traced flop by
-flop and held against the stitch record by ``make integration-figures``. In
-run r21 the scan shift test traced release 1.2's chains the same way
-against the ECO's chain list. The places of their ports are given under Pins
-in :doc:`integration`.
+flop and held against the stitch record by ``make integration-figures``.
+The places of their ports are given under Pins in :doc:`integration`.
 
 .. list-table::
    :header-rows: 1
@@ -66,100 +61,101 @@ in :doc:`integration`.
      - Run
    * - 0
      - ``ahb_hclk``
-     - 521 (515 in release 1.1)
+     - 521
      - 521
      - 
      - inverted
-     - r21
+     - r25
    * - 1
      - ``link_clk``
      - 540
      - 190
      - ``u_lane0`` chain 0 (350)
      - true
-     - r19
+     - r25
    * - 2
      - ``link_clk``
      - 540
      - 191
      - ``u_lane0`` chain 1 (349)
      - true
-     - r19
+     - r25
    * - 3
      - ``link_clk``
      - 540
      - 190
      - ``u_lane1`` chain 0 (350)
      - true
-     - r19
+     - r25
    * - 4
      - ``link_clk``
      - 540
      - 191
      - ``u_lane1`` chain 1 (349)
      - true
-     - r19
+     - r25
    * - 5
      - ``link_clk``
      - 540
      - 190
      - ``u_lane2`` chain 0 (350)
      - true
-     - r19
+     - r25
    * - 6
      - ``link_clk``
      - 540
      - 191
      - ``u_lane2`` chain 1 (349)
      - true
-     - r19
+     - r25
    * - 7
      - ``link_clk``
      - 540
      - 190
      - ``u_lane3`` chain 0 (350)
      - true
-     - r19
+     - r25
    * - 8
      - ``link_clk``
      - 540
      - 191
      - ``u_lane3`` chain 1 (349)
      - true
-     - r19
+     - r25
    * - 9
      - ``link_clk``
      - 540
      - 540
      - 
      - true
-     - r19
+     - r25
    * - 10
      - ``pix_clk``
      - 516
      - 516
      - 
      - true
-     - r19
+     - r25
    * - 11 to 15
      - ``pix_clk``
      - 515 each
      - 515 each
      - 
      - inverted
-     - r19
+     - r25
    * - Spread
      - 
      - 515 to 540 (4.9%)
      - 
      - 
      - 
-     - r19
+     - r25
 
-The ECO of release 1.2 clocks each of its six new flops from the nearest
-leaf buffer of the ``ahb_hclk`` tree and stitches it into chain 0 just ahead
-of a flop of that chain. Chain 0 therefore grows from 515 to 521 flops and
-still delivers its data inverted. The positions below count from
+Chain 0 holds the six flops that release 1.2 added for bits 11 and 12 of
+IRQ_STATUS and IRQ_ENABLE, so it has 521 flops where release 1.1 had 515 and
+still delivers its data inverted. In release 1.3 they are ordinary flops of
+the netlist, on leaves of the ``ahb_hclk`` tree, and the scan insertion
+stitched them with the rest. The positions below count from
 ``scan_in[0]``, whose first flop is 1, in the traced final netlist. The
 names leave out the suffix that synthesis appends to each flop's name (for
 example ``$_SDFFE_PN0P_``).
@@ -167,44 +163,41 @@ example ``$_SDFFE_PN0P_``).
 .. list-table::
    :header-rows: 1
 
-   * - New flop
+   * - Flop
      - Position in chain 0
      - Next flop in the chain
      - Clock leaf net
      - Run
-   * - ``u_regs.replay_last``
-     - 325
-     - ``u_regs.v_timeout[11]``
-     - ``clknet_leaf_14_ahb_hclk``
-     - r21
-   * - ``u_regs.replay_primed``
-     - 383
-     - ``u_regs.irq_enable[1]``
-     - ``clknet_leaf_8_ahb_hclk``
-     - r21
-   * - ``u_regs.irq_status[11]``
-     - 427
-     - ``u_ahb.hreadyout``
-     - ``clknet_leaf_15_ahb_hclk``
-     - r21
-   * - ``u_regs.irq_enable[12]``
-     - 444
-     - ``u_regs.irq_status[12]``
-     - ``clknet_leaf_14_ahb_hclk``
-     - r21
    * - ``u_regs.irq_status[12]``
-     - 445
-     - ``u_ahb.access_write``
-     - ``clknet_leaf_14_ahb_hclk``
-     - r21
+     - 138
+     - ``u_regs.irq_status[11]``
+     - ``clknet_leaf_10_ahb_hclk``
+     - r25
+   * - ``u_regs.irq_status[11]``
+     - 139
+     - ``u_regs.irq_enable[6]``
+     - ``clknet_leaf_10_ahb_hclk``
+     - r25
    * - ``u_regs.irq_enable[11]``
-     - 450
-     - ``u_regs.v_total_min[13]``
-     - ``clknet_leaf_16_ahb_hclk``
-     - r21
-
-Both bit-12 flops were stitched ahead of ``u_ahb.access_write``, so
-``u_regs.irq_enable[12]`` now feeds ``u_regs.irq_status[12]``.
+     - 141
+     - ``u_regs.v_total_min[11]``
+     - ``clknet_leaf_10_ahb_hclk``
+     - r25
+   * - ``u_regs.irq_enable[12]``
+     - 151
+     - ``u_regs.irq_enable[10]``
+     - ``clknet_leaf_10_ahb_hclk``
+     - r25
+   * - ``u_regs.replay_primed``
+     - 154
+     - ``u_regs.replay_last``
+     - ``clknet_leaf_10_ahb_hclk``
+     - r25
+   * - ``u_regs.replay_last``
+     - 155
+     - ``u_regs.irq_enable[1]``
+     - ``clknet_leaf_11_ahb_hclk``
+     - r25
 
 Each lane partition has two chains of its own on ``link_clk``, between its
 ``scan_in[1:0]`` and ``scan_out[1:0]``, and its own ``scan_en`` pin, which
@@ -225,12 +218,12 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - ``link_clk``
      - 350
      - true
-     - r19
+     - r25
    * - 1 (``scan_in[1]`` to ``scan_out[1]``)
      - ``link_clk``
      - 349
      - inverted
-     - r19
+     - r25
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +232,18 @@ the chain continues from the lane's ``scan_out`` through the top's flops.
      - Figure
      - Run
    * - Shift simulation of the final netlists (``tests/scan_shift``)
-     - all 16 chains pass, from flops at zero, one and random values (in
-       release 1.2 with 521 flops in chain 0)
-     - r19, r21
+     - all 16 chains pass, from flops at zero, one and random values
+     - r25
    * - Hold in ``shift`` at SS (sign-off ``slack``)
-     - +18.6 ps, the worst of 13,877 endpoints (+18.9 ps of 13,865 in
-       release 1.1)
-     - r21
+     - +18.9 ps, the worst of 13,877 endpoints
+     - r25
    * - Setup in ``shift`` at SS (sign-off ``slack``)
-     - +3,452.9 ps (+3,449.3 ps in release 1.1)
-     - r21
+     - +3,388.3 ps
+     - r25
    * - Slew at scan data pins (sign-off ``electrical``)
      - no pin over 320 ps at SS in any mode, the worst pin of the block at
-       288.8 ps (met)
-     - r19
+       316.4 ps, 3.6 ps under the limit (met)
+     - r25
 
 The shift simulation runs under Verilator with zero delay, on cell models
 that Yosys makes from the kit's Liberty, the project's behavioral SRAM models
@@ -294,8 +285,8 @@ broadcast reaches every wrapper through one register stage in the wrapper
 ``check_expect``) and keeps a sticky ``bist_fail`` flag. Each unit's place is
 given by its flops, because synthesis flattens the gates and only the flops
 keep their hierarchical names. Coordinates are in um, and a macro's origin is
-its lower-left corner. The ECO of release 1.2 moves no cell (run r21), so
-the table holds for both releases.
+its lower-left corner. The macro origins are the same as in release 1.1 (run
+r19), and the flops stand where run r25 placed them.
 
 .. list-table::
    :header-rows: 1
@@ -312,154 +303,154 @@ the table holds for both releases.
      - ``u_mbist``
      - 
      - 55
-     - 127.612, 295.092
-     - 123.039 to 130.815
-     - 279.855 to 310.095
-     - r19
+     - 127.851, 294.979
+     - 122.931 to 131.355
+     - 280.125 to 310.365
+     - r25
    * - 0
      - ``u_line_buffer.gen_bank[0].u_sram``
      - 53.946, 227.040, MY
      - 18
-     - 99.813, 268.380
-     - 76.545 to 125.415
-     - 217.755 to 295.785
-     - r19
+     - 103.086, 267.930
+     - 77.571 to 126.657
+     - 226.665 to 305.775
+     - r25
    * - 1
      - ``gen_bank[1]``
      - 86.670, 227.040, R0
      - 18
-     - 100.650, 274.980
-     - 81.135 to 125.091
-     - 225.315 to 299.835
-     - r19
+     - 106.095, 273.750
+     - 81.081 to 127.521
+     - 225.855 to 303.075
+     - r25
    * - 2
      - ``gen_bank[2]``
      - 86.670, 142.080, R0
      - 18
-     - 81.765, 195.075
-     - 80.325 to 82.485
-     - 147.015 to 222.885
-     - r19
+     - 81.534, 194.940
+     - 78.651 to 82.593
+     - 147.015 to 222.615
+     - r25
    * - 3
      - ``gen_bank[3]``
      - 86.670, 57.120, R0
      - 18
-     - 81.330, 152.085
-     - 80.703 to 81.621
-     - 90.315 to 192.105
-     - r19
+     - 81.309, 153.090
+     - 80.541 to 81.729
+     - 88.965 to 191.025
+     - r25
    * - 4
      - ``gen_bank[4]``
      - 103.390, 227.040, MY
      - 18
-     - 124.785, 274.410
-     - 122.931 to 127.467
-     - 225.585 to 303.615
-     - r19
+     - 124.878, 276.375
+     - 123.255 to 126.819
+     - 225.585 to 306.045
+     - r25
    * - 5
      - ``gen_bank[5]``
      - 103.390, 142.080, MY
      - 18
-     - 124.269, 190.125
-     - 123.039 to 126.117
-     - 141.075 to 220.185
-     - r19
+     - 123.873, 192.435
+     - 123.039 to 126.171
+     - 141.075 to 221.805
+     - r25
    * - 6
      - ``gen_bank[6]``
      - 103.390, 57.120, MY
      - 18
-     - 125.229, 119.925
-     - 123.741 to 126.981
-     - 90.045 to 140.265
-     - r19
+     - 125.727, 119.610
+     - 124.065 to 128.439
+     - 88.965 to 139.185
+     - r25
    * - 7
      - ``gen_bank[7]``
      - 136.134, 227.040, R0
      - 18
-     - 131.592, 274.725
-     - 130.221 to 132.273
-     - 226.125 to 303.885
-     - r19
+     - 138.360, 277.185
+     - 129.249 to 174.825
+     - 227.745 to 305.775
+     - r25
    * - 8
      - ``gen_bank[8]``
      - 136.134, 142.080, R0
      - 18
-     - 130.071, 192.840
-     - 124.875 to 132.543
-     - 140.265 to 224.775
-     - r19
+     - 129.546, 193.530
+     - 124.929 to 132.057
+     - 141.345 to 225.855
+     - r25
    * - 9
      - ``gen_bank[9]``
      - 136.134, 57.120, R0
      - 18
-     - 128.766, 120.255
-     - 126.981 to 131.409
-     - 90.585 to 140.265
-     - r19
+     - 128.331, 119.715
+     - 126.927 to 130.761
+     - 88.695 to 140.535
+     - r25
    * - 10
      - ``gen_bank[10]``
      - 152.854, 227.040, MY
      - 18
-     - 173.655, 278.775
-     - 172.395 to 174.609
-     - 226.395 to 306.045
-     - r19
+     - 173.955, 277.275
+     - 172.395 to 175.473
+     - 228.015 to 306.585
+     - r25
    * - 11
      - ``gen_bank[11]``
      - 152.854, 142.080, MY
      - 18
-     - 173.715, 211.245
-     - 172.989 to 174.771
-     - 161.595 to 224.775
-     - r19
+     - 174.267, 203.115
+     - 173.151 to 175.905
+     - 142.425 to 226.935
+     - r25
    * - 12
      - ``gen_bank[12]``
      - 152.854, 57.120, MY
      - 18
-     - 149.904, 122.670
-     - 127.953 to 175.527
-     - 91.935 to 139.455
-     - r19
+     - 142.365, 126.255
+     - 128.979 to 175.581
+     - 90.045 to 139.455
+     - r25
    * - 13
      - ``gen_bank[13]``
      - 185.598, 227.040, R0
      - 18
-     - 175.479, 273.480
-     - 173.853 to 179.145
-     - 226.125 to 299.835
-     - r19
+     - 175.998, 274.860
+     - 173.583 to 179.253
+     - 228.825 to 304.155
+     - r25
    * - 14
      - ``gen_bank[14]``
      - 185.598, 142.080, R0
      - 18
-     - 176.631, 197.145
-     - 174.555 to 180.711
-     - 139.725 to 224.235
-     - r19
+     - 177.141, 195.915
+     - 175.041 to 180.981
+     - 143.235 to 224.505
+     - r25
    * - 15
      - ``gen_bank[15]``
      - 185.598, 57.120, R0
      - 18
-     - 149.943, 124.770
-     - 126.603 to 179.253
-     - 98.955 to 139.725
-     - r19
+     - 148.611, 130.245
+     - 127.359 to 180.819
+     - 114.345 to 139.185
+     - r25
    * - 16
      - ``u_tracker.gen_table[0].u_sram``
      - 53.946, 184.560, MY
      - 18
-     - 77.493, 196.575
-     - 73.629 to 81.297
-     - 183.195 to 227.745
-     - r19
+     - 77.073, 203.775
+     - 74.007 to 81.351
+     - 187.785 to 227.745
+     - r25
    * - 17
      - ``u_tracker.gen_table[1].u_sram``
      - 53.946, 142.080, MY
      - 18
-     - 81.897, 171.135
-     - 74.547 to 122.931
-     - 146.205 to 186.165
-     - r19
+     - 81.375, 170.310
+     - 74.169 to 123.471
+     - 142.155 to 188.055
+     - r25
 
 Note that the placer spreads the BIST flops of some wrappers widely (see
 their x and y ranges). The timing below includes those wires.
@@ -483,46 +474,46 @@ are estimates.
      - FF
      - Run
    * - Setup, register paths (``slack``)
-     - +43.9 ps (the pixel reset synchronizer ``u_pix_rst_sync`` to the
-       enable of the tracker's clock gate ``u_pix_ctrl.u_cg_tracker``)
-     - +379.9 ps
-     - r19
+     - +37.6 ps (the line buffer's reader
+       ``u_line_buffer.u_reader.read_macro[0]`` to its writer's
+       ``u_line_buffer.u_writer.word_count[10]``)
+     - +356.1 ps
+     - r25
    * - Setup, output paths (``slack``)
-     - +117.5 ps
-     - +259.1 ps
-     - r21
+     - +129.9 ps
+     - +273.1 ps
+     - r25
    * - Hold, register paths (``slack``)
-     - +18.6 ps
-     - +5.5 ps
-     - r21
+     - +19.4 ps
+     - +5.1 ps
+     - r25
    * - Hold, output paths (``slack``)
-     - +114.3 ps
-     - +54.9 ps
-     - r21
+     - +121.1 ps
+     - +58.6 ps
+     - r25
    * - Minimum period at the SRAM clock pins (``slack``)
      - +799.7 ps
      - +799.7 ps
-     - r19
+     - r25
    * - Pixel port register skew (``clocks``)
-     - 32.0 ps against 47.8 ps, 0 of 64 over (met)
-     - 25.5 ps against 47.8 ps, 0 of 64 over (met)
-     - r21
+     - 43.8 ps against 47.8 ps, 0 of 64 over (met)
+     - 35.9 ps against 47.8 ps, 0 of 64 over (met)
+     - r25
    * - Clock slew (``clocks``, typical corner)
-     - 45.3 ps against 60 ps at the worst clock pin (in the line buffer),
+     - 41.3 ps against 60 ps at the worst clock pin (in the line buffer),
        0 of 5,796 over (met)
      - 
-     - r21
+     - r25
    * - Hold, flat across both levels (``scripts/flat_timing.sh``)
-     - +18.6 ps on ``pix_clk``
-     - +5.5 ps on ``pix_clk``
-     - r21
+     - +19.4 ps on ``pix_clk``
+     - +5.1 ps on ``pix_clk``
+     - r25
 
 The table below gives the BIST logic itself, as the worst slack at each group
 of endpoints. It is taken from the per-endpoint slacks that sign-off writes
 for the ``mbist`` mode (``sta.tsv`` under
-``build/signoff/lyrebird_dprx/timing/mbist/``, and under
-``build/signoff/lyrebird_dprx_eco/timing/mbist/`` for release 1.2), and the
-worst path to an endpoint may start outside the BIST logic. The flops are
+``build/signoff/lyrebird_dprx/timing/mbist/``), and the worst path to an
+endpoint may start outside the BIST logic. The flops are
 taken at their data pins only, because their scan inputs belong to the
 chains and are covered by the register rows above.
 
@@ -536,30 +527,30 @@ chains and are covered by the register rows above.
      - Hold FF
      - Run
    * - ``u_mbist`` flops (55)
-     - +194.5 ps
-     - +471.0 ps
-     - +43.5 ps
-     - +15.1 ps
-     - r21
+     - +126.7 ps
+     - +429.5 ps
+     - +35.3 ps
+     - +8.9 ps
+     - r25
    * - Wrapper BIST stage flops (270)
-     - +226.1 ps
-     - +490.8 ps
-     - +74.7 ps
-     - +22.8 ps
-     - r19
+     - +145.0 ps
+     - +403.7 ps
+     - +91.1 ps
+     - +39.3 ps
+     - r25
    * - Macro address, write data, write enable and chip enable pins behind
        the BIST select (2,356)
-     - +218.7 ps
-     - +478.0 ps
-     - +77.7 ps
+     - +205.2 ps
+     - +468.7 ps
+     - +78.7 ps
      - +15.1 ps
-     - r19
+     - r25
    * - Wrapper compare and fail flags, from the macro read data (54)
-     - +211.9 ps
-     - +472.6 ps
-     - +46.2 ps
-     - +13.1 ps
-     - r19
+     - +152.3 ps
+     - +420.5 ps
+     - +67.5 ps
+     - +26.5 ps
+     - r25
 
 The BIST was also simulated, on the final netlists and on the RTL. Every
 simulation below is zero-delay, with no cell or wire delay modeled, so the
@@ -581,21 +572,21 @@ SRAM macros are simulated by the project's behavioral models
      - final netlists, Verilator, cells from the kit's Liberty
      - March C- passes on all 18 macros, from three random starts and from
        all ones
-     - r19, r21
+     - r25
    * - Bench ``fault`` (sign-off ``gatesim``)
      - final netlists, Verilator, cells from the kit's Liberty
      - bit 37 of ``gen_bank[6]`` stuck at 1 fails exactly macro 6, a stuck
        bit in every macro fails all 18, and all pass once the faults are
        lifted, from the same four starts
-     - r19, r21
+     - r25
    * - ``tests/bist_stuck``, six stuck bits and a clean run
      - RTL, Icarus Verilog, unit bench and top level
      - each stuck bit (macros 0, 5, 10, 15, 16, 17, both polarities) fails
        exactly its macro, and the clean run passes all 18 (14 of 14 runs
        pass)
-     - r19, r21
+     - r25
    * - ``tests/bist_stuck --final``, clean run
      - each run's final netlists, Icarus Verilog, cell models that Yosys
        makes from the kit's Liberty
      - all 18 macros pass, ``mbist_done`` 1,235 AHB cycles after the start
-     - r19 (``make signoff``), r21
+     - r25
