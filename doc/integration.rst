@@ -527,27 +527,27 @@ section gives the plan and how the groups were placed.
    * - Groups, spare cells, ties
      - 50, 550, 50
      - 5, 55, 5
-     - XX
+     - r25
    * - Share of the level's placed standard cells
-     - XX
-     - XX
-     - XX
+     - 1.38% of 39,904
+     - 1.28% of 4,286
+     - r25
    * - Largest distance from a register to the nearest group (bar)
-     - XX
-     - XX
-     - XX
+     - 26.2 um (40 um)
+     - 14.7 um (20 um)
+     - r25
    * - Utilization with and without the spares and their ties
-     - XX
-     - XX
-     - XX
+     - 53.83% and 53.72% of the core less the keep-out
+     - 57.68% and 57.01% of the core
+     - r25
 
-.. image:: ../runs/top_spares.png
+.. image:: ../runs/top_routed.png
    :width: 300
    :alt: Spare groups of the top
 
-The picture marks each group of the top's final database in magenta, in a
-box 2 um wider than its cells. The groups stand in the north strip by the
-registers and the AHB interface, in the strip beside the lanes, in each
+The picture, drawn from the top's final database in run r25, marks each
+group in magenta, in a box 2 um wider than its cells. The groups stand in the north strip by the
+registers and the AHB interface, beside and between the lanes, in each
 channel of the macro array, and one by the pixel port on the east edge.
 The plan, with each spare's name, master and site, is
 ``build/LEVEL/spares_plan.txt``, and ``make check-spares`` prints each group
@@ -679,3 +679,12 @@ lane's models.
    * - Top database sha256, release 1.1, for reference
      - ``e8c594482664d8e7a468a8f0b49ff5896be24d09d90c8f309bef1f483df45b60``
      - r19
+
+A rebuild from the same commit reproduces the DEF, the netlists, the LEF,
+the SDC and the lane views exactly, and the SPEF and the GDS up to their
+date fields (the GDS's geometry XORs empty on every layer). The database
+itself can differ in its bytes, because the global route's ``pin_access``
+runs on several threads and may store the same pin access points in
+another order. The lanes of r22 and r25 show this: their DEF, netlist, LEF
+and views are equal, and their databases are not. Compare a rebuilt block
+by its DEF or netlist, not by the database's sha256.

@@ -442,7 +442,7 @@ centre that stands at least 2 um from every macro and lane, whose blockages
 cover M1 to M4, and from every other group, outside the keep-out and any
 placement blockage. The groups' cells therefore have their M1 pins and the
 M2 to M4 tracks above them free of any macro's blockage. The groups fall in
-the north strip, the strip beside the lanes, each channel of the macro
+the north strip, the strip beside the lanes and the gaps between them, each channel of the macro
 array, and the pixel port on the east edge.
 
 The bar on the largest distance from any register to the centre of the

@@ -58,7 +58,7 @@ inverters, two NAND2, two NOR2, an AOI21, an XNOR2, an AO22 that serves as
 a multiplexer, a BUFx8 and a scan flop), each inputs tied and outputs
 open, `dont_touch` and LOCKED. The stage `flow/lib/spares.tcl` places the
 groups after global placement where the logic is, and nearer where it is
-denser: in the north strip, beside the lanes, in each channel of the macro
+denser: in the north strip, beside and between the lanes, in each channel of the macro
 array and by the pixel port on the east edge, never under a macro's
 blockage or in the keep-out. The spare flops' clocks are tied low, so they
 are on no clock tree and no scan chain, and a fix that uses one hangs it
