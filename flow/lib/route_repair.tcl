@@ -7,7 +7,7 @@
 # end of the columns: its six leaves east of the column took their clock
 # 80 ps after the branch buffer, and seven pixel port registers read 78 ps
 # from the clock's mean against sign-off's 47.8 ps.
-set late_leaf_ps [expr {[info exists ::env(LATE_LEAF_PS)] ? $::env(LATE_LEAF_PS) : 50}]
+set late_leaf_ps 50
 set leaf_reach_um 50
 proc branch_loads {} {
   set loads {}
