@@ -22,7 +22,11 @@ proc finish {} {
     puts "FAIL: [llength $::failures] spare cell faults in $::database"
     exit 1
   }
-  puts "PASS: $::database holds every planned spare, tied, unloaded and in place"
+  if {[dict size $::used] > 0} {
+    puts "PASS: $::database holds every planned spare in place, [dict size $::used] used as the ECO lists and every other one tied and unloaded"
+  } else {
+    puts "PASS: $::database holds every planned spare, tied, unloaded and in place"
+  }
   exit 0
 }
 
@@ -50,6 +54,30 @@ close $channel
 if {[llength $plan] == 0} {
   puts "FAIL: the plan lists no spare"
   exit 1
+}
+
+# Read the spares that a metal-only ECO used, each with its output pin,
+# net and load pins
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+  if {![file exists $::env(SPARES_USED)]} {
+    puts "FAIL: $::env(SPARES_USED) not found"
+    exit 1
+  }
+  set channel [open $::env(SPARES_USED)]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] < 4} {
+      puts "FAIL: unreadable line '$line' in $::env(SPARES_USED)"
+      exit 1
+    }
+    dict set used [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    puts "FAIL: $::env(SPARES_USED) lists no spare"
+    exit 1
+  }
 }
 
 read_db $database
@@ -113,6 +141,24 @@ foreach entry $plan {
       if {$driver eq "" || [$driver getName] ne "${group}_tie"} {
         lappend faults "$pin is not tied by ${group}_tie"
       }
+    } elseif {[dict exists $used $name] && [lindex [dict get $used $name] 0] eq $pin} {
+      lassign [dict get $used $name] used_pin used_net
+      set wanted [lsort [lrange [dict get $used $name] 2 end]]
+      if {$net eq "NULL" || [$net getName] ne $used_net} {
+        lappend faults "$pin is not on $used_net"
+        continue
+      }
+      set found {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+      }
+      if {[lsort $found] ne $wanted || [llength [$net getBTerms]] > 0} {
+        lappend faults "$pin drives [lsort $found], the ECO lists $wanted"
+      } else {
+        pass "$name used: $pin drives $used_net to [join $wanted {, }]"
+      }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
       set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
       if {$loads > 0} {
@@ -133,6 +179,11 @@ foreach entry $plan {
   }
   dict set group_boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
     [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+}
+foreach spare [dict keys $used] {
+  if {[lsearch -index 0 $plan $spare] < 0} {
+    lappend misses "$spare is used by the ECO but not in the plan"
+  }
 }
 foreach miss $misses {
   fail $miss
