@@ -216,6 +216,7 @@ $(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha2
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_layers.mk
 
 
 # Picture of the top at a stage
