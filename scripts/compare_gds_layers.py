@@ -112,13 +112,11 @@ def flat_texts(db, top, index):
     texts = Counter()
     if index is None:
         return texts
-    iterator = top.begin_shapes_rec(index)
-    iterator.shape_flags = db.Shapes.STexts
-    while not iterator.at_end():
-        text = iterator.shape().text.transformed(iterator.trans())
-        trans = text.trans
-        texts[(text.string, trans.disp.x, trans.disp.y, trans.rot, trans.is_mirror())] += 1
-        iterator.next()
+
+    # Match by string and position alone, because reading each text's
+    # orientation triples the time on a top with a million labels
+    for text in db.Texts(top.begin_shapes_rec(index)).each():
+        texts[(text.string, text.x, text.y)] += 1
     return texts
 
 
@@ -192,9 +190,9 @@ def compare(arguments, output):
         # XOR the shapes hierarchically
         before_region = db.Region()
         after_region = db.Region()
-        if before_index is not None:
+        if before_shapes:
             before_region = db.Region(before_top.begin_shapes_rec(before_index), store)
-        if after_index is not None:
+        if after_shapes:
             after_region = db.Region(after_top.begin_shapes_rec(after_index), store)
         difference = before_region ^ after_region
         changed = not difference.is_empty()
@@ -206,7 +204,7 @@ def compare(arguments, output):
         output.say(f"{'shapes':<7} {name:<12} {f'{layer}/{datatype}':<8} {before_shapes:>10} {after_shapes:>10} "
                    f"{f'{area:.6f} um2':>18} {status:<8} {time.time() - start:>6.1f}")
 
-        # Match texts by string and placement
+        # Match texts by string and position
         if before_texts or after_texts:
             moved = sum(((before_texts - after_texts) + (after_texts - before_texts)).values())
             rows.append(("texts", name, layer, datatype, moved > 0))
