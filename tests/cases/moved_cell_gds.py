@@ -38,11 +38,12 @@ def main():
         raise SystemExit(f"FAIL: {arguments.input} has no cell {arguments.top}")
     top = layout.cell(arguments.top)
 
-    # Add one rectangle in the middle of the top
+    # Add one rectangle in the southwest corner. The top keeps that corner
+    # free of routing, so the rectangle cannot hide under an existing shape.
     if arguments.add_shape:
         layer, datatype = (int(field) for field in arguments.add_shape.split("/"))
-        centre = top.bbox().center()
-        box = db.Box(centre.x, centre.y, centre.x + int(2.0 / layout.dbu), centre.y + int(0.2 / layout.dbu))
+        corner = top.bbox().p1 + db.Vector(int(1.0 / layout.dbu), int(1.0 / layout.dbu))
+        box = db.Box(corner.x, corner.y, corner.x + int(2.0 / layout.dbu), corner.y + int(0.2 / layout.dbu))
         top.shapes(layout.layer(layer, datatype)).insert(box)
         print(f"added {box.to_dtype(layout.dbu)} um on {layer}/{datatype}", flush=True)
 
