@@ -441,11 +441,12 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
 
 Unmapped addresses read 0 and ignore writes. Writes to read-only registers
 are ignored. Error and event counts saturate at all ones. The SDP counts in
-SDP_COUNT wrap at 256, and the packet that wraps a count to zero sets no
-bit. An IRQ_STATUS bit is set when its count changes to a non-zero value
-(bits 0 to 8), when BIST ends (bit 9), when a frame's vertical blanking is
+SDP_COUNT wrap at 256. An IRQ_STATUS bit is set when its SDP count changes
+(bits 0 and 1), when its error or event count changes to a non-zero value
+(bits 2 to 8), when BIST ends (bit 9), when a frame's vertical blanking is
 measured (bit 10), or when ``pix_replay`` rises (bit 11) or falls (bit 12).
-The first copy of the counts after an AHB reset sets no bit.
+The packet that wraps an SDP count to zero sets its bit like any other, and
+a reset sets neither bit 0 nor bit 1 (see SDP counts and resets).
 
 Counts and SDP fields are copied from the link and pixel domains, so a
 register can lag its event by a few cycles of both clocks. V_ACTIVE,
@@ -461,6 +462,39 @@ Replay too, where the request first opens the tracker's clock gate. During
 Panel Replay a read never takes more than 10 wait states. Outside it a read
 can wait longer, because the tracker serves the band-end write-back first
 and waits while it clears its table (see below).
+
+SDP counts and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+Setting bit 0 or 1 of IRQ_STATUS on the packet that wraps its SDP count is
+the register change of release 1.4. In earlier releases that packet set no
+bit, so software that counted interrupts missed one Adaptive-Sync and one
+Panel Replay SDP in 256.
+
+The link domain sends its counts to the registers as a series of copies,
+and it flags a count that differs from the copy last sent. Each reset is
+arranged so that it sets neither bit 0 nor bit 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Outcome
+   * - ``link_rst_n``
+     - Both SDP counts and the copy last sent are cleared at the same edge
+       of ``link_clk``, so no change is flagged. SDP_COUNT, AS_SDP0, AS_SDP1
+       and PR_SDP0 read 0 from a few cycles after the reset is asserted.
+   * - ``ahb_hresetn``
+     - The counts are kept and the copy last sent is cleared, so the first
+       copy after the reset is flagged as a change. The registers take that
+       copy's values and ignore its flags, as they do for every count after
+       an AHB reset. Until it arrives, a few cycles after the reset ends,
+       SDP_COUNT and the SDP fields read 0.
+   * - ``pix_rst_n``
+     - Neither the counts nor their copy are touched.
+
+The next good SDP of each kind after any of these resets sets its bit.
 
 Panel Replay interrupts
 ~~~~~~~~~~~~~~~~~~~~~~~
