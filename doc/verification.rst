@@ -138,6 +138,10 @@ Project tests
      - Six mutants of the Panel Replay interrupt logic, each a patch on a
        copy of the sources that the ``replay_irq`` run must fail (see
        Panel Replay interrupts).
+   * - ``tests/sdp_wrap_mutants/run.sh``
+     - The ``sdp_wrap`` run on the sources of release 1.4, which must pass,
+       and on release 1.3's RTL and nine mutants, which must fail (see SDP
+       counts through zero).
    * - ``tests/bist_stuck/run.sh``
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
@@ -181,6 +185,8 @@ Each project test was seen to fail on a bad input:
      - A copy from ``tests/cases`` whose tracker gate is always open (13 of
        its 15 cases fail).
    * - Interrupt mutants
+     - An empty patch, which is reported as a surviving mutant.
+   * - SDP wrap mutants
      - An empty patch, which is reported as a surviving mutant.
    * - Stuck-bit test
      - A wrong expectation.
@@ -521,3 +527,170 @@ The script was also given an empty patch
 (``tests/replay_irq_mutants/run.sh /dev/null``) and a patch that changes
 only a comment. It reported both mutants as surviving and failed. A patch
 that no longer applied was reported as not run and failed it as well.
+
+SDP counts through zero
+-----------------------
+
+Release 1.4 is a metal-only ECO on release 1.3. Its one register change is
+given in :doc:`interface` (SDP counts and resets): the packet that wraps an
+SDP count to zero sets bit 0 or 1 of IRQ_STATUS. The folders ``rtl``, ``tb``
+and ``model`` keep release 1.3's sources, and the change is carried as two
+patches, applied in name order with ``patch -p1`` to a copy of the three
+folders in ``build/eco``. ``designs/lyrebird_dprx_eco.json`` takes its
+sources from that copy and adds the ``sdp_wrap`` run to the twelve runs of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Patch
+     - Change
+   * - ``eco/sdp_wrap_rtl.patch``
+     - The change flags of the two SDP counts in ``lyrebird_dprx.sv`` take
+       any change of the count, as the frame flag does, without the
+       condition that the count is non-zero.
+   * - ``eco/sdp_wrap_tb.patch``
+     - Adds the ``sdp_wrap`` run. The source can send several SDPs after
+       one BS, and the model's SDP counts wrap at 256. They saturated at
+       255 before, a value that no earlier run reached.
+
+The run brings the link up without frames and sends SDPs back to back in
+lines of vertical blanking, at most 320 to a line, so that a line carries
+960 words as an active line does. Both bits are enabled in IRQ_ENABLE.
+After each step below the run checks SDP_COUNT, AS_SDP0, AS_SDP1 and
+PR_SDP0 against the model, and bits 0 and 1 of IRQ_STATUS and ``irq``
+against the step's outcome, then clears both bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Outcome checked
+   * - 255 SDPs of each kind, alternating
+     - SDP_COUNT reads 0xFFFF, and both bits are set.
+   * - One Adaptive-Sync SDP
+     - Its count wraps to 0 and sets bit 0 alone.
+   * - One Panel Replay SDP
+     - Its count wraps to 0 and sets bit 1 alone.
+   * - Four link resets, each after 3 Adaptive-Sync and 5 Panel Replay SDPs
+     - The counts and fields read 0, and neither bit is set. The resets
+       start 0, 4, 8 and 12 link cycles after a multiple of 16 cycles from
+       the end of the last link reset, so that they meet the crossing of the
+       counts in both states of its request.
+   * - 2 and 6 more SDPs, then an AHB reset
+     - The new SDPs set both bits. After the reset the counts are kept and
+       neither bit is set, and one SDP of each kind then sets both bits.
+   * - Pixel reset
+     - The counts are kept, and neither bit is set.
+
+The figures below come from the bench that ``tests/sdp_wrap_mutants/run.sh``
+built for its patched copy, run from the project's root as
+``/usr/bin/time WORK/patched/obj/bench +test=NAME +period_ns=1.0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Simulated time
+     - Pixel cycles
+     - Verilator run time
+   * - ``sdp_wrap``
+     - 23.3 us
+     - 24,524
+     - 0.17 s
+   * - ``workload``
+     - 128.6 us
+     - 134,397
+     - 0.91 s
+
+Sign-off's design and bench checks were run on a copy of the project with
+the patched sources in ``build/eco`` and a configuration that takes
+``designs/lyrebird_dprx_eco.json``
+(``signoff run CONFIG --only design,bench -j 4``). All 13 runs passed,
+those of release 1.3 included. The design check failed on
+``bench/runs: 13 runs (at most 12)``, so the ECO's bench cannot pass
+sign-off until two of its runs are merged.
+
+On release 1.3's RTL the run fails at both wraps:
+
+.. code-block:: text
+
+       7844.530 ns  ERROR  Adaptive-Sync count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 01
+       7844.530 ns  ERROR  Adaptive-Sync count wrapped: irq is 0
+       9724.530 ns  ERROR  Panel Replay count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 10
+       9724.530 ns  ERROR  Panel Replay count wrapped: irq is 0
+   BENCH FAIL
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+Nine mutants of the fixed flags and of the resets are kept as patches in
+``tests/cases/sdp_wrap_mutants``. ``tests/sdp_wrap_mutants/run.sh`` copies
+``rtl``, ``tb`` and ``model`` for each case to a folder under
+``build/sdp_wrap_mutants`` (``--work`` names another), applies the patches
+and runs ``sdp_wrap`` under Verilator, with the files and plusargs that
+``designs/lyrebird_dprx_eco.json`` gives the bench. The copy with every patch
+in ``eco`` must pass first. Release 1.3's RTL (every patch but
+``sdp_wrap_rtl.patch``) and each mutant (on top of every patch) must fail. A
+case that passes, or that cannot be patched, built or run to a verdict, fails
+the script. Patch files given as arguments take the place of the nine.
+
+The table gives the first failing line of each case from a run of
+``tests/sdp_wrap_mutants/run.sh``, which passed in 439 s with four cases
+built at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Case
+     - Change
+     - First failure in ``sdp_wrap``
+   * - Release 1.3's RTL
+     - Both flags keep the condition that the count is non-zero.
+     - Adaptive-Sync wrap, bits 1 and 0 read 00 and 01 is expected.
+   * - ``adaptive_sync_guard``
+     - The Adaptive-Sync flag keeps that condition.
+     - Adaptive-Sync wrap, bits 1 and 0 read 00.
+   * - ``panel_replay_guard``
+     - The Panel Replay flag keeps that condition.
+     - Panel Replay wrap, bits 1 and 0 read 00 and 10 is expected.
+   * - ``flags_swapped``
+     - The Adaptive-Sync count sets bit 1 and the Panel Replay count bit 0.
+     - Adaptive-Sync wrap, bits 1 and 0 read 10.
+   * - ``count_not_change``
+     - Each flag follows a non-zero count instead of a change.
+     - After the first 510 SDPs, where the bits are set again at once and
+       IRQ_STATUS reads 3 after the clear.
+   * - ``held_kept_on_link_reset``
+     - The crossing of the counts is reset by the AHB reset alone, so a
+       link reset leaves its held copy.
+     - After the first link reset, bits 1 and 0 read 11. The resets at
+       phases 8 and 12 fail as well, and the one at phase 4 does not.
+   * - ``counts_kept_on_link_reset``
+     - A link reset leaves both counts.
+     - After the first link reset, SDP_COUNT reads 0x503.
+   * - ``primed_reset_high``
+     - The flag that drops the first copy after an AHB reset resets to 1.
+     - After the AHB reset, bits 1 and 0 read 11.
+   * - ``primed_without_snapshot``
+     - That flag is set one cycle after the AHB reset, before any copy.
+     - After the AHB reset, bits 1 and 0 read 11.
+   * - ``counts_cleared_by_ahb_reset``
+     - The SDP decoder is also reset by the AHB reset.
+     - After the AHB reset, SDP_COUNT reads 0 and 0x602 is expected.
+
+The held copy survived a first version of the run, which reset the link
+once. Whether that copy reaches the registers depends on the state of the
+crossing's request when the reset meets it, and the single reset met the
+state in which it is lost. A copy of the run that reset the link at each
+of the 16 phases caught the mutant at phases 0, 1 and 6 to 15, so the run
+now resets the link at four phases.
+
+The script was also given an empty patch
+(``tests/sdp_wrap_mutants/run.sh /dev/null``). The patched copy passed and
+release 1.3's RTL failed, and the script reported the empty patch as a
+surviving mutant and failed.
