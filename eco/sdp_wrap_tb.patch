@@ -76,7 +76,7 @@
      end
 --- a/tb/lyrebird_dprx_tb.sv
 +++ b/tb/lyrebird_dprx_tb.sv
-@@ -1667,6 +1667,155 @@
+@@ -1667,6 +1667,171 @@
      reg_expect(REG_ALIGN_LOSS, data + 32'h2_0000);
    endtask
  
@@ -159,18 +159,44 @@
 +    reg_expect(REG_IRQ_STATUS, 0, IRQ_SDP_PACKETS);
 +  endtask
 +
-+  // Each SDP count wraps through zero and sets its bit. Resets of the link, AHB and pixel
-+  // domains, each with both counts non-zero, set neither bit.
-+  task automatic run_sdp_wrap();
-+    sdp_state_t sdp;
++  // Reset the link alone at a phase of the crossing
++  task automatic pulse_link_reset(input int phase);
++    lock_expected = 1'b0;
++    do
++      @(negedge link_clk);
++    while (link_run_cycles % CROSSING_PERIOD != phase);
++    link_rst_n = 1'b0;
++    tb_note($sformatf("link reset asserted at phase %0d of %0d", phase, CROSSING_PERIOD));
++    #60;
++    @(negedge link_clk);
++    link_rst_n = 1'b1;
++    wait_aligned(20.0);
++    lock_expected = 1'b1;
++  endtask
 +
-+    watchdog_us = 100.0;
-+    bring_up(4, 13, 1000);
++  // The released sdp_ecc steps come first and leave both SDP counts non-zero. Each count
++  // then wraps through zero and sets its bit, and resets of the link, AHB and pixel domains,
++  // each with both counts non-zero, set neither bit.
++  task automatic run_sdp_wrap();
++    sdp_state_t  sdp;
++    logic [31:0] data;
++
++    run_sdp_ecc();
 +    reg_write(REG_IRQ_ENABLE, IRQ_SDP_PACKETS);
-+    irq_allowed = 1'b1;
++
++    // Clear the counts that sdp_ecc left
++    reg_read(REG_SDP_COUNT, data);
++    if (data[7:0] == '0 || data[15:8] == '0)
++      tb_error($sformatf("SDP_COUNT reads %08h after sdp_ecc, both counts must be non-zero",
++                         data));
++    reg_read(REG_IRQ_STATUS, data);
++    if ((data & IRQ_SDP_PACKETS) != '0)
++      tb_error($sformatf("IRQ_STATUS bits 1 and 0 read %b after sdp_ecc", data[1:0]));
++    pulse_link_reset(0);
++    sdp = '0;
++    sdp_expect(sdp, '0, "after the link reset that ends sdp_ecc");
 +
 +    // Bring both counts to 255
-+    sdp = '0;
 +    send_sdps(255, 255, sdp);
 +    sdp_expect(sdp, IRQ_SDP_PACKETS, "255 SDPs of each kind");
 +
@@ -188,17 +214,7 @@
 +    for (int phase = 0; phase < CROSSING_PERIOD; phase += CROSSING_PERIOD / 4) begin
 +      send_sdps(3, 5, sdp);
 +      sdp_expect(sdp, IRQ_SDP_PACKETS, "counts before the link reset");
-+      lock_expected = 1'b0;
-+      do
-+        @(negedge link_clk);
-+      while (link_run_cycles % CROSSING_PERIOD != phase);
-+      link_rst_n = 1'b0;
-+      tb_note($sformatf("link reset asserted at phase %0d of %0d", phase, CROSSING_PERIOD));
-+      #60;
-+      @(negedge link_clk);
-+      link_rst_n = 1'b1;
-+      wait_aligned(20.0);
-+      lock_expected = 1'b1;
++      pulse_link_reset(phase);
 +      sdp = '0;
 +      sdp_expect(sdp, '0, "after the link reset");
 +    end
@@ -232,7 +248,7 @@
    // Memory BIST between frames, with a table read refused while it runs
    task automatic run_mbist();
      logic [31:0] data;
-@@ -1824,6 +1973,7 @@
+@@ -1824,6 +1989,7 @@
        "timeout":    run_timeout();
        "skew":       run_skew();
        "sdp_ecc":    run_sdp_ecc();
