@@ -537,8 +537,11 @@ SDP count to zero sets bit 0 or 1 of IRQ_STATUS. The folders ``rtl``, ``tb``
 and ``model`` keep release 1.3's sources, and the change is carried as two
 patches, applied in name order with ``patch -p1`` to a copy of the three
 folders in ``build/eco``. ``designs/lyrebird_dprx_eco.json`` takes its
-sources from that copy and adds the ``sdp_wrap`` run to the twelve runs of
-release 1.3.
+sources from that copy. Its bench keeps the twelve runs of release 1.3 with
+``sdp_wrap`` in place of ``sdp_ecc``, because the design check of the
+sign-off command accepts at most 12 runs (``bench/runs: 13 runs (at most
+12)``). The ``sdp_wrap`` run contains the steps of ``sdp_ecc`` unchanged, so
+no released check is lost.
 
 .. list-table::
    :header-rows: 1
@@ -553,14 +556,19 @@ release 1.3.
    * - ``eco/sdp_wrap_tb.patch``
      - Adds the ``sdp_wrap`` run. The source can send several SDPs after
        one BS, and the model's SDP counts wrap at 256. They saturated at
-       255 before, a value that no earlier run reached.
+       255 before, a value that no earlier run reached. The ``sdp_ecc`` run
+       and its task are kept as released.
 
-The run brings the link up without frames and sends SDPs back to back in
-lines of vertical blanking, at most 320 to a line, so that a line carries
-960 words as an active line does. Both bits are enabled in IRQ_ENABLE.
-After each step below the run checks SDP_COUNT, AS_SDP0, AS_SDP1 and
-PR_SDP0 against the model, and bits 0 and 1 of IRQ_STATUS and ``irq``
-against the step's outcome, then clears both bits.
+The run first calls the task of ``sdp_ecc``, which brings the link up and
+checks 21 SDPs with and without ECC errors, the refused accesses and the
+symbol errors. Those packets leave both SDP counts non-zero. Without a
+second bring-up, the run then enables bits 0 and 1 alone in IRQ_ENABLE and
+sends SDPs back to back in lines of vertical blanking, at most 320 to a
+line, so that a line carries 960 words as an active line does. After each
+step below it checks SDP_COUNT, AS_SDP0, AS_SDP1 and PR_SDP0 against the
+model, and bits 0 and 1 of IRQ_STATUS and ``irq`` against the step's
+outcome, then clears both bits. The model's SDP state starts from zero at
+the link reset that follows the ``sdp_ecc`` steps.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +576,9 @@ against the step's outcome, then clears both bits.
 
    * - Step
      - Outcome checked
+   * - Link reset after the ``sdp_ecc`` steps
+     - Both counts read non-zero and neither bit is set before the reset.
+       After it the counts and fields read 0, and neither bit is set.
    * - 255 SDPs of each kind, alternating
      - SDP_COUNT reads 0xFFFF, and both bits are set.
    * - One Adaptive-Sync SDP
@@ -586,42 +597,57 @@ against the step's outcome, then clears both bits.
      - The counts are kept, and neither bit is set.
 
 The figures below come from the bench that ``tests/sdp_wrap_mutants/run.sh``
-built for its patched copy, run from the project's root as
-``/usr/bin/time WORK/patched/obj/bench +test=NAME +period_ns=1.0``:
+built for its patched copy, run five times from the project's root as
+``/usr/bin/time WORK/patched/obj/bench +test=NAME +period_ns=1.0``. The
+simulated time is the one that Verilator gives with ``$finish``. The run
+time is the median of the five, with the lowest and highest in parentheses.
+The host was shared, with a load average of about 10 on 15 CPUs, so the run
+times spread widely.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 18 18 42
 
    * - Run
      - Simulated time
      - Pixel cycles
      - Verilator run time
    * - ``sdp_wrap``
-     - 23.3 us
-     - 24,524
-     - 0.17 s
+     - 119 us
+     - 124,471
+     - 1.02 s (0.85 to 1.13 s)
+   * - ``sdp_ecc``
+     - 82 us
+     - 86,205
+     - 0.81 s (0.70 to 0.97 s)
    * - ``workload``
-     - 128.6 us
+     - 129 us
      - 134,397
-     - 0.91 s
+     - 1.44 s (0.95 to 1.59 s)
 
-Sign-off's design and bench checks were run on a copy of the project with
-the patched sources in ``build/eco`` and a configuration that takes
-``designs/lyrebird_dprx_eco.json``
-(``signoff run CONFIG --only design,bench -j 4``). All 13 runs passed,
-those of release 1.3 included. The design check failed on
-``bench/runs: 13 runs (at most 12)``, so the ECO's bench cannot pass
-sign-off until two of its runs are merged.
+The ``sdp_ecc`` steps take 82 us of the ``sdp_wrap`` run, and the wrap and
+reset steps the remaining 37 us.
 
-On release 1.3's RTL the run fails at both wraps:
+Sign-off's design and bench checks were run on the ECO's configuration after
+``make eco-sources`` (``signoff run signoff/lyrebird_dprx_eco.toml --only
+design,bench -j 4``). Both passed, with ``bench/runs: 12 runs (at most
+12)`` and every run at ``BENCH PASS``, and the command ended
+``SIGNOFF PARTIAL`` because the other checks were not selected:
 
 .. code-block:: text
 
-       7844.530 ns  ERROR  Adaptive-Sync count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 01
-       7844.530 ns  ERROR  Adaptive-Sync count wrapped: irq is 0
-       9724.530 ns  ERROR  Panel Replay count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 10
-       9724.530 ns  ERROR  Panel Replay count wrapped: irq is 0
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        17 of 17 items passed, 41 s
+
+On release 1.3's RTL the run passes the ``sdp_ecc`` steps and fails at both
+wraps:
+
+.. code-block:: text
+
+     103470.530 ns  ERROR  Adaptive-Sync count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 01
+     103470.530 ns  ERROR  Adaptive-Sync count wrapped: irq is 0
+     105350.530 ns  ERROR  Panel Replay count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 10
+     105350.530 ns  ERROR  Panel Replay count wrapped: irq is 0
    BENCH FAIL
 
 Mutants of the change
@@ -639,8 +665,9 @@ case that passes, or that cannot be patched, built or run to a verdict, fails
 the script. Patch files given as arguments take the place of the nine.
 
 The table gives the first failing line of each case from a run of
-``tests/sdp_wrap_mutants/run.sh``, which passed in 439 s with four cases
-built at a time:
+``tests/sdp_wrap_mutants/run.sh --work WORK``, which passed in 469 s with
+four cases built at a time (``release 1.3 and 9 mutants: 10 caught, 0
+survived, 0 could not be run``):
 
 .. list-table::
    :header-rows: 1
@@ -660,19 +687,23 @@ built at a time:
      - Panel Replay wrap, bits 1 and 0 read 00 and 10 is expected.
    * - ``flags_swapped``
      - The Adaptive-Sync count sets bit 1 and the Panel Replay count bit 0.
-     - Adaptive-Sync wrap, bits 1 and 0 read 10.
+     - The first packet of the ``sdp_ecc`` steps, where the low bits of
+       IRQ_STATUS read 2 and 1 is expected.
    * - ``count_not_change``
      - Each flag follows a non-zero count instead of a change.
-     - After the first 510 SDPs, where the bits are set again at once and
-       IRQ_STATUS reads 3 after the clear.
+     - The first packet of the ``sdp_ecc`` steps, where bit 0 is set again
+       at once and reads 1 after the clear.
    * - ``held_kept_on_link_reset``
      - The crossing of the counts is reset by the AHB reset alone, so a
        link reset leaves its held copy.
-     - After the first link reset, bits 1 and 0 read 11. The resets at
-       phases 8 and 12 fail as well, and the one at phase 4 does not.
+     - After the link reset that follows the ``sdp_ecc`` steps, bits 1
+       and 0 read 11. Of the four later resets, those at phases 0 and 8
+       fail as well and the one at phase 4 does not. The testbench stops
+       at its error limit before the reset at phase 12.
    * - ``counts_kept_on_link_reset``
      - A link reset leaves both counts.
-     - After the first link reset, SDP_COUNT reads 0x503.
+     - After the link reset that follows the ``sdp_ecc`` steps, SDP_COUNT
+       reads 0x30D.
    * - ``primed_reset_high``
      - The flag that drops the first copy after an AHB reset resets to 1.
      - After the AHB reset, bits 1 and 0 read 11.
@@ -688,9 +719,13 @@ once. Whether that copy reaches the registers depends on the state of the
 crossing's request when the reset meets it, and the single reset met the
 state in which it is lost. A copy of the run that reset the link at each
 of the 16 phases caught the mutant at phases 0, 1 and 6 to 15, so the run
-now resets the link at four phases.
+now resets the link at four phases. The link reset that follows the
+``sdp_ecc`` steps also meets the crossing at phase 0 and catches the mutant,
+but the run keeps the four resets, because a single reset meets the request
+in one state only.
 
 The script was also given an empty patch
-(``tests/sdp_wrap_mutants/run.sh /dev/null``). The patched copy passed and
-release 1.3's RTL failed, and the script reported the empty patch as a
-surviving mutant and failed.
+(``tests/sdp_wrap_mutants/run.sh --work WORK /dev/null``). The patched copy
+passed and release 1.3's RTL failed, and the script reported the empty
+patch as a surviving mutant and failed with exit status 1
+(``release 1.3 and 1 mutants: 1 caught, 1 survived, 0 could not be run``).
