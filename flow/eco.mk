@@ -133,3 +133,17 @@ check-eco-spares: $(ECO_BUILD)/final.odb
 	@mkdir -p $(ECO_BUILD)/logs
 	LEVEL=$(TOP) CHECK_DB=$< SPARE_PLAN=$(ECO_BUILD)/spares_plan.txt SPARES_USED=$(ECO_BUILD)/eco_spares.txt \
 	  openroad -exit -no_init scripts/check_spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_spares.log
+
+# Show the spare check refusing the ECO's database against a used-spare list
+# that names another spare for the first new net
+.PHONY: check-eco-spares-case
+check-eco-spares-case: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/cases $(ECO_BUILD)/logs
+	awk '/^#/ {print; next} !done {$$1 = ($$1 ~ /inv1$$/ ? substr($$1, 1, length($$1) - 1) "2" : substr($$1, 1, length($$1) - 1) "1"); done = 1} {print}' \
+	  $(ECO_BUILD)/eco_spares.txt > $(ECO_BUILD)/cases/wrong_spares.txt
+	if LEVEL=$(TOP) CHECK_DB=$< SPARE_PLAN=$(ECO_BUILD)/spares_plan.txt SPARES_USED=$(ECO_BUILD)/cases/wrong_spares.txt \
+	    openroad -exit -no_init scripts/check_spares.tcl > $(ECO_BUILD)/logs/check_spares_case.log 2>&1; then \
+	  echo "FAIL: the spare check passed a wrong list of used spares"; exit 1; \
+	fi
+	grep -E 'FAIL: .* (is not on|drives)' $(ECO_BUILD)/logs/check_spares_case.log
+	echo "PASS: the spare check refuses a wrong list of used spares"

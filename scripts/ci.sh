@@ -74,6 +74,9 @@ lane_jobs=3
 early_top_jobs=5
 early_lane_jobs=2
 
+# Patch the copy of the sources that the ECO's checks read
+step eco_sources make eco-sources
+
 # Start the flow through global placement of the top, on an abstract of the
 # placed lane (flow/ci.mk). It fails on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply, and
@@ -84,13 +87,18 @@ flow_job=$!
 
 # Check the sources of both levels meanwhile: lock, design, testbench,
 # coverage and mutants, the hand-made mutants of the Panel Replay interrupts,
-# then the own simulations
-echo "== top_function, replay_irq_mutants: one after another (in the background)"
-rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result
+# the ECO's patched sources with their own bench run and mutants, then the
+# own simulations
+echo "== top_function, replay_irq_mutants, eco_function, sdp_wrap_mutants: one after another (in the background)"
+rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result build/ci/eco_function.result \
+  build/ci/sdp_wrap_mutants.result
 (
   run_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_top
   run_step replay_irq_mutants tests/replay_irq_mutants/run.sh --work build/ci/replay_irq_mutants
+  run_step eco_function signoff run signoff/lyrebird_dprx_eco.toml --only design,bench,coverage,mutants \
+    -j "$top_jobs" --out build/ci/signoff_eco
+  run_step sdp_wrap_mutants tests/sdp_wrap_mutants/run.sh --work build/ci/sdp_wrap_mutants
 ) &
 top_job=$!
 echo "== lane_function, four_state, replay_gates, bist_stuck: one after another (in the background)"
@@ -130,6 +138,8 @@ report_step early_top
 wait "$top_job"
 report_step top_function
 report_step replay_irq_mutants
+report_step eco_function
+report_step sdp_wrap_mutants
 wait "$lane_job"
 report_step lane_function
 report_step four_state

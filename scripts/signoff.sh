@@ -43,7 +43,7 @@ item() {
 # Note the items in the order of the summary and clear old verdicts
 for name in lane_flow lane_signoff top_flow top_signoff eco_flow eco_signoff flat_timing scan_shift \
     four_state replay_gates bist_stuck replay_power targets_lane targets_top targets_all spares_lane \
-    spares_top spares_eco eco_layers handoff; do
+    spares_top spares_eco spares_eco_case eco_layers eco_layers_case handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
 done
@@ -77,7 +77,9 @@ item targets_all make "${eco[@]}" check-targets
 item spares_lane make LEVEL=dprx_lane check-spares
 item spares_top make LEVEL=lyrebird_dprx check-spares
 item spares_eco make check-eco-spares
+item spares_eco_case make check-eco-spares-case
 item eco_layers make check-eco-layers
+item eco_layers_case make check-eco-layers-case
 item handoff make "${eco[@]}" NUM_THREADS="$side_jobs" handoff integration-figures
 wait
 
