@@ -86,29 +86,29 @@ start_step flow make -j 3 NUM_THREADS="$flow_threads" ci-place
 flow_job=$!
 
 # Check the sources of both levels meanwhile: lock, design, testbench,
-# coverage and mutants, the hand-made mutants of the Panel Replay interrupts,
-# the ECO's patched sources with their own bench run and mutants, then the
-# own simulations
-echo "== top_function, replay_irq_mutants, eco_function, sdp_wrap_mutants: one after another (in the background)"
-rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result build/ci/eco_function.result \
-  build/ci/sdp_wrap_mutants.result
+# coverage and mutants, the hand-made mutants of the Panel Replay interrupts
+# and the ECO's patched sources, and beside them the lane, the own
+# simulations and the hand-made mutants of the SDP wrap
+echo "== top_function, replay_irq_mutants, eco_function: one after another (in the background)"
+rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result build/ci/eco_function.result
 (
   run_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_top
   run_step replay_irq_mutants tests/replay_irq_mutants/run.sh --work build/ci/replay_irq_mutants
   run_step eco_function signoff run signoff/lyrebird_dprx_eco.toml --only design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_eco
-  run_step sdp_wrap_mutants tests/sdp_wrap_mutants/run.sh --work build/ci/sdp_wrap_mutants
 ) &
 top_job=$!
-echo "== lane_function, four_state, replay_gates, bist_stuck: one after another (in the background)"
-rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/bist_stuck.result
+echo "== lane_function, four_state, replay_gates, bist_stuck, sdp_wrap_mutants: one after another (in the background)"
+rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/bist_stuck.result \
+  build/ci/sdp_wrap_mutants.result
 (
   run_step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants \
     -j "$lane_jobs" --out build/ci/signoff_lane
   run_step four_state tests/four_state/run.sh --work build/ci/four_state
   run_step replay_gates tests/replay_gates/run.sh --work build/ci/replay_gates
   run_step bist_stuck tests/bist_stuck/run.sh
+  run_step sdp_wrap_mutants tests/sdp_wrap_mutants/run.sh --work build/ci/sdp_wrap_mutants
 ) &
 lane_job=$!
 
@@ -139,12 +139,12 @@ wait "$top_job"
 report_step top_function
 report_step replay_irq_mutants
 report_step eco_function
-report_step sdp_wrap_mutants
 wait "$lane_job"
 report_step lane_function
 report_step four_state
 report_step replay_gates
 report_step bist_stuck
+report_step sdp_wrap_mutants
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
