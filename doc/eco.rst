@@ -22,7 +22,8 @@ The estimate below was written from the plan (``flow/lib/eco_plan.py``) and
 the report of the reconnection session (``flow/lib/eco_metal.tcl``) on the
 release 1.3 top of the development build, before the first sign-off run of
 the ECO. The sign-off targets and held layers in
-``signoff/lyrebird_dprx_eco.toml`` were set before any ECO stage ran.
+``signoff/lyrebird_dprx_eco.toml`` were set before any ECO stage ran on
+the top.
 
 Gates of the two flags
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -150,3 +151,15 @@ work when the content of its inputs changes.
 spares driving exactly the pins that ``build/lyrebird_dprx_eco/eco_spares.txt``
 lists. ``make check-eco-layers`` compares release 1.3's GDS with the ECO's
 layer by layer and lists the masks to be made again.
+
+Result
+------
+
+Run r26 built release 1.3's top from an empty build folder and made the ECO
+from it with the same plan, spares and nets as the estimate. Sign-off of
+the ECO passed every item, ``frozen`` among them: 0 cells added, removed,
+moved or resized, 4 nets rerouted, and V4 to M9 unchanged. The layer
+comparison found M1, V1, M2, V2, M3, V3 and M4 changed and every other
+layer held. Setup (+37.6 ps), hold (+5.1 ps) and the pixel port registers'
+distance from their clock's mean (43.8 ps) are release 1.3's in every mode
+and corner. ``runs/r26_eco.rst`` gives the tools' lines.

@@ -12,11 +12,16 @@ and its power on M8 and M9. This note gives what you need to place, power,
 time and wire the block into the chip. Scan and memory BIST are covered in
 :doc:`test_integration`.
 
-Release 1.3 rebuilds both levels from synthesis, with release 1.2's two
-interrupt bits in the sources and spare cells for changes in metal only (see
-Release 1.3 below). Every figure below comes from a run's final databases,
-its sign-off or its hand-off listing, and names that run. Run r25 is the
-release run of release 1.3 (commit ``c8c3cf1``) and signed off both levels.
+Release 1.4 changes the top in metal only on release 1.3's routed layout,
+so that the SDP which wraps its count to zero sets its interrupt (see
+Release 1.4 below). Release 1.3 rebuilt both levels from synthesis, with
+release 1.2's two interrupt bits in the sources and spare cells for changes
+in metal only (see Release 1.3 below). Every figure below comes from a run's
+final databases, its sign-off or its hand-off listing, and names that run.
+Run r25 is the release run of release 1.3 (commit ``c8c3cf1``) and signed
+off both levels. Run r26 is the release run of release 1.4, which rebuilt
+release 1.3 and made the ECO from it. The figures below are release 1.3's
+from r25 unless they name r26.
 The outline, keep-out, pins and power grid are those of release 1.1, and
 their figures still name run r19, which signed off release 1.1 (commit
 ``db92e06``).
@@ -564,12 +569,13 @@ A metal-only fix uses them as follows:
 #. Take the nearest complete group to the logic that you change. Its cells
    are named ``spare_gNN_KIND1`` and so on, with ``spare_gNN_tie`` for the
    tie.
-#. Clear ``dont_touch`` on each spare that you use and on its group's tie
-   net (``spare_gNN_tie_lo``). OpenROAD refuses to disconnect a pin of a
-   ``dont_touch`` cell or net (ODB-0370, ODB-0372) and to move a LOCKED
-   cell (ODB-0359).
+#. Clear ``dont_touch`` on each spare that you use, and on its group's tie
+   net (``spare_gNN_tie_lo``) if you move an input off it. OpenROAD refuses
+   to disconnect a pin of a ``dont_touch`` cell or net (ODB-0370, ODB-0372)
+   and to move a LOCKED cell (ODB-0359).
 #. Disconnect the used inputs from the tie net, connect them and the output
-   to the fix's nets, and leave every unused pin as it is.
+   to the fix's nets, and leave every unused pin as it is. An inverter whose
+   input stays tied gives a constant one.
 #. For a flop, connect CLK to the nearest leaf net of the clock that it
    joins. It then becomes a new sink of an existing leaf, which the ECO's
    ``[frozen]`` check must list under ``except``. Leave SE and SI tied, so
@@ -579,17 +585,65 @@ A metal-only fix uses them as follows:
    the clock tree as they are. The lower metals over each group are free of
    any macro's blockage, so the new wires can stay on M2 to M4.
 
-The flow library keeps release 1.2's ECO stages (``flow/lib/eco_function.tcl``,
-``eco_cones.py`` and ``eco_netlist.tcl``) for such a change, and the
-released ``route_eco`` and ``final`` stages then time the extracted wires
-and fill.
+Release 1.4 below is such a fix, and its stages (``flow/lib/eco_metal.tcl``,
+``eco_route.tcl`` and ``eco_splice.tcl``) serve the next one with a new plan.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed top. The packet
+that wraps an SDP count in SDP_COUNT to zero now sets its IRQ_STATUS bit (0
+for Adaptive-Sync, 1 for Panel Replay), so software that follows the
+source's SDPs by interrupt sees every one (see :doc:`interface`, Registers,
+and SDP counts and resets). A link reset or an AHB reset still sets neither
+bit.
+
+In release 1.3 each flag is an OA21 whose input B is ``count != 0``. The
+fix holds B at one with the output of a spare inverter whose input stays
+tied low, so each flag becomes ``count != held``. :doc:`eco` gives the
+gates, the spares and the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Adaptive-Sync flag
+     - Panel Replay flag
+   * - Gate pin
+     - ``_30174_/B`` (OA21x2)
+     - ``_30159_/B`` (OA21x2)
+   * - Spare that drives it
+     - ``spare_g25_inv1``, 9.7 um away
+     - ``spare_g15_inv2``, 1.1 um away
+   * - New net
+     - ``eco_one_spare_g25_inv1``
+     - ``eco_one_spare_g15_inv2``
+   * - Net cut from the pin, left driven and unloaded
+     - ``_00382_``
+     - ``_00368_``
+
+No cell is added, removed, moved or resized, the fill stays, and the lane
+partition, the clock tree, the ports and the pins are unchanged. Only these
+four nets differ from release 1.3 in the final DEF. The masks to be made
+again are M1, V1, M2, V2, M3, V3 and M4, and every base layer, V4 to V8 and
+M5 to M9 are release 1.3's (``make check-eco-layers``, which compares the
+two GDS files layer by layer). Timing is release 1.3's in every mode and
+corner (see the README).
+
+To build it, run ``make eco-gds`` after release 1.3's top. The stages are
+described in :doc:`eco`. ``make signoff`` builds the lane, release 1.3's
+top and the ECO, signs off all three, and runs the own checks and the
+hand-off on the ECO's database.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases,
-``build/lyrebird_dprx/final.odb`` and ``build/dprx_lane/final.odb``, into
-``build/handoff/lyrebird_dprx/`` and ``build/handoff/dprx_lane/``. The GDS
+the top's from ``TOP_BUILD/final.odb`` and the lane's from
+``build/dprx_lane/final.odb``, into ``build/handoff/lyrebird_dprx/`` and
+``build/handoff/dprx_lane/``. ``make signoff`` sets ``TOP_BUILD`` to
+``build/lyrebird_dprx_eco``, so the top's views of release 1.4 come from the
+ECO's database. The GDS
 and SPEF are copied from the final stage, and every other view is written
 afresh in an OpenROAD session of its own on the final database. Each folder
 ends with a ``README.txt`` that lists the source database and its sha256,
@@ -662,6 +716,18 @@ lane's models.
    * - Hand-off figure
      - Value
      - Run
+   * - Top database sha256, release 1.4 (the ECO's final database)
+     - ``e3e9d621a6193fc06f0f025df8082152b68674d44804403bbfcd0b176c84bea9``
+     - r26
+   * - Lane database sha256, release 1.4
+     - ``cd39cef1c2302595df089c72c6142bb2ed531f692204e111a1334d52f5b40b1f``
+     - r26
+   * - Commit in the listings, release 1.4
+     - ``0a246f74ced39185910860822b32f636e2130048``, with ``runs/signoff.csv``
+       rewritten by the run's record, ``doc/pins.csv`` by
+       ``make integration-figures`` (its header names the ECO's database) and
+       the run's own log files beside the checkout
+     - r26
    * - Top database sha256, release 1.3
      - ``f73f4e6d721cacaf6301ba37c0801b7d655d29b4d57180646cb92214a2ea6163``
      - r25
@@ -686,5 +752,7 @@ date fields (the GDS's geometry XORs empty on every layer). The database
 itself can differ in its bytes, because the global route's ``pin_access``
 runs on several threads and may store the same pin access points in
 another order. The lanes of r22 and r25 show this: their DEF, netlist, LEF
-and views are equal, and their databases are not. Compare a rebuilt block
-by its DEF or netlist, not by the database's sha256.
+and views are equal, and their databases are not. The release 1.3 top that
+r26 rebuilt has the same DEF, netlist and SPEF as the working build r26a,
+while the databases of r25, r26a and r26 all differ in their bytes. Compare a rebuilt block by its DEF
+or netlist, not by the database's sha256.

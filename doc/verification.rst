@@ -729,3 +729,12 @@ The script was also given an empty patch
 passed and release 1.3's RTL failed, and the script reported the empty
 patch as a surviving mutant and failed with exit status 1
 (``release 1.3 and 1 mutants: 1 caught, 1 survived, 0 could not be run``).
+
+In run r26, sign-off of the ECO's configuration ran the twelve runs of the
+ECO's bench on the ECO's final netlist as well, each from four start states
+(all ones and three seeds), and every ``sdp_wrap`` run passed. Each of
+them reports the wrap of the Adaptive-Sync count at 103,470 ns
+(``IRQ_STATUS bits 1 and 0 read 01``) and of the Panel Replay count at
+105,350 ns (``read 10``), as the RTL run does. The same sign-off ran its own
+mutants on the patched sources, 26 of 30 and 19 of 20 caught, the five
+survivors of release 1.3.

@@ -301,6 +301,24 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,471
+   * - r26a
+     - ``0a246f7`` and before (working checkout)
+     - release 1.3's top rebuilt, then the first metal-only ECO: two B pins held at one by spare inverters, four nets rerouted, masks M1 to M4 changed; the ECO's sign-off passed every item but ``levels`` and ``record``, since no lane sign-off had run in that folder
+     - pixel +37.6 (ECO's sign-off)
+     - 0
+     - +5.1 (ECO's sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,538
+   * - r26
+     - ``0a246f7`` (fresh clone, empty build folder)
+     - release 1.4: the lane, release 1.3's top and the ECO in one ``make signoff``, every item passed (lane 25, top 28, ECO 29, own checks with the ECO's spare check and layer comparison), then ``signoff run --release`` on the lane and the ECO; ECO: no cell changed, 4 nets rerouted, masks M1 to M4
+     - link +70.3, pixel +37.6, AHB +388.3 (flat, on the ECO)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - none in the sampled windows
+     - cells 5,538
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -308,4 +326,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26); CI's step times: :doc:`ci_time`.

@@ -36,16 +36,16 @@ lyrebird_dprx_eco,bench_cycles,134397
 lyrebird_dprx_eco,bench_pixels_per_cycle,2
 lyrebird_dprx_eco,bench_workload_end_ns,127307
 lyrebird_dprx_eco,bench_workload_start_ns,20451
-lyrebird_dprx_eco,cell_area_um2,5470.94
+lyrebird_dprx_eco,cell_area_um2,5537.91
 lyrebird_dprx_eco,core_area_um2,69878.3
 lyrebird_dprx_eco,die_area_um2,72241.4
 lyrebird_dprx_eco,excepted_endpoints,3260
 lyrebird_dprx_eco,exceptions,27
-lyrebird_dprx_eco,hold_slack_ns,0.00551
+lyrebird_dprx_eco,hold_slack_ns,0.005102
 lyrebird_dprx_eco,max_delays_ns,6.9567
 lyrebird_dprx_eco,period_ns,1
-lyrebird_dprx_eco,power_mw,126.607
-lyrebird_dprx_eco,setup_slack_ns,0.043908
-lyrebird_dprx_eco,synth_cells,37547
+lyrebird_dprx_eco,power_mw,126.613
+lyrebird_dprx_eco,setup_slack_ns,0.037607
+lyrebird_dprx_eco,synth_cells,37537
 lyrebird_dprx_eco,timed_endpoints,42160
-lyrebird_dprx_eco,wire_length_um,536162
+lyrebird_dprx_eco,wire_length_um,536167

@@ -11,7 +11,9 @@ hardened once and placed four times.
 
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the routed top of release 1.3 (run r25, `make image`):
+The picture shows the routed top of release 1.3 (run r25, `make image`).
+The ECO of release 1.4 changes four short nets, and its picture (run r26,
+`make eco-image`) is the same file byte for byte. It shows
 the four lane partitions along the west edge above the keep-out (red), the
 line-buffer and replay-table macros against the east edge, stacked with a
 small gap between them, the flops (green) and other cells (grey) in the
@@ -21,29 +23,35 @@ final database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
-Release 1.3 is commit `c8c3cf1`, which run r25 signed off (`make signoff
-NUM_THREADS=10 RECORD=1` from a fresh clone with an empty build folder and
-an empty `HOME`, 1 h 47 min, then `signoff run --release` on each level,
-17 min). It is a new base for the next tape-out. Both levels are
-built from synthesis on sources that hold release 1.2's register change
-(IRQ_STATUS and IRQ_ENABLE bits 11 and 12 for the start and end of Panel
-Replay, `doc/interface.rst`, Panel Replay interrupts), and both carry spare
-cells, so that a later fix can be made in metal only. One `make signoff`
-gives `SIGNOFF PASS` on the lane and on the top, in `func`, `shift` and
-`mbist` at every corner, every own check passes on the final databases and
-netlists, the spare check among them, and `signoff run --release` gives
-`SIGNOFF PASS` on both levels. The outline, keep-out, pins and macro places
-are release 1.1's, byte for byte in the final DEF.
+Release 1.4 is a metal-only ECO on release 1.3's routed top, so that the
+SDP which wraps SDP_COUNT to zero sets its interrupt (IRQ_STATUS bit 0 for
+Adaptive-Sync, bit 1 for Panel Replay, `doc/interface.rst`, Registers and
+SDP counts and resets). Each flag's OA21 had `count != 0` on its input B,
+and two spare inverters of release 1.3, whose inputs stay tied low, now
+hold those inputs at one (`doc/eco.rst`). No cell is added, removed, moved
+or resized, the fill and the lane partition are untouched, and the masks to
+be made again are M1 to M4 with V1 to V3. The RTL and test changes are
+patches in `eco/`, so `rtl/` and `tb/` stay release 1.3's and release 1.3
+stays buildable from `main`. Release 1.4 is commit `0a246f7`, signed
+off by run r26 (`make signoff NUM_THREADS=10 RECORD=1` from a fresh clone
+with an empty build folder and an empty `HOME`, then `signoff run
+--release` on the lane and the ECO). One `make signoff` gives `SIGNOFF PASS`
+on the lane, on release 1.3's top and on the ECO, in `func`, `shift` and
+`mbist` at every corner, the ECO with `frozen`, `equiv` and its goals among
+the passed items, and every own check passes, the spare check and the
+layer comparison among them.
 
-Release 1.2 is commit `d18a14a` (run r21), release 1.1 commit `db92e06`
-(run r19) and release 1.0 commit `c0d806e` (run r12), and each stays
-buildable from its commit. Release 1.2's ECO configuration, patches and
-make rules are in `d18a14a` only. The ECO stages that it used stay in the
+Release 1.3 is commit `c8c3cf1` (run r25), a new base for the next
+tape-out, built from synthesis on sources that hold release 1.2's register
+change (IRQ_STATUS and IRQ_ENABLE bits 11 and 12) and carrying spare cells
+at both levels. Release 1.2 is commit `d18a14a` (run r21), release 1.1
+commit `db92e06` (run r19) and release 1.0 commit `c0d806e` (run r12), and
+each stays buildable from its commit. Release 1.2's ECO configuration,
+patches and make rules are in `d18a14a` only, and its ECO stages stay in the
 flow library (`flow/lib/eco_function.tcl`, `eco_cones.py`,
-`eco_netlist.tcl`) for the next metal-only change. A release is named by
-its signed-off commit, so a clone of `main` finds it without a tag (a tag
-`v1.0` on `a49730e`, whose design and flow are `c0d806e`'s, is a
-convenience only).
+`eco_netlist.tcl`). A release is named by its signed-off commit, so a clone
+of `main` finds it without a tag (a tag `v1.0` on `a49730e`, whose design
+and flow are `c0d806e`'s, is a convenience only).
 
 | Release | Signed-off commit | Run | Verdicts | Main figures |
 |---|---|---|---|---|
@@ -51,6 +59,7 @@ convenience only).
 | 1.1 | `db92e06` | r19 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +43.9 ps and hold +5.5 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW on the workload at the typical corner, 56,166 cells placed (top 39,274, lane 4,223 x 4), 200 hold buffers in the top |
 | 1.2 | `d18a14a` | r21 | `SIGNOFF PASS` on the lane (25 passed), the top as released (28 passed) and the ECO (29 passed, `frozen` and its targets among them) in `make signoff`, and on the lane (26) and the ECO (30) with `signoff run --release`, which compares the figures that `make signoff` recorded | ECO on release 1.1's top: 138 cells added (132 gates, 6 scan flops), 30 removed, 0 moved, 343 nets routed again; setup +43.9 ps and hold +5.5 ps over every mode and corner before and after; AHB flat timing setup +452.1 to +460.8 ps and hold +9.1 to +8.3 ps; 39,382 cells placed in the top (39,274 before); chain 0 521 flops (515 before) |
 | 1.3 | `c8c3cf1` | r25 | `SIGNOFF PASS` on the lane (25 passed) and the top (28 passed) in `make signoff`, and on the lane (26) and the top (29) with `signoff run --release` | new base with spare cells: top 50 groups, 550 spares and 50 ties (none in 1.2), lane 5 groups, 55 spares and 5 ties in each copy (none); top setup +37.6 ps and hold +5.1 ps over every mode and corner (1.2: +43.9 and +5.5), lane +23.9 and +11.5 ps (+26.1 and +12.8); cells placed 57,048 (top 39,904, lane 4,286 x 4; 1.2: 56,274, top 39,382, lane 4,223); hold buffers top 315, lane 154 (200 and 151); repair buffers top 3,615, lane 160 (3,713 and 160); standard cells 22.641 mW on the workload and 11.610 mW over Panel Replay (22.618 and 11.592 mW) |
+| 1.4 | `0a246f7` | r26 | `SIGNOFF PASS` on the lane (25 passed), release 1.3's top (28 passed) and the ECO (29 passed, `frozen`, `equiv` and its goals among them) in `make signoff`, and on the lane (26 passed) and the ECO (30 passed, `record` among them) with `signoff run --release` | metal-only ECO on release 1.3's top: spares used 2 INVx1 of the 100 (no other type); 0 cells added, removed, moved or resized; 4 nets rerouted (2 new, 2 cut); masks changed M1, V1, M2, V2, M3, V3, M4, masks held every base layer, V4 to V8 and M5 to M9; setup +37.6 ps and hold +5.1 ps over every mode and corner before and after (1.3: +37.6 and +5.1); pixel port registers 43.8 ps from the mean before and after (1.3: 43.8 ps) |
 
 The spare cells follow a plan in the specification's floorplan section.
 A group is one stretch of a row with a TIELO and eleven spares (two
@@ -77,6 +86,20 @@ the global route's repair rounds took one branch net of the pixel tree
 that a branch reaches over 50 ps late on a nearby branch of the same tree,
 and r25 reads them at most 43.8 ps from the mean at the slow corner (38.8 ps typical, 35.9 ps fast). `runs/r22_spares.rst` records r22 to r25.
 
+Release 1.4 closes the missing interrupt of the wrapping SDP. Its
+`sdp_wrap` run fails on release 1.3's RTL (`Adaptive-Sync count wrapped:
+IRQ_STATUS bits 1 and 0 read 00, expected 01`, the verification notes) and
+passes on the patched sources, in sign-off's bench and in its gate-level
+runs of the ECO's netlist. The pixel port registers read 43.8 ps from the
+clock's mean at the slow corner before and after the ECO, 4.0 ps inside
+the bar of 47.8 ps, and that margin still rests on the global route's leaf
+moves. The top's hold buffers, which rose from 200 in release 1.2 to 315 in
+release 1.3, were traced in `runs/r26_eco.rst`: a different placement gave
+the pixel tree a line-buffer branch whose leaves take the clock about 22 ps
+later and a branch that detours round the macro column, and each stage's
+hold repair filled the new skew. Release 1.3's base is fixed, so nothing
+was changed for it.
+
 The classes that release 1.1 left open stay open, and their figures on the
 new base are these:
 
@@ -97,8 +120,13 @@ change into `rtl/` and its test into `tb/` and `model/` as they were. The
 testbench's `replay_irq` run covers both. The RTL is frozen again from
 there.
 
+Release 1.4 leaves `rtl/` and `tb/` as they are. Its RTL and test changes
+are `eco/sdp_wrap_rtl.patch` and `eco/sdp_wrap_tb.patch`, which make
+applies to a copy in `build/eco`.
+
 `signoff/pending` is empty. The figures in the table below are release
-1.3's, from run r25, unless the run says otherwise.
+1.3's, from run r25, unless the run says otherwise. The metal-only ECO of
+release 1.4 leaves them as they are, except where a row gives r26.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,7 +134,7 @@ there.
 | Link clock, top | 1.000 ns | flat timing setup +70.3 ps, hold +9.0 ps, in every mode | r25 |
 | Pixel clock | 0.9567 ns | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same | r25 |
 | AHB clock | 2.000 ns | flat timing setup +388.3 ps, hold +9.7 ps (release 1.2: +460.8 and +8.3 ps) | r25 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps, see Status); every clock's port skew passes in every mode and corner | r25 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps, see Status); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after | r25, r26 |
 | SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 33.4 to 83.3 ps at the clock joins (release 1.1: 31.3 to 84.1 ps) | r25 |
 | Lane clock lead | the lane's tree latency, 102.3 ps | 85.2 to 93.3 ps at the clock joins, 9.0 to 17.1 ps short of the aim (release 1.1: 83.7 to 91.8 ps); hold buffers at the joins 129 (89 in release 1.1, 997 in r12) | r25 |
 | Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,048 standard cells placed (top 39,904, lane 4,286 x 4), 49,755 of them from synthesis with scan and 820 spare cells with their ties; sign-off counts 49,401 from the synthesized netlists, buffers and ties aside (release 1.2: 56,274, 49,852 and 49,401) | r25 |
@@ -122,9 +150,9 @@ there.
 | Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r25 |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), the five survivors of release 1.2 listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI); lane 30 of 30, 20 of 20 | r25 |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), the five survivors of release 1.2 listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI); lane 30 of 30, 20 of 20; the ECO's patched sources 26 of 30 and 19 of 20, and the nine hand-made mutants of the SDP flags all fail `sdp_wrap`, as do release 1.3's sources (`tests/sdp_wrap_mutants`, in CI) | r25, r26 |
 | Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r25 |
-| Equivalence | final netlist against synthesis and RTL | final netlist equal to synthesis (5,798 of 5,798 registers' next states); 5,910 of the top's 5,913 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles (release 1.2: 5,922 of 5,925 on the ECO's netlist) | r25 |
+| Equivalence | final netlist against synthesis and RTL | final netlist equal to synthesis (5,798 of 5,798 registers' next states); 5,910 of the top's 5,913 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles (release 1.2: 5,922 of 5,925 on the ECO's netlist); release 1.4's ECO netlist equal to the patched RTL's synthesis in sign-off's `equiv` | r25, r26 |
 
 ## Using the repository
 
@@ -139,8 +167,12 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
 and on the lane, the six hand-made mutants of the Panel Replay interrupts
-(`tests/replay_irq_mutants/run.sh`) and the project's own simulations,
-beside the flow through global placement and spare cells of the top. Then
+(`tests/replay_irq_mutants/run.sh`), `signoff run --only
+design,bench,coverage,mutants` on the ECO's patched sources, the SDP wrap
+run on release 1.3's RTL and nine hand-made mutants of the fixed flags
+(`tests/sdp_wrap_mutants/run.sh`, each must fail) and the project's own
+simulations, beside the flow through global placement and spare cells of
+the top. Then
 it runs `signoff run --early` on both levels, the floorplan and scan checks,
 and the spare check on the placed lane with its bad-input case. The steps
 share 14 cores (7 for the flow, 4 for the top's checks and 3 for the
@@ -150,8 +182,8 @@ and Liberty are written from placement with estimated wires and ideal
 clocks. Only the full flow waits for the routed lane's views. The top's CI
 stages and its early check run in `build/ci/tree`, so that check compares
 no lock, while the function checks compare it from the checkout. CI took
-7 min 21 s on a fresh clone of `c8c3cf1` with an empty `HOME`, beside
-the release run's lane flow; it takes longer when other jobs load it.
+19 min 57 s on a fresh clone of `58f54d9` with an empty `HOME`, beside the
+release run's sign-offs of the top and the ECO (16 steps passed).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
@@ -166,9 +198,12 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
 | `make spares` | the spare cells of the level placed after global placement, with their plan in `build/LEVEL/spares_plan.txt` |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane (beside the top's build) and on the top (beside the own checks below), with a summary of verdicts in `build/signoff_summary.txt`; it takes hours |
+| `make signoff` | both levels rebuilt to GDS and the ECO made from the top, `signoff run` on the lane (beside the top's build), on release 1.3's top (beside the ECO's build) and on the ECO (beside the own checks below, which read the ECO's top and patched sources), with a summary of verdicts in `build/signoff_summary.txt`; it takes hours |
 | `make flat-timing`, `scan-shift`, `check-targets`, `replay-power`, `check-spares` | flat timing across both levels, the scan shift simulation of every chain, the targets that `signoff` does not measure, power on the workload and over Panel Replay, and the spare cells of the level, on the final netlists and databases |
 | `make flat-timing-case`, `scan-shift-case`, `check-spares-case` | the same checks shown refusing a bad input |
+| `make eco-sources`, `eco-synth`, `eco-plan`, `eco-route`, `eco-final`, `eco-gds`, `eco-image` | the metal-only ECO of release 1.4 on release 1.3's final top, in `build/lyrebird_dprx_eco` (`doc/eco.rst`): the patched sources in `build/eco` and their synthesis, the plan of the pins to hold at one, the reconnection with its scratch route and splice, and the final files, GDS and picture |
+| `make check-eco-spares`, `check-eco-layers` | the spare check on the ECO's database with the spares that it used, and the layer-by-layer comparison of release 1.3's GDS with the ECO's, which lists the masks to be made again and fails on any outside M1 to M4 |
+| `make check-eco-spares-case`, `check-eco-layers-case` | the same two checks shown refusing a wrong list of used spares, a moved cell and an added M6 shape |
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be deleted at any time.
@@ -176,12 +211,13 @@ result and can be deleted at any time.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `designs/` | the lane's design file, beside the top's `design.json` |
+| `designs/` | the lane's and the ECO's design files, beside the top's `design.json` |
 | `sim/` | the project's own simulation models of the SRAM macros and the clock gate |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `tests/` | own tests, with their inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library (with the ECO stages of release 1.2) and per-level setup, floorplan, clock and ECO files |
+| `flow/` | Tcl flow library (with the ECO stages of releases 1.2 and 1.4) and per-level setup, floorplan, clock and ECO files |
+| `eco/` | the RTL and testbench patches of release 1.4, applied to a copy in `build/eco` |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
 | `doc/` | specification, interface, design review, verification notes, integration note with its generated pin list (`pins.csv`), and test-integration note |
 | `runs/` | run table and records |
