@@ -182,8 +182,9 @@ and Liberty are written from placement with estimated wires and ideal
 clocks. Only the full flow waits for the routed lane's views. The top's CI
 stages and its early check run in `build/ci/tree`, so that check compares
 no lock, while the function checks compare it from the checkout. CI took
-19 min 57 s on a fresh clone of `58f54d9` with an empty `HOME`, beside the
-release run's sign-offs of the top and the ECO (16 steps passed).
+12 min 24 s on a fresh clone of `7a76660` with an empty `HOME` on an idle
+machine, and 19 min 57 s on `58f54d9` beside the release run's sign-offs
+of the top and the ECO (16 steps passed both times).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
