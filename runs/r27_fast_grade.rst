@@ -1,0 +1,201 @@
+Run r27: the fast grade
+=======================
+
+Release 1.5 signs one layout of the top off at two pixel clocks, the
+standard grade's 1.045 GHz (956.7 ps) and the fast grade's 1.150 GHz
+(869.5 ps). The flow closes the top against the fast grade's constraints.
+Run r27a times release 1.3's final top at the fast grade before any stage
+runs there, and gives the estimate below. The later runs of r27 build the
+top at the fast grade.
+
+Estimate from release 1.3's layout (r27a)
+-----------------------------------------
+
+Run r27a reads the final top of run r26 (release 1.3's commit ``c8c3cf1``
+rebuilt from an empty folder, the database that release 1.4's ECO starts
+from) with its extracted wires, in one session per mode at the slow corner,
+with ``constraints/lyrebird_dprx_fast.func.sdc`` and ``.mbist.sdc``.
+``scripts/grade_paths.tcl`` lists every endpoint under 200 ps with its
+worst path, and ``scripts/grade_paths.py`` sorts them into classes. The
+standard grade's column comes from the same layout with the standard
+constraints. The two modes give the same 48 failing endpoints, because
+``mbist_en``'s synchronizer stops its constant and both modes time the same
+paths::
+
+  # grade_paths: build/lyrebird_dprx/final.odb, constraints/lyrebird_dprx_fast.func.sdc, corner SS
+  # worst setup slack -49.6 ps, hold 19.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (pixel domain, slow corner)
+     - Failing, func / mbist
+     - Worst slack, fast (ps)
+     - Worst slack, standard (ps)
+     - Cause of the failing paths
+   * - Line-buffer read (macro to the east strip)
+     - 0 / 0
+     - +52.3
+     - +139.5
+     - 
+   * - Line-buffer write and address
+     - 7 / 7
+     - -49.6
+     - +37.6
+     - the writer's arbitration, from ``u_reader.read_macro[0]``
+   * - Pixel port
+     - 0 / 0
+     - +45.4
+     - +132.6
+     - 
+   * - BIST
+     - 0 / 0
+     - +26.8
+     - +114.0
+     - 
+   * - Raster and blanking decision, with the clock gates
+     - 2 / 2
+     - -41.2
+     - +46.0
+     - pixel reset into the line buffer's and tracker's gate enables
+   * - Replay tracker
+     - 11 / 11
+     - -21.1
+     - +66.1
+     - pixel reset
+   * - Crossings (handshakes, pixel FIFO)
+     - 28 / 28
+     - -11.1
+     - +76.1
+     - pixel reset
+
+The raster's own registers keep +12.1 ps and the SRAMs' write and address
+pins +118.0 ps (bank 12, ``wd_in[4]``). Hold is unchanged at +19.4 ps at the
+slow corner, because no hold check depends on the period.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Forty-one of the 48 paths start at ``u_pix_rst_sync.q``, which drives about
+3,000 synchronous resets. Its flop takes the clock on an ungated leaf at
+391 ps, and the net then passes three BUFx5 placement buffers of 125 to
+135 ps each at slews of 66 to 107 ps::
+
+  u_pix_rst_sync.q$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)   71.0  461.9
+  place7220/Y (BUFx5_ASAP7_75t_L)                     134.5  626.7
+  place7218/Y (BUFx5_ASAP7_75t_L)                      46.0  672.7
+  place7217/Y (BUFx5_ASAP7_75t_L)                     124.7  797.4
+  u_pix_ctrl.u_cg_line_buffer.u_icg/ENA                       936.7  (required 895.5)
+
+The clock gates take the clock on the trunk at 165 to 184 ps and have 72 ps
+of setup, so the gate enables lose about 210 ps to skew as well. The
+release's flow met the standard grade here without touching the buffers.
+The fix is sizing and buffering of the reset net by the flow's timing
+repair, now against 869.5 ps: a BUFx12 in LVT takes 30 to 45 ps where the
+BUFx5 stages take 125 to 135, so the expected gain is 100 to 150 ps against
+the 41.2 ps missing.
+
+The other seven paths run from the reader's ``read_macro[0]`` through the
+writer's port arbitration to ``word_count``, ``slot_tag`` and ``write_valid``.
+The worst has 17 levels of logic, 11 of them RVT (OR3x1 at 54 to 59 ps
+each), and 793 ps of data path. A threshold swap of the RVT cells by slack,
+about 20% faster in LVT and 35% in SLVT, gains about 110 ps against the
+49.6 ps missing. No pipeline stage is needed, and none of the fixed
+latencies is touched (the read to the pixel port within 5 pixel cycles,
+stretched blanking ended within 6, the single-cycle 14-bit blanking
+compare, and the replay tracker's read latency and gate hold).
+
+The threshold mix of release 1.3's top is 28,050 RVT, 10,735 LVT and
+1,119 SLVT cells (2.8%). About 1,800 pixel endpoints lie under 200 ps at the
+fast grade against 763 at the standard. The plan keeps SLVT under 10% of the
+top's cells, well inside the limit of 35%, and lets the repair take LVT
+first.
+
+Read path and the SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 869.5 ps less 30 ps of uncertainty a read has 839.5 ps. The macro's
+218 ps, derated by 10%, takes 239.8 ps and leaves 599.7 ps (686.9 ps at the
+standard grade) for the wrapper's bypass level, the two read-select levels,
+the wire to the east strip and the register's setup. The worst read of r27a
+(bank 12 to ``u_reader.word_data[58]``) spends them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Bypass level (AO21x1)
+     - 55.1
+   * - Wire to the east strip and first select level (a BUFx2 placement buffer drives the wire, and the AO222x2 takes its 165 ps slew)
+     - 231.3
+   * - Second select level (OR4x1, OR3x1)
+     - 140.0
+   * - Wire buffers
+     - 109.9
+   * - Register input (NAND2x1, INVx1)
+     - 51.1
+   * - Setup
+     - 14.4
+   * - Macro clock lead on the capture register, less pessimism removed
+     - -54.6
+   * - Slack
+     - 52.3
+
+The lead moves slack between reads and writes. Counted against the mean
+arrival of all pixel registers (411.2 ps at the slow corner), each macro's
+read slack less its lead and write slack plus its lead are what it keeps
+with no lead. The worst of both is bank 12, with -2.8 ps of read and
+173.1 ps of write slack with no lead. A lead L therefore leaves every read
+and write at least S of slack when L lies between S + 2.8 ps and
+173.1 ps - S. For S = 50 ps the window is 52.8 to 123.1 ps. Reads and writes
+balance at 88 ps, where both keep 85 ps. In r26 the macros led that mean by
+24.2 to 76.1 ps, so banks 0, 1 and 3 to 10 stood below the window, and
+bank 12 kept 52.3 ps of read slack only through the capture register's own
+late clock. The join stage counts a macro's lead against the branch's
+registers within 40 um, which for bank 12 read 7.8 ps less than the mean
+above (47.3 against 55.1 ps). The joins now aim at 80 ps against those
+registers, about 88 ps against the mean, at the balance point.
+
+Pixel port registers
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the registers on port paths within 5% of the period of the
+clock's mean arrival, 43.5 ps at the fast grade. In r27a the 64 pixel port
+registers stand from -35.0 to +47.8 ps off the mean at the slow corner
+(-13.6 to +39.0 ps at the fast one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Leaf
+     - Off the mean, slow corner (ps)
+   * - ``pix_data`` registers, 60
+     - line buffer leaves 65, 66 and 70 to 74
+     - +30.8 to +47.8
+   * - ``pix_de``, ``pix_hsync``, ``pix_vsync``
+     - raster, ``clkbuf_4_5__f_raster_clk_far_east``
+     - +5.5 to +5.6
+   * - ``pix_replay``
+     - ungated pixel clock, leaf 13
+     - -35.0
+
+The ``pix_data`` registers hang on the leaves of ``clknet_3_2_0`` and its
+neighbours, the branch that r26's record traced round the macro column, and
+on the line buffer's late branch. Their lateness follows the branch's route,
+and the leaf moves of the global route cover it only while a nearby branch
+happens to arrive sooner. The fix takes them off the tree builder's hands.
+The tree stage holds back the clock pins of the registers that drive
+``pix_*`` as it holds back the SRAMs', and the join stage hangs them on a
+subtree of their own below their own gated branch, joined where the subtree
+gives them the pixel clock's mean arrival (a lead of 0). The joins settle
+within 8 ps on the placement estimate, and one subtree spreads its pins by a
+few picoseconds, so the port registers should stand within about 15 ps of
+the mean at every corner, against the 33.5 ps that the 10 ps margin allows.
+
+The tree of the line buffer itself comes out of a new placement, since the
+RTL and the synthesis period change. If its branches come out as in r25,
+the top keeps about 315 hold buffers; a tree without the late branch and the
+detour gave 200 in release 1.2, which is the count to expect once the
+branch no longer trails its sibling.
