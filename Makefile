@@ -215,8 +215,7 @@ $(LANE_VIEWS) build/$(LANE)/views/$(LANE).gds &: build/$(LANE)/stamps/views.sha2
 	done
 
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_layers.mk
+include flow/fast.mk
 
 
 # Picture of the top at a stage

@@ -85,7 +85,7 @@
       "+test=hsync_edge",
       "+test=timeout",
       "+test=skew",
-      "+test=sdp_ecc",
+      "+test=sdp_wrap",
       "+test=mbist",
       "+test=fault +fakeram_stuck0=gen_bank[6].:37:1:0:50000 +fakeram_stuck1=u_macro:37:1:50000:58000"
     ]

@@ -267,10 +267,6 @@ package dprx_model_pkg;
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
 
-  function automatic logic [7:0] saturating_add8(input logic [7:0] count);
-    return (count == 8'hFF) ? count : count + 8'd1;
-  endfunction
-
   // Predict the decoder's fields and counts after one received SDP
   function automatic void sdp_predict(inout sdp_state_t state, input logic [127:0] word0,
                                       input logic [127:0] word1, input logic [127:0] word2);
@@ -306,10 +302,10 @@ package dprx_model_pkg;
     // Publish the fields of a good packet
     if (header[15:8] == SDP_ADAPTIVE_SYNC) begin
       state.as_fields = data0[63:0];
-      state.as_count  = saturating_add8(state.as_count);
+      state.as_count  = state.as_count + 8'd1;
     end else if (header[15:8] == SDP_PANEL_REPLAY) begin
       state.pr_fields      = data0[31:0];
-      state.pr_count       = saturating_add8(state.pr_count);
+      state.pr_count       = state.pr_count + 8'd1;
       state.replay_request = data0[0];
     end
   endfunction

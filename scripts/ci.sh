@@ -62,20 +62,23 @@ step() {
   report_step "$name"
 }
 
-# Share 14 of the machine's 15 cores: 7 for the flow, and 4 and 3 for the
-# function checks of the top and the lane, side by side. The lane's bench is
-# the top's testbench, so its checks take about as long as the top's. The mutant check
-# proves some mutants equivalent within a time limit, and a proof left
-# undecided counts as a survivor, so no step may take more than its share.
-# The early checks and the floorplan checks take the flow's share after it.
-flow_threads=7
-top_jobs=4
+# Share 14 of the machine's 15 cores: 5 for the flow, whose global
+# placement gains nothing above 4 threads, and 3 each for the function
+# checks of the standard grade, the fast grade and the lane, side by side.
+# The mutant check proves some mutants equivalent within a time limit, and a
+# proof left undecided counts as a survivor, so no step may take more than
+# its share. The early checks and the floorplan checks take the flow's share
+# after it.
+flow_threads=5
+top_jobs=3
+fast_jobs=3
 lane_jobs=3
-early_top_jobs=5
+early_top_jobs=3
 early_lane_jobs=2
 
-# Patch the copy of the sources that the ECO's checks read
-step eco_sources make eco-sources
+# Write the fast grade's testbench and model, and show the script refusing
+# a testbench without exactly one pixel period
+step fast_bench make fast-bench fast-bench-case
 
 # Start the flow through global placement of the top, on an abstract of the
 # placed lane (flow/ci.mk). It fails on an unconstrained endpoint, a
@@ -86,19 +89,20 @@ start_step flow make -j 3 NUM_THREADS="$flow_threads" ci-place
 flow_job=$!
 
 # Check the sources of both levels meanwhile: lock, design, testbench,
-# coverage and mutants, the hand-made mutants of the Panel Replay interrupts
-# and the ECO's patched sources, and beside them the lane, the own
-# simulations and the hand-made mutants of the SDP wrap
-echo "== top_function, replay_irq_mutants, eco_function: one after another (in the background)"
-rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result build/ci/eco_function.result
+# coverage and mutants and the hand-made mutants of the Panel Replay
+# interrupts, and beside them the fast grade, the lane, the own simulations
+# and the hand-made mutants of the SDP wrap
+echo "== top_function, replay_irq_mutants: one after another (in the background)"
+rm -f build/ci/top_function.result build/ci/replay_irq_mutants.result
 (
   run_step top_function signoff run signoff/lyrebird_dprx.toml --only lock,design,bench,coverage,mutants \
     -j "$top_jobs" --out build/ci/signoff_top
   run_step replay_irq_mutants tests/replay_irq_mutants/run.sh --work build/ci/replay_irq_mutants
-  run_step eco_function signoff run signoff/lyrebird_dprx_eco.toml --only design,bench,coverage,mutants \
-    -j "$top_jobs" --out build/ci/signoff_eco
 ) &
 top_job=$!
+start_step fast_function signoff run signoff/lyrebird_dprx_fast.toml --only design,bench,coverage,mutants \
+  -j "$fast_jobs" --out build/ci/signoff_fast
+fast_job=$!
 echo "== lane_function, four_state, replay_gates, bist_stuck, sdp_wrap_mutants: one after another (in the background)"
 rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/bist_stuck.result \
   build/ci/sdp_wrap_mutants.result
@@ -138,7 +142,8 @@ report_step early_top
 wait "$top_job"
 report_step top_function
 report_step replay_irq_mutants
-report_step eco_function
+wait "$fast_job"
+report_step fast_function
 wait "$lane_job"
 report_step lane_function
 report_step four_state

@@ -1,6 +1,13 @@
 #!/usr/bin/env python3
 """GDS layer comparison"""
 
+# Known limits
+# Pin and label datatypes are counted with the mask of their layer's
+# drawing, so a changed pin shape reports that mask as changed. Labels are
+# matched by string and position alone, so a label that only changes its
+# orientation is not seen. The XOR merges each layer's shapes, so a
+# duplicated shape is not seen either.
+
 import argparse
 import os
 import re

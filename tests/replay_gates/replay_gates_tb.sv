@@ -407,6 +407,7 @@ module replay_gates_tb;
   end
 
   initial begin
+    tb_note($sformatf("pixel period %0.4f ns", PIX_PERIOD_NS));
     bring_up();
     enter_replay();
     replay_reads();

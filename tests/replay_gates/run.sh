@@ -1,17 +1,13 @@
 #!/usr/bin/env bash
 # Panel Replay clock gate check
-#
-# Usage: tests/replay_gates/run.sh [--replace FILE.sv]... [--work DIR]
-# A replacement file is compiled in place of the rtl/ file of the module that
-# it declares. The RTL, testbench and model come from SOURCE_ROOT (the
-# checkout), and the build and logs go to CHECK_DIR/replay_gates
-# (build/replay_gates) unless --work names another folder.
 
 set -euo pipefail
 
+usage="usage: tests/replay_gates/run.sh [--grade standard|fast] [--replace FILE.sv]... [--work DIR]"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
-work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/replay_gates")
+work=
+grade=standard
 replacements=()
 passed=0
 failed=0
@@ -19,7 +15,7 @@ started=$(date +%s)
 
 give_up() {
   echo "$1"
-  echo "$passed passed, $((failed + 1)) failed"
+  echo "$grade grade: $passed passed, $((failed + 1)) failed"
   exit 1
 }
 
@@ -36,11 +32,33 @@ while [ $# -gt 0 ]; do
       work=$(realpath -m "$2")
       shift 2
       ;;
+    --grade)
+      [ $# -ge 2 ] || give_up "--grade needs standard or fast"
+      grade=$2
+      shift 2
+      ;;
     *)
-      give_up "unknown option '$1'"
+      give_up "unknown option '$1' ($usage)"
       ;;
   esac
 done
+
+# Set the pixel period of the grade
+case $grade in
+  standard)
+    period=0.9567
+    folder=replay_gates
+    ;;
+  fast)
+    period=0.8695
+    folder=replay_gates_fast
+    ;;
+  *)
+    give_up "unknown grade '$grade', expected standard or fast"
+    ;;
+esac
+[ -n "$work" ] || work=$(cd "$root" && realpath -ms "${CHECK_DIR:-build}/$folder")
+echo "grade: $grade, pixel period $period ns"
 
 # Refuse to run without the simulator
 for tool in verilator make timeout; do
@@ -65,18 +83,48 @@ for file in "${replacements[@]}"; do
 done
 
 echo "RTL, testbench and model from $source_root"
-sources=()
-for file in model/dprx_model_pkg.sv tb/dprx_tb_pkg.sv; do
-  [ -r "$source_root/$file" ] || give_up "$source_root/$file missing"
-  sources+=("$source_root/$file")
+model=$source_root/model/dprx_model_pkg.sv
+bench=$root/tests/replay_gates/replay_gates_tb.sv
+for file in "$model" "$bench"; do
+  [ -r "$file" ] || give_up "$file missing"
 done
+
+# Make the fast grade's copies of the model and the bench. The model copy
+# is the main testbench's at this grade, so the source sends 264 Hz lines.
+if [ "$grade" = fast ]; then
+  command -v python3 >/dev/null || give_up "python3 not found"
+  rm -rf "$work/fast"
+  mkdir -p "$work/fast"
+  if ! python3 "$root/scripts/fast_bench.py" --root "$source_root" --out "$work/fast" \
+      >"$work/fast_bench.log" 2>&1; then
+    sed 's/^/  /' "$work/fast_bench.log"
+    give_up "fast_bench.py wrote no copies (see $work/fast_bench.log)"
+  fi
+  model=$work/fast/model/dprx_model_pkg.sv
+  [ -r "$model" ] || give_up "fast_bench.py left no $model"
+  echo "model copy $model"
+
+  # Change the bench's period line, which must be there exactly once
+  standard_line='  localparam real PIX_PERIOD_NS  = 0.9567;'
+  fast_line="  localparam real PIX_PERIOD_NS  = $period;"
+  found=$(grep -c -x -F "$standard_line" "$bench" || true)
+  [ "$found" -eq 1 ] || give_up "'$standard_line' found $found times in $bench, expected once"
+  sed "s/^  localparam real PIX_PERIOD_NS  = 0\.9567;\$/$fast_line/" "$bench" >"$work/fast/replay_gates_tb.sv"
+  bench=$work/fast/replay_gates_tb.sv
+  found=$(grep -c -x -F "$fast_line" "$bench" || true)
+  [ "$found" -eq 1 ] || give_up "'$fast_line' found $found times in $bench, expected once"
+  echo "bench copy $bench"
+fi
+
+[ -r "$source_root/tb/dprx_tb_pkg.sv" ] || give_up "$source_root/tb/dprx_tb_pkg.sv missing"
+sources=("$model" "$source_root/tb/dprx_tb_pkg.sv")
 for file in "$source_root"/rtl/*.sv; do
   module=$(basename "$file" .sv)
   sources+=("${replaced[$module]:-$file}")
 done
 [ -r "$source_root/rtl/lyrebird_dprx.sv" ] || give_up "top level $source_root/rtl/lyrebird_dprx.sv missing"
 for file in "$root"/sim/fakeram_256x128.sv "$root"/sim/fakeram_256x64.sv "$root"/sim/ICGx1_ASAP7_75t_R.sv \
-    "$source_root"/tb/dprx_tb_ahb_master.sv "$source_root"/tb/dprx_tb_source.sv "$root"/tests/replay_gates/replay_gates_tb.sv; do
+    "$source_root"/tb/dprx_tb_ahb_master.sv "$source_root"/tb/dprx_tb_source.sv "$bench"; do
   [ -r "$file" ] || give_up "$file missing"
   sources+=("$file")
 done
@@ -126,6 +174,15 @@ elif [ "$status" -ne 0 ] || ! grep -q '^replay gate run finished' "$log"; then
   failed=$((failed + 1))
 fi
 
+# Check that the bench ran at the grade's pixel period
+if grep -q "  pixel period $period ns\$" "$log"; then
+  passed=$((passed + 1))
+  echo "  PASS bench ran at $period ns"
+else
+  failed=$((failed + 1))
+  echo "  FAIL bench did not report a pixel period of $period ns"
+fi
+
 # Treat any bench error or assertion as a failure
 errors=$(grep -c -E 'ERROR|%Error|Assertion failed' "$log" || true)
 if [ "$errors" -eq 0 ]; then
@@ -137,5 +194,5 @@ else
 fi
 
 echo "ran in $(( $(date +%s) - started )) s"
-echo "$passed passed, $failed failed"
+echo "$grade grade: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

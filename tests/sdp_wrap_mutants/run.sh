@@ -6,7 +6,6 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/sdp_wrap_mutants
 python=${PYTHON_EXE:-python3}
-fix=sdp_wrap_rtl.patch
 patches=()
 caught=0
 survived=0
@@ -40,18 +39,14 @@ if [ ${#patches[@]} -eq 0 ]; then
   patches=("$root"/tests/cases/sdp_wrap_mutants/*.patch)
 fi
 
-# Refuse to run without the tools or the change
+# Refuse to run without the tools
 for tool in verilator make patch timeout "$python"; do
   command -v "$tool" >/dev/null || give_up "$tool not found"
 done
-[ -r "$root/eco/$fix" ] || give_up "eco/$fix not found"
-mapfile -t eco_patches < <(ls "$root"/eco/*.patch | sort)
 echo "simulator: $(verilator --version 2>&1 | sed -n 1p)"
-echo "release patches: ${eco_patches[*]##*/}"
 
-# Take the bench, its sources and the sdp_wrap run from the ECO's design file
-# The files sit under build/eco there, where make patches its copy of the sources.
-mapfile -t design < <("$python" - "$root/designs/lyrebird_dprx_eco.json" <<'EOF'
+# Take the bench, its sources and the sdp_wrap run from design.json
+mapfile -t design < <("$python" - "$root/design.json" <<'EOF'
 import json
 import sys
 
@@ -63,33 +58,26 @@ print(bench.get("timescale") or "1ns/1ps")
 print(design["clocks"][0]["period_ns"])
 print(runs[0] if runs else "")
 for name in design["files"] + bench["files"]:
-    prefix = "build/eco/"
-    if not name.startswith(prefix):
-        sys.exit(f"{name} is not under {prefix}")
-    print(name[len(prefix):])
+    print(name)
 EOF
 )
-[ ${#design[@]} -gt 4 ] || give_up "cannot read the bench from designs/lyrebird_dprx_eco.json"
+[ ${#design[@]} -gt 4 ] || give_up "cannot read the bench from design.json"
 bench_top=${design[0]}
 timescale=${design[1]}
 period=${design[2]}
 plusargs=${design[3]}
 files=("${design[@]:4}")
-[ -n "$plusargs" ] || give_up "designs/lyrebird_dprx_eco.json has no sdp_wrap run"
+[ -n "$plusargs" ] || give_up "design.json has no sdp_wrap run"
 echo "bench $bench_top, run '$plusargs +period_ns=$period', copies in $work"
 
 # Build one copy of the sources and run it
-# Takes a name, the C++ build jobs, whether to apply the fix, and a mutant patch or nothing.
 # Sets verdict to PASS, FAIL or ERROR and first_failure to the first failing line.
 run_copy() {
   local name=$1
-  local build_jobs=$2
-  local with_fix=$3
-  local mutant=$4
+  local patch_file=$2
+  local build_jobs=$3
   local copy=$work/$name
   local sources=()
-  local patch_file
-  local to_apply=("${eco_patches[@]}")
   local status
 
   verdict=ERROR
@@ -100,17 +88,16 @@ run_copy() {
   mkdir -p "$copy"
   cp -r "$root/rtl" "$root/tb" "$root/model" "$copy/"
 
-  # Apply the release patches in order, then the mutant, each if it has a hunk
-  [ -z "$mutant" ] || to_apply+=("$mutant")
-  for patch_file in "${to_apply[@]}"; do
-    [ "$with_fix" = yes ] || [ "$(basename "$patch_file")" != "$fix" ] || continue
+  # Apply the patch, if it has any hunk
+  if [ -n "$patch_file" ]; then
     [ -r "$patch_file" ] || { first_failure="cannot read $patch_file"; return; }
-    grep -q '^@@' "$patch_file" || continue
-    if ! patch -p1 --batch --forward -d "$copy" -i "$patch_file" >>"$copy/patch.log" 2>&1; then
-      first_failure="$(basename "$patch_file") does not apply (see $copy/patch.log)"
-      return
+    if grep -q '^@@' "$patch_file"; then
+      if ! patch -p1 --batch --forward -d "$copy" -i "$patch_file" >"$copy/patch.log" 2>&1; then
+        first_failure="patch does not apply (see $copy/patch.log)"
+        return
+      fi
     fi
-  done
+  fi
 
   # Compile the bench
   for file in "${files[@]}"; do
@@ -132,7 +119,7 @@ run_copy() {
 
   # Run the bench from the project's root, as sign-off does
   set +e
-  (cd "$root" && timeout 120 "$copy/obj/bench" $plusargs "+period_ns=$period") >"$copy/run.log" 2>&1
+  (cd "$root" && timeout 300 "$copy/obj/bench" $plusargs "+period_ns=$period") >"$copy/run.log" 2>&1
   status=$?
   set -e
 
@@ -147,69 +134,56 @@ run_copy() {
   fi
 }
 
-# Run the patched copy first, which must pass
-echo "patched copy: building and running"
-run_copy patched 4 yes ""
+# Run the clean copy first, which must pass
+echo "clean copy: building and running"
+run_copy clean "" 4
 if [ "$verdict" != PASS ]; then
-  echo "patched copy: $verdict"
+  echo "clean copy: $verdict"
   [ -z "$first_failure" ] || echo "  $first_failure"
-  give_up "the patched copy must pass before any mutant is judged"
+  give_up "the clean copy must pass before any case is judged"
 fi
-echo "patched copy: PASS in $(( $(date +%s) - started )) s"
+echo "clean copy: PASS in $(( $(date +%s) - started )) s"
 
-# Queue release 1.3's RTL and then the mutants, each of which must fail
-# Release 1.3's copy takes every release patch but the fix, and each mutant goes on top of
-# all of them.
-names=(release_1.3)
-with_fixes=(no)
-mutants=("")
-for patch_file in "${patches[@]}"; do
-  names+=("$(basename "$patch_file" .patch)")
-  with_fixes+=(yes)
-  mutants+=("$patch_file")
-done
-
-# Report one copy once its job has ended
+# Report one case once its job has ended
 report() {
-  local name=${names[$1]}
-  local label="mutant $name"
-  [ "$1" -gt 0 ] || label="release 1.3's RTL"
+  local name
+  name=$(basename "${patches[$1]}" .patch)
   wait "${processes[$1]}" || true
   verdict=$(sed -n 1p "$work/$name.verdict" 2>/dev/null || true)
   first_failure=$(sed -n 2p "$work/$name.verdict" 2>/dev/null || true)
   case $verdict in
     FAIL)
       caught=$((caught + 1))
-      echo "$label: caught"
+      echo "case $name: caught"
       ;;
     PASS)
       survived=$((survived + 1))
-      echo "$label: SURVIVED, the run passed"
+      echo "case $name: SURVIVED, the run passed"
       ;;
     *)
       broken=$((broken + 1))
-      echo "$label: ERROR, could not be run"
+      echo "case $name: ERROR, could not be run"
       ;;
   esac
   [ -z "$first_failure" ] || echo "  $first_failure"
 }
 
-# Run the copies four at a time
+# Run the cases four at a time, each of which must fail
 # Each build is one C++ job, because one large file takes most of its time.
 processes=()
-for index in "${!names[@]}"; do
+for index in "${!patches[@]}"; do
   [ "$index" -lt 4 ] || report $((index - 4))
-  echo "${names[$index]}: building and running"
-  (run_copy "${names[$index]}" 1 "${with_fixes[$index]}" "${mutants[$index]}"
-   printf '%s\n%s\n' "$verdict" "$first_failure" >"$work/${names[$index]}.verdict") &
+  name=$(basename "${patches[$index]}" .patch)
+  echo "case $name: building and running"
+  (run_copy "$name" "${patches[$index]}" 1; printf '%s\n%s\n' "$verdict" "$first_failure" >"$work/$name.verdict") &
   processes[index]=$!
 done
-for index in "${!names[@]}"; do
-  [ "$index" -lt $(( ${#names[@]} - 4 )) ] || report "$index"
+for index in "${!patches[@]}"; do
+  [ "$index" -lt $(( ${#patches[@]} - 4 )) ] || report "$index"
 done
 
 echo "ran in $(( $(date +%s) - started )) s"
-echo "release 1.3 and ${#patches[@]} mutants: $caught caught, $survived survived, $broken could not be run"
+echo "${#patches[@]} cases: $caught caught, $survived survived, $broken could not be run"
 if [ "$survived" -ne 0 ] || [ "$broken" -ne 0 ]; then
   echo "FAIL"
   exit 1

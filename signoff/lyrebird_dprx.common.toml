@@ -1,57 +1,10 @@
-# Lyrebird-DPRX top level, release 1.4 metal-only ECO
-include = "signoff/lyrebird_dprx.limits.toml"
-design = "designs/lyrebird_dprx_eco.json"
-patience = 4
+# Lyrebird-DPRX top level: what both speed grades' configurations share, one
+# layout and GDS with its macros, scan, crossings and listed cases
 
 [files]
-synth = "build/lyrebird_dprx_eco/synth.v"
-odb = "build/lyrebird_dprx_eco/final.odb"
-gds = "build/lyrebird_dprx_eco/final.gds"
-
-# Released top that the ECO starts from. The fix reconnects two released
-# gate pins to a spare inverter's constant output on M1 to M4, so every
-# cell, the fill, the clock tree and the upper masks stay as they are.
-[frozen]
-start = "build/lyrebird_dprx/final.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# ECO targets, set from the estimate before the first ECO run
-# (flow/lib/eco_plan.py and flow/lib/eco_metal.tcl): no cell added, removed,
-# moved or resized, and at most the new nets from the spares and the cut
-# nets rerouted.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 4
-
-# Modes, the functional one first
-[[mode]]
-name = "func"
-sdc = ["constraints/lyrebird_dprx.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lyrebird_dprx.shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/lyrebird_dprx.mbist.sdc"]
+synth = "build/lyrebird_dprx/synth.v"
+odb = "build/lyrebird_dprx/final.odb"
+gds = "build/lyrebird_dprx/final.gds"
 
 # SRAM macros, simulated by the project's own models, which overwrite on a write
 [[macro]]

@@ -1,32 +1,32 @@
 {
   "top": "lyrebird_dprx",
   "files": [
-    "build/eco/rtl/sync_2ff.sv",
-    "build/eco/rtl/cdc_handshake.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/sram_256x128.sv",
-    "build/eco/rtl/sram_256x64.sv",
-    "build/eco/rtl/dprx_lane_gearbox.sv",
-    "build/eco/rtl/dprx_lane_lock.sv",
-    "build/eco/rtl/dprx_lane_descrambler.sv",
-    "build/eco/rtl/dprx_lane_fifo.sv",
-    "build/eco/rtl/dprx_lane.sv",
-    "build/eco/rtl/dprx_deskew.sv",
-    "build/eco/rtl/dprx_transport.sv",
-    "build/eco/rtl/dprx_secded_decode.sv",
-    "build/eco/rtl/dprx_sdp.sv",
-    "build/eco/rtl/dprx_link_ctrl.sv",
-    "build/eco/rtl/dprx_pixel_fifo.sv",
-    "build/eco/rtl/dprx_pix_ctrl.sv",
-    "build/eco/rtl/dprx_line_writer.sv",
-    "build/eco/rtl/dprx_line_reader.sv",
-    "build/eco/rtl/dprx_line_buffer.sv",
-    "build/eco/rtl/dprx_raster.sv",
-    "build/eco/rtl/dprx_replay_tracker.sv",
-    "build/eco/rtl/dprx_mbist.sv",
-    "build/eco/rtl/dprx_ahb.sv",
-    "build/eco/rtl/dprx_regs.sv",
-    "build/eco/rtl/lyrebird_dprx.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/cdc_handshake.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/dprx_lane_gearbox.sv",
+    "rtl/dprx_lane_lock.sv",
+    "rtl/dprx_lane_descrambler.sv",
+    "rtl/dprx_lane_fifo.sv",
+    "rtl/dprx_lane.sv",
+    "rtl/dprx_deskew.sv",
+    "rtl/dprx_transport.sv",
+    "rtl/dprx_secded_decode.sv",
+    "rtl/dprx_sdp.sv",
+    "rtl/dprx_link_ctrl.sv",
+    "rtl/dprx_pixel_fifo.sv",
+    "rtl/dprx_pix_ctrl.sv",
+    "rtl/dprx_line_writer.sv",
+    "rtl/dprx_line_reader.sv",
+    "rtl/dprx_line_buffer.sv",
+    "rtl/dprx_raster.sv",
+    "rtl/dprx_replay_tracker.sv",
+    "rtl/dprx_mbist.sv",
+    "rtl/dprx_ahb.sv",
+    "rtl/dprx_regs.sv",
+    "rtl/lyrebird_dprx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,8 +37,8 @@
     },
     {
       "port": "pix_clk",
-      "period_ns": 0.9567,
-      "target_ns": 0.9567
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
     },
     {
       "port": "ahb_hclk",
@@ -66,12 +66,12 @@
   "bench": {
     "top": "lyrebird_dprx_tb",
     "files": [
-      "build/eco/model/dprx_model_pkg.sv",
-      "build/eco/tb/dprx_tb_pkg.sv",
-      "build/eco/tb/dprx_tb_ahb_master.sv",
-      "build/eco/tb/dprx_tb_pixel_monitor.sv",
-      "build/eco/tb/dprx_tb_source.sv",
-      "build/eco/tb/lyrebird_dprx_tb.sv"
+      "build/fast/model/dprx_model_pkg.sv",
+      "tb/dprx_tb_pkg.sv",
+      "tb/dprx_tb_ahb_master.sv",
+      "tb/dprx_tb_pixel_monitor.sv",
+      "tb/dprx_tb_source.sv",
+      "build/fast/tb/lyrebird_dprx_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1fs",
@@ -91,7 +91,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/model/dprx_model_pkg.sv",
+  "model": "build/fast/model/dprx_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
@@ -101,7 +101,7 @@
   "flow": {
     "config": "flow/lyrebird_dprx/setup.tcl",
     "sdc": [
-      "constraints/lyrebird_dprx.func.sdc"
+      "constraints/lyrebird_dprx_fast.func.sdc"
     ]
   },
   "goal": {
