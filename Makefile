@@ -23,11 +23,12 @@ CHECK_DIR ?= $(if $(filter build/$(TOP),$(TOP_BUILD)),build,$(TOP_BUILD)/checks)
 LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(TOP_BUILD),build/$(LEVEL))
 export TOP_BUILD SOURCE_ROOT CHECK_DIR
 
-SDC_$(TOP) ?= constraints/$(TOP).func.sdc
+# The top closes at the fast grade (flow/lyrebird_dprx/setup.tcl).
+SDC_$(TOP) ?= constraints/$(TOP)_fast.func.sdc
 SDC_$(LANE) ?= constraints/$(LANE).func.sdc
 # Stages that time every sign-off mode read the modes from the sign-off
 # configuration, and each mode's constraints with the files they source.
-SDC_MODES_$(TOP) ?= $(wildcard constraints/$(TOP).*.sdc) signoff/$(TOP).toml
+SDC_MODES_$(TOP) ?= $(wildcard constraints/$(TOP).*.sdc constraints/$(TOP)_fast.*.sdc) signoff/$(TOP)_fast.toml
 SDC_MODES_$(LANE) ?= $(wildcard constraints/$(LANE).*.sdc) signoff/$(LANE).toml
 
 export FLOW_HOME NUM_THREADS RTL_FILES

@@ -263,6 +263,7 @@ proc pin_subtree {name root_name members} {
 # pin. An SRAM leads its neighbours by its hold time, and a lane leads the
 # whole domain by its own tree's latency.
 set branch_cache {}
+set domain_registers {}
 set groups {}
 set channel [open $build_dir/clock_joins.txt]
 while {[gets $channel line] >= 0} {
@@ -270,14 +271,27 @@ while {[gets $channel line] >= 0} {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set master_name [[$inst getMaster] getName]
-  lassign [dict get $clock_leads $master_name] lead radius_um
-  if {$lead eq "view"} {
-    set lead [block_latency $master_name]
-  }
   if {![dict exists $branch_cache $root_name]} {
     dict set branch_cache $root_name [branch_points [$block findNet $root_name]]
   }
   lassign [dict get $branch_cache $root_name] points registers
+
+  # Join a port register on the mean of its whole clock domain
+  if {![[$inst getMaster] isBlock]} {
+    if {![dict exists $domain_registers $clock]} {
+      dict set domain_registers $clock [lmap pin [all_registers -clock $clock -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set pin
+      }]
+    }
+    dict lappend groups [list port $root_name] [list $iterm [dict get $domain_registers $clock] 0.0]
+    continue
+  }
+
+  lassign [dict get $clock_leads $master_name] lead radius_um
+  if {$lead eq "view"} {
+    set lead [block_latency $master_name]
+  }
   # Widen the radius where the branch has no register near the pin. Placed
   # without the placer's repairs, bank 0's neighbours on its branch stood
   # over 40 um from its clock pin.
@@ -379,7 +393,7 @@ estimate_parasitics -placement
 puts "Clock joins: [dict size $groups] subtrees, drivers joined in $moved moves"
 
 # Report each pin's lead on its neighbouring registers
-puts "Clock leads of macros and blocks (ps, slow corner):"
+puts "Clock leads of macros, blocks and port registers (ps, slow corner):"
 puts [format "  %-48s %8s %8s %8s %8s" pin registers pin lead target]
 dict for {key members} $groups {
   foreach member $members {

@@ -55,10 +55,14 @@ proc read_constraints {file} {
 }
 
 # Modes that sign-off times, in the order of the level's sign-off
-# configuration, each with the constraint files that it reads
+# configuration (or of the one that the level closes against, closing_config),
+# each with the constraint files that it reads
 proc signoff_modes {} {
   global level
   set file signoff/$level.toml
+  if {[info exists ::closing_config]} {
+    set file $::closing_config
+  }
   if {![file exists $file]} {
     error "$file not found"
   }

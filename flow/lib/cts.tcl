@@ -36,10 +36,42 @@ proc macro_clock_pins {} {
 # balances the registers alone. Each is hung back on its own branch below
 # with a lead of its own.
 set hung_pins [macro_clock_pins]
+
+# Hold back the port registers too
+# Sign-off holds them within 5% of the period of their clock's mean arrival
+# (43.5 ps at the fast grade). Left to the tree builder, the pixel port's
+# registers took the clock from the line buffer's latest leaves, up to 47.8 ps
+# after the mean, so each is joined on that mean like an SRAM on its lead.
+set port_registers 0
+if {![info exists port_register_ports]} {
+  set port_register_ports {}
+}
+foreach port [get_ports -quiet $port_register_ports] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "port register [$inst getName] of [get_full_name $port] has no clock pin"
+    }
+    if {[lsearch -exact [lmap entry $hung_pins {lindex $entry 0}] $iterm] >= 0} continue
+    set clocks [get_property [get_pins [get_full_name $cell]/CLK] clocks]
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $cell] is clocked by [llength $clocks] clocks"
+    }
+    lappend hung_pins [list $iterm [$iterm getNet] [get_name [lindex $clocks 0]]]
+    incr port_registers
+  }
+}
+if {[llength $port_register_ports] > 0 && $port_registers == 0} {
+  error "no register drives [join $port_register_ports {, }]"
+}
+
 foreach entry $hung_pins {
   [lindex $entry 0] disconnect
 }
-puts "Clock tree: [llength $hung_pins] macro and block clock pins held back"
+puts "Clock tree: [llength $hung_pins] clock pins held back, $port_registers of them port registers"
 
 proc iterm_location {iterm} {
   set box [$iterm getBBox]

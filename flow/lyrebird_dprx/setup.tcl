@@ -6,8 +6,15 @@ set block_masters {dprx_lane}
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set scan_enable_port scan_en
 
-# Synthesis maps for the pixel clock (956.7 ps), the fastest.
-set synth_period_ps 956
+# The flow closes the top at the fast grade, whose pixel clock (869.5 ps) is
+# the fastest clock, and the same layout is signed off at both grades. Every
+# stage that times the sign-off modes reads them from the fast grade's
+# configuration; the standard grade's setup checks are looser (956.7 ps) and
+# its hold checks the same.
+set closing_config signoff/lyrebird_dprx_fast.toml
+
+# Synthesis maps for the pixel clock at the fast grade.
+set synth_period_ps 869
 
 # Straps: layer, width, spacing, pitch, offset. The M9 straps are the
 # supply pins and cross the lanes' M8 pins.
@@ -55,11 +62,16 @@ set clock_delay_step_ps 25
 set clock_balance_tolerance_ps 8
 set clock_balance_rounds 8
 set clock_trim_sizes {2 3 5 6f 8 12}
+# At the fast grade the SRAMs lead by 80 ps, where the worst read and write
+# paths of release 1.3's layout balance (the specification's Sizes and
+# margins).
 set clock_leads {
-  fakeram_256x128 {50 40}
-  fakeram_256x64 {50 40}
+  fakeram_256x128 {80 40}
+  fakeram_256x64 {80 40}
   dprx_lane {view 100000}
 }
+# Registers that drive these ports join their clock at its mean arrival.
+set port_register_ports {pix_data* pix_de pix_hsync pix_vsync pix_replay}
 set join_wire_ps_per_um 0.05
 set hold_margin_ps 10
 
