@@ -56,7 +56,7 @@ TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
 .PHONY: all synth floorplan global-place spares place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
-  scan-shift-case flat-timing flat-timing-case check-targets check-spares check-spares-case ci ci-place ci-floorplan-case early signoff handoff \
+  scan-shift-case flat-timing flat-timing-case check-targets check-targets-case check-spares check-spares-case ci ci-place ci-floorplan-case early signoff handoff \
   integration-figures replay-power clean FORCE
 FORCE:
 
@@ -267,9 +267,11 @@ scan-shift: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 scan-shift-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	tests/scan_shift/run.sh --case bypass
 
-# Time the final netlists flat across the hierarchy
+# Time the final netlists flat across the hierarchy, at the standard grade or,
+# with FLAT_GRADE=fast, at the fast grade into its own folder
+FLAT_GRADE ?=
 flat-timing: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
-	scripts/flat_timing.sh
+	FLAT_GRADE=$(FLAT_GRADE) scripts/flat_timing.sh
 
 # Show flat timing refusing a link clock 300 ps too fast
 flat-timing-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
@@ -280,13 +282,27 @@ flat-timing-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	fi
 
 # Power at the typical corner on the workload and over a Panel Replay
-# interval, with the activity of the bench on the final netlists
-replay-power: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
-	scripts/replay_power.sh
+# interval, with the activity of the bench on the final netlists, at the
+# standard grade or, with POWER_GRADE=fast, from the fast bench's copies at
+# the fast grade into its own folder
+POWER_GRADE ?= standard
+replay-power: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb $(if $(filter fast,$(POWER_GRADE)),$(FAST_COPIES))
+	POWER_GRADE=$(POWER_GRADE) scripts/replay_power.sh
 
 # Hold both levels to the targets that sign-off doesn't measure
 check-targets: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	openroad -exit -no_init scripts/check_targets.tcl
+
+# Show the target check refusing an SLVT share above a limit lowered to 1 %
+check-targets-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
+	mkdir -p $(CHECK_DIR)
+	if CHECK_SLVT_LIMIT=1 openroad -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/check_targets_case.log 2>&1; then \
+	  echo "FAIL: the target check passed an SLVT share above 1 %"; exit 1; \
+	fi
+	if ! grep 'FAIL: SLVT share of all levels .*, at most 1 %' $(CHECK_DIR)/check_targets_case.log; then \
+	  echo "FAIL: the target check did not report the SLVT share of all levels"; exit 1; \
+	fi
+	echo "PASS: the target check refused an SLVT share above 1 %"
 
 # Show the check refusing a top with a square outline, a turned macro, a
 # macro off the M4 tracks and a wire in the keep-out, each by its own fault

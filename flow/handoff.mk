@@ -3,6 +3,10 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_MODES_$(TOP) := func shift mbist
 HANDOFF_MODES_$(LANE) := func shift
+# Modes with their own constraints at the fast grade. Shift runs at its own
+# clock, so its constraints serve both grades.
+HANDOFF_FAST_MODES_$(TOP) := func mbist
+HANDOFF_FAST_MODES_$(LANE) :=
 
 # Timing models of the modes whose arcs differ. The mbist mode differs from
 # func only in the constant on mbist_en, which its synchronizer stops, so its
@@ -19,7 +23,7 @@ handoff: $(HANDOFF_DIR)/$(TOP)/README.txt $(HANDOFF_DIR)/$(LANE)/README.txt
 
 define handoff_stamp
 $(HANDOFF_DIR)/stamps/$(1).sha256: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.gds \
-    $(wildcard constraints/$(1).*.sdc) $(LIBRARY) flow/lib/handoff.tcl flow/$(1)/setup.tcl \
+    $(wildcard constraints/$(1).*.sdc constraints/$(1)_fast.*.sdc) $(LIBRARY) flow/lib/handoff.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl $(BLOCK_VIEWS_$(1)) FORCE
 	$$(call digest,$$(TOOL_VERSIONS) $$(shell sha256sum $(HANDOFF_BUILD_$(1))/final.spef 2>/dev/null))
 endef
@@ -27,14 +31,15 @@ endef
 $(foreach level,$(TOP) $(LANE),$(eval $(call handoff_stamp,$(level))))
 
 # Run one session of a level for a mode and a corner, or for the mode's
-# constraints with every corner when the corner is empty
+# constraints with every corner when the corner is empty. The fourth
+# argument, _fast, takes the fast grade's constraints.
 define handoff_session
-echo "== $(1) handoff $(2) $(or $(3),constraints)"; \
+echo "== $(1)$(4) handoff $(2) $(or $(3),constraints)"; \
 start=$$(date +%s); \
-LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC_FILE=constraints/$(1).$(2).sdc MODE=$(2) CORNER=$(3) \
+LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC_FILE=constraints/$(1)$(4).$(2).sdc MODE=$(2) CORNER=$(3) \
   HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/lib/handoff.tcl \
-  2>&1 | tee $(HANDOFF_DIR)/logs/$(1)_$(2)_$(or $(3),constraints).log; \
-echo "== $(1) handoff $(2) $(or $(3),constraints) done in $$(( $$(date +%s) - start )) s"
+  2>&1 | tee $(HANDOFF_DIR)/logs/$(1)$(4)_$(2)_$(or $(3),constraints).log; \
+echo "== $(1)$(4) handoff $(2) $(or $(3),constraints) done in $$(( $$(date +%s) - start )) s"
 endef
 
 # Copy a view that the flow wrote from the final database, with its origin
@@ -56,6 +61,9 @@ $(HANDOFF_DIR)/%/README.txt: $(HANDOFF_DIR)/stamps/%.sha256
 	$(call handoff_copy,$*,$(HANDOFF_BUILD_$*)/final.spef,$*.spef,openroad $$(openroad -version | tr -d " "): extract_parasitics -ext_model_file rcx_patterns.rules and write_spef (flow/lib/final.tcl)$(comma) copied); \
 	for mode in $(HANDOFF_MODES_$*); do \
 	  $(call handoff_session,$*,$${mode},); \
+	done; \
+	for mode in $(HANDOFF_FAST_MODES_$*); do \
+	  $(call handoff_session,$*,$${mode},,_fast); \
 	done; \
 	for mode in $(HANDOFF_MODEL_MODES); do \
 	  for corner in $(CORNERS); do \
@@ -92,6 +100,13 @@ if [ "$$dirty" -eq 0 ]; then tree="clean tree"; else tree="dirty tree, $$dirty f
   echo "high$(comma) and the BIST port's synchronizer stops that constant.";) \
   echo "Each SDC is its mode's constraints as read on the final database and"; \
   echo "written back by write_sdc, so no project procedure is left in it."; \
+  $(if $(HANDOFF_FAST_MODES_$(1)),echo "The layout is signed off at two grades$(comma) which differ only in the pixel"; \
+  echo "clock. $(1).MODE.sdc holds a mode's constraints at the standard grade$(comma)"; \
+  echo "and $(1)_fast.MODE.sdc at the fast grade."; \
+  $(foreach mode,$(filter-out $(HANDOFF_FAST_MODES_$(1)),$(HANDOFF_MODES_$(1))),echo "$(1).$(mode).sdc serves both grades$(comma) because the $(mode) mode's clocks are the"; \
+  echo "same at both.";) \
+  echo "The timing models come from the standard grade's constraints and serve"; \
+  echo "both grades$(comma) because the pixel period enters none of their arcs.";) \
   echo; \
   printf '%-28s %10s  %s\n' File Bytes "Written by"; \
   while IFS=$$'\t' read -r file command; do \

@@ -130,18 +130,31 @@ foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
 }
 puts "  $lane_name placed $copies times at the top, beside $macros macros"
 
-# SLVT share of each level and of the whole design
-set slvt_limit 35.0
-foreach {name counts} [list [$top_block getName] $top $lane_name $lane] {
-  set share [percent [dict get $counts SL] [dict get $counts cells]]
-  item [expr {$share <= $slvt_limit}] [format "SLVT share of %s %.1f %% (%d of %d cells), at most %.0f %%" \
-    $name $share [dict get $counts SL] [dict get $counts cells] $slvt_limit]
+# Count every lane copy in the whole design
+set whole [dict create]
+foreach key {cells SL L R} {
+  dict set whole $key [expr {[dict get $top $key] + $copies * [dict get $lane $key]}]
 }
-set total [expr {[dict get $top cells] + $copies * [dict get $lane cells]}]
-set total_slvt [expr {[dict get $top SL] + $copies * [dict get $lane SL]}]
-set share [percent $total_slvt $total]
-item [expr {$share <= $slvt_limit}] [format "SLVT share of all levels %.1f %% (%d of %d cells), at most %.0f %%" \
-  $share $total_slvt $total $slvt_limit]
+set total [dict get $whole cells]
+
+# Hold the SLVT share of each level and of the whole design to the
+# specification's 35 %, with the LVT and RVT shares beside it. Only
+# check-targets-case sets CHECK_SLVT_LIMIT, to see the check fail.
+set slvt_limit 35.0
+if {[info exists ::env(CHECK_SLVT_LIMIT)]} {
+  set slvt_limit $::env(CHECK_SLVT_LIMIT)
+  if {![string is double -strict $slvt_limit]} {
+    item 0 "CHECK_SLVT_LIMIT '$slvt_limit' is no number"
+    finish
+  }
+}
+foreach {name counts} [list [$top_block getName] $top $lane_name $lane "all levels" $whole] {
+  set cells [dict get $counts cells]
+  set share [percent [dict get $counts SL] $cells]
+  item [expr {$cells > 0 && $share <= $slvt_limit}] [format "SLVT share of %s %.1f %% (%d of %d cells, LVT %.1f %%, RVT %.1f %%), at most %g %%" \
+    $name $share [dict get $counts SL] $cells [percent [dict get $counts L] $cells] [percent [dict get $counts R] $cells] \
+    $slvt_limit]
+}
 
 # Cell totals against the locked limits
 set lane_cells [dict get $lane cells]

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Power in Panel Replay and on the workload
 #
-# Usage: scripts/replay_power.sh [--top-dir DIR] [--lane-dir DIR] [--bench-root DIR]
-#                                [--replay-test NAME] [--work DIR] [--out FILE]
-# The defaults come from TOP_BUILD (build/lyrebird_dprx), SOURCE_ROOT (the
-# checkout) and CHECK_DIR (build): the report goes to the top's reports/, and
-# the work folder is CHECK_DIR/power_modes.
+# Usage: scripts/replay_power.sh [--grade standard|fast] [--top-dir DIR] [--lane-dir DIR]
+#                                [--bench-root DIR] [--replay-test NAME] [--work DIR] [--out FILE]
+# The defaults come from POWER_GRADE (standard), TOP_BUILD (build/lyrebird_dprx),
+# SOURCE_ROOT (the checkout) and CHECK_DIR (build): the report goes to the top's
+# reports/power_modes.txt, and the work folder is CHECK_DIR/power_modes, each
+# with _fast added at the fast grade.
 
 set -uo pipefail
 
@@ -14,7 +15,8 @@ top_dir=${TOP_BUILD:-build/lyrebird_dprx}
 lane_dir=build/dprx_lane
 bench_root=$(cd "$root" && realpath -ms "${SOURCE_ROOT:-.}")
 replay_test=replay
-work=${CHECK_DIR:-build}/power_modes
+grade=${POWER_GRADE:-standard}
+work=""
 out=""
 python=${PYTHON_EXE:-python3}
 
@@ -28,6 +30,7 @@ give_up() {
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || give_up "$1 needs a value"
   case $1 in
+    --grade)       grade=$2 ;;
     --top-dir)     top_dir=$(realpath -m "$2") ;;
     --lane-dir)    lane_dir=$(realpath -m "$2") ;;
     --bench-root)  bench_root=$(realpath -m "$2") ;;
@@ -38,7 +41,17 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
-out=${out:-$top_dir/reports/power_modes.txt}
+
+# Take the grade's bench and constraints. The fast grade's bench reads the
+# testbench and model copies that scripts/fast_bench.py writes.
+case $grade in
+  standard) suffix="" design_file=design.json ;;
+  fast)     suffix=_fast design_file=designs/lyrebird_dprx_fast.json ;;
+  *)        give_up "unknown grade '$grade', standard or fast" ;;
+esac
+sdc_file=constraints/lyrebird_dprx$suffix.func.sdc
+work=${work:-${CHECK_DIR:-build}/power_modes$suffix}
+out=${out:-$top_dir/reports/power_modes$suffix.txt}
 cd "$root"
 
 # Refuse to run without the tools or the inputs
@@ -46,20 +59,44 @@ for tool in verilator yosys sta make "$python"; do
   command -v "$tool" >/dev/null || give_up "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] && [ -d "$FLOW_HOME/platforms/asap7" ] || give_up "FLOW_HOME does not hold the ASAP7 platform"
-mapfile -t bench_files < <("$python" -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-[ ${#bench_files[@]} -gt 0 ] || give_up "design.json names no bench files"
+mapfile -t bench_files < <("$python" -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+[ ${#bench_files[@]} -gt 0 ] || give_up "$design_file names no bench files"
 bench_sources=()
 for file in "${bench_files[@]}"; do
   bench_sources+=("$bench_root/$file")
 done
 sim_models=(sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv)
 for file in "$top_dir/final.v" "$top_dir/final.spef" "$lane_dir/final.v" "$lane_dir/final.spef" \
-    "${bench_sources[@]}" "${sim_models[@]}" scripts/power_window.sv; do
+    "${bench_sources[@]}" "${sim_models[@]}" scripts/power_window.sv "$sdc_file"; do
   [ -r "$file" ] || give_up "cannot read $file"
 done
 mkdir -p "$work" "$(dirname "$out")"
 rm -f "$out"
-echo "replay power: $top_dir with $lane_dir, bench from $bench_root, replay run +test=$replay_test"
+echo "replay power: $grade grade, $top_dir with $lane_dir, bench from $bench_root ($design_file), replay run +test=$replay_test"
+
+# Refuse fast copies that differ from a fresh copy of tb/ and model/
+if [ "$grade" = fast ]; then
+  rm -rf "$work/fast_bench"
+  "$python" scripts/fast_bench.py --root "$bench_root" --out "$work/fast_bench" >"$work/fast_bench.log" 2>&1 ||
+    give_up "scripts/fast_bench.py failed (see $work/fast_bench.log)"
+  copies=0
+  for file in "${bench_files[@]}"; do
+    case $file in
+      build/fast/*)
+        cmp -s "$work/fast_bench/${file#build/fast/}" "$bench_root/$file" ||
+          give_up "$bench_root/$file differs from a fresh copy; run make fast-bench"
+        copies=$((copies + 1))
+        ;;
+    esac
+  done
+  [ $copies -gt 0 ] || give_up "$design_file names no copy in build/fast"
+  echo "fast copies: $copies files in build/fast match a fresh copy"
+fi
+
+# Find the bench's pixel period, which the power sessions hold to the constraints
+bench_period=$(grep -h -o 'localparam real PIX_PERIOD_NS = [0-9.]*;' "${bench_sources[@]}" | grep -o '[0-9.]*;' | tr -d ';')
+[ "$(wc -w <<< "$bench_period")" -eq 1 ] || give_up "the bench sets PIX_PERIOD_NS $(wc -w <<< "$bench_period") times, not once"
+echo "bench pixel period: $bench_period ns, constraints $sdc_file"
 
 # Build the standard-cell models from the kit's Liberty files
 echo "models: $work/cells.v"
@@ -133,6 +170,7 @@ for run in workload replay; do
   echo "power $run: OpenSTA, log $work/power_$run.log"
   POWER_SAIF=$work/${run}_window.saif POWER_SCOPE=lyrebird_dprx_tb/dut POWER_RUN=$run \
     POWER_OUT=$work/power_$run.txt POWER_TOP_DIR=$top_dir POWER_LANE_DIR=$lane_dir \
+    POWER_SDC=$sdc_file POWER_BENCH_PERIOD_NS=$bench_period \
     sta -no_init -exit scripts/replay_power.tcl >"$work/power_$run.log" 2>&1
   grep -q '^verdict PASS' "$work/power_$run.txt" 2>/dev/null || {
     grep '^fault' "$work/power_$run.txt" 2>/dev/null | sed 's/^/  /'
@@ -141,9 +179,11 @@ for run in workload replay; do
 done
 
 # Put both runs side by side, and refuse a report with a section missing
-awk -v start="$window_start" -v end="$window_end" -v out="$out" '
+awk -v start="$window_start" -v end="$window_end" -v out="$out" -v grade="$grade" -v sdc="$sdc_file" \
+    -v design="$design_file" '
   FNR == 1 { run = (FILENAME ~ /power_workload\.txt$/) ? "workload" : "replay" }
-  $1 == "group" { value[run, $2] = $3; groups[$2] = 1 }
+  $1 == "group" { value[run, $2] = $3; leakage[run, $2] = $9; groups[$2] = 1 }
+  $1 == "period" { period[run] = $3 }
   $1 == "lane" { lanes[run] += $3; lane_count[run]++ }
   $1 == "sram" { value[run, "sram " $2] = $3; count[$2] = $5 }
   $1 == "gate" {
@@ -172,16 +212,22 @@ awk -v start="$window_start" -v end="$window_end" -v out="$out" '
     if (lane_count["workload"] != 4 || lane_count["replay"] != 4) missing = missing " lanes"
     if (gate_count["workload"] != 4 || gate_count["replay"] != 4) missing = missing " gates"
     if (!("pix_clk" in registers)) missing = missing " registers"
+    if (period["workload"] == "" || period["workload"] != period["replay"]) missing = missing " period"
     if (missing != "") { print "missing sections:" missing; exit 1 }
 
     printf "Power of lyrebird_dprx at the typical corner (TT, 0.70 V, 25 C), final netlists of both levels with their\n" > out
     printf "SPEF, activity from the bench on the final netlists (Verilator, no cell delays), OpenSTA report_power.\n" > out
     printf "Workload: the whole run test=workload. Replay: the run test=replay from %.1f ns to %.1f ns (%.1f ns),\n", start, end, end - start > out
-    printf "which starts 100 ns after pix_replay rises and ends at the wake, with the link in standby.\n\n" > out
+    printf "which starts 100 ns after pix_replay rises and ends at the wake, with the link in standby.\n" > out
+    printf "Grade: %s, pixel clock %s ps (%s), bench from %s.\n\n", grade, period["workload"], sdc, design > out
     printf "%-34s %12s %12s\n", "Group (mW)", "workload", "replay" > out
     for (i = 1; i <= 5; i++)
       printf "%-34s %12.3f %12.3f\n", order[i] (order[i] == "macro" ? " (SRAM Liberty, estimate)" : ""),
         value["workload", order[i]], value["replay", order[i]] > out
+    printf "%-34s %12.3f %12.3f\n", "standard cells (total less macro)",
+      value["workload", "total"] - value["workload", "macro"], value["replay", "total"] - value["replay", "macro"] > out
+    printf "%-34s %12.3f %12.3f\n", "of which leakage",
+      leakage["workload", "total"] - leakage["workload", "macro"], leakage["replay", "total"] - leakage["replay", "macro"] > out
     printf "%-34s %12.3f %12.3f\n", "of which the four lanes", lanes["workload"], lanes["replay"] > out
     printf "%-34s %12.3f %12.3f\n", "of which the gated pixel trees", gated["workload"], gated["replay"] > out
     stated = 3.0 * count["fakeram_256x128"] + 1.5 * count["fakeram_256x64"]
@@ -208,4 +254,4 @@ awk -v start="$window_start" -v end="$window_end" -v out="$out" '
     printf "adds it, and is left out in replay, where the gates stop the clocks of the macros.\n" > out
   }' "$work/power_workload.txt" "$work/power_replay.txt" || give_up "the report is incomplete"
 cat "$out"
-echo "REPLAY POWER PASS"
+echo "REPLAY POWER PASS at the $grade grade"

@@ -6,6 +6,7 @@ set run_name $::env(POWER_RUN)
 set out_file $::env(POWER_OUT)
 set top_dir [expr {[info exists ::env(POWER_TOP_DIR)] ? $::env(POWER_TOP_DIR) : "build/lyrebird_dprx"}]
 set lane_dir [expr {[info exists ::env(POWER_LANE_DIR)] ? $::env(POWER_LANE_DIR) : "build/dprx_lane"}]
+set sdc_file [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/lyrebird_dprx.func.sdc"}]
 set corner TT
 set failures {}
 
@@ -33,7 +34,7 @@ proc mw {watts} {
   return [format %.3f [expr {$watts * 1000.0}]]
 }
 
-puts "Power of lyrebird_dprx at $corner on $run_name ($saif_file)"
+puts "Power of lyrebird_dprx at $corner on $run_name ($saif_file), constraints $sdc_file"
 
 # Find every input
 source flow/lib/libraries.tcl
@@ -43,7 +44,7 @@ foreach macro $macro_masters {
   lappend liberty_files [fakeram_liberty $macro $corner]
 }
 set inputs [concat $liberty_files [list $lane_dir/final.v $top_dir/final.v $lane_dir/final.spef \
-  $top_dir/final.spef constraints/lyrebird_dprx.func.sdc $saif_file]]
+  $top_dir/final.spef $sdc_file $saif_file]]
 foreach file $inputs {
   if {![file readable $file]} {
     fail "$file not found"
@@ -73,7 +74,17 @@ read_spef $top_dir/final.spef
 foreach lane $lanes {
   read_spef -path $lane $lane_dir/final.spef
 }
-read_sdc constraints/lyrebird_dprx.func.sdc
+read_sdc $sdc_file
+
+# Check that the bench ran at the constraints' pixel period
+set pix_period [format %.1f [get_property [get_clocks pix_clk] period]]
+puts "pixel clock: $pix_period ps"
+if {[info exists ::env(POWER_BENCH_PERIOD_NS)]} {
+  set bench_period [format %.1f [expr {1000.0 * $::env(POWER_BENCH_PERIOD_NS)}]]
+  if {$bench_period != $pix_period} {
+    fail "the bench ran the pixel clock at $bench_period ps, $sdc_file sets $pix_period ps"
+  }
+}
 
 # Annotate the activity and count the pins that it reaches
 read_saif -scope $saif_scope $saif_file
@@ -98,7 +109,8 @@ if {$annotated_pct < 95.0} {
 }
 
 # Split the power by the groups that report_power gives
-set lines [list "run $run_name" "saif $saif_file" "pins $pins annotated $annotated"]
+set lines [list "run $run_name" "saif $saif_file" "period pix_clk $pix_period sdc $sdc_file" \
+  "pins $pins annotated $annotated"]
 set groups {total sequential combinational clock macro pad}
 set figures [sta::design_power [sta::cmd_scene]]
 if {[llength $figures] != 24} {

@@ -2,7 +2,7 @@
 # Full sign-off run of every level
 #
 # The lane is built first. Its sign-off then runs beside the top's build,
-# and the top's sign-off beside the own checks.
+# and the top's sign-off at each grade beside the own checks of that grade.
 # No pair shares a file that the other writes. Only one sign-off runs at a
 # time, because each records its figures in the same file.
 set -uo pipefail
@@ -40,9 +40,9 @@ item() {
 }
 
 # Note the items in the order of the summary and clear old verdicts
-for name in lane_flow lane_signoff top_flow top_signoff flat_timing scan_shift \
-    four_state replay_gates bist_stuck replay_power targets_lane targets_top targets_all \
-    spares_lane spares_top handoff; do
+for name in lane_flow lane_signoff top_flow top_signoff fast_bench fast_signoff flat_timing flat_timing_fast scan_shift \
+    four_state replay_gates replay_gates_fast bist_stuck replay_power replay_power_fast targets_lane targets_top targets_all \
+    targets_case spares_lane spares_top handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
 done
@@ -55,7 +55,8 @@ item lane_signoff signoff run signoff/dprx_lane.toml -j "$side_jobs" "${record[@
 item top_flow make LEVEL=lyrebird_dprx NUM_THREADS="$jobs" gds image
 wait
 
-# Sign off the top beside the own checks
+# Sign off the top at the standard grade beside the checks of that grade and
+# those that hold for both
 item top_signoff signoff run signoff/lyrebird_dprx.toml -j "$jobs" "${record[@]}" &
 item flat_timing make flat-timing
 item scan_shift make scan-shift
@@ -66,12 +67,20 @@ item replay_power make replay-power
 item targets_lane make LEVEL=dprx_lane check-final
 item targets_top make LEVEL=lyrebird_dprx check-final
 item targets_all make check-targets
+item targets_case make check-targets-case
 item spares_lane make LEVEL=dprx_lane check-spares
 item spares_top make LEVEL=lyrebird_dprx check-spares
 wait
 
-# Write the hand-off views
+# Sign off the same database and GDS at the fast grade beside that grade's
+# checks and the hand-off views of both
+item fast_bench make fast-bench
+item fast_signoff signoff run signoff/lyrebird_dprx_fast.toml -j "$jobs" "${record[@]}" &
+item flat_timing_fast make flat-timing FLAT_GRADE=fast
+item replay_power_fast make replay-power POWER_GRADE=fast
+item replay_gates_fast tests/replay_gates/run.sh --grade fast --work "$logs/replay_gates_fast"
 item handoff make NUM_THREADS="$side_jobs" handoff integration-figures
+wait
 
 # An item without a verdict counts as failed
 failed=0

@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set sdc_file $::env(SDC_FILE)
 set out_dir $::env(HANDOFF_DIR)/$level
 set record_file $::env(HANDOFF_DIR)/logs/$level.files
 
@@ -88,7 +89,7 @@ if {$corner ne ""} {
     }
   }
 }
-read_constraints $::env(SDC_FILE)
+read_constraints $sdc_file
 set_parasitic_rules
 source flow/$level/clock.tcl
 
@@ -151,15 +152,17 @@ if {$corner ne ""} {
   set library ${design}_${mode}_$corner
   write_timing_model -library_name $library -cell_name $design $out_dir/$library.lib
   check_view $out_dir/$library.lib "^\\s*cell\\s*\\(\"?$design\"?\\)" \
-    "write_timing_model -library_name $library -cell_name $design (constraints/$level.$mode.sdc, $corner alone, final.spef, clock ports undriven, no source latency)"
+    "write_timing_model -library_name $library -cell_name $design ($sdc_file, $corner alone, final.spef, clock ports undriven, no source latency)"
 } else {
-  write_sdc -no_timestamp $out_dir/$design.$mode.sdc
-  check_view $out_dir/$design.$mode.sdc {^create_clock} \
-    "write_sdc -no_timestamp after read_sdc constraints/$level.$mode.sdc (SS, TT and FF, final.spef, clocks propagated)"
+  # Name the SDC after its source, which names the grade
+  set sdc_view $out_dir/[file tail $sdc_file]
+  write_sdc -no_timestamp $sdc_view
+  check_view $sdc_view {^create_clock} \
+    "write_sdc -no_timestamp after read_sdc $sdc_file (SS, TT and FF, final.spef, clocks propagated)"
 }
 
-# Write the abstract and both netlists once
-if {$corner eq "" && $mode eq "func"} {
+# Write the abstract and both netlists once, in the standard grade's func session
+if {$corner eq "" && [file tail $sdc_file] eq "$design.func.sdc"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   check_view $out_dir/$design.lef "^MACRO $design\$" "write_abstract_lef -bloat_occupied_layers"
   open_keepout $out_dir/$design.lef
