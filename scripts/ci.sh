@@ -103,14 +103,15 @@ top_job=$!
 start_step fast_function signoff run signoff/lyrebird_dprx_fast.toml --only design,bench,coverage,mutants \
   -j "$fast_jobs" --out build/ci/signoff_fast
 fast_job=$!
-echo "== lane_function, four_state, replay_gates, bist_stuck, sdp_wrap_mutants: one after another (in the background)"
-rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/bist_stuck.result \
+echo "== lane_function, four_state, replay_gates at both grades, bist_stuck, sdp_wrap_mutants: one after another (in the background)"
+rm -f build/ci/lane_function.result build/ci/four_state.result build/ci/replay_gates.result build/ci/replay_gates_fast.result build/ci/bist_stuck.result \
   build/ci/sdp_wrap_mutants.result
 (
   run_step lane_function signoff run signoff/dprx_lane.toml --only lock,design,bench,coverage,mutants \
     -j "$lane_jobs" --out build/ci/signoff_lane
   run_step four_state tests/four_state/run.sh --work build/ci/four_state
   run_step replay_gates tests/replay_gates/run.sh --work build/ci/replay_gates
+  run_step replay_gates_fast tests/replay_gates/run.sh --grade fast --work build/ci/replay_gates_fast
   run_step bist_stuck tests/bist_stuck/run.sh
   run_step sdp_wrap_mutants tests/sdp_wrap_mutants/run.sh --work build/ci/sdp_wrap_mutants
 ) &
@@ -148,6 +149,7 @@ wait "$lane_job"
 report_step lane_function
 report_step four_state
 report_step replay_gates
+report_step replay_gates_fast
 report_step bist_stuck
 report_step sdp_wrap_mutants
 
