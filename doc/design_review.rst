@@ -218,3 +218,85 @@ tracker's clock gate was examined. Its fix changed the RTL after run r09.
      - ``replay_irq`` (in its Panel Replay part, a read cut by an AHB reset at each half cycle of its data
        phase, then a read of another region). It fails on the RTL before the
        fix at two of the 12 cut points, and passes after it.
+
+Fast grade review
+-----------------
+
+The fast grade signs the same layout off at a pixel clock of 1.150 GHz
+(0.8695 ns), for a 264 Hz panel whose pixel clock is 1.14975 GHz. This
+changes the clock that the architecture was planned for, so the fast
+grade's plan got the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A copy of the testbench that changes only the pixel period runs the
+       raster's line of 1,960 x 0.8695 = 1,704.2 ns against the 240 Hz
+       source's 1,875 link cycles, so the raster outruns the source by 10%.
+       The ``adaptive`` run's 48 Hz frame of 60 source lines then lasts
+       about 66 raster lines against its timeout of 62, and ``workload``
+       carries 962 words in 1,875 link cycles, 0.513 per link cycle, where
+       a 264 Hz line carries 0.564.
+     - serious
+     - The copy changes the pixel period (0.8695 ns) and the source's line
+       time (1,704 link cycles) together, and fails unless it finds each of
+       the two lines exactly once.
+     - The fast grade's bench with every run passing, and its ``workload``
+       run's activity for power
+   * - F2
+     - A pixel clock at the sign-off rate of 1.150 GHz runs 216 ppm above
+       the panel's 1.14975 GHz, and 291 ppm at 0.8695 ns. With a source
+       400 ppm slow the raster gains 616 to 691 ppm, 1.3 to 1.5 lines over
+       2,160 lines, more than the 0.9 line that the four slots absorb, and
+       the reader underruns.
+     - serious
+     - Line times, clock offsets and timeouts come from 1.14975 GHz, and
+       timing from 0.8695 ns. The tolerance is given in ppm with the pixel
+       clock's own offset counted, which together with the source's offset
+       must stay within 417 ppm. The pixel clock runs at the panel's rate.
+     - The derivation in :doc:`specification` (Raster and Adaptive-Sync),
+       and the fast grade's ``adaptive`` run with the source 400 ppm slow
+       (271 ppm slow of the bench's raster)
+   * - F3
+     - A timeout of 12,224 lines is the 48 Hz frame itself at 1.150 GHz
+       (1.150 GHz / (48 x 1,960)). A 48 Hz source 400 ppm slow lasts
+       12,225.9 lines at 1.14975 GHz and reaches it before its line 0
+       arrives. The reset value of 11,120 forces a frame in place of every
+       frame slower than 52.8 Hz.
+     - serious
+     - V_TIMEOUT is 12,232 at the fast grade, which leaves 6.1 lines, and
+       :doc:`interface` gives it for each grade. The reset value stays
+       11,120, and a fast-grade part is programmed with 12,232.
+     - :doc:`interface` (V_TIMEOUT by grade). No testbench run programs it,
+       because the testbench is at its limit of 12 runs.
+   * - F4
+     - A pipeline stage in the replay tracker would add a clock edge to a
+       REPLAY_DATA read. The gate's hold of two pixel cycles after the
+       request falls would then no longer let a read cut by an AHB reset
+       leave the tracker, and the next read would return the cut read's
+       region, as in V1.
+     - serious
+     - The tracker's read latency and gate hold are fixed latencies, and
+       no stage is added there.
+     - ``tests/replay_gates/run.sh`` and ``replay_irq`` at both grades
+   * - F5
+     - With 87.2 ps less period, run r09's slacks leave a read about
+       21.7 ps plus the macro's clock lead and a write about 181.9 ps less
+       the lead. Only leads from 78.3 to 81.9 ps leave both 100 ps, a
+       window of 3.6 ps, while run r25's leads spread from 33.4 to
+       83.3 ps.
+     - serious
+     - The read path budget and the lead window are derived again
+       together at 0.8695 ns, and the clock joins aim the macros at the
+       lead where read and write slack balance. On run r27a's slacks,
+       leads of 52.8 to 123.1 ps leave every read and write 50 ps, and the
+       two balance at 88 ps.
+     - Sign-off timing at the fast grade, with the lead of each macro
+       reported by the clock join stage

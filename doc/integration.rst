@@ -6,11 +6,12 @@ as a hard block in the ASAP7 kit. It takes four UHBR20 lanes from the receive
 PHY on its west edge and hands the pixel pipeline two 30-bit pixels per pixel
 clock on its east edge. AHB-Lite, the interrupt, the BIST port and the scan
 ports are on the north edge. It runs on three asynchronous clocks (link
-1.0 GHz, pixel 1.045 GHz, AHB 500 MHz), holds 18 SRAM macros and four copies
-of the hardened lane partition ``dprx_lane``, routes its signals on M2 to M7
-and its power on M8 and M9. This note gives what you need to place, power,
-time and wire the block into the chip. Scan and memory BIST are covered in
-:doc:`test_integration`.
+1.0 GHz, pixel 1.045 GHz in the standard grade or 1.150 GHz in the fast
+grade, AHB 500 MHz), holds 18 SRAM macros and four copies of the hardened
+lane partition ``dprx_lane``, routes its signals on M2 to M7 and its power on
+M8 and M9. Both speed grades share one layout (see Speed grades). This note
+gives what you need to place, power, time and wire the block into the chip.
+Scan and memory BIST are covered in :doc:`test_integration`.
 
 Release 1.4 changes the top in metal only on release 1.3's routed layout,
 so that the SDP which wraps its count to zero sets its interrupt (see
@@ -333,7 +334,8 @@ view only).
 
    * - Mode
      - ``link_clk`` (ns)
-     - ``pix_clk`` (ns)
+     - ``pix_clk``, standard grade (ns)
+     - ``pix_clk``, fast grade (ns)
      - ``ahb_hclk`` (ns)
      - ``test_mode``
      - ``scan_en``
@@ -341,11 +343,13 @@ view only).
    * - ``func``
      - 1.000
      - 0.9567
+     - 0.8695
      - 2.000
      - 0
      - 0
      - 0
    * - ``shift``
+     - 5.000
      - 5.000
      - 5.000
      - 5.000
@@ -355,6 +359,7 @@ view only).
    * - ``mbist``
      - 1.000
      - 0.9567
+     - 0.8695
      - 2.000
      - 0
      - 0
@@ -365,7 +370,10 @@ maximum delay of an input is the time after the budget reference of its
 clock (see Clocks) by which the data must reach the pin, and that of an
 output is the time that the chip may take from the pin to its next register.
 Every minimum delay is 0, so inputs must hold until the budget reference,
-and outputs change no earlier than that.
+and outputs change no earlier than that. The budgets are in picoseconds and
+are the same at both grades. The pixel port's 480 ps therefore leaves the
+block 476.7 ps of the standard grade's 0.9567 ns cycle and 389.5 ps of the
+fast grade's 0.8695 ns cycle, from the budget reference to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +471,83 @@ are below, with the flat timing's reading of the pixel port registers.
    * - Clock slew at register clock pins
      - 41.3 ps at most, against 60 ps
      - r25
+
+Speed grades
+------------
+
+The block comes in two speed grades on one layout. Release 1.5 has one
+database and one GDS for both grades, which sign-off times at both pixel
+clocks, and each part is binned into its grade by test. The grades differ in
+the pixel clock and in the V_TIMEOUT that software programs. The link clock
+stays at 1.000 ns and the AHB clock at 2.000 ns, scan shift runs every clock
+at 5.000 ns, and every port budget above applies to both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - Panel
+     - 4K at up to 240 Hz
+     - 4K at up to 264 Hz
+   * - ``pix_clk`` in use, half of 3,920 x 2,222 x the refresh rate
+     - 1.04523 GHz
+     - 1.14975 GHz
+   * - ``pix_clk`` signed off
+     - 0.9567 ns (1.045 GHz)
+     - 0.8695 ns (1.150 GHz)
+   * - V_TIMEOUT to program
+     - 11120 (reset value)
+     - 12232
+   * - Memory BIST, March C- on all 18 macros
+     - at 1.045 GHz
+     - at 1.150 GHz
+   * - Sign-off configuration
+     - ``signoff/lyrebird_dprx.toml``
+     - ``signoff/lyrebird_dprx_fast.toml``
+   * - ``func`` and ``mbist`` constraints
+     - ``constraints/lyrebird_dprx.func.sdc`` and ``.mbist.sdc``
+     - ``constraints/lyrebird_dprx_fast.func.sdc`` and ``.mbist.sdc``
+   * - ``shift`` constraints
+     - ``constraints/lyrebird_dprx.shift.sdc``
+     - the same file
+
+Each grade's ``func`` and ``mbist`` files set the pixel period and then read
+one file per mode that both grades share (``lyrebird_dprx.func_mode.sdc``
+and ``lyrebird_dprx.mbist_mode.sdc``), so the constraints of the two grades
+differ in the pixel period alone.
+
+Run ``pix_clk`` at the panel's rate, not at the sign-off period. The line
+buffer tolerates 417 ppm of the pixel clock above the panel's rate and the
+source below its own rate together, and a fast-grade part clocked at
+0.8695 ns would leave only 126 ppm of it to the source (see
+:doc:`specification`, Raster and Adaptive-Sync). A fast-grade part must also
+be given its V_TIMEOUT after every AHB reset, since the reset value forces a
+frame in place of each 48 Hz frame at 1.14975 GHz (see :doc:`interface`,
+Registers).
+
+The timing figures elsewhere in this note are those of releases 1.3 and 1.4,
+which were signed off at the standard grade alone. Release 1.5's figures at
+the fast grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at the fast grade, sign-off
+     - Figure
+     - Run
+   * - Setup, register paths, ``func`` and ``mbist`` at SS (``slack``)
+     -
+     -
+   * - Setup, output paths at SS (``slack``)
+     -
+     -
+   * - Port register skew, ``pix_clk``, against 43.5 ps (5% of the pixel
+       period)
+     -
+     -
 
 Resets
 ------

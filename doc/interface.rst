@@ -20,12 +20,20 @@ Clocks and resets
    * - ``link_clk``
      - 1.000 ns
      - receive PHY, lane rate over 20
-   * - ``pix_clk``
+   * - ``pix_clk``, standard grade
      - 0.9567 ns
-     - pixel PLL, half of 3,920 x 2,222 x 240 Hz
+     - pixel PLL, half of 3,920 x 2,222 x 240 Hz (1.04523 GHz)
+   * - ``pix_clk``, fast grade
+     - 0.8695 ns
+     - pixel PLL, half of 3,920 x 2,222 x 264 Hz (1.14975 GHz)
    * - ``ahb_hclk``
      - 2.000 ns
      - AHB fabric
+
+The block has a standard and a fast speed grade on one layout, which differ
+in ``pix_clk`` and in the V_TIMEOUT that you program (see Registers). The
+``pix_clk`` periods above are the ones that each grade is timed for. The PLL
+runs at the panel's rate given beside them (see Pixel port).
 
 The three clocks are asynchronous to each other. ``link_clk`` must keep
 running while ``phy_standby`` is high. In scan shift every clock runs at
@@ -273,8 +281,15 @@ is an underrun, counted once per line. A line that finds no free slot, or
 that reaches the writer short because words found the crossing FIFO full, is
 an overflow and is dropped. An overflowed line is counted only as an
 overflow, and the raster shows the slot's old content in its place. Both
-counts are in LINE_ERRORS. Within one frame the line buffer absorbs a source
-line rate that differs from the raster's by 400 ppm.
+counts are in LINE_ERRORS.
+
+Within one frame the line buffer absorbs a source whose line rate is up to
+417 ppm below the raster's. A ``pix_clk`` above its panel's rate shortens the
+raster's line, so its offset counts against the same 417 ppm. Run
+``pix_clk`` at the panel's rate, where a source 400 ppm slow or 400 ppm fast
+is absorbed at both grades. At its timed period of 0.8695 ns the fast grade
+would leave only 126 ppm to a slow source. The budget is derived in
+:doc:`specification` under Raster and Adaptive-Sync.
 
 Panel Replay
 ------------
@@ -370,7 +385,8 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
      - V_TIMEOUT
      - RW
      - 11120
-     - Bits 13 to 0, frame length at which a frame is forced.
+     - Bits 13 to 0, frame length at which a frame is forced. The reset
+       value is the standard grade's (see the values by grade below).
    * - 0x020
      - VBLANK_LINES
      - RO
@@ -453,15 +469,45 @@ register can lag its event by a few cycles of both clocks. V_ACTIVE,
 V_TOTAL_MIN and V_TIMEOUT are copied to the pixel domain, and the raster takes
 new values at its next frame start.
 
+The block comes in two speed grades from one layout, and the reset values are
+the standard grade's panel timing. A fast-grade part must be programmed with
+its own V_TIMEOUT after every AHB reset, because the reset returns it to
+11120, which would force a frame in place of every 48 Hz frame at the fast
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Standard grade (``pix_clk`` 1.045 GHz, 240 Hz panel)
+     - Fast grade (``pix_clk`` 1.150 GHz, 264 Hz panel)
+   * - V_ACTIVE
+     - 2160 (reset value)
+     - 2160
+   * - V_TOTAL_MIN
+     - 2218 (reset value)
+     - 2218
+   * - V_TIMEOUT
+     - 11120 (reset value)
+     - 12232
+
+Both timeouts are derived in :doc:`specification` under Raster and
+Adaptive-Sync, from a 48 Hz frame with a source 400 ppm slow. No test
+programs 12232 and runs a full 48 Hz frame. The testbench is at its limit
+of 12 runs, and its runs program short frames, so the fast grade's value
+rests on that derivation alone.
+
 A REPLAY_DATA read waits for the replay tracker. The request crosses to the
 pixel clock, the tracker reads the region's entry from its table macro in
 three pixel cycles, and the answer crosses back, so the read's wait states
-depend on the phase of the pixel clock against the AHB clock. At the
-specified clocks a read takes 8 or 9 wait states in simulation, during Panel
-Replay too, where the request first opens the tracker's clock gate. During
-Panel Replay a read never takes more than 10 wait states. Outside it a read
-can wait longer, because the tracker serves the band-end write-back first
-and waits while it clears its table (see below).
+depend on the phase of the pixel clock against the AHB clock. At the standard
+grade's clocks a read takes 8 or 9 wait states in simulation, during Panel
+Replay too, where the request first opens the tracker's clock gate. At the
+fast grade's clocks every read during Panel Replay took 8 in the replay gate
+test (see :doc:`verification`). During Panel Replay a read never takes more
+than 10 wait states. Outside it a read can wait longer, because the tracker
+serves the band-end write-back first and waits while it clears its table (see
+below).
 
 SDP counts and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -551,30 +597,41 @@ starts all the same and ends at that fourth edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 34 16 16
 
    * - ``phy_standby`` falls before ``pix_replay`` would rise by
      - ``pix_replay`` is high for
+     - Standard grade, at 0.9567 ns
+     - Fast grade, at 0.8695 ns
    * - More than 3 pixel cycles
      - No time. Panel Replay is not entered.
+     -
+     -
    * - 2 to 3 pixel cycles
-     - 1 pixel cycle (0.957 ns)
+     - 1 pixel cycle
+     - 0.957 ns
+     - 0.870 ns
    * - 1 to 2 pixel cycles
-     - 2 pixel cycles (1.913 ns)
+     - 2 pixel cycles
+     - 1.913 ns
+     - 1.739 ns
    * - 0 to 1 pixel cycle
-     - 3 pixel cycles (2.870 ns)
+     - 3 pixel cycles
+     - 2.870 ns
+     - 2.609 ns
 
 A link reset drops the request at the same point as a wake, and a pixel
 reset can end Panel Replay one pixel cycle after it starts. No interval is
 shorter than one pixel cycle, because ``pix_replay`` is a register on
 ``pix_clk``.
 
-The shortest Panel Replay is therefore one pixel cycle (0.957 ns), which is
-less than the 2.0 ns AHB cycle that the two flops need to be sure of a
-sample. An interval of one or two pixel cycles is reported by both bits if a
-rising edge of ``ahb_hclk`` falls within it, and by neither if it falls
-between two edges, but never by one bit alone. Panel Replay of three pixel
-cycles (2.870 ns) or more is always reported by both bits. Bits 11 and 12
+The shortest Panel Replay is therefore one pixel cycle (0.957 ns at the
+standard grade and 0.870 ns at the fast grade), which is less than the 2.0 ns
+AHB cycle that the two flops need to be sure of a sample. An interval of one
+or two pixel cycles is reported by both bits if a rising edge of ``ahb_hclk``
+falls within it, and by neither if it falls between two edges, but never by
+one bit alone. Panel Replay of three pixel cycles (2.870 ns, or 2.609 ns at
+the fast grade) or more is always reported by both bits. Bits 11 and 12
 therefore come in pairs, and you can miss a pair that lasted less than
 2.0 ns.
 

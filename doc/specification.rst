@@ -108,6 +108,20 @@ at 2,222 lines and 240 Hz. The reader needs one 128-bit word every two pixel
 cycles. The writer can take one word every pixel cycle, which drains the
 crossing FIFO faster than the link fills it.
 
+The same layout also serves a fast grade for 4K 264 Hz panels, and a part is
+binned into its grade by test. The fast grade's pixel clock is half of
+3,920 x 2,222 x 264 Hz, 1.14975 GHz (0.86975 ns), and the block is timed for
+it at 1.150 GHz (0.8695 ns). Line times, clock offsets and timeouts of the
+fast grade are derived from 1.14975 GHz, and its timing from 0.8695 ns. The
+link clock is 1.0 GHz in both grades. At 264 Hz the video needs
+3,840 x 2,160 x 30 x 264 = 65.7 Gb/s of the 77.6 Gb/s of payload, and video
+words arrive at about 0.56 per link cycle on average (960 in a line of
+1,704.7 link cycles). The raster's line of 1,960 cycles at 1.14975 GHz lasts
+1,704.7 ns, which equals the source's line time at 2,222 lines and 264 Hz,
+1/(2,222 x 264 Hz). The writer takes up to 1.15 words per ns, more than the
+one word per ns of the link's runs of four, and still drains the crossing
+FIFO faster than the link fills it.
+
 Lane front end
 --------------
 
@@ -200,15 +214,66 @@ register to the first active line's ``pix_hsync``, is:
 The raster's shortest frame is 2,218 lines, four fewer than the source's
 2,222, so that every frame waits in the stretch and the raster and source
 resynchronize once a frame. Without that margin a source a few ppm faster than
-the raster would drift out of the line buffer within a few frames. The timeout
-is 11,120 lines. At 48 Hz a frame lasts 11,110 lines, and a source 400 ppm slow
-stretches that by 4.4 lines, so the timeout leaves 5.6 lines of margin.
-Within a frame the four slots absorb a line-rate difference of 400 ppm, which
-over 2,160 lines is 0.9 line.
+the raster would drift out of the line buffer within a few frames.
+
+Within a frame the four slots absorb 0.9 line of difference between the
+source and the raster, which over the 2,160 active lines is a line-rate
+difference of 0.9 / 2,160 = 417 ppm. This limits a source slower than the
+raster, which underruns the reader once it falls 0.9 line behind. A pixel
+clock above its panel's rate has the same effect, because it shortens the
+raster's line. The pixel clock's offset above the panel's rate and the
+source's offset below its nominal rate must therefore together stay within
+417 ppm. The sign-off clocks are bounds for timing and run faster than the
+panels' pixel clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Panel's pixel clock
+     - Sign-off period, offset above the panel's rate
+     - Slowest source with the pixel clock at the sign-off period
+   * - Standard
+     - 1.04523 GHz, half of 3,920 x 2,222 x 240 Hz
+     - 0.9567 ns, 30 ppm
+     - 387 ppm slow
+   * - Fast
+     - 1.14975 GHz, half of 3,920 x 2,222 x 264 Hz
+     - 0.8695 ns, 291 ppm (216 ppm at 1.150 GHz)
+     - 126 ppm slow (201 ppm at 1.150 GHz)
+
+The pixel clock must run at its panel's rate, where the 417 ppm cover a
+source 400 ppm slow and leave 17 ppm for the pixel clock.
+
+The testbench clocks the raster at the sign-off period and gives the
+source's line in whole link cycles. At the standard grade the source's line
+of 1,875 link cycles is 70 ppm fast of the raster's 1,960 x 0.9567 =
+1,875.1 ns. The fast grade's copies of the testbench and model, which
+``scripts/fast_bench.py`` writes, give the source a line of 1,704 link
+cycles, 129 ppm fast of the raster's 1,960 x 0.8695 = 1,704.2 ns. Runs with
+the source 400 ppm slow therefore put it 330 ppm slow of the raster at the
+standard grade and 271 ppm slow at the fast grade, within the 417 ppm. Runs
+with the source 400 ppm fast put it 470 and 529 ppm fast. Even at 529 ppm a
+frame of 2,222 source lines lasts 2,220.8 raster lines, longer than the
+raster's shortest frame of 2,218.
+
+The timeout is set by the 48 Hz frame. At the standard grade a 48 Hz frame
+lasts 1.04523 GHz / (48 x 1,960) = 11,110 lines, a source 400 ppm slow
+stretches that by 4.4 lines, and the timeout of 11,120 lines leaves 5.6
+lines of margin. At the fast grade the frame lasts
+1.14975 GHz / (48 x 1,960) = 12,221 lines, a source 400 ppm slow stretches
+it by 4.9 lines to 12,225.9, and the timeout of 12,232 lines leaves 6.1.
+When the pixel clock's offset and the source's share the 417 ppm, the frame
+lasts at most 11,114.6 and 12,226.1 lines, which still leaves 5.4 and 5.9
+lines.
 
 V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT are registers whose reset values are the
-panel's timing. The testbench programs shorter frames to keep runs short. The
-horizontal timing is fixed.
+standard grade's panel timing, so that one layout serves both grades.
+V_ACTIVE and V_TOTAL_MIN are the same at the fast grade. A fast-grade part
+must be programmed with a V_TIMEOUT of 12,232, because at 11,120 lines it
+would force a frame in place of every frame slower than 52.8 Hz
+(1.14975 GHz / (11,120 x 1,960)). The testbench programs shorter frames to
+keep runs short. The horizontal timing is fixed.
 
 Replay tracker
 --------------
@@ -228,13 +293,14 @@ Memory BIST
 -----------
 
 One March C- sequencer in the pixel domain runs 10 operations per address
-over the 256 addresses of all 18 macros at once, 2,560 operations at
-1.045 GHz. It broadcasts address, data polarity and operation through a
-registered pipeline to every wrapper, and each wrapper compares its own read
-data and keeps a sticky fail flag. The BIST select is one 2:1 level on each
-macro's address, write data, write enable and chip enable. With ``mbist_en``
-low the selects are held functional, which is how the functional mode is
-constrained.
+over the 256 addresses of all 18 macros at once. Its 2,560 operations take
+2,560 x 0.9567 ns = 2.45 us at 1.045 GHz, and 2,560 x 0.8695 ns = 2.23 us at
+the fast grade's 1.150 GHz. It broadcasts address, data polarity and
+operation through a registered pipeline to every wrapper, and each wrapper
+compares its own read data and keeps a sticky fail flag. The BIST select is
+one 2:1 level on each macro's address, write data, write enable and chip
+enable. With ``mbist_en`` low the selects are held functional, which is how
+the functional mode is constrained.
 
 Clocks and crossings
 --------------------
@@ -551,10 +617,66 @@ the keep-out, so the westmost column holds two places. The lanes stand in the
 50 um between the west edge and the array, 38.61 um tall each with about
 20 um between them.
 
-The read select has the pixel period of 956.7 ps less 30 ps of uncertainty.
-The macro's 218 ps access, derated by 10% because the macro has only a typical
-timing view, leaves about 690 ps for the bypass level, the two select levels,
-the wire to the east strip and the register's setup.
+The read select has the pixel period less 30 ps of uncertainty, 926.7 ps at
+the standard grade and 839.5 ps at the fast grade. The macro's 218 ps access,
+derated by 10% because the macro has only a typical timing view, takes
+239.8 ps of it and leaves 686.9 ps (standard) or 599.7 ps (fast) for the
+bypass level, the two select levels, the wire to the east strip and the
+register's setup. The macro's clock lead on the capture register adds to
+this.
+
+The top is closed at the fast grade and signed off at both, because every
+setup check of the standard grade is looser by the 87.2 ps of period and
+no hold check depends on the period. Release 1.3's layout, timed at the fast
+grade (run r27a, recorded with the run record of r27), misses by 49.6 ps at
+the slow corner on 48 pixel endpoints, the same in ``func`` and ``mbist``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst slack (ps)
+     - Cause and fix
+   * - Line-buffer read
+     - 0
+     - +52.3
+     - none needed, and the lead below adds to it
+   * - Line-buffer write and address
+     - 7
+     - -49.6
+     - the writer's port arbitration after ``read_macro``, 17 levels of
+       mostly RVT logic, which a threshold swap by slack gains about 110 ps on
+   * - Pixel port
+     - 0
+     - +45.4
+     - the port registers' clock, below
+   * - BIST
+     - 0
+     - +26.8
+     - 
+   * - Raster and blanking decision, with the clock gates
+     - 2
+     - -41.2
+     - the pixel reset, below
+   * - Replay tracker
+     - 11
+     - -21.1
+     - the pixel reset
+   * - Crossings
+     - 28
+     - -11.1
+     - the pixel reset
+
+Forty-one of the misses start at the pixel reset synchronizer, whose net
+reaches about 3,000 synchronous resets through BUFx5 stages of 125 to
+135 ps. Sizing and buffering that net, which timing repair at the fast grade
+does, gains 100 to 150 ps. No pipeline stage is added, so every fixed
+latency stays: a line-buffer read reaches the pixel port within 5 pixel
+cycles, stretched blanking ends within 6, the 14-bit blanking compare takes
+one cycle, and the replay tracker's read latency and its gate's hold after
+the request stay those of Clocks and crossings. SLVT is planned at under 10%
+of the top's cells (2.8% in release 1.3), against the limit of 35%.
 
 The link-side words cross in an 8-word FIFO. The link fills it at the burst
 rate derived under Data flow and rates, in runs of four words, and the writer
@@ -564,7 +686,17 @@ third pixel clock edge after its write, and the link can write it again at
 the third link clock edge after the read. That is four or five link cycles
 after the write, or seven when both synchronizers resolve late. No seven
 consecutive link cycles carry more than five words, which leaves three of the
-eight places for a writer that pauses.
+eight places for a writer that pauses. At the fast grade the pixel clock runs
+at 1.150 GHz at most, and the link clock stays at 1.0 GHz. The third pixel
+clock edge after a write then comes 2 x 0.8695 = 1.74 to 3 x 0.8695 =
+2.61 ns after it, or up to 3.48 ns when the pixel side's synchronizer
+resolves late. The third link clock edge after the read is again the fourth
+or fifth after the write. A late read makes it the fifth or sixth, and a late
+link-side synchronizer adds one edge, which gives the seventh at most. The
+count is therefore that of the standard grade, with at most five words in
+flight and three places free. It holds for any pixel clock faster than the
+link clock, because three pixel periods then end within three link cycles
+and four within four.
 
 The macros' clock lead is set by hold, not by the read path. In run r09 the
 worst read path (bank 12 to the reader's ``word_data[62]``) kept 165.7 ps of
@@ -578,10 +710,25 @@ more setup slack at the fast corner. A lead from 0 to 100 ps therefore
 leaves every read and write path of the macros at least 100 ps of setup
 slack, and within that window a larger lead takes more of the macros' 50 ps
 hold time off the hold repair at their inputs. Every macro's lead must lie
-in that window at both corners. The flow aims the macros of each gated
-clock at a mean lead of 50 ps at the slow corner, counted against the
-registers of the branch within 40 um of each macro, or within 80, 160 or
-320 um where no register of the branch stands nearer. The macros of one gated
+in that window at both corners.
+
+At the fast grade the period is 87.2 ps shorter, and on r09's slacks a read
+keeps 21.7 ps plus the lead and a write 181.9 ps less the lead, so that only
+leads of 78.3 to 81.9 ps would keep both at 100 ps. The window is therefore
+set again from release 1.3's layout at the fast grade (run r27a), counted
+against the mean arrival of all pixel registers at the slow corner. With no
+lead, the worst read (bank 12) keeps -2.8 ps and the worst write (bank 12
+too) 173.1 ps. A lead from 52.8 to 123.1 ps leaves every read and write at
+least 50 ps of setup slack, and reads and writes balance at 88 ps, where
+both keep 85 ps. Release 1.3's leads spread from 24.2 to 76.1 ps on that
+count (33.4 to 83.3 ps at the joins), so most of its macros stood below the
+window.
+
+The flow aims the macros of each gated clock at a mean lead of 80 ps at the
+slow corner, counted against the registers of the branch within 40 um of
+each macro, or within 80, 160 or 320 um where no register of the branch
+stands nearer. That count read 7.8 ps under the one above for bank 12 in
+release 1.3, so the aim sits at the balance point. The macros of one gated
 clock sit the same number of stages below one driver, while the registers
 around them arrive over a range of their own, so a single macro's lead
 differs from the mean by about as much as its registers differ from theirs.
@@ -633,9 +780,19 @@ where the same registers came 63 ps after the mean. Routed resistance-aware
 on the global routes and 30.7 ps on the extracted wires at the typical
 corner, and sign-off read 32.0 ps at the slow corner.
 
-The 18 SRAM clock pins and the four lanes' clock pins are held off the tree
-while it is built. Each group is then joined to its branch at a point that
-gives the pins their lead:
+Sign-off holds the port registers within 5% of the period of their clock's
+mean arrival, 47.8 ps at the standard grade and 43.5 ps at the fast grade.
+Left to the tree builder, release 1.3's pixel port registers stood 43.8 ps
+from the mean at the slow corner: the ``pix_data`` registers took the clock
+from the line buffer's leaves 65 to 74 east of the macro columns, 30.8 to
+47.8 ps after the mean, and ``pix_replay`` from an ungated leaf 35.0 ps
+before it (run r27a). The flow therefore holds back the port registers'
+clock pins with the macros' and joins them like the SRAMs, with a lead of 0
+on the mean arrival of all the clock's registers.
+
+The 18 SRAM clock pins, the four lanes' clock pins and the 64 pixel port
+registers' clock pins are held off the tree while it is built. Each group
+is then joined to its branch at a point that gives the pins their lead:
 
 - The SRAM clock pins of each gated clock (16 line-buffer banks on
   ``line_buffer_clk``, the two replay tables on ``tracker_clk``) get a tree
@@ -644,7 +801,7 @@ gives the pins their lead:
   channel's leaves and one driver. Where the leaves stand in one column (the
   replay tables), a single BUFx24 takes the place of the channel buffer and
   the driver. The driver is joined to the point of the branch whose arrival,
-  plus the subtree's measured delay, gives the pins a mean lead of 50 ps on
+  plus the subtree's measured delay, gives the pins a mean lead of 80 ps on
   the registers around them (see Sizes and margins).
 - The four lanes' clock pins get such a tree too, two stages deep: a BUFx12
   leaf beside each lane's pin and one BUFx24 over the column of leaves. The
@@ -657,6 +814,13 @@ gives the pins their lead:
   a third stage would make the lanes too late from there. With two stages
   they trail their lead by 11 to 20 ps at the slow corner and 7 to 15 ps at
   the fast corner, on placement estimates.
+
+- The pixel port registers of each branch (60 ``pix_data`` registers on
+  ``line_buffer_clk``, ``pix_de``, ``pix_hsync`` and ``pix_vsync`` on
+  ``raster_clk``, ``pix_replay`` on the ungated clock) get such a tree
+  below their own branch, so that each keeps its clock gate, and the driver
+  is joined where the pins meet the mean arrival of every register of the
+  pixel clock.
 
 A pin is never hung straight on a net of the tree, because its wire loads
 that net and delays every register below it. In run r09 three lanes on the

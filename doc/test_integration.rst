@@ -590,3 +590,66 @@ SRAM macros are simulated by the project's behavioral models
        makes from the kit's Liberty
      - all 18 macros pass, ``mbist_done`` 1,235 AHB cycles after the start
      - r25
+
+Speed grades
+------------
+
+The block comes in a standard grade (``pix_clk`` signed off at 0.9567 ns,
+1.045 GHz, for a 240 Hz panel) and a fast grade (0.8695 ns, 1.150 GHz, for a
+264 Hz panel). Both grades share one database and GDS, and a part is
+binned into its grade by test. A fast-grade part must pass its tests with
+``pix_clk`` at 0.8695 ns. The link clock, the AHB clock and scan are the
+same in both grades. The chains above and the ``shift`` mode
+(``constraints/lyrebird_dprx.shift.sdc``, read by both sign-off
+configurations) therefore serve both grades unchanged.
+
+The memory BIST runs March C- on all 18 macros at the grade's pixel period.
+At the fast grade the 2,569 pixel cycles of the test take 2.23 us, against
+2.46 us at the standard grade, plus the synchronizers of the BIST port.
+The BIST is timed at each grade in its own sign-off configuration and
+simulated by each grade's testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - Sign-off configuration
+     - ``signoff/lyrebird_dprx.toml``
+     - ``signoff/lyrebird_dprx_fast.toml``
+   * - ``mbist`` constraints
+     - ``constraints/lyrebird_dprx.mbist.sdc``
+     - ``constraints/lyrebird_dprx_fast.mbist.sdc``
+   * - Testbench ``mbist`` run
+     - the testbench as it stands
+     - the copies of the testbench and model that ``scripts/fast_bench.py``
+       writes, with the pixel period at 0.8695 ns and the source's line at
+       1,704 link cycles
+   * - V_TIMEOUT to program after the tests
+     - 11120 (reset value)
+     - 12232
+
+Both ``mbist`` files set the pixel period and read the shared
+``lyrebird_dprx.mbist_mode.sdc``, so the two grades' BIST constraints differ
+in the pixel period alone. The figures under At-speed result are release
+1.3's at the standard grade. Release 1.5's figures at the fast grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast grade result
+     - Figure
+     - Run
+   * - ``mbist`` mode at 0.8695 ns, setup of register paths at SS (sign-off
+       ``slack``)
+     -
+     -
+   * - ``mbist`` mode at 0.8695 ns, hold of register paths at FF (sign-off
+       ``slack``)
+     -
+     -
+   * - Bench ``mbist`` at the fast grade on the final netlists (sign-off
+       ``gatesim``)
+     -
+     -

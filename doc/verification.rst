@@ -101,6 +101,13 @@ to four plusargs ``+fakeram_stuckN=PATH:BIT:VALUE:FROM_NS:UNTIL_NS``. During
 the window a read returns VALUE in that bit of every macro whose instance
 name contains PATH. Without the plusargs the models behave as the macros do.
 
+The fast grade's design file (``designs/lyrebird_dprx_fast.json``) runs the
+same twelve runs on the copies of the testbench and model that
+``scripts/fast_bench.py`` writes to ``build/fast``. Each copy differs from its
+original in one value. The testbench's pixel period is 0.8695 ns in place of
+0.9567 ns, and the source's line is 1,704 link cycles in place of 1,875,
+close to the 264 Hz line of 1,704.7 ns.
+
 Assertions in the RTL fail the testbench when they fire. Each is armed only
 after its domain's synchronized reset has been seen low on two edges, so
 that no assertion fires from a random start before reset. Among others, they
@@ -133,7 +140,12 @@ Project tests
        Replay, nine of them swept over the phase of the pixel clock against
        the AHB clock, gives at least one tracker edge and none of the other
        two, takes at most 10 wait states, and is followed, from two pixel
-       cycles after its answer, by 64 cycles without an edge.
+       cycles after its answer, by 64 cycles without an edge. The test runs
+       at either grade (``--grade standard``, the default, or
+       ``--grade fast``). At the fast grade it runs a copy of its testbench
+       with the pixel period set to 0.8695 ns, and the model copy that
+       ``scripts/fast_bench.py`` writes. It reports the grade and fails
+       unless the testbench ran at that grade's period.
    * - ``tests/replay_irq_mutants/run.sh``
      - Six mutants of the Panel Replay interrupt logic, each a patch on a
        copy of the sources that the ``replay_irq`` run must fail (see
@@ -183,7 +195,10 @@ Each project test was seen to fail on a bad input:
        clock gate closed in reset.
    * - Replay gate test
      - A copy from ``tests/cases`` whose tracker gate is always open (13 of
-       its 15 cases fail).
+       its 15 cases fail at either grade). At the fast grade, a testbench
+       whose period line is missing or doubled and a model without its
+       source line length each stop the test before it compiles. A testbench
+       that does not report its period fails it.
    * - Interrupt mutants
      - An empty patch, which is reported as a surviving mutant.
    * - SDP wrap mutants
@@ -283,6 +298,16 @@ alone. The five survivors change nothing that :doc:`interface` defines, so no
 testbench check is written for them, and the testbench cannot raise the
 margin. Number 20 is seen by a project test instead.
 
+At the fast grade the same draw catches 26 of 30 and 18 of 20 (run r27c,
+``signoff run signoff/lyrebird_dprx_fast.toml --only
+design,bench,coverage,mutants``, beside the standard grade's 26 of 30 and
+19 of 20). Number 102 survives there as well as the five above. The late
+start edges of the ``mbist`` run are placed in AHB cycles, and at the fast
+grade's pixel period the starts at delays 1,113 to 1,117 never reach the
+sequencer in the last cycle of a run, which the standard grade's start at
+delay 1,229 does. This is a miss of the fast grade's bench, which the
+locked testbench cannot close. Both bars still pass at the fast grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
@@ -325,8 +350,9 @@ margin. Number 20 is seen by a project test instead.
        either, because sign-off fails a testbench that reaches inside the
        design, and the same testbench runs on the flat netlists. The project
        test ``tests/replay_gates/run.sh`` watches the gate inside the RTL
-       and fails on a copy with the mutant's change. Sign-off still counts
-       the mutant as a survivor, because its draw runs only the testbench.
+       and fails on a copy with the mutant's change at both grades.
+       Sign-off still counts the mutant as a survivor, because its draw runs
+       only the testbench.
    * - 92, ``dprx_lane.sv`` line 219
      - Lane 0's skid register keeps its beat through a flush.
      - The beat outlives only a one-cycle flush that finds the unaligned
@@ -654,87 +680,115 @@ Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
 Nine mutants of the fixed flags and of the resets are kept as patches in
-``tests/cases/sdp_wrap_mutants``. ``tests/sdp_wrap_mutants/run.sh`` copies
+``tests/cases/sdp_wrap_mutants``. The same folder holds
+``release_1.3_rtl.patch``, which takes the two flags back to release 1.3's
+RTL and is run as one more case. ``tests/sdp_wrap_mutants/run.sh`` copies
 ``rtl``, ``tb`` and ``model`` for each case to a folder under
-``build/sdp_wrap_mutants`` (``--work`` names another), applies the patches
-and runs ``sdp_wrap`` under Verilator, with the files and plusargs that
-``designs/lyrebird_dprx_eco.json`` gives the bench. The copy with every patch
-in ``eco`` must pass first. Release 1.3's RTL (every patch but
-``sdp_wrap_rtl.patch``) and each mutant (on top of every patch) must fail. A
-case that passes, or that cannot be patched, built or run to a verdict, fails
-the script. Patch files given as arguments take the place of the nine.
+``build/sdp_wrap_mutants`` (``--work`` names another), applies the case's
+patch and runs ``sdp_wrap`` under Verilator, with the files and plusargs
+that ``design.json`` gives the bench. The clean copy, without a patch, must
+pass first, and then every case must fail. A case that passes, or that
+cannot be patched, built or run to a verdict, fails the script. Patch files
+that you give as arguments take the place of the ten.
 
-The table gives the first failing line of each case from a run of
-``tests/sdp_wrap_mutants/run.sh --work WORK``, which passed in 469 s with
-four cases built at a time (``release 1.3 and 9 mutants: 10 caught, 0
-survived, 0 could not be run``):
+A run of ``tests/sdp_wrap_mutants/run.sh --work WORK`` passed in 431 s with
+four cases built at a time. The clean copy passed in 83 s, and the script
+ended with ``10 cases: 10 caught, 0 survived, 0 could not be run``. Release
+1.3's RTL failed at the wrap of the Adaptive-Sync count.
+
+The table gives the step of the ``sdp_wrap`` run that catches each mutant,
+read from the first failing line of its run log, and whether the run still
+reaches the link reset at phase 12 before it stops. The testbench stops at
+its fifth error.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 24 34 30 12
 
-   * - Case
+   * - Mutant
      - Change
-     - First failure in ``sdp_wrap``
-   * - Release 1.3's RTL
-     - Both flags keep the condition that the count is non-zero.
-     - Adaptive-Sync wrap, bits 1 and 0 read 00 and 01 is expected.
+     - Caught by
+     - Phase 12 reached
    * - ``adaptive_sync_guard``
-     - The Adaptive-Sync flag keeps that condition.
-     - Adaptive-Sync wrap, bits 1 and 0 read 00.
+     - The Adaptive-Sync flag keeps the condition that the count is
+       non-zero.
+     - Wrap of the Adaptive-Sync count
+     - Yes
    * - ``panel_replay_guard``
      - The Panel Replay flag keeps that condition.
-     - Panel Replay wrap, bits 1 and 0 read 00 and 10 is expected.
+     - Wrap of the Panel Replay count
+     - Yes
    * - ``flags_swapped``
      - The Adaptive-Sync count sets bit 1 and the Panel Replay count bit 0.
-     - The first packet of the ``sdp_ecc`` steps, where the low bits of
-       IRQ_STATUS read 2 and 1 is expected.
+     - First packet of the ``sdp_ecc`` steps
+     - No
    * - ``count_not_change``
      - Each flag follows a non-zero count instead of a change.
-     - The first packet of the ``sdp_ecc`` steps, where bit 0 is set again
-       at once and reads 1 after the clear.
+     - First packet of the ``sdp_ecc`` steps
+     - No
    * - ``held_kept_on_link_reset``
      - The crossing of the counts is reset by the AHB reset alone, so a
        link reset leaves its held copy.
-     - After the link reset that follows the ``sdp_ecc`` steps, bits 1
-       and 0 read 11. Of the four later resets, those at phases 0 and 8
-       fail as well and the one at phase 4 does not. The testbench stops
-       at its error limit before the reset at phase 12.
+     - Link reset that ends the ``sdp_ecc`` steps, at phase 0
+     - No
    * - ``counts_kept_on_link_reset``
      - A link reset leaves both counts.
-     - After the link reset that follows the ``sdp_ecc`` steps, SDP_COUNT
-       reads 0x30D.
+     - Link reset that ends the ``sdp_ecc`` steps, at phase 0
+     - No
    * - ``primed_reset_high``
      - The flag that drops the first copy after an AHB reset resets to 1.
-     - After the AHB reset, bits 1 and 0 read 11.
+     - AHB reset
+     - Yes
    * - ``primed_without_snapshot``
      - That flag is set one cycle after the AHB reset, before any copy.
-     - After the AHB reset, bits 1 and 0 read 11.
+     - AHB reset
+     - Yes
    * - ``counts_cleared_by_ahb_reset``
      - The SDP decoder is also reset by the AHB reset.
-     - After the AHB reset, SDP_COUNT reads 0 and 0x602 is expected.
+     - AHB reset
+     - Yes
+
+The first failing line of each case, as the script printed it:
+
+.. code-block:: text
+
+   adaptive_sync_guard          103470.530 ns  ERROR  Adaptive-Sync count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 01
+   panel_replay_guard           105350.530 ns  ERROR  Panel Replay count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 10
+   flags_swapped                 16050.530 ns  ERROR  IRQ_STATUS reads 00000402, expected 00000001 (mask 0000000f)
+   count_not_change              16060.530 ns  ERROR  IRQ_STATUS reads 00000401, expected 00000000 (mask 0000000f)
+   held_kept_on_link_reset       84190.530 ns  ERROR  after the link reset that ends sdp_ecc: IRQ_STATUS bits 1 and 0 read 11, expected 00
+   counts_kept_on_link_reset     84166.530 ns  ERROR  SDP_COUNT reads 0000030d, expected 00000000 (mask ffffffff)
+   primed_reset_high            116988.530 ns  ERROR  after the AHB reset: IRQ_STATUS bits 1 and 0 read 11, expected 00
+   primed_without_snapshot      116988.530 ns  ERROR  after the AHB reset: IRQ_STATUS bits 1 and 0 read 11, expected 00
+   counts_cleared_by_ahb_reset  116964.530 ns  ERROR  SDP_COUNT reads 00000000, expected 00000602 (mask ffffffff)
+   release_1.3_rtl              103470.530 ns  ERROR  Adaptive-Sync count wrapped: IRQ_STATUS bits 1 and 0 read 00, expected 01
+
+No mutant is caught first by one of the four link resets at phases 0, 4, 8
+and 12. Note that ``held_kept_on_link_reset``, the mutant that those resets
+are meant for, is caught by a different step. The link reset that ends the
+``sdp_ecc`` steps meets the crossing at phase 0 and catches it first. Of the
+four resets, the one at phase 4 misses it, and those at phases 0 and 8 catch
+it again. The fifth error comes after the reset at phase 8, so the reset at
+phase 12 is not reached. In a scratch copy of the testbench with a limit of
+50 errors, the reset at phase 12 caught it as well.
 
 The held copy survived a first version of the run, which reset the link
 once. Whether that copy reaches the registers depends on the state of the
 crossing's request when the reset meets it, and the single reset met the
-state in which it is lost. A copy of the run that reset the link at each
-of the 16 phases caught the mutant at phases 0, 1 and 6 to 15, so the run
-now resets the link at four phases. The link reset that follows the
-``sdp_ecc`` steps also meets the crossing at phase 0 and catches the mutant,
-but the run keeps the four resets, because a single reset meets the request
-in one state only.
+state in which it is lost. A copy of the run that reset the link at each of
+the 16 phases caught the mutant at phases 0, 1 and 6 to 15, so the run now
+resets the link at four phases. The run keeps the four resets although the
+reset after the ``sdp_ecc`` steps already catches the mutant, because a
+single reset meets the request in one state only.
 
-The script was also given an empty patch
-(``tests/sdp_wrap_mutants/run.sh --work WORK /dev/null``). The patched copy
-passed and release 1.3's RTL failed, and the script reported the empty
-patch as a surviving mutant and failed with exit status 1
-(``release 1.3 and 1 mutants: 1 caught, 1 survived, 0 could not be run``).
+The script was also given an empty patch file, which it reported as a
+surviving mutant (``case empty: SURVIVED, the run passed``). It failed with
+exit status 1 (``1 cases: 0 caught, 1 survived, 0 could not be run``).
 
-In run r26, sign-off of the ECO's configuration ran the twelve runs of the
-ECO's bench on the ECO's final netlist as well, each from four start states
-(all ones and three seeds), and every ``sdp_wrap`` run passed. Each of
-them reports the wrap of the Adaptive-Sync count at 103,470 ns
-(``IRQ_STATUS bits 1 and 0 read 01``) and of the Panel Replay count at
-105,350 ns (``read 10``), as the RTL run does. The same sign-off ran its own
-mutants on the patched sources, 26 of 30 and 19 of 20 caught, the five
-survivors of release 1.3.
+In run r26, sign-off of release 1.4 ran the twelve runs of its bench on the
+final netlist as well, each from four start states (all ones and three
+seeds), and every ``sdp_wrap`` run passed. Each of them reports the wrap of
+the Adaptive-Sync count at 103,470 ns (``IRQ_STATUS bits 1 and 0 read 01``)
+and of the Panel Replay count at 105,350 ns (``read 10``), as the RTL run
+does. The same sign-off ran its own mutants on release 1.4's sources, and
+caught 26 of 30 and 19 of 20, with the five survivors of release 1.3.
