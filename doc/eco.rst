@@ -15,6 +15,11 @@ applies both patches to a copy of the sources in ``build/eco`` and
 synthesizes the patched RTL with the released script, so ``rtl/`` and ``tb/``
 stay release 1.3's and release 1.3 stays buildable from the same commit.
 
+Release 1.4 is built from its commit ``0a246f7``, which holds the patches,
+the ECO's sign-off configuration and its make rules. Release 1.5 takes the
+change into ``rtl/``, ``tb/`` and ``model/``, and those files are no longer
+on ``main``. The ECO's stages stay in the flow library.
+
 Estimate
 --------
 

@@ -715,10 +715,11 @@ M5 to M9 are release 1.3's (``make check-eco-layers``, which compares the
 two GDS files layer by layer). Timing is release 1.3's in every mode and
 corner (see the README).
 
-To build it, run ``make eco-gds`` after release 1.3's top. The stages are
-described in :doc:`eco`. ``make signoff`` builds the lane, release 1.3's
-top and the ECO, signs off all three, and runs the own checks and the
-hand-off on the ECO's database.
+Release 1.4 is built from its commit ``0a246f7``, where ``make eco-gds``
+follows release 1.3's top and ``make signoff`` builds the lane, release
+1.3's top and the ECO, signs off all three, and runs the own checks and the
+hand-off on the ECO's database. The stages are described in :doc:`eco`.
+Release 1.5 holds the change in ``rtl/`` and is built from synthesis.
 
 Hand-off views
 --------------
@@ -726,9 +727,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases,
 the top's from ``TOP_BUILD/final.odb`` and the lane's from
 ``build/dprx_lane/final.odb``, into ``build/handoff/lyrebird_dprx/`` and
-``build/handoff/dprx_lane/``. ``make signoff`` sets ``TOP_BUILD`` to
-``build/lyrebird_dprx_eco``, so the top's views of release 1.4 come from the
-ECO's database. The GDS
+``build/handoff/dprx_lane/``. In release 1.4's commit ``make signoff``
+set ``TOP_BUILD`` to ``build/lyrebird_dprx_eco``, so the top's views of
+release 1.4 come from the ECO's database. The GDS
 and SPEF are copied from the final stage, and every other view is written
 afresh in an OpenROAD session of its own on the final database. Each folder
 ends with a ``README.txt`` that lists the source database and its sha256,

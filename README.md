@@ -166,25 +166,24 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
-and on the lane, the six hand-made mutants of the Panel Replay interrupts
-(`tests/replay_irq_mutants/run.sh`), `signoff run --only
-design,bench,coverage,mutants` on the ECO's patched sources, the SDP wrap
-run on release 1.3's RTL and nine hand-made mutants of the fixed flags
-(`tests/sdp_wrap_mutants/run.sh`, each must fail) and the project's own
-simulations, beside the flow through global placement and spare cells of
-the top. Then
+at the standard grade and on the lane, `signoff run --only
+design,bench,coverage,mutants` at the fast grade (on the testbench copies
+that `make fast-bench` writes, with the script's bad-input case), the six
+hand-made mutants of the Panel Replay interrupts
+(`tests/replay_irq_mutants/run.sh`), release 1.3's RTL and nine hand-made
+mutants of the SDP wrap flags (`tests/sdp_wrap_mutants/run.sh`, each must
+fail) and the project's own simulations, `replay_gates` at both grades,
+beside the flow through global placement and spare cells of the top. Then
 it runs `signoff run --early` on both levels, the floorplan and scan checks,
 and the spare check on the placed lane with its bad-input case. The steps
-share 14 cores (7 for the flow, 4 for the top's checks and 3 for the
-lane's), because the mutant check's equivalence proofs have a time limit.
-CI places the top on an abstract of the placed lane, whose LEF, scan chains
-and Liberty are written from placement with estimated wires and ideal
-clocks. Only the full flow waits for the routed lane's views. The top's CI
-stages and its early check run in `build/ci/tree`, so that check compares
-no lock, while the function checks compare it from the checkout. CI took
-12 min 24 s on a fresh clone of `7a76660` with an empty `HOME` on an idle
-machine, and 19 min 57 s on `58f54d9` beside the release run's sign-offs
-of the top and the ECO (16 steps passed both times).
+share 14 cores (5 for the flow, 3 each for the checks of the standard
+grade, the fast grade and the lane), because the mutant check's equivalence
+proofs have a time limit. CI places the top on an abstract of the placed
+lane, whose LEF, scan chains and Liberty are written from placement with
+estimated wires and ideal clocks. Only the full flow waits for the routed
+lane's views. The top's CI stages and its early check run in
+`build/ci/tree`, so that check compares no lock, while the function checks
+compare it from the checkout.
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
@@ -199,12 +198,10 @@ Other targets (`LEVEL=lyrebird_dprx` by default, or `LEVEL=dprx_lane`):
 | `make check-floorplan`, `check-final` | the floorplan and scan check on the placed or final level |
 | `make early` | `signoff run --early` on the placed level |
 | `make spares` | the spare cells of the level placed after global placement, with their plan in `build/LEVEL/spares_plan.txt` |
-| `make signoff` | both levels rebuilt to GDS and the ECO made from the top, `signoff run` on the lane (beside the top's build), on release 1.3's top (beside the ECO's build) and on the ECO (beside the own checks below, which read the ECO's top and patched sources), with a summary of verdicts in `build/signoff_summary.txt`; it takes hours |
-| `make flat-timing`, `scan-shift`, `check-targets`, `replay-power`, `check-spares` | flat timing across both levels, the scan shift simulation of every chain, the targets that `signoff` does not measure, power on the workload and over Panel Replay, and the spare cells of the level, on the final netlists and databases |
-| `make flat-timing-case`, `scan-shift-case`, `check-spares-case` | the same checks shown refusing a bad input |
-| `make eco-sources`, `eco-synth`, `eco-plan`, `eco-route`, `eco-final`, `eco-gds`, `eco-image` | the metal-only ECO of release 1.4 on release 1.3's final top, in `build/lyrebird_dprx_eco` (`doc/eco.rst`): the patched sources in `build/eco` and their synthesis, the plan of the pins to hold at one, the reconnection with its scratch route and splice, and the final files, GDS and picture |
-| `make check-eco-spares`, `check-eco-layers` | the spare check on the ECO's database with the spares that it used, and the layer-by-layer comparison of release 1.3's GDS with the ECO's, which lists the masks to be made again and fails on any outside M1 to M4 |
-| `make check-eco-spares-case`, `check-eco-layers-case` | the same two checks shown refusing a wrong list of used spares, a moved cell and an added M6 shape |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane (beside the top's build), on the top at the standard grade (beside the own checks below) and on the same top at the fast grade (beside the fast grade's flat timing, power and `replay_gates`, and the hand-off views), with a summary of verdicts in `build/signoff_summary.txt`; it takes hours |
+| `make flat-timing`, `scan-shift`, `check-targets`, `replay-power`, `check-spares` | flat timing across both levels, the scan shift simulation of every chain, the targets that `signoff` does not measure (the SLVT share among them), power on the workload and over Panel Replay, and the spare cells of the level, on the final netlists and databases; `FLAT_GRADE=fast` and `POWER_GRADE=fast` take the fast grade's constraints and bench |
+| `make flat-timing-case`, `scan-shift-case`, `check-spares-case`, `check-targets-case` | the same checks shown refusing a bad input |
+| `make fast-bench`, `fast-bench-case` | the fast grade's copies of the testbench and model in `build/fast` (`scripts/fast_bench.py`: the pixel period 0.8695 ns and the source line of 1,704 link cycles, each found exactly once), and the script refusing a testbench whose period it finds twice or not at all |
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be deleted at any time.
@@ -212,13 +209,12 @@ result and can be deleted at any time.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `designs/` | the lane's and the ECO's design files, beside the top's `design.json` |
+| `designs/` | the lane's and the fast grade's design files, beside the top's `design.json` |
 | `sim/` | the project's own simulation models of the SRAM macros and the clock gate |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `tests/` | own tests, with their inputs in `tests/cases/` |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and grade |
 | `flow/` | Tcl flow library (with the ECO stages of releases 1.2 and 1.4) and per-level setup, floorplan, clock and ECO files |
-| `eco/` | the RTL and testbench patches of release 1.4, applied to a copy in `build/eco` |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
 | `doc/` | specification, interface, design review, verification notes, integration note with its generated pin list (`pins.csv`), and test-integration note |
 | `runs/` | run table and records |
