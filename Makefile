@@ -56,7 +56,7 @@ TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
 .PHONY: all synth floorplan global-place spares place cts global-route route route-eco final gds eco lane-views \
   image check-floorplan check-final check-floorplan-case scan-shift \
-  scan-shift-case flat-timing flat-timing-case check-targets check-targets-case check-spares check-spares-case ci ci-place ci-floorplan-case early signoff handoff \
+  scan-shift-case flat-timing flat-timing-case check-targets check-targets-case repair-nets repair-nets-case check-spares check-spares-case ci ci-place ci-floorplan-case early signoff handoff \
   integration-figures replay-power clean FORCE
 FORCE:
 
@@ -303,6 +303,23 @@ check-targets-case: $(TOP_BUILD)/final.odb build/$(LANE)/final.odb
 	  echo "FAIL: the target check did not report the SLVT share of all levels"; exit 1; \
 	fi
 	echo "PASS: the target check refused an SLVT share above 1 %"
+
+# Count the repair buffers of a level's final database by kind, and the nets
+# that need them by routed length and layer
+repair-nets: $(LEVEL_BUILD)/final.odb
+	mkdir -p $(LEVEL_BUILD)/logs
+	LEVEL=$(LEVEL) BUILD_DIR=$(LEVEL_BUILD) openroad -exit -no_init scripts/repair_nets.tcl \
+	  2>&1 | tee $(LEVEL_BUILD)/logs/repair_nets.log
+
+# Show the repair net count refusing a folder without a final database
+repair-nets-case:
+	mkdir -p $(CHECK_DIR)/repair_nets_case
+	if LEVEL=$(TOP) BUILD_DIR=$(CHECK_DIR)/repair_nets_case openroad -exit -no_init scripts/repair_nets.tcl \
+	    > $(CHECK_DIR)/repair_nets_case.log 2>&1; then \
+	  echo "FAIL: the repair net count passed a folder without final.odb"; exit 1; \
+	fi
+	grep -q "FAIL: .*final.odb not found" $(CHECK_DIR)/repair_nets_case.log
+	echo "PASS: the repair net count refused a folder without final.odb"
 
 # Show the check refusing a top with a square outline, a turned macro, a
 # macro off the M4 tracks and a wire in the keep-out, each by its own fault

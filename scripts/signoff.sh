@@ -42,7 +42,7 @@ item() {
 # Note the items in the order of the summary and clear old verdicts
 for name in lane_flow lane_signoff top_flow top_signoff fast_bench fast_signoff flat_timing flat_timing_fast scan_shift \
     four_state replay_gates replay_gates_fast bist_stuck replay_power replay_power_fast targets_lane targets_top targets_all \
-    targets_case spares_lane spares_top handoff; do
+    targets_case spares_lane spares_top repair_nets handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
 done
@@ -70,6 +70,7 @@ item targets_all make check-targets
 item targets_case make check-targets-case
 item spares_lane make LEVEL=dprx_lane check-spares
 item spares_top make LEVEL=lyrebird_dprx check-spares
+item repair_nets make LEVEL=lyrebird_dprx repair-nets
 wait
 
 # Sign off the same database and GDS at the fast grade beside that grade's
