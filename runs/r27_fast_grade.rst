@@ -199,3 +199,62 @@ RTL and the synthesis period change. If its branches come out as in r25,
 the top keeps about 315 hold buffers; a tree without the late branch and the
 detour gave 200 in release 1.2, which is the count to expect once the
 branch no longer trails its sibling.
+
+First build at the fast grade (r27b)
+------------------------------------
+
+Run r27b built the top from synthesis in the working checkout at
+``ddc310f`` (the flow closing at 869.5 ps, the SRAMs aimed at 80 ps of
+lead and the port registers held back and joined on one subtree per
+branch), on the lane views of release 1.4. Timing closed at the fast grade
+with little SLVT, but the pixel port registers did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - r27b
+   * - Setup, ``func`` and ``mbist``, slow corner (flow's extraction)
+     - met, with no pipeline stage
+     - +10.6 ps (global route +20.4 ps after its third round)
+   * - Hold, fast corner
+     - unchanged
+     - +6.0 ps
+   * - SLVT share of the top's cells
+     - under 10%
+     - 2.8% (1,106 of 40,168), LVT 27.2%
+   * - Utilization of the core less the keep-out
+     - 
+     - 53.9%
+   * - Pixel port registers from the mean, slow corner
+     - within about 15 ps
+     - up to +55.9 ps on the global routes and +48.4 ps extracted (the 64 pixel port registers; the 70 registers on pixel-clock port paths -20.3 to +55.9 ps on the global routes)
+   * - Hold buffers (joins, global route, route ECO)
+     - about 315, or 200 with a better tree
+     - 116, 228 and 17, with 63 more on block inputs
+   * - Repair buffers (``scripts/repair_nets.tcl``)
+     - 
+     - 3,776 on 2,123 nets (release 1.3: 3,612 on 1,999)
+
+The join stage put the 60 ``pix_data`` registers within 8 ps of the mean
+on the placement estimate::
+
+  Subtree port_clk_line_buffer_clk_driver: 60 pins, whose driver's input should see 419.1 ps
+  u_line_buffer.u_reader.pix_data\[59\]$_SDFF_PP0_/CLK    415.9    423.0     -7.1      0.0
+
+The subtree's BUFx24 driver stood at (180.6, 158.2) um in the east strip
+and joined ``clknet_2_3_0_line_buffer_clk`` at its buffer at
+(132.6, 239.5) um, 129 um away across the macro column. The placement
+estimate prices that wire at 0.05 ps a micron, and on the global routes and
+the extracted wires the subtree's leaves arrived 40 to 56 ps after the mean.
+The raster's and the ungated subtrees, joined nearer, stayed within 10 ps.
+
+Attempt 2 gives the port registers one stage of leaves, up to 16 registers
+each, and joins each leaf within 60 um of it (widened to 120 and 240 um
+where the branch has no point that near), so that no join wire crosses the
+macro column and the estimate holds.
+
+The global route added 216 hold buffers in its first round against 5 in
+release 1.3's build, on the new routes of the same kinds of path (``hold
+-17.7 ps on the new routes``). That was not traced in this run.

@@ -318,8 +318,51 @@ set joins {}
 set estimates {}
 dict for {key members} $groups {
   lassign $key kind root_name
-  set input [pin_subtree ${kind}_clk_$root_name $root_name $members]
-  lappend joins [list $input [lindex [dict get $branch_cache $root_name] 0] [iterm_location $input] $members]
+  if {$kind ne "port"} {
+    set input [pin_subtree ${kind}_clk_$root_name $root_name $members]
+    lappend joins [list $input [lindex [dict get $branch_cache $root_name] 0] [iterm_location $input] $members]
+    continue
+  }
+
+  # Give the port registers one stage of leaves, each joined on its own
+  # near its registers. A driver over the leaves, joined 129 um away across
+  # the macro column, took the pixel port's registers 41 to 48 ps past the
+  # mean on the extracted wires where the placement estimate read 7 ps
+  # early, so each leaf joins the branch within port_join_reach_um.
+  set ordered [lsort -command {apply {{a b} {
+    lassign [iterm_location [lindex $a 0]] ax ay
+    lassign [iterm_location [lindex $b 0]] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx))}
+  }}} $members]
+  set index 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $port_leaf_size} {
+    set chunk [lrange $ordered $first [expr {$first + $port_leaf_size - 1}]]
+    set leaf [clock_buffer port_clk_${root_name}_leaf_$index 12 [centroid [lmap member $chunk {
+      iterm_location [lindex $member 0]
+    }]]]
+    foreach member $chunk {
+      [lindex $member 0] connect [[$leaf findITerm Y] getNet]
+    }
+    set input [$leaf findITerm A]
+    $input connect [$block findNet $root_name]
+    # Widen the reach where the branch has no point near the leaf
+    set reach_um $port_join_reach_um
+    set near {}
+    while {[llength $near] == 0 && $reach_um <= 4 * $port_join_reach_um} {
+      set reach [ord::microns_to_dbu $reach_um]
+      set near [lmap point [lindex [dict get $branch_cache $root_name] 0] {
+        if {[distance [lindex $point 1] [iterm_location $input]] > $reach} continue
+        set point
+      }]
+      set reach_um [expr {2 * $reach_um}]
+    }
+    if {[llength $near] == 0} {
+      error "no point of $root_name within [expr {4 * $port_join_reach_um}] um of [$leaf getName]"
+    }
+    puts "Clock joins: [$leaf getName] drives [llength $chunk] port registers, [llength $near] points of $root_name within reach"
+    lappend joins [list $input $near [iterm_location $input] $chunk]
+    incr index
+  }
 }
 estimate_parasitics -placement
 foreach entry $joins {

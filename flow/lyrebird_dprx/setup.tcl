@@ -70,8 +70,11 @@ set clock_leads {
   fakeram_256x64 {80 40}
   dprx_lane {view 100000}
 }
-# Registers that drive these ports join their clock at its mean arrival.
+# Registers that drive these ports join their clock at its mean arrival,
+# on leaves of up to 16 registers, each joined within 60 um of its leaf.
 set port_register_ports {pix_data* pix_de pix_hsync pix_vsync pix_replay}
+set port_leaf_size 16
+set port_join_reach_um 60
 set join_wire_ps_per_um 0.05
 set hold_margin_ps 10
 
