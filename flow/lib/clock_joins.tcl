@@ -318,17 +318,17 @@ set joins {}
 set estimates {}
 dict for {key members} $groups {
   lassign $key kind root_name
-  if {$kind ne "port"} {
+  if {$kind ne "port" || ![dict exists $port_join_reach_um $root_name]} {
     set input [pin_subtree ${kind}_clk_$root_name $root_name $members]
     lappend joins [list $input [lindex [dict get $branch_cache $root_name] 0] [iterm_location $input] $members]
     continue
   }
 
-  # Give the port registers one stage of leaves, each joined on its own
-  # near its registers. A driver over the leaves, joined 129 um away across
-  # the macro column, took the pixel port's registers 41 to 48 ps past the
-  # mean on the extracted wires where the placement estimate read 7 ps
-  # early, so each leaf joins the branch within port_join_reach_um.
+  # Give the port registers of a listed branch one stage of leaves, each
+  # joined on its own near its registers. A driver over the leaves, joined
+  # 129 um away across the macro column, took the pixel port's registers 41
+  # to 48 ps past the mean on the extracted wires where the placement
+  # estimate read 7 ps early.
   set ordered [lsort -command {apply {{a b} {
     lassign [iterm_location [lindex $a 0]] ax ay
     lassign [iterm_location [lindex $b 0]] bx by
@@ -346,9 +346,10 @@ dict for {key members} $groups {
     set input [$leaf findITerm A]
     $input connect [$block findNet $root_name]
     # Widen the reach where the branch has no point near the leaf
-    set reach_um $port_join_reach_um
+    set limit_um [dict get $port_join_reach_um $root_name]
+    set reach_um $limit_um
     set near {}
-    while {[llength $near] == 0 && $reach_um <= 4 * $port_join_reach_um} {
+    while {[llength $near] == 0 && $reach_um <= 4 * $limit_um} {
       set reach [ord::microns_to_dbu $reach_um]
       set near [lmap point [lindex [dict get $branch_cache $root_name] 0] {
         if {[distance [lindex $point 1] [iterm_location $input]] > $reach} continue
@@ -357,7 +358,7 @@ dict for {key members} $groups {
       set reach_um [expr {2 * $reach_um}]
     }
     if {[llength $near] == 0} {
-      error "no point of $root_name within [expr {4 * $port_join_reach_um}] um of [$leaf getName]"
+      error "no point of $root_name within [expr {4 * $limit_um}] um of [$leaf getName]"
     }
     puts "Clock joins: [$leaf getName] drives [llength $chunk] port registers, [llength $near] points of $root_name within reach"
     lappend joins [list $input $near [iterm_location $input] $chunk]

@@ -70,11 +70,14 @@ set clock_leads {
   fakeram_256x64 {80 40}
   dprx_lane {view 100000}
 }
-# Registers that drive these ports join their clock at its mean arrival,
-# on leaves of up to 16 registers, each joined within 60 um of its leaf.
+# Registers that drive these ports join their clock at its mean arrival.
+# Those on the line buffer's branch, east of the macro columns, take leaves
+# of up to 16 registers, each joined within 60 um of it. In run r27d the
+# raster's three, held to 60 um, found only points 50 ps late, while one
+# subtree joined by the estimate put them within 10 ps in run r27b.
 set port_register_ports {pix_data* pix_de pix_hsync pix_vsync pix_replay}
 set port_leaf_size 16
-set port_join_reach_um 60
+set port_join_reach_um {line_buffer_clk 60}
 set join_wire_ps_per_um 0.05
 set hold_margin_ps 10
 
