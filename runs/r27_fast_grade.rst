@@ -200,6 +200,39 @@ the top keeps about 315 hold buffers; a tree without the late branch and the
 detour gave 200 in release 1.2, which is the count to expect once the
 branch no longer trails its sibling.
 
+Function checks at both grades (r27c)
+-------------------------------------
+
+Run r27c ran ``signoff run --only design,bench,coverage,mutants`` on both
+grades' configurations at ``4a25919``, the fast one on the copies that
+``scripts/fast_bench.py`` writes, one after the other at four jobs and then
+side by side at three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - Bench, 12 runs
+     - passed
+     - passed
+   * - ``bench_pixels_per_cycle``
+     - 2
+     - 2
+   * - Mutants, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 18 of 20 (number 102 survives, see the verification notes)
+   * - Line and branch coverage
+     - 99.34% and 97.46%
+     - 99.34% and 97.46%
+   * - Time alone at ``-j 4``, side by side at ``-j 3``
+     - 321 s, 410 s
+     - 326 s, 427 s
+
 First build at the fast grade (r27b)
 ------------------------------------
 
@@ -258,3 +291,132 @@ macro column and the estimate holds.
 The global route added 216 hold buffers in its first round against 5 in
 release 1.3's build, on the new routes of the same kinds of path (``hold
 -17.7 ps on the new routes``). That was not traced in this run.
+
+Leaves joined near the port registers (r27d)
+--------------------------------------------
+
+Run r27d rebuilt the top at ``75deff2``, where every port register's
+branch took leaves of up to 16 registers, each joined within 60 um. On the
+placement estimate the 60 ``pix_data`` registers stood 4 ps after the mean,
+but the raster's three found only two points of ``raster_clk`` within reach
+and stood 50.5 ps after it. The run was stopped after global route, where
+the ``pix_data`` registers read -6.0 to +3.5 ps from the mean at the slow
+corner, ``pix_hsync``, ``pix_de`` and ``pix_vsync`` +25.6 ps and
+``pix_replay`` -20.5 ps::
+
+  Clock joins: port_clk_line_buffer_clk_leaf_3 drives 12 port registers, 35 points of line_buffer_clk within reach
+  Clock joins: port_clk_raster_clk_leaf_0 drives 3 port registers, 2 points of raster_clk within reach
+  Global route repair round 3: worst setup 24.8 ps, hold 10.1 ps on the new routes
+
+The near leaves are therefore kept for the line buffer's branch alone
+(``bf951bd``), and the raster's and the ungated registers keep the subtree
+of r27b, which put them within 10 ps on the extracted wires.
+
+Release run stopped (r27)
+-------------------------
+
+Run r27 started the release run on ``bf951bd`` (a fresh clone, an empty
+build folder and an empty ``HOME``, ``make signoff NUM_THREADS=10
+RECORD=1``). The lane passed its flow (420 s) and its sign-off (25 passed,
+407 s), and its final DEF, netlist and views came out identical to release
+1.4's. The top's clock joins put the ``pix_data`` registers 3 ps and the
+raster's 18 ps after the mean on the placement estimate. On the global
+routes three of the four ``pix_data`` leaves came 117 to 118 ps after the
+mean at the slow corner. They had joined ``clknet_3_2_0_line_buffer_clk``
+within 60 um, at the input of one of its leaves in the channel east of the
+third macro column, but the net's buffer stands at (133.1, 144.2) um, west
+of that column, and the global router took the net round it::
+
+  Late leaves: clkbuf_leaf_74_line_buffer_clk 121.8 ps after its branch buffer
+  Late leaves: clkbuf_leaf_73_line_buffer_clk 121.1 ps after its branch, no branch nearby in time
+  Global route repair round 1: worst setup -12.8 ps, hold -66.4 ps on the new routes
+  [INFO RSZ-0032] Inserted 481 hold buffers.
+
+This is the detour of release 1.3's record again, on another net and now
+121 ps long, and it also filled the line buffer's late leaves with hold
+buffers (65 and 481 in the first two rounds). The run was stopped in
+detailed routing, since the ``clocks`` check could not pass at either
+grade (118.5 ps against 43.5 and 47.8 ps).
+
+Attempt 4 (run r27e) keeps the near leaves but refuses a join point on a
+net whose driver stands across a macro from the leaf, so that no port leaf
+hangs on a net that crosses a macro column. It reruns r27's build from the
+clock joins with that change alone.
+
+Join points on the leaves' side of the macros (r27e)
+----------------------------------------------------
+
+Run r27e reran r27's top from its clock tree with the join stage of
+attempt 4: a port leaf may not join a net whose driver stands across a
+macro from it. Each ``pix_data`` leaf then found 15 or 16 points within
+reach, all on leaf nets of the channel east of the third macro column, and
+the joins left the registers 35 to 42 ps after the mean on the placement
+estimate. On the global routes they came 49.6 to 58.1 ps after it at the
+slow corner, because every point of ``line_buffer_clk`` in that channel
+takes the clock over a net that crosses the column from the west, and those
+nets reach their leaves late::
+
+  Late leaves: clkbuf_leaf_74_line_buffer_clk 68.4 ps after its branch buffer
+  Global route repair round 3: worst setup 24.9 ps, hold 10.0 ps on the new routes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on pixel-clock port paths, global routes
+     - Slow corner
+     - Typical
+     - Fast
+   * - r27e, at most from the mean (ps)
+     - 58.1
+     - 48.9
+     - 43.2
+   * - Bar, fast grade and standard grade (ps)
+     - 43.5 and 47.8
+     - 43.5 and 47.8
+     - 43.5 and 47.8
+
+Without the port leaves on ``clknet_3_2_0``, the global route added 64 hold
+buffers in its second round against r27's 481, and the detour of that net's
+leaves fell from 121 to 68 ps. The run was not taken further.
+
+What limits the port registers
+------------------------------
+
+Four joins of the pixel port registers have missed the bar of 43.5 ps, at
+the slow corner on the global routes or extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Join
+     - ``pix_data`` registers from the mean
+   * - r27b
+     - one subtree, its driver joined 129 um away across the third macro column
+     - +56 ps (global routes), +48.4 ps (extracted)
+   * - r27d
+     - leaves within 60 um of any point
+     - -6.0 to +3.5 ps (global routes), but the raster's +25.6 ps
+   * - r27
+     - the same for the line buffer's registers alone
+     - +117 to +118 ps (global routes), on a net that crosses the column
+   * - r27e
+     - the same, refusing nets that cross a macro
+     - +49.6 to +58.1 ps (global routes)
+
+The cause is the line buffer's tree, not the joins. The registers east of
+the third macro column, the pixel port's among them, are fed by branch nets
+whose buffers stand west of the column. The macros block M1 to M4, so such
+a net crosses on M6 alone, and the global router takes it round the column
+by 60 to 122 ps, a margin that changes with the congestion of each build
+(r27d's routes happened to cross directly). The same detour put 481 hold
+buffers into r27's global route. Release 1.3's layout passed the standard
+grade's bar by 4.0 ps through the global route's leaf moves, and no join
+of the port registers can mend a channel whose whole tree arrives late.
+
+The next step is at the cause: a tree whose branch buffers for that channel
+stand in the channel itself, or clock nets that cross the column on a
+reserved M6 track, judged at global route by the lateness of the leaves east
+of the column. No release run was made with this flow, and the flow on
+``main`` keeps attempt 4's joins, whose result does not depend on the
+router's luck.

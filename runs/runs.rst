@@ -319,6 +319,33 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - none in the sampled windows
      - cells 5,538
+   * - r27a
+     - ``2745893`` (release 1.3's top from r26, timed again)
+     - estimate of the fast grade: release 1.3's routed top timed at 869.5 ps, 48 pixel endpoints failing in ``func`` and ``mbist`` (41 from the pixel reset, 7 in the writer's arbitration), pixel port registers -35.0 to +47.8 ps from the mean
+     - pixel -49.6 at 869.5 ps (+37.6 at 956.7 ps)
+     - 
+     - +19.4 at the slow corner
+     - 
+     - 
+     - 
+   * - r27b
+     - ``ddc310f`` (working checkout, release 1.4's lane views)
+     - first build at the fast grade, to GDS: timing met at 869.5 ps with 2.8% SLVT, but the pixel port registers' subtree, joined 129 um away across the macro column, came 40 to 56 ps after the mean on the global routes and 48.4 ps extracted
+     - pixel +10.6 at 869.5 ps (flow's extraction)
+     - 0
+     - +6.0 (flow)
+     - 0
+     - not run
+     - 
+   * - r27d
+     - ``75deff2`` (working checkout)
+     - port registers on leaves joined within 60 um: ``pix_data`` -6.0 to +3.5 ps from the mean on the global routes, the raster's +25.6 ps; stopped after global route
+     - pixel +24.8 at 869.5 ps (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - not run
+     - 
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -326,4 +353,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26), :doc:`r27_fast_grade` (r27a to r27d, r27); CI's step times: :doc:`ci_time`.

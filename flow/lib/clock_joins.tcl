@@ -312,6 +312,43 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Outlines of the macros and blocks
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_location $iterm]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# Whether a macro stands between two points, inside the box that they span.
+# A branch net whose driver stands across a macro column from its loads
+# crosses the column on M6 alone, where the global router took such a net
+# round the column in run r27, 121 ps late at its leaves.
+proc crosses_macro {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $::macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin < $right && $xmax > $left && $ymin < $top && $ymax > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Build the subtrees, and join each driver where its estimate puts the
 # pins on their mean lead
 set joins {}
@@ -353,6 +390,7 @@ dict for {key members} $groups {
       set reach [ord::microns_to_dbu $reach_um]
       set near [lmap point [lindex [dict get $branch_cache $root_name] 0] {
         if {[distance [lindex $point 1] [iterm_location $input]] > $reach} continue
+        if {[crosses_macro [net_driver_location [lindex $point 0]] [iterm_location $input]]} continue
         set point
       }]
       set reach_um [expr {2 * $reach_um}]
@@ -360,7 +398,7 @@ dict for {key members} $groups {
     if {[llength $near] == 0} {
       error "no point of $root_name within [expr {4 * $limit_um}] um of [$leaf getName]"
     }
-    puts "Clock joins: [$leaf getName] drives [llength $chunk] port registers, [llength $near] points of $root_name within reach"
+    puts "Clock joins: [$leaf getName] drives [llength $chunk] port registers, [llength $near] points of $root_name within reach and on its side of the macros"
     lappend joins [list $input $near [iterm_location $input] $chunk]
     incr index
   }
