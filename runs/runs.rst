@@ -346,6 +346,24 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - not run
      - 
+   * - r27
+     - ``bf951bd`` (fresh clone, empty build folder)
+     - release run stopped in detailed routing: lane built, identical to release 1.4's, and signed off (25 passed); the top's ``pix_data`` leaves joined a branch net that the global router took round the third macro column, 117 to 118 ps after the mean, and 546 hold buffers in the global route
+     - pixel +22.9 at 869.5 ps (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - not run
+     - 
+   * - r27e
+     - ``8203028`` (r27's tree, joins again)
+     - port leaves refused points on nets that cross a macro: ``pix_data`` 49.6 to 58.1 ps after the mean on the global routes at the slow corner (43.2 at the fast corner); stopped after global route
+     - pixel +24.9 at 869.5 ps (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - not run
+     - 
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
