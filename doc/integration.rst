@@ -529,25 +529,14 @@ frame in place of each 48 Hz frame at 1.14975 GHz (see :doc:`interface`,
 Registers).
 
 The timing figures elsewhere in this note are those of releases 1.3 and 1.4,
-which were signed off at the standard grade alone. Release 1.5's figures at
-the fast grade are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check at the fast grade, sign-off
-     - Figure
-     - Run
-   * - Setup, register paths, ``func`` and ``mbist`` at SS (``slack``)
-     -
-     -
-   * - Setup, output paths at SS (``slack``)
-     -
-     -
-   * - Port register skew, ``pix_clk``, against 43.5 ps (5% of the pixel
-       period)
-     -
-     -
+which were signed off at the standard grade alone. Release 1.5 is not signed
+off yet. Its flow closes the fast grade's timing (run r27b: setup +10.6 ps
+in ``func`` and ``mbist`` at SS and hold +6.0 ps at FF, on the flow's own
+extraction), but the pixel port registers still miss sign-off's bar at both
+grades: up to 58.1 ps from the pixel clock's mean at SS on the global routes
+of run r27e, against 43.5 ps at the fast grade and 47.8 ps at the standard
+grade. Until a release closes that, build a part from release 1.3 or 1.4,
+which are signed off at the standard grade.
 
 Resets
 ------

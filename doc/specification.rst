@@ -815,12 +815,21 @@ is then joined to its branch at a point that gives the pins their lead:
   they trail their lead by 11 to 20 ps at the slow corner and 7 to 15 ps at
   the fast corner, on placement estimates.
 
-- The pixel port registers of each branch (60 ``pix_data`` registers on
-  ``line_buffer_clk``, ``pix_de``, ``pix_hsync`` and ``pix_vsync`` on
-  ``raster_clk``, ``pix_replay`` on the ungated clock) get such a tree
-  below their own branch, so that each keeps its clock gate, and the driver
-  is joined where the pins meet the mean arrival of every register of the
-  pixel clock.
+- The pixel port registers join below their own branch, so that each
+  keeps its clock gate, where the pins meet the mean arrival of every
+  register of the pixel clock. ``pix_de``, ``pix_hsync`` and ``pix_vsync``
+  (on ``raster_clk``) and ``pix_replay`` (on the ungated clock) get such a
+  tree. The 60 ``pix_data`` registers (on ``line_buffer_clk``) take BUFx12
+  leaves of up to 16 registers, each joined within 60 um of it on a net
+  whose driver stands on the same side of the macros, because a subtree
+  joined across the macro column came 48 ps late on the extracted wires.
+
+The registers east of the third macro column take the clock over branch
+nets whose buffers stand west of it, and the global router takes such a net
+round the column by 60 to 122 ps, by a margin that changes from build to
+build. The ``pix_data`` registers stand there, so no join puts them at the
+mean, and at the fast grade they miss sign-off's bar (runs r27 to r27e).
+This is open.
 
 A pin is never hung straight on a net of the tree, because its wire loads
 that net and delays every register below it. In run r09 three lanes on the

@@ -633,7 +633,8 @@ simulated by each grade's testbench:
 Both ``mbist`` files set the pixel period and read the shared
 ``lyrebird_dprx.mbist_mode.sdc``, so the two grades' BIST constraints differ
 in the pixel period alone. The figures under At-speed result are release
-1.3's at the standard grade. Release 1.5's figures at the fast grade are:
+1.3's at the standard grade. The fast grade is not signed off yet, so its
+figures below are the flow's own and the RTL bench's:
 
 .. list-table::
    :header-rows: 1
@@ -641,15 +642,17 @@ in the pixel period alone. The figures under At-speed result are release
    * - Fast grade result
      - Figure
      - Run
-   * - ``mbist`` mode at 0.8695 ns, setup of register paths at SS (sign-off
-       ``slack``)
-     -
-     -
-   * - ``mbist`` mode at 0.8695 ns, hold of register paths at FF (sign-off
-       ``slack``)
-     -
-     -
-   * - Bench ``mbist`` at the fast grade on the final netlists (sign-off
-       ``gatesim``)
-     -
-     -
+   * - ``mbist`` mode at 0.8695 ns, setup of register paths at SS, the
+       flow's timing on its extracted wires
+     - +10.6 ps
+     - r27b
+   * - ``mbist`` mode at 0.8695 ns, hold of register paths at FF, the same
+     - +6.0 ps
+     - r27b
+   * - Testbench ``mbist`` run at the fast grade, RTL, all 18 macros
+     - passes
+     - r27c
+   * - Testbench ``mbist`` run at the fast grade on the final netlists
+       (sign-off ``gatesim``)
+     - not run
+     - 
