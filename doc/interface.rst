@@ -504,7 +504,7 @@ depend on the phase of the pixel clock against the AHB clock. At the standard
 grade's clocks a read takes 8 or 9 wait states in simulation, during Panel
 Replay too, where the request first opens the tracker's clock gate. At the
 fast grade's clocks every read during Panel Replay took 8 in the replay gate
-test (see :doc:`verification`). During Panel Replay a read never takes more
+test of run r27c (see :doc:`verification`). During Panel Replay a read never takes more
 than 10 wait states. Outside it a read can wait longer, because the tracker
 serves the band-end write-back first and waits while it clears its table (see
 below).

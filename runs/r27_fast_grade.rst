@@ -233,6 +233,37 @@ side by side at three:
      - 321 s, 410 s
      - 326 s, 427 s
 
+The own checks that take the period ran in r27c on release 1.3's final top
+from r26, at both grades (``make flat-timing``, ``FLAT_GRADE=fast``,
+``make replay-power``, ``POWER_GRADE=fast``, ``make check-targets``), and
+``tests/replay_gates/run.sh`` ran in both grades on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Standard grade
+     - Fast grade
+   * - Flat timing, pixel setup at SS
+     - +37.6 ps, passes
+     - -49.6 ps on 48 endpoints, fails (as r27a)
+   * - Power at TT, standard cells, workload and Panel Replay
+     - 22.641 and 11.610 mW
+     - 23.713 and 11.836 mW
+   * - Standard-cell leakage, workload and Panel Replay
+     - 0.053 and 0.061 mW
+     - 0.053 and 0.061 mW
+   * - All of the top on the SRAM Liberty basis, workload
+     - 75.591 mW
+     - 81.740 mW
+   * - ``replay_gates``, 15 cases with period and bench checks
+     - 17 passed
+     - 17 passed, 8 wait states on every read in Panel Replay
+
+The SLVT share was 2.8% of the top's cells, 2.7% of the lane's and 2.8% of
+all levels, and ``make check-targets-case`` failed the share against a
+limit lowered to 1%.
+
 First build at the fast grade (r27b)
 ------------------------------------
 

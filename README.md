@@ -23,23 +23,61 @@ final database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
-Release 1.4 is a metal-only ECO on release 1.3's routed top, so that the
-SDP which wraps SDP_COUNT to zero sets its interrupt (IRQ_STATUS bit 0 for
-Adaptive-Sync, bit 1 for Panel Replay, `doc/interface.rst`, Registers and
-SDP counts and resets). Each flag's OA21 had `count != 0` on its input B,
-and two spare inverters of release 1.3, whose inputs stay tied low, now
-hold those inputs at one (`doc/eco.rst`). No cell is added, removed, moved
-or resized, the fill and the lane partition are untouched, and the masks to
-be made again are M1 to M4 with V1 to V3. The RTL and test changes are
-patches in `eco/`, so `rtl/` and `tb/` stay release 1.3's and release 1.3
-stays buildable from `main`. Release 1.4 is commit `0a246f7`, signed
-off by run r26 (`make signoff NUM_THREADS=10 RECORD=1` from a fresh clone
-with an empty build folder and an empty `HOME`, then `signoff run
---release` on the lane and the ECO). One `make signoff` gives `SIGNOFF PASS`
-on the lane, on release 1.3's top and on the ECO, in `func`, `shift` and
-`mbist` at every corner, the ECO with `frozen`, `equiv` and its goals among
-the passed items, and every own check passes, the spare check and the
-layer comparison among them.
+Release 1.5 is to add a fast speed grade on one layout: the same database
+and GDS of the top signed off at the standard grade's pixel clock of
+1.045 GHz (0.9567 ns, 4K at up to 240 Hz) and at the fast grade's 1.150 GHz
+(0.8695 ns, 4K at up to 264 Hz, for a panel clock of 1.14975 GHz), with
+parts binned into their grade by test. The link clock stays 1.0 GHz, the
+AHB clock and scan shift stay as they were, and so do the outline, the
+keep-out, the macro and pin places, the power grid, the lane partition and
+the spare plan. **Release 1.5 is not signed off.** The latest signed-off
+release is 1.4 (commit `0a246f7`, run r26), at the standard grade.
+
+What `main` holds for it:
+
+- Release 1.4's SDP wrap change in `rtl/`, `tb/` and `model/` (`4a25919`),
+  the locked testbench and the fast grade's locked limits, and
+  `signoff/lyrebird_dprx_fast.toml` beside the standard grade's
+  `signoff/lyrebird_dprx.toml`, both reading the same database and GDS. The
+  two grades' `func` and `mbist` constraints differ in the pixel period
+  alone, through one shared file per mode.
+- The fast grade's function: the design file `designs/lyrebird_dprx_fast.json`
+  runs the testbench on copies with the pixel period at 0.8695 ns and the
+  source's line at 1,704 link cycles (`make fast-bench`). All 12 runs pass
+  at both grades, `bench_pixels_per_cycle` is 2 at both, coverage is 99.3%
+  of lines and 97.5% of branches, and the mutants are 26 of 30 and 19 of 20
+  at the standard grade and 26 of 30 and 18 of 20 at the fast grade, where
+  number 102 survives (run r27c, the verification notes). A fast-grade part
+  must be programmed with a V_TIMEOUT of 12,232 (`doc/interface.rst`); no
+  test runs a full 48 Hz frame with it.
+- A flow that closes the top at the fast grade. Release 1.3's layout missed
+  869.5 ps by 49.6 ps on 48 pixel endpoints (run r27a, the estimate in
+  `runs/r27_fast_grade.rst`), and the first build at the fast grade met it
+  with +10.6 ps of setup at the slow corner and +6.0 ps of hold on the
+  flow's own extraction, with SLVT at 2.8% of the top's cells and LVT at
+  27.2% (run r27b).
+- Own checks at both grades: flat timing, power from each grade's bench,
+  `replay_gates`, the SLVT share and the hand-off's SDC for each grade, all
+  run by `make signoff`, and the repair buffers by net length and layer
+  (`make repair-nets`).
+
+What is open: the pixel port registers. Sign-off holds them within 5% of
+the period of the pixel clock's mean, 43.5 ps at the fast grade. The flow
+now holds their clock pins back from the tree and joins them at the mean,
+but the 60 `pix_data` registers stand east of the third macro column, whose
+branch nets cross the column from the west and are taken round it by the
+global router, 60 to 122 ps late. Four joins missed the bar (`runs/r27_fast_grade.rst`),
+the best deterministic one by reading 58.1 ps at the slow corner on the
+global routes (run r27e), which misses the standard grade's 47.8 ps too.
+The release run r27 was stopped in detailed routing for that reason. Both
+grades' `clocks` stand in `signoff/pending`. The next step is the line
+buffer's tree in that channel (its branch buffers on the registers' side of
+the column, or a reserved crossing), judged at global route.
+
+Release 1.4 is a metal-only ECO on release 1.3's routed top (commit
+`0a246f7`, run r26), so that the SDP which wraps SDP_COUNT to zero sets its
+interrupt (`doc/eco.rst`). Its ECO configuration, patches and make rules
+are in `0a246f7` only, and it is built from there.
 
 Release 1.3 is commit `c8c3cf1` (run r25), a new base for the next
 tape-out, built from synthesis on sources that hold release 1.2's register
@@ -82,75 +120,72 @@ groups and how a metal-only fix uses them.
 Run r22 (commit `da7bd00`) failed the top's `clocks` check: seven pixel
 port registers read 86.9 ps from the clock's mean against 47.8 ps, because
 the global route's repair rounds took one branch net of the pixel tree
-170 um round the macro columns. The global-route stage now hangs the leaves
+170 um round the macro columns. The global-route stage hangs the leaves
 that a branch reaches over 50 ps late on a nearby branch of the same tree,
-and r25 reads them at most 43.8 ps from the mean at the slow corner (38.8 ps typical, 35.9 ps fast). `runs/r22_spares.rst` records r22 to r25.
+and release 1.3 read the port registers at most 43.8 ps from the mean.
+Release 1.5's flow takes the port registers off the tree builder's hands,
+which is not yet enough (see above).
 
-Release 1.4 closes the missing interrupt of the wrapping SDP. Its
-`sdp_wrap` run fails on release 1.3's RTL (`Adaptive-Sync count wrapped:
-IRQ_STATUS bits 1 and 0 read 00, expected 01`, the verification notes) and
-passes on the patched sources, in sign-off's bench and in its gate-level
-runs of the ECO's netlist. The pixel port registers read 43.8 ps from the
-clock's mean at the slow corner before and after the ECO, 4.0 ps inside
-the bar of 47.8 ps, and that margin still rests on the global route's leaf
-moves. The top's hold buffers, which rose from 200 in release 1.2 to 315 in
-release 1.3, were traced in `runs/r26_eco.rst`: a different placement gave
-the pixel tree a line-buffer branch whose leaves take the clock about 22 ps
-later and a branch that detours round the macro column, and each stage's
-hold repair filled the new skew. Release 1.3's base is fixed, so nothing
-was changed for it.
+The classes that release 1.1 left open, with release 1.5's development
+figures:
 
-The classes that release 1.1 left open stay open, and their figures on the
-new base are these:
-
-- Repair buffers. The top holds 3,615 (3,713 in release 1.2). The
-  nets that need repeaters run 60 to 170 um between the channels of the
-  macro array.
+- Repair buffers. Release 1.3's top holds 3,612 on 1,999 nets, plus 3
+  buffers that the tree stage put on clock nets (3,615 counted by name).
+  The first build at the fast grade holds 3,776 on 2,123 nets (run r27b,
+  `make repair-nets`). About 38% of them sit on nets of 400 um and more,
+  `scan_en` alone carrying 305, and the nets that carry most of them run
+  on M3, M5 and M6.
 - Agreement of the pixel port registers' skew on the global routes and on
-  the extracted wires: 41.0 ps on the global routes and 42.2 ps on the extracted wires at the typical corner (`scripts/clock_groups.tcl`), against 23.0 and 30.7 ps in release 1.1. They are 1.2 ps apart on this base, and the class is not reopened in this release.
-- Power. Standard cells 22.641 mW on the workload and 11.610 mW
-  over a Panel Replay interval at the typical corner, of which the clock
-  6.253 and 3.684 mW. No change aimed at power.
+  the extracted wires. In run r27b they read 55.9 ps on the global routes
+  and 48.4 ps extracted at the slow corner.
+- Hold buffers. Release 1.2's top held 200 and release 1.3's 315. The
+  builds at the fast grade put 116 at the joins and 228 (r27b) to 546 (r27)
+  in the global route, where the line buffer's late branches and the port
+  registers' joins meet. No change aimed at them yet.
+- Power. Release 1.3's standard cells take 22.641 mW on the workload and
+  11.610 mW over a Panel Replay interval at the typical corner at the
+  standard grade, and 23.713 and 11.836 mW on the same netlist at the fast
+  grade's clock and bench (leakage 0.053 and 0.061 mW at both, run r27c). No change
+  aimed at power.
 
-The RTL in `rtl/` was frozen at commit `5d5cd28` and changed twice since:
-at `bab9f32`, for a failing test (an AHB reset that cut a REPLAY_DATA read
-during Panel Replay let the tracker's clock gate close before the tracker
-answered), and at `3cc17fb`, which takes release 1.2's signed-off register
-change into `rtl/` and its test into `tb/` and `model/` as they were. The
-testbench's `replay_irq` run covers both. The RTL is frozen again from
-there.
+The RTL in `rtl/` was frozen at commit `5d5cd28` and changed three times
+since: at `bab9f32`, for a failing test (an AHB reset that cut a
+REPLAY_DATA read during Panel Replay let the tracker's clock gate close
+before the tracker answered), at `3cc17fb`, which takes release 1.2's
+signed-off register change into `rtl/` and its test into `tb/` and `model/`
+as they were, and at `4a25919`, which does the same with release 1.4's SDP
+wrap change. The testbench's `replay_irq` and `sdp_wrap` runs cover them.
+The RTL is frozen again from there.
 
-Release 1.4 leaves `rtl/` and `tb/` as they are. Its RTL and test changes
-are `eco/sdp_wrap_rtl.patch` and `eco/sdp_wrap_tb.patch`, which make
-applies to a copy in `build/eco`.
-
-`signoff/pending` is empty. The figures in the table below are release
-1.3's, from run r25, unless the run says otherwise. The metal-only ECO of
-release 1.4 leaves them as they are, except where a row gives r26.
+`signoff/pending` lists the pixel port registers' `clocks` at both grades.
+The figures in the table below are release 1.3's, from run r25, at the
+standard grade, unless the run says otherwise. The metal-only ECO of
+release 1.4 leaves them as they are, except where a row gives r26. The
+fast grade's figures, from development builds, stand in the same rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Link clock, lane partition | 1.000 ns | sign-off setup +23.9 ps, hold +11.5 ps (release 1.2: +26.1 and +12.8 ps) | r25 |
 | Link clock, top | 1.000 ns | flat timing setup +70.3 ps, hold +9.0 ps, in every mode | r25 |
-| Pixel clock | 0.9567 ns | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same | r25 |
+| Pixel clock | 0.9567 ns, and 0.8695 ns at the fast grade | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same. Fast grade, not signed off: the flow's setup +10.6 ps and hold +6.0 ps on its own extraction | r25, r27b |
 | AHB clock | 2.000 ns | flat timing setup +388.3 ps, hold +9.7 ps (release 1.2: +460.8 and +8.3 ps) | r25 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps, see Status); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after | r25, r26 |
-| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at | 33.4 to 83.3 ps at the clock joins (release 1.1: 31.3 to 84.1 ps) | r25 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock, 43.5 ps at the fast grade) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after. Release 1.5's flow: up to 58.1 ps on the global routes at the slow corner, open (see Status) | r25, r26, r27e |
+| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at; at the fast grade 52.8 to 123.1 ps against the pixel registers' mean, 80 ps aimed at against the registers nearby | 33.4 to 83.3 ps at the clock joins (release 1.1: 31.3 to 84.1 ps); fast-grade builds 27.4 to 84.0 ps at the joins, so the joins fall short of the new aim | r25, r27 |
 | Lane clock lead | the lane's tree latency, 102.3 ps | 85.2 to 93.3 ps at the clock joins, 9.0 to 17.1 ps short of the aim (release 1.1: 83.7 to 91.8 ps); hold buffers at the joins 129 (89 in release 1.1, 997 in r12) | r25 |
 | Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,048 standard cells placed (top 39,904, lane 4,286 x 4), 49,755 of them from synthesis with scan and 820 spare cells with their ties; sign-off counts 49,401 from the synthesized netlists, buffers and ties aside (release 1.2: 56,274, 49,852 and 49,401) | r25 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.8% with the spare cells and their ties and 53.7% without, in the targets check (lane 57.7% and 57.0% of its core) | r25 |
+| Utilization | 54% of the core less the keep-out | 53.8% with the spare cells and their ties and 53.7% without, in the targets check (lane 57.7% and 57.0% of its core); 53.9% in the first build at the fast grade | r25, r27b |
 | Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r19, the same in r25 |
 | Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r19, the same in r25 |
-| SLVT share | at most 35% of cells | 2.8% (lane 2.7%) | r25 |
+| SLVT share | at most 35% of cells | 2.8% (lane 2.7%); 2.8% of the top's cells in the first build at the fast grade, with LVT at 27.2% | r25, r27b |
 | Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops (chain 0 521), one clock each, 120 synchronizer stages plain, the 50 spare flops of the top and 5 of each lane on no chain; all 16 chains shift in simulation of the final netlists | r25 |
 | Static IR drop | 2.5% top, 0.5% lane | top 1.55% on the worse rail; lane 0.45% | r25 |
 | DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 45,099 markers in rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r25 |
-| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 104.0 mW the SRAM macros (53.0 mW from their Liberty and 51.0 mW of stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`); standard cells 22.641 and 11.610 mW of these, the clock 6.253 and 3.684 mW (release 1.2: 22.618 and 11.592 mW) | r25 |
-| Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r25 |
+| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 104.0 mW the SRAM macros (53.0 mW from their Liberty and 51.0 mW of stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`); standard cells 22.641 and 11.610 mW of these, the clock 6.253 and 3.684 mW (release 1.2: 22.618 and 11.592 mW); release 1.3's netlist at the fast grade's clock and bench 23.713 and 11.836 mW of standard cells, and 81.7 mW on the workload on the SRAM Liberty basis (75.6 mW at the standard grade) | r25, r27c |
+| Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) at both grades | bench `workload`, r27c |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes, and at 1.150 GHz at the fast grade | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro. At the fast grade all 18 pass in RTL simulation; the `mbist` mode met +10.6 ps in the flow, not signed off | r25, r27b, r27c |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), the five survivors of release 1.2 listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI); lane 30 of 30, 20 of 20; the ECO's patched sources 26 of 30 and 19 of 20, and the nine hand-made mutants of the SDP flags all fail `sdp_wrap`, as do release 1.3's sources (`tests/sdp_wrap_mutants`, in CI) | r25, r26 |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), the five survivors of release 1.2 listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI); lane 30 of 30, 20 of 20; the ECO's patched sources 26 of 30 and 19 of 20, and the nine hand-made mutants of the SDP flags all fail `sdp_wrap`, as do release 1.3's sources (`tests/sdp_wrap_mutants`, in CI, now on the folded sources); at the fast grade 26 of 30 and 18 of 20, number 102 surviving | r25, r26, r27c |
 | Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r25 |
 | Equivalence | final netlist against synthesis and RTL | final netlist equal to synthesis (5,798 of 5,798 registers' next states); 5,910 of the top's 5,913 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles (release 1.2: 5,922 of 5,925 on the ECO's netlist); release 1.4's ECO netlist equal to the patched RTL's synthesis in sign-off's `equiv` | r25, r26 |
 
