@@ -445,9 +445,22 @@ buffers into r27's global route. Release 1.3's layout passed the standard
 grade's bar by 4.0 ps through the global route's leaf moves, and no join
 of the port registers can mend a channel whose whole tree arrives late.
 
-The next step is at the cause: a tree whose branch buffers for that channel
-stand in the channel itself, or clock nets that cross the column on a
-reserved M6 track, judged at global route by the lateness of the leaves east
-of the column. No release run was made with this flow, and the flow on
+The routing guides of ``clknet_3_2_0_line_buffer_clk`` show the detour.
+In r27 the net's only M6 crossing of the third column lies at its south
+end, at y = 62 um from x = 130 to 173 um, so the net runs about 80 um down
+the channel west of the column and back up the channel east of it (200 um
+of guides on M5 against 43 on M6), to leaves at y = 108 to 167 um. In r27e
+it crosses in steps between y = 136 and 144 um, the same column with
+another congestion, and reaches the same leaves 68 ps after its buffer::
+
+  r27   M6:130,62-173,62
+  r27e  M6:132,143-141,143 M6:143,142-149,143 M6:148,136-153,137 M6:152,137-174,138
+
+The next step is at the cause: M6 over the column is full where the
+channel's branch nets need to cross, so those nets need either a crossing
+that the router keeps for them or a path into the channel that does not
+cross the column at all, such as a branch fed down the channel from the
+north strip, where no macro stands. Either is judged at global route by the
+lateness of the leaves east of the column. No release run was made with this flow, and the flow on
 ``main`` keeps attempt 4's joins, whose result does not depend on the
 router's luck.

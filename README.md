@@ -218,7 +218,8 @@ lane, whose LEF, scan chains and Liberty are written from placement with
 estimated wires and ideal clocks. Only the full flow waits for the routed
 lane's views. The top's CI stages and its early check run in
 `build/ci/tree`, so that check compares no lock, while the function checks
-compare it from the checkout.
+compare it from the checkout. CI took 12 min 29 s on a fresh clone of
+`fb4c561` with an empty `HOME` on an idle machine (17 steps passed).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
