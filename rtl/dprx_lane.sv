@@ -38,8 +38,9 @@ module dprx_lane #(
   logic [31:0] block_beat;
   logic [31:0] plain_beat;
   logic [31:0] write_beat;
-  logic        header_data;
   logic        header_control;
+  logic        header_invalid;
+  logic        window_error;
   logic        beat_first;
   logic        beat_last;
   logic        align_seen;
@@ -102,12 +103,13 @@ module dprx_lane #(
     .header_valid (header_valid),
     .header       (header),
     .slip         (slip),
-    .locked       (block_lock)
+    .locked       (block_lock),
+    .window_error (window_error)
   );
 
   // Track the block in progress
-  assign header_data    = (header == HEADER_DATA);
   assign header_control = (header == HEADER_CONTROL);
+  assign header_invalid = (header != HEADER_DATA) && !header_control;
   assign beat_first     = block_beat_valid && (block_beat_index == 2'd0);
   assign beat_last      = block_beat_valid && (block_beat_index == 2'd3);
 
@@ -127,9 +129,12 @@ module dprx_lane #(
     end
   end
 
+  // Take a block with an invalid header as a data block. On a locked lane
+  // its words may be wrong, but the descrambler steps over it, so the lane
+  // stays in step with the other three.
   always_ff @(posedge link_clk) begin
     if (header_valid) begin
-      block_data    <= header_data;
+      block_data    <= !header_control;
       block_control <= header_control;
     end
   end
@@ -162,7 +167,9 @@ module dprx_lane #(
   // Keep data and ALIGN blocks of a locked lane
   // After a flush or a lost block, data blocks are dropped until the next
   // ALIGN block. A lane left short of one block then stalls the deskew until
-  // its ALIGN block shows the mismatch, so no misplaced beat is merged.
+  // its ALIGN block shows the mismatch, so no misplaced beat is merged. A
+  // second invalid header within one window of 64 blocks does the same,
+  // because a burst of them more likely means lost bits than one bit error.
   assign block_wanted = block_active && block_lock && ((block_data && !resync) || block_align);
   assign fifo_write   = block_active && !flush && (beat_first ? !fifo_full : (block_beat_valid && block_room));
   assign fifo_commit  = beat_last && block_wanted && block_room && !flush;
@@ -174,7 +181,7 @@ module dprx_lane #(
       fifo_overflow <= 1'b0;
     end else begin
       fifo_overflow <= overflow;
-      if (flush || overflow || (header_valid && block_lock && !header_data && !header_control)) begin
+      if (flush || overflow || (header_valid && block_lock && header_invalid && window_error)) begin
         resync <= 1'b1;
       end else if (align_seen && block_active) begin
         resync <= 1'b0;

@@ -7,14 +7,16 @@ module dprx_lane_lock (
   input  logic       header_valid,
   input  logic [3:0] header,
   output logic       slip,
-  output logic       locked
+  output logic       locked,
+  output logic       window_error
 );
 
   logic       header_ok;
   logic [5:0] block_count;
   logic [3:0] error_count;
 
-  assign header_ok = (header == 4'b0011) || (header == 4'b1100);
+  assign header_ok    = (header == 4'b0011) || (header == 4'b1100);
+  assign window_error = (error_count != 4'd0);
 
   // Slip on a bad header while hunting
   assign slip = header_valid && !locked && !header_ok;

@@ -24,6 +24,7 @@ module dprx_line_buffer (
   input  logic         pix_de,
   output logic [13:0]  frame_base,
   output logic         frame_pending,
+  output logic         frame_discarded,
   output logic [59:0]  pix_data,
 
   output logic         track_valid,
@@ -123,6 +124,7 @@ module dprx_line_buffer (
     .line_index        (writer_line),
     .frame_base        (frame_base),
     .frame_pending     (frame_pending),
+    .frame_discarded   (frame_discarded),
     .overflow_count    (overflow_count)
   );
 

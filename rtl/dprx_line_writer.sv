@@ -36,6 +36,7 @@ module dprx_line_writer (
   output logic [13:0]  line_index,
   output logic [13:0]  frame_base,
   output logic         frame_pending,
+  output logic         frame_discarded,
   output logic [15:0]  overflow_count
 );
 
@@ -171,6 +172,9 @@ module dprx_line_writer (
   assign load_b         = start_write || word_write;
   assign overflow_event = start_overflow || short_line;
   assign discard_end    = (mode == DISCARD) && in_stretch;
+
+  // Report a frame dropped in a forced frame, which restarts the timeout
+  assign frame_discarded = pop && head_frame && (timeout_start || (mode == DISCARD)) && !link_reset_active;
 
   // Follow frames and lines
   always_ff @(posedge clk) begin

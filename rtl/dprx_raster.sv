@@ -14,6 +14,7 @@ module dprx_raster (
 
   input  logic [13:0] frame_base,
   input  logic        frame_pending,
+  input  logic        frame_discarded,
   output logic        frame_start,
   output logic        timeout_start,
   output logic        in_stretch,
@@ -56,6 +57,8 @@ module dprx_raster (
   logic [13:0] sync_first;
   logic [13:0] back_first;
   logic [13:0] line_next;
+  logic [13:0] wait_count;
+  logic [13:0] wait_next;
   logic        next_front;
   logic        next_sync;
   logic        next_back;
@@ -117,7 +120,20 @@ module dprx_raster (
     next_sync    <= (line_next == sync_first);
     next_back    <= (line_next == back_first);
     next_stretch <= (line_next == cfg_total_min);
-    next_timeout <= (line_next >= cfg_timeout);
+    wait_next    <= wait_count + 14'd1;
+    next_timeout <= (wait_next >= cfg_timeout);
+  end
+
+  // Count the timeout from the last frame start, or from a frame that the
+  // writer discarded in a forced frame. A source whose period is a little
+  // inside V_TIMEOUT then meets the raster in its stretch with the next frame.
+  always_ff @(posedge clk) begin
+    if (idle)
+      wait_count <= v_total_min;
+    else if (new_frame || frame_discarded)
+      wait_count <= '0;
+    else if (line_end)
+      wait_count <= wait_count + 14'd1;
   end
 
   // Choose how the current line ends
@@ -150,7 +166,7 @@ module dprx_raster (
       timeout_frame <= timeout_hit;
     end else if (line_end) begin
       h_count       <= '0;
-      v_count       <= line_next;
+      v_count       <= in_stretch ? v_count : line_next;
       active_region <= active_region && !next_front;
       vsync_region  <= (vsync_region || next_sync) && !next_back;
       in_stretch    <= in_stretch || next_stretch;

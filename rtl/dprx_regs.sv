@@ -123,6 +123,10 @@ module dprx_regs (
   logic        ctrl_write;
   logic        start_sample;
   logic        start_last;
+  logic [1:0]  bist_wait;
+  logic        bist_fresh;
+  logic        bist_running_seen;
+  logic [17:0] bist_fail_seen;
 
   logic [12:0] irq_status;
   logic [12:0] irq_enable;
@@ -213,6 +217,21 @@ module dprx_regs (
     end
   end
 
+  // Wait for two snapshots after mbist_en returns
+  // A snapshot that arrives after mbist_en falls may have been taken before
+  // the sequencer cleared its flags. The second one to arrive while the
+  // enable is high again was taken after the clear had crossed.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !bist_enable)
+      bist_wait <= 2'd2;
+    else if (pix_update && (bist_wait != 2'd0))
+      bist_wait <= bist_wait - 2'd1;
+  end
+
+  assign bist_fresh        = (bist_wait == 2'd0);
+  assign bist_running_seen = bist_running & bist_fresh;
+  assign bist_fail_seen    = bist_fresh ? bist_fail : '0;
+
   // Register the BIST port
   // The start pulse follows the enable by at least one cycle, so that the
   // pixel domain never sees the start before the enable.
@@ -229,8 +248,8 @@ module dprx_regs (
       start_sample <= mbist_start;
       start_last   <= start_sample;
       bist_start   <= start_sample & ~start_last & bist_enable;
-      mbist_done   <= bist_done & bist_enable;
-      mbist_fail   <= bist_fail;
+      mbist_done   <= bist_done & bist_enable & bist_fresh;
+      mbist_fail   <= bist_fail_seen;
     end
   end
 
@@ -283,7 +302,7 @@ module dprx_regs (
     irq_set[IRQ_OVERFLOW]          = pix_events & pix_changes[1];
     irq_set[IRQ_TIMEOUT]           = pix_events & pix_changes[2];
     irq_set[IRQ_PARITY]            = pix_events & pix_changes[3];
-    irq_set[IRQ_BIST_DONE]         = bist_done & bist_enable & ~mbist_done;
+    irq_set[IRQ_BIST_DONE]         = bist_done & bist_enable & bist_fresh & ~mbist_done;
     irq_set[IRQ_REPLAY_ENTRY]      = replay_primed & pix_replay & ~replay_last;
     irq_set[IRQ_REPLAY_EXIT]       = replay_primed & ~pix_replay & replay_last;
   end
@@ -306,7 +325,7 @@ module dprx_regs (
   always_comb begin
     case (access_addr)
       ADDR_ID:           access_rdata = ID_VALUE;
-      ADDR_STATUS:       access_rdata = {21'd0, bist_running, pix_reset, link_reset, pix_replay,
+      ADDR_STATUS:       access_rdata = {21'd0, bist_running_seen, pix_reset, link_reset, pix_replay,
                                          replay_requested, phy_standby, aligned, block_lock};
       ADDR_IRQ_STATUS:   access_rdata = {19'd0, irq_status};
       ADDR_IRQ_ENABLE:   access_rdata = {19'd0, irq_enable};
@@ -320,7 +339,7 @@ module dprx_regs (
       ADDR_ECC_COUNT:    access_rdata = {ecc_uncorrectable, ecc_corrected};
       ADDR_LINE_ERRORS:  access_rdata = {overflows, underruns};
       ADDR_EVENTS:       access_rdata = {parity_errors, timeouts};
-      ADDR_BIST_STATUS:  access_rdata = {29'd0, |mbist_fail, bist_running, mbist_done};
+      ADDR_BIST_STATUS:  access_rdata = {29'd0, |mbist_fail, bist_running_seen, mbist_done};
       ADDR_BIST_FAIL:    access_rdata = {14'd0, mbist_fail};
       ADDR_REPLAY_INDEX: access_rdata = {22'd0, replay_index};
       ADDR_REPLAY_DATA:  access_rdata = {15'd0, replay_answer_data};

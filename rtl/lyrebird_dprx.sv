@@ -126,6 +126,7 @@ module lyrebird_dprx (
   logic         fetch_window;
   logic [13:0]  frame_base;
   logic         frame_pending;
+  logic         frame_discarded;
   logic         track_valid;
   logic [119:0] track_data;
   logic [9:0]   track_word;
@@ -537,6 +538,7 @@ module lyrebird_dprx (
     .pix_de            (pix_de),
     .frame_base        (frame_base),
     .frame_pending     (frame_pending),
+    .frame_discarded   (frame_discarded),
     .pix_data          (pix_data),
     .track_valid       (track_valid),
     .track_data        (track_data),
@@ -570,6 +572,7 @@ module lyrebird_dprx (
     .v_timeout         (pix_v_timeout),
     .frame_base        (frame_base),
     .frame_pending     (frame_pending),
+    .frame_discarded   (frame_discarded),
     .frame_start       (frame_start),
     .timeout_start     (timeout_start),
     .in_stretch        (in_stretch),
