@@ -121,6 +121,22 @@ wait "$flow_job"
 report_step flow
 grep -h 'done in' build/ci/flow.log 2>/dev/null | sed 's/^/   /'
 
+# Run the own tests of the forced frame, the sync header, the BIST restart
+# and the reset crossings at both grades in the flow's share, one after
+# another
+fix_tests=(forced_frame sync_header bist_restart reset_crossing)
+echo "== ${fix_tests[*]} at both grades: one after another (in the background)"
+for test in "${fix_tests[@]}"; do
+  rm -f "build/ci/$test.result" "build/ci/${test}_fast.result"
+done
+(
+  for test in "${fix_tests[@]}"; do
+    run_step "$test" "tests/$test/run.sh" --work "build/ci/$test"
+    run_step "${test}_fast" "tests/$test/run.sh" --grade fast --work "build/ci/${test}_fast"
+  done
+) &
+fix_job=$!
+
 # Run sign-off's early checks of constraints and taps on what was placed,
 # in the flow's share. The top's runs in the tree that holds the CI top and
 # the lane's abstract.
@@ -152,6 +168,11 @@ report_step replay_gates
 report_step replay_gates_fast
 report_step bist_stuck
 report_step sdp_wrap_mutants
+wait "$fix_job"
+for test in "${fix_tests[@]}"; do
+  report_step "$test"
+  report_step "${test}_fast"
+done
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -41,7 +41,8 @@ item() {
 
 # Note the items in the order of the summary and clear old verdicts
 for name in lane_flow lane_signoff top_flow top_signoff fast_bench fast_signoff flat_timing flat_timing_fast scan_shift \
-    four_state replay_gates replay_gates_fast bist_stuck replay_power replay_power_fast targets_lane targets_top targets_all \
+    four_state replay_gates replay_gates_fast bist_stuck forced_frame forced_frame_fast sync_header sync_header_fast \
+    bist_restart bist_restart_fast reset_crossing reset_crossing_fast replay_power replay_power_fast targets_lane targets_top targets_all \
     targets_case spares_lane spares_top repair_nets handoff; do
   names+=("$name")
   rm -f "$logs/$name.verdict"
@@ -63,6 +64,9 @@ item scan_shift make scan-shift
 item four_state tests/four_state/run.sh --work "$logs/four_state"
 item replay_gates tests/replay_gates/run.sh --work "$logs/replay_gates"
 item bist_stuck tests/bist_stuck/run.sh --final
+for test in forced_frame sync_header bist_restart reset_crossing; do
+  item "$test" "tests/$test/run.sh" --work "$logs/$test"
+done
 item replay_power make replay-power
 item targets_lane make LEVEL=dprx_lane check-final
 item targets_top make LEVEL=lyrebird_dprx check-final
@@ -80,6 +84,9 @@ item fast_signoff signoff run signoff/lyrebird_dprx_fast.toml -j "$jobs" "${reco
 item flat_timing_fast make flat-timing FLAT_GRADE=fast
 item replay_power_fast make replay-power POWER_GRADE=fast
 item replay_gates_fast tests/replay_gates/run.sh --grade fast --work "$logs/replay_gates_fast"
+for test in forced_frame sync_header bist_restart reset_crossing; do
+  item "${test}_fast" "tests/$test/run.sh" --grade fast --work "$logs/${test}_fast"
+done
 item handoff make NUM_THREADS="$side_jobs" handoff integration-figures
 wait
 
