@@ -559,20 +559,25 @@ Reset of one domain.
      - The lanes lose block lock and alignment (``phy_block_lock`` low),
        ``phy_standby`` falls and a Panel Replay request is dropped. The
        crossing FIFO is flushed and the pixel side waits for the next frame,
-       so lines that the raster does not find count as underruns. CTRL
-       writes with WAKE or RELOCK get ERROR until the link domain is out of
-       reset. The pixel and AHB domains keep running.
+       so lines that the raster does not find count as underruns. ECC_COUNT,
+       ALIGN_LOSS, VBLANK_LINES, SDP_COUNT and the SDP fields are cleared.
+       CTRL writes with WAKE or RELOCK get ERROR until the registers see the
+       link domain out of reset, and then wait up to 6 AHB cycles while the
+       event crossing opens again. The pixel and AHB domains keep running.
    * - ``pix_rst_n``
      - The line buffer, raster, replay tracker and BIST sequencer are reset,
-       and the raster restarts in its stretch. The crossing FIFO is flushed
-       and the link side waits for the next frame start. REPLAY_DATA reads
-       get ERROR until the pixel domain is out of reset, and the tracker
-       then clears its table (256 pixel cycles).
+       and the pixel port is blank within 4 pixel cycles. The raster
+       restarts at line V_TOTAL_MIN of its stretch on the reset values of
+       V_TOTAL_MIN and V_TIMEOUT, which it keeps until its first frame.
+       LINE_ERRORS and EVENTS are cleared. The crossing FIFO is flushed and
+       the link side waits for the next frame start. REPLAY_DATA reads get
+       ERROR until the registers see the pixel domain out of reset, and the
+       tracker then clears its table (256 pixel cycles).
    * - ``ahb_hresetn``
      - The registers return to their reset values and the raster settings
        are copied to the pixel domain again. The link and pixel domains keep
-       running. A transfer in the first cycle after ``ahb_hresetn`` rises is
-       captured and completes with wait states.
+       running, and no count is cleared. A transfer in the first cycle after
+       ``ahb_hresetn`` rises is captured and completes with wait states.
 
 Release 1.3
 -----------

@@ -133,12 +133,18 @@ Ports
      - out
      - 1
      - ``ahb_hclk``
-     - The test has ended. Stays high until ``mbist_en`` falls.
+     - The test has ended. Rises 2,569 pixel cycles and up to 11 cycles of
+       ``ahb_hclk`` after the edge of ``ahb_hclk`` that samples
+       ``mbist_start`` high, stays high until ``mbist_en`` falls, and falls
+       within two cycles of ``ahb_hclk`` after that. It then stays low until
+       the run started by the next ``mbist_start`` ends, however short the
+       time ``mbist_en`` is low.
    * - ``mbist_fail``
      - out
      - 18
      - ``ahb_hclk``
-     - One bit per macro, valid while ``mbist_done`` is high.
+     - One bit per macro, valid while ``mbist_done`` is high, for the run
+       that set it.
    * - ``scan_en``
      - in
      - 1
@@ -169,8 +175,16 @@ ignored.
 
 Block lock follows the usual sync-header state machine. While a lane hunts,
 an invalid header slips the alignment by one bit, and 64 valid headers in a
-row give lock. A locked lane loses lock after 16 invalid headers within 64
-blocks. Bits are taken only in cycles with ``phy_rx_valid`` high.
+row give lock. A locked lane counts invalid headers in consecutive windows
+of 64 blocks from lock, and loses lock at the 16th in one window. Bits are
+taken only in cycles with ``phy_rx_valid`` high.
+
+On a locked lane the first block with an invalid header in a window is
+taken as a data block. It is descrambled and passed on, so at most its four
+words are wrong and the lanes stay aligned. From the second in the same
+window, the lane drops its data blocks until its next ALIGN, which costs an
+alignment (see Lane front end in :doc:`specification`). An invalid header
+on an ALIGN block costs the alignment too.
 
 Data block payloads are scrambled by an additive LFSR per lane,
 x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, seeded with 0x1DBFBC, 0x0607BB,
@@ -221,20 +235,25 @@ Bits 127 to 120 of a transport word are its tag. The payload is bits 119 to 0.
        96 the ECC.
 
 Other tags are counted as symbol errors and ignored. VB-ID bit 0 is the
-vertical blanking flag and bit 3 means no video stream.
+vertical blanking flag and bit 3 means no video stream. The block does not
+act on bit 3.
 
 An active line is BE, exactly 960 VIDEO words (3,840 pixels) and BS. The
 first BE after a BS with VB-ID bit 0 set starts a new frame. A frame needs at
 least one line of vertical blanking. A line with more than 960 VIDEO words
 loses the extra words, and a shorter one is not counted as buffered. Both
-count a line error. Once a BE or BS has been seen since the lanes aligned, a
+count a line error. A short line keeps its place in the frame and shows the
+slot's old content in its missing words. Once a BE or BS has been seen since the lanes aligned, a
 VIDEO word outside a line is dropped and counts one line error. Further
 stray words before the next BE or BS add nothing to the count.
 
 An SDP is an SDP_HEADER followed by two SDP_DATA words, 24 data bytes in
 all. HB1 gives the type: 0x22 for Adaptive-Sync and 0x07 for Panel Replay.
 Other types are ignored. Any other word between the three words aborts the
-packet and counts a symbol error.
+packet and counts a symbol error. Each SDP_DATA word outside a packet counts
+one symbol error, so the data words after an aborted packet count too. The
+two data words after an uncorrectable header are dropped with their packet
+and count nothing.
 
 SDP error correction
 ~~~~~~~~~~~~~~~~~~~~
@@ -271,10 +290,12 @@ line is buffered before V_TOTAL_MIN lines have passed, the frame starts at
 line V_TOTAL_MIN.
 
 If the stretch reaches V_TIMEOUT lines, the raster starts a frame anyway.
-That frame has ``pix_replay`` high throughout, ``pix_data`` at zero, and normal
-syncs and ``pix_de``. It is counted in EVENTS. Frames that arrive before the
-raster is back in its stretch are discarded, and the next frame after that is
-shown.
+That frame has ``pix_data`` at zero and normal syncs and ``pix_de``, and
+``pix_replay`` is high for its V_TOTAL_MIN lines and low in the stretch after
+them. It is counted in EVENTS. A frame that arrives before the raster is back
+in its stretch is discarded, and the timeout is then counted from that
+frame's arrival, so the source's next frame is shown if it comes within
+V_TIMEOUT lines of the discarded one.
 
 A line in which the reader fetches a word before the writer has written it
 is an underrun, counted once per line. A line that finds no free slot, or
@@ -295,7 +316,11 @@ Panel Replay
 ------------
 
 A Panel Replay SDP with DB0 bit 0 set requests Panel Replay after the current
-frame. ``phy_standby`` rises once that frame's last line has been received.
+frame. ``phy_standby`` rises once that frame's last line has been received. A
+request received in vertical blanking applies to the frame just received,
+so ``phy_standby`` rises at once. A later Panel Replay SDP with DB0 bit 0
+clear does not withdraw the request, which only a wake or a link reset
+clears.
 Replay mode starts once three conditions hold: the raster has shown the last
 line and reached the stretch, the replay tracker is idle with the last band
 written back to its table, and no new frame is waiting to start.
@@ -304,8 +329,10 @@ stay low. The line buffer, raster and replay tracker are clock gated.
 
 A write of 1 to CTRL.WAKE is the wake event. It clears ``phy_standby`` and
 the request and makes every lane hunt for block lock again. ``pix_replay``
-falls and the raster resumes in its stretch with the timeout counted anew,
-until the source's next frame is buffered.
+falls and the raster resumes in its stretch until the source's next frame
+is buffered. It restarts at line V_TOTAL_MIN of the stretch, so a frame is
+forced V_TIMEOUT - V_TOTAL_MIN lines later unless one is buffered first. It
+restarts the same way after a pixel reset or a BIST run.
 
 The replay table is not kept across a pixel reset or a BIST run. When the
 pixel reset ends or ``mbist_en`` falls, the tracker writes zeros to the
@@ -327,8 +354,10 @@ Registers
 The registers sit on a 32-bit AHB-Lite slave with 12 address bits. Only word
 transfers (``ahb_hsize`` = 2) to word-aligned addresses are supported, and any
 other size gets an ERROR response. ERROR takes the usual two cycles. Reads
-have one wait state, except REPLAY_DATA. Writes have none, except where
-stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
+have one wait state, except REPLAY_DATA. Writes have none, except CTRL
+writes (see Outcomes where requests meet). ``ahb_hreadyout`` is high from the
+first rising edge of ``ahb_hclk`` at which ``ahb_hresetn`` is low until the
+reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +421,8 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
      - RO
      - 0
      - Bits 13 to 0, the vertical blanking of the last frame in lines, as the
-       source sent it.
+       source sent it: the BS words with VB-ID bit 0 set that do not end an
+       active line.
    * - 0x024
      - AS_SDP0
      - RO
@@ -422,17 +452,22 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
      - EVENTS
      - RO
      - 0
-     - Bits 15 to 0 timeouts, bits 31 to 16 parity errors.
+     - Bits 15 to 0 timeouts, bits 31 to 16 parity errors, one per word
+       read with a parity error (a word never written since power-up can
+       count too).
    * - 0x03C
      - BIST_STATUS
      - RO
      - 0
-     - Bit 0 done, bit 1 running, bit 2 any macro failed.
+     - Bit 0 done, bit 1 running, bit 2 any macro failed. Reads 0 while
+       ``mbist_en`` is low, and from then on reports only the run started
+       by the next ``mbist_start``.
    * - 0x040
      - BIST_FAIL
      - RO
      - 0
-     - Bits 17 to 0, one per macro (see :doc:`test_integration`).
+     - Bits 17 to 0, one per macro (see :doc:`test_integration`), for the
+       same run as BIST_STATUS.
    * - 0x044
      - REPLAY_INDEX
      - RW
@@ -443,12 +478,15 @@ stated below. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low.
      - RO
      - 
      - Bits 15 to 0 the stored CRC, bit 16 the update flag of region
-       REPLAY_INDEX.
+       REPLAY_INDEX. Regions 1,020 to 1,023 read 0.
    * - 0x04C
      - ALIGN_LOSS
      - RO
      - 0
      - Bits 15 to 0 alignment losses, bits 31 to 16 line and symbol errors.
+       A relock forced by WAKE or RELOCK counts as one alignment loss, and
+       sets IRQ_STATUS bit 4, when the lanes were aligned, as they are at a
+       wake if the PHY held its valid signals low in standby.
    * - 0x050
      - SDP_COUNT
      - RO
@@ -500,12 +538,10 @@ rests on that derivation alone.
 A REPLAY_DATA read waits for the replay tracker. The request crosses to the
 pixel clock, the tracker reads the region's entry from its table macro in
 three pixel cycles, and the answer crosses back, so the read's wait states
-depend on the phase of the pixel clock against the AHB clock. At the standard
-grade's clocks a read takes 8 or 9 wait states in simulation, during Panel
-Replay too, where the request first opens the tracker's clock gate. At the
-fast grade's clocks every read during Panel Replay took 8 in the replay gate
-test of run r27c (see :doc:`verification`). During Panel Replay a read never takes more
-than 10 wait states. Outside it a read can wait longer, because the tracker
+depend on the phase of the pixel clock against the AHB clock. A read takes
+8 or 9 wait states at either grade, depending on that phase, during Panel
+Replay too, where the request first opens the tracker's clock gate. During Panel Replay a read never takes
+more than 10 wait states. Outside it a read can wait longer, because the tracker
 serves the band-end write-back first and waits while it clears its table (see
 below).
 
@@ -528,9 +564,10 @@ arranged so that it sets neither bit 0 nor bit 1:
    * - Reset
      - Outcome
    * - ``link_rst_n``
-     - Both SDP counts and the copy last sent are cleared at the same edge
-       of ``link_clk``, so no change is flagged. SDP_COUNT, AS_SDP0, AS_SDP1
-       and PR_SDP0 read 0 from a few cycles after the reset is asserted.
+     - Both SDP counts are cleared, and the copy last sent is cleared
+       before any copy is sent again, so no change is flagged. SDP_COUNT,
+       AS_SDP0, AS_SDP1 and PR_SDP0 read 0 once the registers see the link
+       domain in reset (see Reset of one domain).
    * - ``ahb_hresetn``
      - The counts are kept and the copy last sent is cleared, so the first
        copy after the reset is flagged as a change. The registers take that
@@ -657,22 +694,33 @@ Outcomes where requests meet
    * - REPLAY_DATA read while ``mbist_en`` is high, or while the pixel domain
        is in reset
      - ERROR at once, with no effect.
+   * - REPLAY_DATA read already waiting when ``mbist_en`` rises or the pixel
+       reset is asserted
+     - ERROR after the wait states it has taken, or OKAY with its region's
+       value if its answer came first. The next read answers for its own
+       region.
    * - Line-buffer reader and writer on one macro in one cycle
      - The reader is served. The writer is served in the next cycle, which
        the reader never uses for the same macro.
    * - BIST and functional access to a macro
      - While ``mbist_en`` is high only BIST reaches the macros. The writer,
        reader, raster and replay tracker are held as in a pixel reset, and
-       the pixel port is blank (``pix_de``, syncs and ``pix_replay`` low).
+       the pixel port is blank (``pix_de``, syncs and ``pix_replay`` low)
+       within one AHB cycle and 4 pixel cycles of ``mbist_en`` rising.
        When ``mbist_en`` falls they restart as after a pixel reset. The
        tracker clears the replay table, and REPLAY_DATA reads return 0
        until the next frame's band write-backs.
    * - CTRL write with WAKE or RELOCK set while the link domain is in reset
      - One wait state, then ERROR, with no effect.
-   * - CTRL write while an earlier WAKE or RELOCK is still crossing to the
-       link domain
-     - Wait states (3 to 5 cycles) until the earlier event has crossed, then
-       OKAY. Each event takes effect once, in the order written.
+   * - CTRL write directly behind another CTRL write
+     - One wait state, or 3 to 5 while an earlier WAKE or RELOCK is still
+       crossing to the link domain, then OKAY. Each event takes effect once,
+       in the order written.
+   * - CTRL write with WAKE or RELOCK set just after the link domain leaves
+       reset
+     - ERROR while the registers still see the link domain in reset. After
+       that, wait states until the link domain has seen the event crossing
+       open again (up to 6 cycles), then OKAY.
 
 The order is free between a register read and any counter update. The read
 returns either the old or the new count.
@@ -680,9 +728,21 @@ returns either the old or the new count.
 Reset of one domain
 -------------------
 
-No port accepts a transfer while the logic behind it is in reset. A domain is
-seen as in reset by the others from the assertion of its reset until a few
-cycles after the internal synchronized reset is released.
+No port accepts a transfer while the logic behind it is in reset. The other
+domains see a reset through its own two-flop synchronizer and then one on
+their clock, so they see it two or three cycles of its clock and two or
+three of theirs after the reset input falls, and as long after it rises. A
+REPLAY_DATA read made in the first cycles after ``pix_rst_n`` falls
+therefore waits and then gets ERROR.
+
+Words cross between the domains in handshakes: the raster settings,
+REPLAY_DATA requests and answers, the copies of the counts, and the wake and
+relock events. A reset of either domain closes each of its handshakes. The
+sending end keeps its word until the receiving end has seen it close, and is
+cleared only then, so a word is taken whole or not at all and never as
+zeros. The handshake opens again once both ends are out of reset, after two
+or three cycles of each clock, and a transfer that needs it waits until
+then.
 
 .. list-table::
    :header-rows: 1
@@ -696,16 +756,22 @@ cycles after the internal synchronized reset is released.
        the Panel Replay request is dropped. The crossing FIFO is flushed. The
        pixel side drops the partial frame and waits for the next frame mark,
        and lines that the raster does not find buffered count as underruns.
-       CTRL writes that set WAKE or RELOCK get ERROR until the link domain is
-       out of reset.
+       ECC_COUNT, ALIGN_LOSS, VBLANK_LINES, SDP_COUNT and the SDP fields are
+       cleared. CTRL writes that set WAKE or RELOCK get ERROR until the
+       registers see the link domain out of reset.
    * - ``pix_rst_n``
      - The line buffer, raster, replay tracker and BIST sequencer are reset,
-       and the raster restarts in its stretch. The crossing FIFO is flushed
-       and the link side waits for the next frame start. REPLAY_DATA reads
-       get ERROR until the pixel domain is out of reset.
+       and the pixel port is blank within 4 pixel cycles of ``pix_rst_n``
+       falling. The raster restarts at line V_TOTAL_MIN of its stretch and
+       runs on the reset values of V_TOTAL_MIN and V_TIMEOUT until its first
+       frame starts, so with no source a frame is forced 8,902 lines
+       (11,120 - 2,218) after the reset. LINE_ERRORS and EVENTS are
+       cleared. The crossing FIFO is flushed and the link side waits for the
+       next frame start. REPLAY_DATA reads get ERROR until the registers see
+       the pixel domain out of reset.
    * - ``ahb_hresetn``
      - The registers return to their reset values, and the new values of
        V_ACTIVE, V_TOTAL_MIN and V_TIMEOUT are copied to the pixel domain.
-       The link and pixel domains keep running. A transfer in the first cycle
+       The link and pixel domains keep running, and no count is cleared. A transfer in the first cycle
        after ``ahb_hresetn`` rises is captured and completes with wait states
        once the registers are out of reset.

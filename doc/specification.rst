@@ -17,7 +17,11 @@ REPLAY_DATA read cut by an AHB reset during Panel Replay). The clock trees
 and routing of both levels were built on it (runs r05 and r06). Release 1.2
 added IRQ_STATUS and IRQ_ENABLE bits 11 and 12 as a functional ECO on
 release 1.1's routed top, and release 1.3 takes that change into ``rtl/``
-and its test into ``tb/`` and ``model/`` unchanged (commit ``3cc17fb``).
+and its test into ``tb/`` and ``model/`` unchanged (commit ``3cc17fb``),
+as commit ``4a25919`` does with release 1.4's SDP wrap change. Commit
+``1bfb42a`` mends four function bugs, each shown by a test under ``tests/``:
+the timeout after a discarded frame, a lone invalid sync header, the BIST
+result after a short ``mbist_en`` low time, and the handshakes at a reset.
 The RTL is frozen again from there. A later RTL change needs a reason from
 a report, a review or a failing test, and its commit names that reason.
 
@@ -136,7 +140,20 @@ deskew FIFO follow, and the FIFO's head block leaves as four 32-bit beats.
 then pops the four lanes together. Lane skew up to ``DESKEW_DEPTH`` - 2 blocks
 is absorbed in the lane FIFOs. A misaligned ALIGN, a lock loss or a FIFO
 overflow returns the lanes to the unaligned state and is counted, except
-while ``phy_standby`` is high.
+while ``phy_standby`` is high. A relock forced by WAKE or RELOCK is a lock
+loss, so it counts as one alignment loss and sets IRQ_STATUS bit 4 when the
+lanes were aligned, as they are at a wake if the PHY held its valid signals
+low in standby.
+
+The lock state machine counts invalid headers in consecutive windows of 64
+blocks from lock. On a locked lane the first block with an invalid header in
+a window is taken as a data block and descrambled, because a lone bit error
+in the header is the likely cause, so the lane stays in step with the other
+three and at most the block's four words are wrong. A second invalid header
+in the same window is handled as a lost block. The lane drops its data
+blocks until its next ALIGN, whose mismatch realigns the lanes and counts an
+alignment loss, because a burst of invalid headers more likely means lost
+bits. An invalid header on an ALIGN block also costs the alignment.
 
 Line count and frame base
 -------------------------
@@ -211,6 +228,18 @@ register to the first active line's ``pix_hsync``, is:
    * - 6
      - ``pix_hsync`` rises
 
+The timeout has a line counter of its own, which every frame start clears.
+A frame that arrives in a forced frame, before the raster is back in its
+stretch, is discarded, and its arrival clears the counter too. A source
+whose period lies between V_TIMEOUT - V_TOTAL_MIN and V_TIMEOUT lines (a
+48 Hz source is about 5.6 lines inside 11,120) then meets the raster in its
+stretch with its next frame, where counting from the forced frame's start
+would force the next frame 2 lines or so before it arrives, frame after
+frame. Idle (a reset, Panel Replay or BIST) sets the counter to
+V_TOTAL_MIN, so the first frame is forced V_TIMEOUT - V_TOTAL_MIN lines
+after the raster restarts. The line counter stops in the stretch, where it
+is no longer needed, so it cannot wrap.
+
 The raster's shortest frame is 2,218 lines, four fewer than the source's
 2,222, so that every frame waits in the stretch and the raster and source
 resynchronize once a frame. Without that margin a source a few ppm faster than
@@ -281,11 +310,14 @@ Replay tracker
 The frame is divided into 30 x 34 = 1,020 regions of 128 pixels by 64 lines
 (the last band has 48 lines). The running CRC-16 (polynomial 0x1021, initial
 value 0xFFFF) of the 30 regions of the current band is kept in flops and
-updated with the four pixels of each written word. At the end of a band each
+updated with the four pixels of each written word. The 120 bits of a word
+enter the CRC pixel 0 first and each pixel from bit 29 down, with no
+reflection and no final XOR. At the end of a band each
 region's CRC is compared with the stored one from the last frame, which sets
 its update flag, and both are written back. Two regions share a 64-bit word,
 so the table has 510 words in the two 256 x 64 macros. A pair is written back
-as the last words of its band arrive. After a reset or a BIST run the tracker
+as the last words of its band arrive. With V_ACTIVE below 2,160 the last
+band ends at the frame's last active line and is written back then. After a reset or a BIST run the tracker
 writes zeros to the whole table (256 cycles), so that the first frame sets
 every update flag.
 
@@ -301,6 +333,16 @@ compares its own read data and keeps a sticky fail flag. The BIST select is
 one 2:1 level on each macro's address, write data, write enable and chip
 enable. With ``mbist_en`` low the selects are held functional, which is how
 the functional mode is constrained.
+
+The sequencer clears its done and fail flags when ``mbist_en`` falls, but
+the registers read them from their copy of the pixel status, which is
+refreshed every few AHB cycles. Once ``mbist_en`` is high again, the BIST
+port and registers wait for the second copy to arrive before they show
+done, fail or running, because that copy was taken after the clear had
+crossed, however short the time ``mbist_en`` was low. The second copy is
+loaded at least two AHB cycles and two pixel cycles after the enable fell,
+and the clear takes at most four pixel cycles. The wait of a few AHB cycles
+ends long before a run does.
 
 Clocks and crossings
 --------------------
@@ -324,6 +366,19 @@ Clocks and crossings
    * - Resets
      - Each domain's reset is seen by the others through ``sync_2ff``, and
        both ends of every crossing are held in reset while either side is
+       in reset
+
+A reset of either side closes a ``cdc_handshake`` in four phases. The
+sending end stops taking words and sends its closed level across. The
+receiving end is held in reset while it sees the sending end closed, and
+its view is sent back. Only when that echo shows the receiving end held
+does the sending end clear its request toggle and held word, and only after
+that clear does it open again. It sends its next word once the echo shows
+the receiving end has seen it open. The receiving end therefore never takes
+a word that the sending end has cleared, whichever reset comes first, and a
+close that comes before the echo finds nothing to clear. The change flags of
+the count copies compare against the held word, which is cleared before the
+first copy after a reset is sent.
 
 Clock gates idle the line buffer, raster and replay tracker during Panel
 Replay, and the BIST sequencer outside a BIST run. A REPLAY_DATA request

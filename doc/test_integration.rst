@@ -265,14 +265,21 @@ To run the test:
 #. Raise ``mbist_start``. A rising edge while ``mbist_en`` is high starts the
    test. The testbench raises it 20 AHB cycles after ``mbist_en``, and
    ``tests/bist_stuck`` 8 cycles after.
-#. Wait for ``mbist_done``. The test takes 2,569 pixel cycles plus the
-   synchronizers of the BIST port.
+#. Wait for ``mbist_done``. It rises 2,569 pixel cycles and up to 11
+   cycles of ``ahb_hclk`` after the edge of ``ahb_hclk`` that samples
+   ``mbist_start`` high.
 #. Read ``mbist_fail``, one bit per macro, which is valid while
    ``mbist_done`` is high. BIST_STATUS and BIST_FAIL give the same results
    over AHB-Lite.
-#. Lower ``mbist_en``. ``mbist_done`` falls, and the pixel side restarts as
-   after a pixel reset. The replay tracker clears its table, and
-   REPLAY_DATA reads return 0 until the next frame's band write-backs.
+#. Lower ``mbist_en``. ``mbist_done`` falls within two cycles of
+   ``ahb_hclk``, and the pixel side restarts as after a pixel reset. The
+   replay tracker clears its table, and REPLAY_DATA reads return 0 until
+   the next frame's band write-backs.
+
+To run the test again, for example at another supply voltage, lower
+``mbist_en`` for any number of cycles and repeat from step 2.
+``mbist_done``, ``mbist_fail``, BIST_STATUS and BIST_FAIL then report the
+new run only, and ``mbist_done`` stays low until it ends.
 
 Placement
 ~~~~~~~~~
@@ -605,7 +612,8 @@ configurations) therefore serve both grades unchanged.
 
 The memory BIST runs March C- on all 18 macros at the grade's pixel period.
 At the fast grade the 2,569 pixel cycles of the test take 2.23 us, against
-2.46 us at the standard grade, plus the synchronizers of the BIST port.
+2.46 us at the standard grade, and ``mbist_done`` follows up to 11 cycles of
+``ahb_hclk`` later at either grade.
 The BIST is timed at each grade in its own sign-off configuration and
 simulated by each grade's testbench:
 

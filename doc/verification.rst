@@ -158,6 +158,36 @@ Project tests
      - March C- with a stuck-at bit forced into one macro's read data, for
        several macros and both polarities. Exactly that macro's fail bit must
        be set. A clean run passes on all 18 macros.
+   * - ``tests/forced_frame/run.sh``
+     - V_ACTIVE 8, V_TOTAL_MIN 16, V_TIMEOUT 40 and a source of 38-line
+       frames that pauses until a frame is forced and resumes so that its
+       next frame arrives in line 6, 7, 8, 9 or 10 of the forced frame (one
+       case each). That frame must be discarded and the following five shown
+       once each with the model's pixels, with exactly one forced frame and
+       one timeout in EVENTS. A last case sends only the discarded frame and
+       requires the next forced frame 48 or 49 lines after the first.
+   * - ``tests/sync_header/run.sh``
+     - One data block of lane 1 or 2 with its first header bit flipped, in
+       blank lines 1, 6 and 9 and active lines 3, 8 and 12 of 16-line
+       frames. ALIGN_LOSS, IRQ_STATUS bit 4 and LINE_ERRORS must not change,
+       STATUS must read aligned on every poll, and both frames of the case
+       must be shown, with at most four wrong words in the frame with the
+       bad header.
+   * - ``tests/bist_restart/run.sh``
+     - Two BIST runs with ``mbist_en`` low for 1, 2, 3, 4 or 12 AHB cycles
+       between them, the start one cycle after the enable or 40 cycles
+       later, and a stuck bit forced in one run and not the other, both ways
+       round. ``mbist_done`` must stay low until the new run can have ended,
+       and ``mbist_fail``, ``irq``, BIST_STATUS, BIST_FAIL and IRQ_STATUS
+       bit 9 must show the new run only.
+   * - ``tests/reset_crossing/run.sh``
+     - A REPLAY_DATA read with ``pix_rst_n`` asserted at every quarter AHB
+       cycle from 0 to 10 cycles after its address phase must end with ERROR
+       or with OKAY and its region's entry. A monitor on the ports of each
+       of the six handshakes fails on any delivered word that its sending
+       end did not offer after the last one delivered, under swept and
+       random link, pixel and AHB resets of at least four cycles of their
+       clocks.
    * - ``tests/scan_shift/run.sh``
      - A gate-level shift of all 16 chains of the final netlists (the top and
        the lane partition), with cell models that Yosys makes from the PDK's
@@ -182,6 +212,10 @@ Project tests
        balance and clock domains, pin sides, macro orientation and the
        keep-out, wires included.
 
+The last four run at either grade, like the replay gate test, and take
+about 20 to 45 s a grade. Each takes ``--patch FILE``, which it applies to a
+copy of ``rtl/``, and fails if the patch does not apply.
+
 Each project test was seen to fail on a bad input:
 
 .. list-table::
@@ -205,6 +239,25 @@ Each project test was seen to fail on a bad input:
      - An empty patch, which is reported as a surviving mutant.
    * - Stuck-bit test
      - A wrong expectation.
+   * - Forced-frame test
+     - The reverse of the mend of the raster and the writer
+       (``tests/cases/forced_frame_unmended.patch``): 6 of 9 checks fail at
+       either grade, with four to six frames forced where one is expected.
+   * - Sync-header test
+     - The reverse of the lane's mend
+       (``tests/cases/sync_header_unmended.patch``): 6 of 10 fail at either
+       grade, with ALIGN_LOSS counting every bad header and 13, 8 and 4
+       lines lost after one in active lines 3, 8 and 12.
+   * - BIST restart test
+     - The reverse of the registers' mend
+       (``tests/cases/bist_restart_unmended.patch``): 16 of 24 fail at
+       either grade, with ``mbist_done`` high 8 ns after ``mbist_en`` fell
+       and the last run's fail bits.
+   * - Reset crossing test
+     - The reverse of the handshake's mend
+       (``tests/cases/reset_crossing_unmended.patch``): 8 of 49 fail at
+       either grade, with two reads answered OKAY with 0 and every
+       handshake delivering cleared words.
    * - Scan shift
      - A chain that bypasses one flop (``make scan-shift-case``).
    * - Flat timing
@@ -215,6 +268,24 @@ Each project test was seen to fail on a bad input:
      - A square outline, a turned macro, a macro off its M4 tracks and an M2
        wire across the keep-out, each reported by name
        (``make check-floorplan-case``, in CI).
+
+The four newest tests have known gaps:
+
+- The sync-header test flips a header bit and leaves the payload intact, so
+  a lane that stored such a block without descrambling it would still pass
+  with four wrong words. Lanes 0 and 3 and headers of ALIGN blocks are not
+  tested.
+- The BIST restart test keeps one phase between the pixel and AHB clocks,
+  and holds the start high for four cycles, so neither a phase sweep nor a
+  one-cycle start is run.
+- In the reset crossing test only 2 of its 82 reset reads met the answer
+  in its crossing. A cleared word equal to a real one, such as a zero
+  count, passes the monitors, and so does a repeat of the last word, so a
+  wake or relock delivered twice would not be seen. The wake handshake's
+  sending end was never reset with a word in flight.
+- The forced-frame test runs the case with a discarded frame alone at line
+  8 only, and its frames arrive 0.4 line into their line, about 0.65 line
+  before the restarted timeout.
 
 On the final netlists and databases of run r09, the scan shift passed all
 16 chains and the target check passed. Flat timing failed on the hold of one
