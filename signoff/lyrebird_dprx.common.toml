@@ -60,7 +60,7 @@ reason = "Gray-coded FIFO pointers and line count, synchronized inside the pixel
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.acknowledge", "*.src_open", "*.u_open_sync.sync_stage2"]
+from = ["*.request", "*.acknowledge", "*.src_open", "*.u_open_sync.q"]
 to = ["*.u_req_sync.sync_stage1", "*.u_ack_sync.sync_stage1", "*.u_open_sync.sync_stage1", "*.u_open_echo.sync_stage1"]
 reason = "request and acknowledge toggles of the handshakes, and the source end's open level with its echo, which order a reset of either end"
 
