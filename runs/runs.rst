@@ -365,10 +365,20 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - not run
      - 
 
+   * - r28
+     - ``2555626`` (fresh clone, empty build folder)
+     - the four mends of ``1bfb42a`` to GDS at both levels in ``make signoff``: lane signed off (25 passed, 26 with ``--release``); top at the standard grade every item but ``crossings`` (list naming) and ``clocks`` (stale pending row), pixel port registers 26.2 ps from the mean
+     - link +51.7, pixel +108.2, AHB +455.8 (flat timing, standard grade); pixel +2.8 at 869.5 ps (the flow's extraction)
+     - 0
+     - +5.3
+     - 0
+     - sign-off ``drc`` (see the record)
+     - 
+
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
 :doc:`r05_routed_lane`, :doc:`r06_top_clock_and_route`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26), :doc:`r27_fast_grade` (r27a to r27d, r27); CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26), :doc:`r27_fast_grade` (r27a to r27d, r27), :doc:`r28_mends`; CI's step times: :doc:`ci_time`.

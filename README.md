@@ -11,9 +11,8 @@ hardened once and placed four times.
 
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
-The picture shows the routed top of release 1.3 (run r25, `make image`).
-The ECO of release 1.4 changes four short nets, and its picture (run r26,
-`make eco-image`) is the same file byte for byte. It shows
+The picture shows the routed top of run r28 (commit `2555626`, `make
+image`), built from synthesis on the mended RTL. It shows
 the four lane partitions along the west edge above the keep-out (red), the
 line-buffer and replay-table macros against the east edge, stacked with a
 small gap between them, the flops (green) and other cells (grey) in the
@@ -23,6 +22,58 @@ final database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
+The latest signed-off release is 1.4 (commit `0a246f7`, run r26), at the
+standard grade. It and every earlier release carry four function bugs that
+commit `1bfb42a` mends (see below). `main` holds the mended RTL, laid out
+once from synthesis in run r28 (a fresh clone of `2555626` with an empty
+build folder and an empty `HOME`, `make signoff NUM_THREADS=10 RECORD=1`).
+**Run r28 is not signed off in one run**, for two faults of the
+configuration that it was run with, which `main` now mends:
+
+- Lane: `SIGNOFF PASS dprx_lane: 25 passed` in `make signoff`, and 26
+  passed with `signoff run --release`.
+- Top, standard grade: every item passed except `crossings` and `clocks`.
+  The crossing list named the new handshake synchronizers' second stage
+  `sync_stage2`, which synthesis keeps as `q` (6 crossings unlisted in
+  `func` and `mbist`), and `clocks` failed only on its pending row:
+  "nothing fails under the pending row lyrebird_dprx:clocks: remove the
+  row". With the list mended (`35ec095`), `crossings` passed 12 of 12 on
+  r28's database. The pixel port registers read 26.2 ps from the clock's
+  mean at the slow corner (flat timing), within 47.8 ps and within the fast
+  grade's 43.5 ps, so both grades' `clocks` rows left `signoff/pending`.
+- Top, fast grade: the same two items, on the same database and GDS, and
+  every other item that had run passed (see `runs/r28_mends.rst`).
+- Own checks of the standard grade: flat timing (pixel setup +108.2 ps,
+  hold +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps), scan
+  shift, four-state, `replay_gates`, `bist_stuck --final` and the four new
+  tests passed.
+
+The four mends, each with an own test under `tests/` that fails on the
+sources of `e9b6dc8` (the reverse patch in `tests/cases/`) and passes on
+`1bfb42a` at both grades:
+
+- Frames after a forced frame (`tests/forced_frame`). A frame discarded in
+  a forced frame now restarts the timeout, so a source whose period lies
+  between V_TIMEOUT - V_TOTAL_MIN and V_TIMEOUT lines no longer lands in
+  forced frame after forced frame.
+- One invalid sync header (`tests/sync_header`). A locked lane takes the
+  first block with an invalid header in a 64-block window as a data block
+  and stays aligned. A second one in the same window still resyncs the
+  lane, because the locked testbench's `skew` run expects a burst of
+  invalid headers to cost an alignment.
+- A BIST run after a short `mbist_en` low time (`tests/bist_restart`).
+  `mbist_done`, `mbist_fail` and the BIST registers wait for a status copy
+  taken after the sequencer's clear, so they never show the last run's
+  result.
+- Handshakes at a reset (`tests/reset_crossing`). The sending end of each
+  `cdc_handshake` clears only once the receiving end has seen it closed,
+  so a REPLAY_DATA read at a pixel reset ends with ERROR or its region's
+  entry, never OKAY with 0, and no handshake delivers a cleared word.
+
+The documents give the rules as the mended design has them
+(`doc/interface.rst`, `doc/specification.rst`), and `runs/r28_mends.rst`
+the runs.
+
 Release 1.5 is to add a fast speed grade on one layout: the same database
 and GDS of the top signed off at the standard grade's pixel clock of
 1.045 GHz (0.9567 ns, 4K at up to 240 Hz) and at the fast grade's 1.150 GHz
@@ -30,49 +81,28 @@ and GDS of the top signed off at the standard grade's pixel clock of
 parts binned into their grade by test. The link clock stays 1.0 GHz, the
 AHB clock and scan shift stay as they were, and so do the outline, the
 keep-out, the macro and pin places, the power grid, the lane partition and
-the spare plan. **Release 1.5 is not signed off.** The latest signed-off
-release is 1.4 (commit `0a246f7`, run r26), at the standard grade.
+the spare plan. `main` holds for it the fold of release 1.4's change
+(`4a25919`), the fast grade's locked limits and its configuration
+`signoff/lyrebird_dprx_fast.toml` reading the same database and GDS, the
+fast grade's testbench copies (`make fast-bench`), a flow that closes the
+top at the fast grade (run r27b met 869.5 ps after release 1.3's layout
+missed it by 49.6 ps, run r27a), and own checks at both grades. A
+fast-grade part must be programmed with a V_TIMEOUT of 12,232
+(`doc/interface.rst`); no test runs a full 48 Hz frame with it.
 
-What `main` holds for it:
-
-- Release 1.4's SDP wrap change in `rtl/`, `tb/` and `model/` (`4a25919`),
-  the locked testbench and the fast grade's locked limits, and
-  `signoff/lyrebird_dprx_fast.toml` beside the standard grade's
-  `signoff/lyrebird_dprx.toml`, both reading the same database and GDS. The
-  two grades' `func` and `mbist` constraints differ in the pixel period
-  alone, through one shared file per mode.
-- The fast grade's function: the design file `designs/lyrebird_dprx_fast.json`
-  runs the testbench on copies with the pixel period at 0.8695 ns and the
-  source's line at 1,704 link cycles (`make fast-bench`). All 12 runs pass
-  at both grades, `bench_pixels_per_cycle` is 2 at both, coverage is 99.3%
-  of lines and 97.5% of branches, and the mutants are 26 of 30 and 19 of 20
-  at the standard grade and 26 of 30 and 18 of 20 at the fast grade, where
-  number 102 survives (run r27c, the verification notes). A fast-grade part
-  must be programmed with a V_TIMEOUT of 12,232 (`doc/interface.rst`); no
-  test runs a full 48 Hz frame with it.
-- A flow that closes the top at the fast grade. Release 1.3's layout missed
-  869.5 ps by 49.6 ps on 48 pixel endpoints (run r27a, the estimate in
-  `runs/r27_fast_grade.rst`), and the first build at the fast grade met it
-  with +10.6 ps of setup at the slow corner and +6.0 ps of hold on the
-  flow's own extraction, with SLVT at 2.8% of the top's cells and LVT at
-  27.2% (run r27b).
-- Own checks at both grades: flat timing, power from each grade's bench,
-  `replay_gates`, the SLVT share and the hand-off's SDC for each grade, all
-  run by `make signoff`, and the repair buffers by net length and layer
-  (`make repair-nets`).
-
-What is open: the pixel port registers. Sign-off holds them within 5% of
-the period of the pixel clock's mean, 43.5 ps at the fast grade. The flow
-now holds their clock pins back from the tree and joins them at the mean,
-but the 60 `pix_data` registers stand east of the third macro column, whose
-branch nets cross the column from the west and are taken round it by the
-global router, 60 to 122 ps late. Four joins missed the bar (`runs/r27_fast_grade.rst`),
-the best deterministic one by reading 58.1 ps at the slow corner on the
-global routes (run r27e), which misses the standard grade's 47.8 ps too.
-The release run r27 was stopped in detailed routing for that reason. Both
-grades' `clocks` stand in `signoff/pending`. The next step is the line
-buffer's tree in that channel (its branch buffers on the registers' side of
-the column, or a reserved crossing), judged at global route.
+The pixel port registers. Sign-off holds them within 5% of
+the period of the pixel clock's mean, 47.8 ps at the standard grade and
+43.5 ps at the fast grade. The flow holds their clock pins back from the
+tree and joins them at the mean, but the 60 `pix_data` registers stand
+east of the third macro column, whose branch nets cross the column from
+the west and are taken round it by the global router. Four joins missed
+the bar in development (`runs/r27_fast_grade.rst`, best 58.1 ps at the slow
+corner on the global routes, run r27e). Run r28, on the same flow, reads
+26.2 ps at the slow corner: its global route hung seven late leaves of the
+line buffer's tree (61.6 to 64.2 ps behind their branch) on nearby
+branches. Why this build escaped the detour that r27e met was not traced,
+so the margin rests on this placement, and the cause (branch nets that
+cross the third macro column) stays for a later build.
 
 Release 1.4 is a metal-only ECO on release 1.3's routed top (commit
 `0a246f7`, run r26), so that the SDP which wraps SDP_COUNT to zero sets its
@@ -87,7 +117,11 @@ commit `db92e06` (run r19) and release 1.0 commit `c0d806e` (run r12), and
 each stays buildable from its commit. Release 1.2's ECO configuration,
 patches and make rules are in `d18a14a` only, and its ECO stages stay in the
 flow library (`flow/lib/eco_function.tcl`, `eco_cones.py`,
-`eco_netlist.tcl`). A release is named by its signed-off commit, so a clone
+`eco_netlist.tcl`), which runs them at that commit. Release 1.4's metal-only
+stages (`flow/lib/eco_plan.py`, `eco_metal.tcl`, `eco_route.tcl`,
+`eco_splice.tcl`, `eco_final.tcl`) stay there too and run at `0a246f7`.
+Neither set is used by the build or CI of `main`, whose layout is built from
+synthesis. A release is named by its signed-off commit, so a clone
 of `main` finds it without a tag (a tag `v1.0` on `a49730e`, whose design
 and flow are `c0d806e`'s, is a convenience only).
 
@@ -97,6 +131,7 @@ and flow are `c0d806e`'s, is a convenience only).
 | 1.1 | `db92e06` | r19 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +43.9 ps and hold +5.5 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW on the workload at the typical corner, 56,166 cells placed (top 39,274, lane 4,223 x 4), 200 hold buffers in the top |
 | 1.2 | `d18a14a` | r21 | `SIGNOFF PASS` on the lane (25 passed), the top as released (28 passed) and the ECO (29 passed, `frozen` and its targets among them) in `make signoff`, and on the lane (26) and the ECO (30) with `signoff run --release`, which compares the figures that `make signoff` recorded | ECO on release 1.1's top: 138 cells added (132 gates, 6 scan flops), 30 removed, 0 moved, 343 nets routed again; setup +43.9 ps and hold +5.5 ps over every mode and corner before and after; AHB flat timing setup +452.1 to +460.8 ps and hold +9.1 to +8.3 ps; 39,382 cells placed in the top (39,274 before); chain 0 521 flops (515 before) |
 | 1.3 | `c8c3cf1` | r25 | `SIGNOFF PASS` on the lane (25 passed) and the top (28 passed) in `make signoff`, and on the lane (26) and the top (29) with `signoff run --release` | new base with spare cells: top 50 groups, 550 spares and 50 ties (none in 1.2), lane 5 groups, 55 spares and 5 ties in each copy (none); top setup +37.6 ps and hold +5.1 ps over every mode and corner (1.2: +43.9 and +5.5), lane +23.9 and +11.5 ps (+26.1 and +12.8); cells placed 57,048 (top 39,904, lane 4,286 x 4; 1.2: 56,274, top 39,382, lane 4,223); hold buffers top 315, lane 154 (200 and 151); repair buffers top 3,615, lane 160 (3,713 and 160); standard cells 22.641 mW on the workload and 11.610 mW over Panel Replay (22.618 and 11.592 mW) |
+| (main) | not signed off, `2555626` | r28 | lane `SIGNOFF PASS` (25 passed, 26 with `--release`); top at both grades every item but `crossings` (a list naming fault) and `clocks` (a stale pending row), both mended on `main` and `crossings` passed on r28's database | the four mends of `1bfb42a` built from synthesis; lane setup +23.8 ps and hold +13.9 ps, 4,285 cells placed; top flat timing at the standard grade pixel +108.2 and +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps; pixel port registers 26.2 ps from the mean |
 | 1.4 | `0a246f7` | r26 | `SIGNOFF PASS` on the lane (25 passed), release 1.3's top (28 passed) and the ECO (29 passed, `frozen`, `equiv` and its goals among them) in `make signoff`, and on the lane (26 passed) and the ECO (30 passed, `record` among them) with `signoff run --release` | metal-only ECO on release 1.3's top: spares used 2 INVx1 of the 100 (no other type); 0 cells added, removed, moved or resized; 4 nets rerouted (2 new, 2 cut); masks changed M1, V1, M2, V2, M3, V3, M4, masks held every base layer, V4 to V8 and M5 to M9; setup +37.6 ps and hold +5.1 ps over every mode and corner before and after (1.3: +37.6 and +5.1); pixel port registers 43.8 ps from the mean before and after (1.3: 43.8 ps) |
 
 The spare cells follow a plan in the specification's floorplan section.
@@ -148,16 +183,18 @@ figures:
   grade's clock and bench (leakage 0.053 and 0.061 mW at both, run r27c). No change
   aimed at power.
 
-The RTL in `rtl/` was frozen at commit `5d5cd28` and changed three times
+The RTL in `rtl/` was frozen at commit `5d5cd28` and changed four times
 since: at `bab9f32`, for a failing test (an AHB reset that cut a
 REPLAY_DATA read during Panel Replay let the tracker's clock gate close
 before the tracker answered), at `3cc17fb`, which takes release 1.2's
 signed-off register change into `rtl/` and its test into `tb/` and `model/`
-as they were, and at `4a25919`, which does the same with release 1.4's SDP
-wrap change. The testbench's `replay_irq` and `sdp_wrap` runs cover them.
+as they were, at `4a25919`, which does the same with release 1.4's SDP
+wrap change, and at `1bfb42a`, which mends four function bugs, each with an
+own test under `tests/` that fails without the mend (see below). The
+testbench's `replay_irq` and `sdp_wrap` runs cover the second and third.
 The RTL is frozen again from there.
 
-`signoff/pending` lists the pixel port registers' `clocks` at both grades.
+`signoff/pending` holds no open item since run r28.
 The figures in the table below are release 1.3's, from run r25, at the
 standard grade, unless the run says otherwise. The metal-only ECO of
 release 1.4 leaves them as they are, except where a row gives r26. The
@@ -165,11 +202,11 @@ fast grade's figures, from development builds, stand in the same rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | sign-off setup +23.9 ps, hold +11.5 ps (release 1.2: +26.1 and +12.8 ps) | r25 |
-| Link clock, top | 1.000 ns | flat timing setup +70.3 ps, hold +9.0 ps, in every mode | r25 |
-| Pixel clock | 0.9567 ns, and 0.8695 ns at the fast grade | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same. Fast grade, not signed off: the flow's setup +10.6 ps and hold +6.0 ps on its own extraction | r25, r27b |
-| AHB clock | 2.000 ns | flat timing setup +388.3 ps, hold +9.7 ps (release 1.2: +460.8 and +8.3 ps) | r25 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock, 43.5 ps at the fast grade) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after. Release 1.5's flow: up to 58.1 ps on the global routes at the slow corner, open (see Status) | r25, r26, r27e |
+| Link clock, lane partition | 1.000 ns | sign-off setup +23.9 ps, hold +11.5 ps (release 1.2: +26.1 and +12.8 ps); the mended lane +23.8 and +13.9 ps | r25, r28 |
+| Link clock, top | 1.000 ns | flat timing setup +70.3 ps, hold +9.0 ps, in every mode; r28 +51.7 and +8.9 ps | r25, r28 |
+| Pixel clock | 0.9567 ns, and 0.8695 ns at the fast grade | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same. Fast grade, not signed off: the flow's setup +10.6 ps and hold +6.0 ps on its own extraction (r27b); r28 built at the fast grade: the flow's +2.8 and +5.3 ps, sign-off's `slack` passed 54 of 54 at both grades, flat timing at the standard grade +108.2 and +5.3 ps | r25, r27b, r28 |
+| AHB clock | 2.000 ns | flat timing setup +388.3 ps, hold +9.7 ps (release 1.2: +460.8 and +8.3 ps); r28 +455.8 and +10.1 ps | r25, r28 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock, 43.5 ps at the fast grade) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after. Release 1.5's flow: up to 58.1 ps on the global routes at the slow corner in r27e, and 26.2 ps extracted in r28, which passes both grades' bars (flat timing; sign-off's `clocks` found nothing failing at the standard grade) | r25, r26, r27e, r28 |
 | SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at; at the fast grade 52.8 to 123.1 ps against the pixel registers' mean, 80 ps aimed at against the registers nearby | 33.4 to 83.3 ps at the clock joins (release 1.1: 31.3 to 84.1 ps); fast-grade builds 27.4 to 84.0 ps at the joins, so the joins fall short of the new aim | r25, r27 |
 | Lane clock lead | the lane's tree latency, 102.3 ps | 85.2 to 93.3 ps at the clock joins, 9.0 to 17.1 ps short of the aim (release 1.1: 83.7 to 91.8 ps); hold buffers at the joins 129 (89 in release 1.1, 997 in r12) | r25 |
 | Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,048 standard cells placed (top 39,904, lane 4,286 x 4), 49,755 of them from synthesis with scan and 820 spare cells with their ties; sign-off counts 49,401 from the synthesized netlists, buffers and ties aside (release 1.2: 56,274, 49,852 and 49,401) | r25 |
@@ -210,7 +247,9 @@ mutants of the SDP wrap flags (`tests/sdp_wrap_mutants/run.sh`, each must
 fail) and the project's own simulations, `replay_gates` at both grades,
 beside the flow through global placement and spare cells of the top. Then
 it runs `signoff run --early` on both levels, the floorplan and scan checks,
-and the spare check on the placed lane with its bad-input case. The steps
+and the spare check on the placed lane with its bad-input case, and beside
+them the own tests `forced_frame`, `sync_header`, `bist_restart` and
+`reset_crossing` at both grades. The steps
 share 14 cores (5 for the flow, 3 each for the checks of the standard
 grade, the fast grade and the lane), because the mutant check's equivalence
 proofs have a time limit. CI places the top on an abstract of the placed
@@ -219,7 +258,10 @@ estimated wires and ideal clocks. Only the full flow waits for the routed
 lane's views. The top's CI stages and its early check run in
 `build/ci/tree`, so that check compares no lock, while the function checks
 compare it from the checkout. CI took 12 min 29 s on a fresh clone of
-`fb4c561` with an empty `HOME` on an idle machine (17 steps passed).
+`fb4c561` with an empty `HOME` on an idle machine (17 steps passed), and
+28 min 36 s on a fresh clone of `034d3f2`, with the four new tests at both
+grades, while a full sign-off run used 10 threads beside it (25 steps
+passed).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
