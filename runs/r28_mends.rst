@@ -152,10 +152,22 @@ Own checks at the standard grade, on the final netlists:
 Scan shift, four-state, ``replay_gates``, ``bist_stuck --final`` and the
 four new tests passed at the standard grade.
 
-Not run or not finished before this record: the fast grade's sign-off was
-run a second time beside the standard one (``signoff run
+The fast grade's sign-off ran beside the standard one (``signoff run
 signoff/lyrebird_dprx_fast.toml --out build/fast_parallel``, on the
-configuration of ``2555626``), and ``signoff run --release`` on the top
+configuration of ``2555626``). Placement, size, grid, structure, design,
+equiv, lvs, parasitics, electrical, corners, slack (54 of 54), power,
+bench, macros, routing, ir, exceptions, constrained, sdc and coverage
+passed, and it failed the same two items, ``clocks`` on its pending row
+alone::
+
+  FAIL  clocks       33 of 34 items passed, 3240 s
+        fail pending/*: nothing fails under the pending row lyrebird_dprx_fast:clocks: remove the row
+
+Not finished when the session ended: the remaining items of both top
+sign-offs (mutants, drc and the rest, with the standard grade's own
+checks of power, targets, spares and repair buffers, and the fast grade's
+own checks and hand-off), a ``clocks`` run with the pending rows removed,
+and ``signoff run --release`` on the top
 was not run, since the two configuration faults above fail it. A full
 sign-off of the top at both grades with the mended configuration, in one
 run each, is the next step.

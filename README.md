@@ -41,8 +41,11 @@ configuration that it was run with, which `main` now mends:
   r28's database. The pixel port registers read 26.2 ps from the clock's
   mean at the slow corner (flat timing), within 47.8 ps and within the fast
   grade's 43.5 ps, so both grades' `clocks` rows left `signoff/pending`.
-- Top, fast grade: the same two items, on the same database and GDS, and
-  every other item that had run passed (see `runs/r28_mends.rst`).
+- Top, fast grade (run beside the standard one, on the same database and
+  GDS): the same two items, `clocks` again only on its pending row
+  ("nothing fails under the pending row lyrebird_dprx_fast:clocks"), and
+  every other item that finished passed, `slack` 54 of 54 among them (see
+  `runs/r28_mends.rst`).
 - Own checks of the standard grade: flat timing (pixel setup +108.2 ps,
   hold +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps), scan
   shift, four-state, `replay_gates`, `bist_stuck --final` and the four new
