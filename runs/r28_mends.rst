@@ -113,7 +113,7 @@ The top's flow closes at the fast grade. Its stages read::
   Late leaves: 7 leaf buffers to hang on another branch
   ECO round 2: extracted worst setup 2.8 ps, hold 5.3 ps, 0 slew pins over
 
-Sign-off of the top at the standard grade passed every item but two::
+Sign-off of the top at the standard grade passed every item that finished but two::
 
   FAIL  crossings    9 of 12 items passed
         fail unlisted/func: 6 crossings with no [[crossing]] entry: u_cdc_config.u_open_sync.q (pix_clk) to u_cdc_config.u_open_echo.sync_stage1 (ahb_hclk), ...

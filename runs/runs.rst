@@ -367,7 +367,7 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
 
    * - r28
      - ``2555626`` (fresh clone, empty build folder)
-     - the four mends of ``1bfb42a`` to GDS at both levels in ``make signoff``: lane signed off (25 passed, 26 with ``--release``); top at the standard grade every item but ``crossings`` (list naming) and ``clocks`` (stale pending row), pixel port registers 26.2 ps from the mean
+     - the four mends of ``1bfb42a`` to GDS at both levels in ``make signoff``: lane signed off (25 passed, 26 with ``--release``); top at both grades every item that finished but ``crossings`` (list naming) and ``clocks`` (stale pending row), pixel port registers 26.2 ps from the mean
      - link +51.7, pixel +108.2, AHB +455.8 (flat timing, standard grade); pixel +2.8 at 869.5 ps (the flow's extraction)
      - 0
      - +5.3

@@ -32,7 +32,9 @@ configuration that it was run with, which `main` now mends:
 
 - Lane: `SIGNOFF PASS dprx_lane: 25 passed` in `make signoff`, and 26
   passed with `signoff run --release`.
-- Top, standard grade: every item passed except `crossings` and `clocks`.
+- Top, standard grade: every item that finished passed except `crossings`
+  and `clocks` (`drc`, `mutants` and `rtl` had not finished when the
+  session ended).
   The crossing list named the new handshake synchronizers' second stage
   `sync_stage2`, which synthesis keeps as `q` (6 crossings unlisted in
   `func` and `mbist`), and `clocks` failed only on its pending row:
@@ -134,7 +136,7 @@ and flow are `c0d806e`'s, is a convenience only).
 | 1.1 | `db92e06` | r19 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +43.9 ps and hold +5.5 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW on the workload at the typical corner, 56,166 cells placed (top 39,274, lane 4,223 x 4), 200 hold buffers in the top |
 | 1.2 | `d18a14a` | r21 | `SIGNOFF PASS` on the lane (25 passed), the top as released (28 passed) and the ECO (29 passed, `frozen` and its targets among them) in `make signoff`, and on the lane (26) and the ECO (30) with `signoff run --release`, which compares the figures that `make signoff` recorded | ECO on release 1.1's top: 138 cells added (132 gates, 6 scan flops), 30 removed, 0 moved, 343 nets routed again; setup +43.9 ps and hold +5.5 ps over every mode and corner before and after; AHB flat timing setup +452.1 to +460.8 ps and hold +9.1 to +8.3 ps; 39,382 cells placed in the top (39,274 before); chain 0 521 flops (515 before) |
 | 1.3 | `c8c3cf1` | r25 | `SIGNOFF PASS` on the lane (25 passed) and the top (28 passed) in `make signoff`, and on the lane (26) and the top (29) with `signoff run --release` | new base with spare cells: top 50 groups, 550 spares and 50 ties (none in 1.2), lane 5 groups, 55 spares and 5 ties in each copy (none); top setup +37.6 ps and hold +5.1 ps over every mode and corner (1.2: +43.9 and +5.5), lane +23.9 and +11.5 ps (+26.1 and +12.8); cells placed 57,048 (top 39,904, lane 4,286 x 4; 1.2: 56,274, top 39,382, lane 4,223); hold buffers top 315, lane 154 (200 and 151); repair buffers top 3,615, lane 160 (3,713 and 160); standard cells 22.641 mW on the workload and 11.610 mW over Panel Replay (22.618 and 11.592 mW) |
-| (main) | not signed off, `2555626` | r28 | lane `SIGNOFF PASS` (25 passed, 26 with `--release`); top at both grades every item but `crossings` (a list naming fault) and `clocks` (a stale pending row), both mended on `main` and `crossings` passed on r28's database | the four mends of `1bfb42a` built from synthesis; lane setup +23.8 ps and hold +13.9 ps, 4,285 cells placed; top flat timing at the standard grade pixel +108.2 and +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps; pixel port registers 26.2 ps from the mean |
+| (main) | not signed off, `2555626` | r28 | lane `SIGNOFF PASS` (25 passed, 26 with `--release`); top at both grades every item that finished but `crossings` (a list naming fault) and `clocks` (a stale pending row), both mended on `main` and `crossings` passed on r28's database | the four mends of `1bfb42a` built from synthesis; lane setup +23.8 ps and hold +13.9 ps, 4,285 cells placed; top flat timing at the standard grade pixel +108.2 and +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps; pixel port registers 26.2 ps from the mean |
 | 1.4 | `0a246f7` | r26 | `SIGNOFF PASS` on the lane (25 passed), release 1.3's top (28 passed) and the ECO (29 passed, `frozen`, `equiv` and its goals among them) in `make signoff`, and on the lane (26 passed) and the ECO (30 passed, `record` among them) with `signoff run --release` | metal-only ECO on release 1.3's top: spares used 2 INVx1 of the 100 (no other type); 0 cells added, removed, moved or resized; 4 nets rerouted (2 new, 2 cut); masks changed M1, V1, M2, V2, M3, V3, M4, masks held every base layer, V4 to V8 and M5 to M9; setup +37.6 ps and hold +5.1 ps over every mode and corner before and after (1.3: +37.6 and +5.1); pixel port registers 43.8 ps from the mean before and after (1.3: 43.8 ps) |
 
 The spare cells follow a plan in the specification's floorplan section.
