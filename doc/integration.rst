@@ -529,14 +529,34 @@ frame in place of each 48 Hz frame at 1.14975 GHz (see :doc:`interface`,
 Registers).
 
 The timing figures elsewhere in this note are those of releases 1.3 and 1.4,
-which were signed off at the standard grade alone. Release 1.5 is not signed
-off yet. Its flow closes the fast grade's timing (run r27b: setup +10.6 ps
-in ``func`` and ``mbist`` at SS and hold +6.0 ps at FF, on the flow's own
-extraction), but the pixel port registers still miss sign-off's bar at both
-grades: up to 58.1 ps from the pixel clock's mean at SS on the global routes
-of run r27e, against 43.5 ps at the fast grade and 47.8 ps at the standard
-grade. Until a release closes that, build a part from release 1.3 or 1.4,
-which are signed off at the standard grade.
+which were signed off at the standard grade alone. No release holds the
+fast grade yet. Run r29 signed off the layout of ``main`` at commit
+``38418f2`` at both grades (setup +108.9 ps at the standard grade and
++21.7 ps at the fast grade, hold +5.3 ps, over every mode and corner; the
+pixel port registers 24.2 ps from the clock's mean at SS). That layout is
+not a release: its die is one sizing step larger than release 1.4's, and
+its keep-out and pins differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.1 to 1.4
+     - ``main``, run r29
+   * - Die
+     - 219.456 x 329.184 um
+     - 219.672 x 329.508 um
+   * - Keep-out
+     - 73.170 x 82.350 um
+     - 73.224 x 82.620 um
+   * - Pins
+     - ``doc/pins.csv``
+     - ``runs/r29_pins.csv``: the 66 east pins one pitch (0.192 um)
+       higher, 25 of the 91 west pins 2.112 or 2.304 um higher, the 144
+       north pins in another order
+
+Until a release holds both grades, build a
+part from release 1.3 or 1.4, which are signed off at the standard grade.
 
 Resets
 ------

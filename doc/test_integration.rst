@@ -641,8 +641,9 @@ simulated by each grade's testbench:
 Both ``mbist`` files set the pixel period and read the shared
 ``lyrebird_dprx.mbist_mode.sdc``, so the two grades' BIST constraints differ
 in the pixel period alone. The figures under At-speed result are release
-1.3's at the standard grade. The fast grade is not signed off yet, so its
-figures below are the flow's own and the RTL bench's:
+1.3's at the standard grade. The fast grade's are those of ``main`` as run
+r29 signed it off at both grades (r28's layout, not a release; see the
+README's status):
 
 .. list-table::
    :header-rows: 1
@@ -650,17 +651,17 @@ figures below are the flow's own and the RTL bench's:
    * - Fast grade result
      - Figure
      - Run
-   * - ``mbist`` mode at 0.8695 ns, setup of register paths at SS, the
-       flow's timing on its extracted wires
-     - +10.6 ps
-     - r27b
-   * - ``mbist`` mode at 0.8695 ns, hold of register paths at FF, the same
-     - +6.0 ps
-     - r27b
+   * - ``mbist`` mode at 0.8695 ns, setup of register paths at SS
+       (sign-off)
+     - +33.6 ps (+21.7 ps to the ``pix_data`` port)
+     - r29
+   * - ``mbist`` mode at 0.8695 ns, hold at FF (sign-off)
+     - +5.3 ps
+     - r29
    * - Testbench ``mbist`` run at the fast grade, RTL, all 18 macros
      - passes
-     - r27c
-   * - Testbench ``mbist`` run at the fast grade on the final netlists
-       (sign-off ``gatesim``)
-     - not run
-     - 
+     - r27c, r29
+   * - Testbench ``mbist`` run at the fast grade on the synthesized and
+       final netlists (sign-off ``gatesim``, four start states each)
+     - passes
+     - r29

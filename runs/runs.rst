@@ -374,6 +374,15 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - sign-off ``drc`` (see the record)
      - 
+   * - r29
+     - ``38418f2`` (r28's clone and layout, every stage current)
+     - sign-off of r28's layout with the mended configuration in ``make signoff``: lane 25, top 28 at the standard grade and 28 at the fast grade passed, every own check passed; ``--release``: lane 26, top 29 and fast grade 29 passed
+     - link +51.7, pixel +108.2 (+21.0 at 869.5 ps), AHB +455.8 (flat timing)
+     - 0
+     - +5.3
+     - 0
+     - 0 in 146 of 726 windows
+     - cells 5,574
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,
@@ -381,4 +390,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_top_routed` (r07, r07a to r07c), :doc:`r08_first_full_pass` (r08, r08b),
 :doc:`r09_eco_rounds`, :doc:`r10_closure`,
 :doc:`r11_tree_probes`, :doc:`r12_release` (r12, r13), :doc:`r16_release` (r12b, r14,
-r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26), :doc:`r27_fast_grade` (r27a to r27d, r27), :doc:`r28_mends`; CI's step times: :doc:`ci_time`.
+r15, r16), :doc:`r18_release` (r17, r18), :doc:`r19_release`, :doc:`r20_eco` (r20, r20b, r21), :doc:`r22_spares` (r22 to r25), :doc:`r26_eco` (r26a, r26), :doc:`r27_fast_grade` (r27a to r27d, r27), :doc:`r28_mends`, :doc:`r29_signoff`; CI's step times: :doc:`ci_time`.

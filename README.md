@@ -12,7 +12,8 @@ hardened once and placed four times.
 <img src="runs/top_routed.png" width="260" alt="Top level, routed">
 
 The picture shows the routed top of run r28 (commit `2555626`, `make
-image`), built from synthesis on the mended RTL. It shows
+image`), built from synthesis on the mended RTL and signed off at both
+grades by run r29. It shows
 the four lane partitions along the west edge above the keep-out (red), the
 line-buffer and replay-table macros against the east edge, stacked with a
 small gap between them, the flops (green) and other cells (grey) in the
@@ -22,40 +23,30 @@ final database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 
 ## Status
 
-The latest signed-off release is 1.4 (commit `0a246f7`, run r26), at the
-standard grade. It and every earlier release carry four function bugs that
-commit `1bfb42a` mends (see below). `main` holds the mended RTL, laid out
-once from synthesis in run r28 (a fresh clone of `2555626` with an empty
-build folder and an empty `HOME`, `make signoff NUM_THREADS=10 RECORD=1`).
-**Run r28 is not signed off in one run**, for two faults of the
-configuration that it was run with, which `main` now mends:
+`main` is signed off at both speed grades at commit `38418f2` by run r29
+(later commits change only documents and run records): `SIGNOFF PASS` on
+the lane (25 passed) and on the top at the standard grade (28 passed) and
+at the fast grade (28 passed) in one `make signoff NUM_THREADS=10
+RECORD=1`, with every own check passed, and then `SIGNOFF PASS` with
+`signoff run --release` on the lane (26 passed), the top at the standard
+grade (29 passed) and at the fast grade (29 passed), `record` among them.
+Run r29 signs off the layout that run r28 built from synthesis on the
+mended RTL (a fresh clone of `2555626`, whose flow inputs `38418f2` keeps
+unchanged, so `make` reused r28's databases), with the configuration that
+mends r28's two configuration faults (see `runs/r29_signoff.rst` and
+`runs/r28_mends.rst`).
 
-- Lane: `SIGNOFF PASS dprx_lane: 25 passed` in `make signoff`, and 26
-  passed with `signoff run --release`.
-- Top, standard grade: every item that finished passed except `crossings`
-  and `clocks` (`drc`, `mutants` and `rtl` had not finished when the
-  session ended).
-  The crossing list named the new handshake synchronizers' second stage
-  `sync_stage2`, which synthesis keeps as `q` (6 crossings unlisted in
-  `func` and `mbist`), and `clocks` failed only on its pending row:
-  "nothing fails under the pending row lyrebird_dprx:clocks: remove the
-  row". With the list mended (`35ec095`), `crossings` passed 12 of 12 on
-  r28's database. The pixel port registers read 26.2 ps from the clock's
-  mean at the slow corner (flat timing), within 47.8 ps and within the fast
-  grade's 43.5 ps, so both grades' `clocks` rows left `signoff/pending`.
-- Top, fast grade (run beside the standard one, on the same database and
-  GDS): the same two items, `clocks` again only on its pending row
-  ("nothing fails under the pending row lyrebird_dprx_fast:clocks"), and
-  every other item that finished passed, `slack` 54 of 54 among them (see
-  `runs/r28_mends.rst`).
-- Own checks of the standard grade: flat timing (pixel setup +108.2 ps,
-  hold +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps), scan
-  shift, four-state, `replay_gates`, `bist_stuck --final` and the four new
-  tests passed.
-
-The four mends, each with an own test under `tests/` that fails on the
-sources of `e9b6dc8` (the reverse patch in `tests/cases/`) and passes on
-`1bfb42a` at both grades:
+`main` is not a release. Release 1.5 was planned to keep release 1.4's
+outline, keep-out and pins (below), and this layout does not: the die is
+sized from the synthesized area in 4-site steps, and the fast grade's
+synthesis and the mended RTL came out one step larger, 219.672 x 329.508 um
+against 219.456 x 329.184 um, with the keep-out 73.224 x 82.620 um
+(73.170 x 82.350 um), the 66 east pins one pitch higher, 25 west pins moved
+by about 2.2 um and the north pins placed in another order
+(`runs/r29_pins.csv` against `doc/pins.csv`). The latest release is
+therefore still 1.4 (commit `0a246f7`, run r26), at the standard grade,
+and it and every earlier release carry the four function bugs that commit
+`1bfb42a` mends:
 
 - Frames after a forced frame (`tests/forced_frame`). A frame discarded in
   a forced frame now restarts the timeout, so a source whose period lies
@@ -75,19 +66,21 @@ sources of `e9b6dc8` (the reverse patch in `tests/cases/`) and passes on
   so a REPLAY_DATA read at a pixel reset ends with ERROR or its region's
   entry, never OKAY with 0, and no handshake delivers a cleared word.
 
-The documents give the rules as the mended design has them
-(`doc/interface.rst`, `doc/specification.rst`), and `runs/r28_mends.rst`
-the runs.
+Each test fails on the sources of `e9b6dc8` (the reverse patch in
+`tests/cases/`) and passes on `1bfb42a` at both grades, and `make signoff`
+and CI run all four at both grades. The documents give the rules as the
+mended design has them (`doc/interface.rst`, `doc/specification.rst`).
 
 Release 1.5 is to add a fast speed grade on one layout: the same database
 and GDS of the top signed off at the standard grade's pixel clock of
 1.045 GHz (0.9567 ns, 4K at up to 240 Hz) and at the fast grade's 1.150 GHz
 (0.8695 ns, 4K at up to 264 Hz, for a panel clock of 1.14975 GHz), with
-parts binned into their grade by test. The link clock stays 1.0 GHz, the
-AHB clock and scan shift stay as they were, and so do the outline, the
-keep-out, the macro and pin places, the power grid, the lane partition and
-the spare plan. `main` holds for it the fold of release 1.4's change
-(`4a25919`), the fast grade's locked limits and its configuration
+parts binned into their grade by test. The link clock, the AHB clock and
+scan shift stay as they were. The plan keeps the outline, the keep-out,
+the macro and pin places, the power grid, the lane partition and the spare
+plan of release 1.4; r29's layout meets every part of the plan but the
+outline, keep-out and pins. `main` holds for it the fold of release 1.4's
+change (`4a25919`), the fast grade's locked limits and its configuration
 `signoff/lyrebird_dprx_fast.toml` reading the same database and GDS, the
 fast grade's testbench copies (`make fast-bench`), a flow that closes the
 top at the fast grade (run r27b met 869.5 ps after release 1.3's layout
@@ -102,12 +95,12 @@ tree and joins them at the mean, but the 60 `pix_data` registers stand
 east of the third macro column, whose branch nets cross the column from
 the west and are taken round it by the global router. Four joins missed
 the bar in development (`runs/r27_fast_grade.rst`, best 58.1 ps at the slow
-corner on the global routes, run r27e). Run r28, on the same flow, reads
-26.2 ps at the slow corner: its global route hung seven late leaves of the
-line buffer's tree (61.6 to 64.2 ps behind their branch) on nearby
-branches. Why this build escaped the detour that r27e met was not traced,
-so the margin rests on this placement, and the cause (branch nets that
-cross the third macro column) stays for a later build.
+corner on the global routes, run r27e). Run r28's layout reads 24.2 ps at
+the slow corner in sign-off (run r29, both grades): its global route hung
+seven late leaves of the line buffer's tree (61.6 to 64.2 ps behind their
+branch) on nearby branches. Why this build escaped the detour that r27e
+met was not traced, so the margin rests on this placement, and the cause
+(branch nets that cross the third macro column) stays for a later build.
 
 Release 1.4 is a metal-only ECO on release 1.3's routed top (commit
 `0a246f7`, run r26), so that the SDP which wraps SDP_COUNT to zero sets its
@@ -136,8 +129,8 @@ and flow are `c0d806e`'s, is a convenience only).
 | 1.1 | `db92e06` | r19 | `SIGNOFF PASS` on both levels, lane 25 passed and top 28 passed in `make signoff`, and 26 and 29 passed with `signoff run --release` | top setup +43.9 ps and hold +5.5 ps over every mode and corner, lane setup +26.1 ps and hold +12.8 ps, pixel port registers within 32.0 ps of their clock's mean, worst clock slew 45.3 ps, power 126.6 mW on the workload at the typical corner, 56,166 cells placed (top 39,274, lane 4,223 x 4), 200 hold buffers in the top |
 | 1.2 | `d18a14a` | r21 | `SIGNOFF PASS` on the lane (25 passed), the top as released (28 passed) and the ECO (29 passed, `frozen` and its targets among them) in `make signoff`, and on the lane (26) and the ECO (30) with `signoff run --release`, which compares the figures that `make signoff` recorded | ECO on release 1.1's top: 138 cells added (132 gates, 6 scan flops), 30 removed, 0 moved, 343 nets routed again; setup +43.9 ps and hold +5.5 ps over every mode and corner before and after; AHB flat timing setup +452.1 to +460.8 ps and hold +9.1 to +8.3 ps; 39,382 cells placed in the top (39,274 before); chain 0 521 flops (515 before) |
 | 1.3 | `c8c3cf1` | r25 | `SIGNOFF PASS` on the lane (25 passed) and the top (28 passed) in `make signoff`, and on the lane (26) and the top (29) with `signoff run --release` | new base with spare cells: top 50 groups, 550 spares and 50 ties (none in 1.2), lane 5 groups, 55 spares and 5 ties in each copy (none); top setup +37.6 ps and hold +5.1 ps over every mode and corner (1.2: +43.9 and +5.5), lane +23.9 and +11.5 ps (+26.1 and +12.8); cells placed 57,048 (top 39,904, lane 4,286 x 4; 1.2: 56,274, top 39,382, lane 4,223); hold buffers top 315, lane 154 (200 and 151); repair buffers top 3,615, lane 160 (3,713 and 160); standard cells 22.641 mW on the workload and 11.610 mW over Panel Replay (22.618 and 11.592 mW) |
-| (main) | not signed off, `2555626` | r28 | lane `SIGNOFF PASS` (25 passed, 26 with `--release`); top at both grades every item that finished but `crossings` (a list naming fault) and `clocks` (a stale pending row), both mended on `main` and `crossings` passed on r28's database | the four mends of `1bfb42a` built from synthesis; lane setup +23.8 ps and hold +13.9 ps, 4,285 cells placed; top flat timing at the standard grade pixel +108.2 and +5.3 ps, link +51.7 and +8.9 ps, AHB +455.8 and +10.1 ps; pixel port registers 26.2 ps from the mean |
 | 1.4 | `0a246f7` | r26 | `SIGNOFF PASS` on the lane (25 passed), release 1.3's top (28 passed) and the ECO (29 passed, `frozen`, `equiv` and its goals among them) in `make signoff`, and on the lane (26 passed) and the ECO (30 passed, `record` among them) with `signoff run --release` | metal-only ECO on release 1.3's top: spares used 2 INVx1 of the 100 (no other type); 0 cells added, removed, moved or resized; 4 nets rerouted (2 new, 2 cut); masks changed M1, V1, M2, V2, M3, V3, M4, masks held every base layer, V4 to V8 and M5 to M9; setup +37.6 ps and hold +5.1 ps over every mode and corner before and after (1.3: +37.6 and +5.1); pixel port registers 43.8 ps from the mean before and after (1.3: 43.8 ps) |
+| (main) | `38418f2`, signed off, not released | r29 (r28's layout) | `SIGNOFF PASS` on the lane (25 passed), the top at the standard grade (28 passed) and at the fast grade (28 passed) in `make signoff`, and on the lane (26 passed), the top (29 passed) and the fast grade (29 passed) with `signoff run --release` | the four mends of `1bfb42a` built from synthesis (r28); top setup +108.9 ps at the standard grade and +21.7 ps at the fast grade, hold +5.3 ps, over every mode and corner; lane +23.8 and +13.9 ps; pixel port registers 24.2 ps from the mean; worst clock slew 42.2 ps; power 126.8 mW (standard) and 133.0 mW (fast) on the workload at the typical corner; 57,141 cells placed (top 40,001, lane 4,285 x 4), 332 hold buffers in the top; outline 219.672 x 329.508 um, one sizing step over release 1.4's, and pins moved |
 
 The spare cells follow a plan in the specification's floorplan section.
 A group is one stretch of a row with a TIELO and eleven spares (two
@@ -163,8 +156,9 @@ the global route's repair rounds took one branch net of the pixel tree
 170 um round the macro columns. The global-route stage hangs the leaves
 that a branch reaches over 50 ps late on a nearby branch of the same tree,
 and release 1.3 read the port registers at most 43.8 ps from the mean.
-Release 1.5's flow takes the port registers off the tree builder's hands,
-which is not yet enough (see above).
+Release 1.5's flow takes the port registers off the tree builder's hands;
+r28's layout reads 24.2 ps, though the cause of r27e's misses is not yet
+removed (see above).
 
 The classes that release 1.1 left open, with release 1.5's development
 figures:
@@ -172,7 +166,8 @@ figures:
 - Repair buffers. Release 1.3's top holds 3,612 on 1,999 nets, plus 3
   buffers that the tree stage put on clock nets (3,615 counted by name).
   The first build at the fast grade holds 3,776 on 2,123 nets (run r27b,
-  `make repair-nets`). About 38% of them sit on nets of 400 um and more,
+  `make repair-nets`), and r28's layout 3,693 on 2,106 nets (run r29,
+  `scan_en` alone 308). About 38% of them sit on nets of 400 um and more,
   `scan_en` alone carrying 305, and the nets that carry most of them run
   on M3, M5 and M6.
 - Agreement of the pixel port registers' skew on the global routes and on
@@ -181,12 +176,14 @@ figures:
 - Hold buffers. Release 1.2's top held 200 and release 1.3's 315. The
   builds at the fast grade put 116 at the joins and 228 (r27b) to 546 (r27)
   in the global route, where the line buffer's late branches and the port
-  registers' joins meet. No change aimed at them yet.
+  registers' joins meet; r28's layout holds 332, 156 of them from the
+  joins (run r29). No change aimed at them yet.
 - Power. Release 1.3's standard cells take 22.641 mW on the workload and
   11.610 mW over a Panel Replay interval at the typical corner at the
   standard grade, and 23.713 and 11.836 mW on the same netlist at the fast
-  grade's clock and bench (leakage 0.053 and 0.061 mW at both, run r27c). No change
-  aimed at power.
+  grade's clock and bench (leakage 0.053 and 0.061 mW at both, run r27c).
+  r28's layout takes 22.842 and 11.752 mW at the standard grade and 23.926
+  and 11.989 mW at the fast grade (run r29). No change aimed at power.
 
 The RTL in `rtl/` was frozen at commit `5d5cd28` and changed four times
 since: at `bab9f32`, for a failing test (an AHB reset that cut a
@@ -200,36 +197,37 @@ testbench's `replay_irq` and `sdp_wrap` runs cover the second and third.
 The RTL is frozen again from there.
 
 `signoff/pending` holds no open item since run r28.
-The figures in the table below are release 1.3's, from run r25, at the
-standard grade, unless the run says otherwise. The metal-only ECO of
-release 1.4 leaves them as they are, except where a row gives r26. The
-fast grade's figures, from development builds, stand in the same rows.
+The figures in the table below are those of `main` as run r29 signed it
+off (r28's layout), at the standard grade unless the fast grade is named,
+with release 1.3's from run r25 in brackets where they differ. The
+metal-only ECO of release 1.4 left release 1.3's figures as they were
+(run r26).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Link clock, lane partition | 1.000 ns | sign-off setup +23.9 ps, hold +11.5 ps (release 1.2: +26.1 and +12.8 ps); the mended lane +23.8 and +13.9 ps | r25, r28 |
-| Link clock, top | 1.000 ns | flat timing setup +70.3 ps, hold +9.0 ps, in every mode; r28 +51.7 and +8.9 ps | r25, r28 |
-| Pixel clock | 0.9567 ns, and 0.8695 ns at the fast grade | sign-off setup +37.6 ps, hold +5.1 ps over every mode and corner; flat timing the same. Fast grade, not signed off: the flow's setup +10.6 ps and hold +6.0 ps on its own extraction (r27b); r28 built at the fast grade: the flow's +2.8 and +5.3 ps, sign-off's `slack` passed 54 of 54 at both grades, flat timing at the standard grade +108.2 and +5.3 ps | r25, r27b, r28 |
-| AHB clock | 2.000 ns | flat timing setup +388.3 ps, hold +9.7 ps (release 1.2: +460.8 and +8.3 ps); r28 +455.8 and +10.1 ps | r25, r28 |
-| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock, 43.5 ps at the fast grade) | pixel ports within 43.8 ps of the mean at the slow corner (release 1.2: 32.0 ps; r22: 86.9 ps); every clock's port skew passes in every mode and corner; release 1.4's ECO the same, 43.8 ps before and after. Release 1.5's flow: up to 58.1 ps on the global routes at the slow corner in r27e, and 26.2 ps extracted in r28, which passes both grades' bars (flat timing; sign-off's `clocks` found nothing failing at the standard grade) | r25, r26, r27e, r28 |
-| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at; at the fast grade 52.8 to 123.1 ps against the pixel registers' mean, 80 ps aimed at against the registers nearby | 33.4 to 83.3 ps at the clock joins (release 1.1: 31.3 to 84.1 ps); fast-grade builds 27.4 to 84.0 ps at the joins, so the joins fall short of the new aim | r25, r27 |
-| Lane clock lead | the lane's tree latency, 102.3 ps | 85.2 to 93.3 ps at the clock joins, 9.0 to 17.1 ps short of the aim (release 1.1: 83.7 to 91.8 ps); hold buffers at the joins 129 (89 in release 1.1, 997 in r12) | r25 |
-| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,048 standard cells placed (top 39,904, lane 4,286 x 4), 49,755 of them from synthesis with scan and 820 spare cells with their ties; sign-off counts 49,401 from the synthesized netlists, buffers and ties aside (release 1.2: 56,274, 49,852 and 49,401) | r25 |
+| Link clock, lane partition | 1.000 ns | sign-off setup +23.8 ps, hold +13.9 ps (release 1.3: +23.9 and +11.5 ps) | r29 |
+| Link clock, top | 1.000 ns | flat timing setup +51.7 ps, hold +8.9 ps, in every mode, at both grades (+70.3 and +9.0 ps) | r29 |
+| Pixel clock | 0.9567 ns, and 0.8695 ns at the fast grade | sign-off setup +108.9 ps and hold +5.3 ps over every mode and corner at the standard grade, +21.7 and +5.3 ps at the fast grade (release 1.3: +37.6 and +5.1 ps at the standard grade); flat timing +108.2 and +5.3 ps, and +21.0 and +5.3 ps | r29 |
+| AHB clock | 2.000 ns | flat timing setup +455.8 ps, hold +10.1 ps (+388.3 and +9.7 ps) | r29 |
+| Port registers | skew at port registers within sign-off's bar of their clock's mean (47.8 ps for the pixel clock, 43.5 ps at the fast grade) | pixel ports within 24.2 ps of the mean at the slow corner in `func` and `mbist` at both grades (release 1.3 and 1.4: 43.8 ps; r22: 86.9 ps; r27e, on the global routes: 58.1 ps); every clock's port skew passes in every mode and corner | r29 |
+| SRAM clock lead | 0 to 100 ps ahead of the registers, 50 ps aimed at; at the fast grade 52.8 to 123.1 ps against the pixel registers' mean, 80 ps aimed at against the registers nearby | 38.7 to 89.6 ps at the clock joins against the 80 ps aim, 15 of the 18 macros more than 5 ps short (release 1.3: 33.4 to 83.3 ps against 50 ps); reads and writes meet timing at both grades in sign-off | r28's flow log, r29 |
+| Lane clock lead | the lane's tree latency | 71.9 to 80.4 ps at the clock joins against the lane's 99.0 ps, 18.6 to 27.1 ps short (release 1.3: 85.2 to 93.3 ps against 102.3 ps); hold buffers at the joins 156 (129) | r28's flow log |
+| Cells | about 49,700 from synthesis and 57,400 placed (the specification's Sizes and margins) | 57,141 standard cells placed (top 40,001, lane 4,285 x 4), 49,737 of them from synthesis with scan and 840 spare cells with their ties (600 in the top, 60 in each lane); sign-off counts 49,421 from the synthesized netlists, buffers and ties aside (57,048, 49,755 and 49,401) | r29 |
 | Deskew depth | 4 to 16, set from the first synthesis | 4 | r01 |
-| Utilization | 54% of the core less the keep-out | 53.8% with the spare cells and their ties and 53.7% without, in the targets check (lane 57.7% and 57.0% of its core); 53.9% in the first build at the fast grade | r25, r27b |
-| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.456 x 329.184 um (72,241 um2) | r19, the same in r25 |
-| Keep-out | south-west, a third by a quarter, no cells or routing | 73.15 x 82.30 um, blocked on M1 to M9, no cell, row, wire or pin in it | r19, the same in r25 |
-| SLVT share | at most 35% of cells | 2.8% (lane 2.7%); 2.8% of the top's cells in the first build at the fast grade, with LVT at 27.2% | r25, r27b |
-| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 515 to 540 flops (chain 0 521), one clock each, 120 synchronizer stages plain, the 50 spare flops of the top and 5 of each lane on no chain; all 16 chains shift in simulation of the final netlists | r25 |
-| Static IR drop | 2.5% top, 0.5% lane | top 1.55% on the worse rail; lane 0.45% | r25 |
-| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran its rules on 146 of the die's 726 windows, which it samples: no violation, and 45,099 markers in rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open. Lane: passes `drc` and `lvs` | r25 |
-| Power | on the workload, typical corner | top 126.6 mW on the workload, of which about 104.0 mW the SRAM macros (53.0 mW from their Liberty and 51.0 mW of stated macro power, so an estimate); over a Panel Replay interval 14.2 mW against 75.6 mW on the workload, both on the SRAM Liberty basis, since the gates stop the macros' clocks (estimates, `make replay-power`); standard cells 22.641 and 11.610 mW of these, the clock 6.253 and 3.684 mW (release 1.2: 22.618 and 11.592 mW); release 1.3's netlist at the fast grade's clock and bench 23.713 and 11.836 mW of standard cells, and 81.7 mW on the workload on the SRAM Liberty basis (75.6 mW at the standard grade) | r25, r27c |
-| Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) at both grades | bench `workload`, r27c |
-| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes, and at 1.150 GHz at the fast grade | `mbist` mode met at every corner in sign-off; all 18 pass in RTL simulation, in sign-off's gate-level runs of the testbench and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro. At the fast grade all 18 pass in RTL simulation; the `mbist` mode met +10.6 ps in the flow, not signed off | r25, r27b, r27c |
+| Utilization | 54% of the core less the keep-out | 53.8% with the spare cells and their ties and 53.7% without, in the targets check (lane 57.7% and 57.0% of its core) | r29 |
+| Outline | 1.5 times taller than wide, 71,500 to 73,000 um2 | 219.672 x 329.508 um (72,384 um2); releases 1.1 to 1.4: 219.456 x 329.184 um (72,241 um2) | r29, r19 |
+| Keep-out | south-west, a third by a quarter, no cells or routing | 73.224 x 82.620 um, blocked on M1 to M9, no cell, row, wire or pin in it (releases 1.1 to 1.4: 73.170 x 82.350 um) | r29, r19 |
+| SLVT share | at most 35% of cells | 2.8% of the top with LVT at 27.3%, 2.8% of the lane (release 1.3: 2.8% and 2.7%) | r29 |
+| Scan | 16 chains within 10%, one domain each, no synchronizer stage | 520 to 541 flops (chain 0 529), one clock each, 144 synchronizer stages plain (120 before the mended handshakes), the 50 spare flops of the top and 5 of each lane on no chain; all 16 chains shift in simulation of the final netlists | r29 |
+| Static IR drop | 2.5% top, 0.5% lane | top 1.71% on the worse rail (1.55%); lane 0.45% | r29 |
+| DRC, LVS | no error beyond a stock block's | top: sign-off's deck ran 258 rules on 146 of the die's 726 windows, which it samples: no violation, and 69,585 markers in 17 rules that stock blocks break too, which it does not judge; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins: no short, no open among 41,947 nets. Lane: passes `drc` and `lvs` | r29 |
+| Power | on the workload, typical corner | top 126.8 mW on the workload at the standard grade and 133.0 mW at the fast grade, of which 51.0 mW is stated SRAM power (an estimate); on the SRAM Liberty basis 75.8 mW on the workload and 14.4 mW over a Panel Replay interval (`make replay-power`), 82.0 and 14.6 mW at the fast grade; standard cells 22.842 and 11.752 mW, and 23.926 and 11.989 mW at the fast grade; the clock 6.447 and 3.786 mW (release 1.3: 126.6 mW; standard cells 22.641 and 11.610 mW) | r29 |
+| Pixel throughput | 2 pixels per pixel cycle, sustained | 2.0 (`bench_pixels_per_cycle`) at both grades | bench `workload`, r29 |
+| MBIST | March C- at 1.045 GHz on all 18 macros, simulation passes, and at 1.150 GHz at the fast grade | `mbist` mode met at every corner in sign-off at both grades; all 18 pass in RTL simulation and in sign-off's gate-level runs of each grade's testbench, and in `tests/bist_stuck --final` on the final netlists (zero delay, behavioral SRAM models); a stuck bit fails exactly its macro | r29 |
 | Blanking decision | first active line within 6 pixel cycles | within 6, checked by an RTL assertion in every run | bench |
-| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%), 19 of 20 (95%), the five survivors of release 1.2 listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI); lane 30 of 30, 20 of 20; the ECO's patched sources 26 of 30 and 19 of 20, and the nine hand-made mutants of the SDP flags all fail `sdp_wrap`, as do release 1.3's sources (`tests/sdp_wrap_mutants`, in CI, now on the folded sources); at the fast grade 26 of 30 and 18 of 20, number 102 surviving | r25, r26, r27c |
-| Coverage | 90% of lines and branches | top 99.3% lines, 97.5% branches; lane 100%, 100% | r25 |
-| Equivalence | final netlist against synthesis and RTL | final netlist equal to synthesis (5,798 of 5,798 registers' next states); 5,910 of the top's 5,913 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles (release 1.2: 5,922 of 5,925 on the ECO's netlist); release 1.4's ECO netlist equal to the patched RTL's synthesis in sign-off's `equiv` | r25, r26 |
+| Testbench mutants | 26 of 30, 14 of 20 | top 26 of 30 (86.7%) and 19 of 20 (95%) at the standard grade, 26 of 30 and 18 of 20 at the fast grade; the survivors listed with their reasons in the verification notes (the tracker gate stuck open is seen by `tests/replay_gates`); the six hand-made mutants of the Panel Replay interrupts all fail `replay_irq` (`tests/replay_irq_mutants`, in CI), and the nine of the SDP flags all fail `sdp_wrap` (`tests/sdp_wrap_mutants`, in CI); lane 30 of 30, 20 of 20 | r29 |
+| Coverage | 90% of lines and branches | top 99.35% lines, 97.53% branches; lane 100%, 100% | r29 |
+| Equivalence | final netlist against synthesis and RTL | final netlist equal to synthesis (5,864 of 5,864 registers' next states); 5,987 of the top's 5,990 registers' next states proved against the RTL and the other 3 resting on 64 random runs of 20,000 cycles, at both grades | r29 |
 
 ## Using the repository
 
