@@ -165,7 +165,10 @@ not keep their outline, keep-out or pins:
 
 The pin list of r29 is ``runs/r29_pins.csv``, written by ``make
 integration-figures`` (``scripts/integration_figures.tcl``) in this run;
-``doc/pins.csv`` stays release 1.4's.
+``doc/pins.csv`` stays release 1.4's. The floorplan places the macro array
+from the core's east edge, and the power straps span the core, so they
+move with the outline as well; their places were not compared with
+release 1.4's, whose database this run did not have.
 
 Function and power
 ------------------

@@ -78,8 +78,10 @@ and GDS of the top signed off at the standard grade's pixel clock of
 parts binned into their grade by test. The link clock, the AHB clock and
 scan shift stay as they were. The plan keeps the outline, the keep-out,
 the macro and pin places, the power grid, the lane partition and the spare
-plan of release 1.4; r29's layout meets every part of the plan but the
-outline, keep-out and pins. `main` holds for it the fold of release 1.4's
+plan of release 1.4. r29's layout does not keep the outline, keep-out and
+pins; the floorplan places the macro array from the core's east edge and
+the straps span the core, so they move with the outline too, and they were
+not compared with release 1.4's. `main` holds for it the fold of release 1.4's
 change (`4a25919`), the fast grade's locked limits and its configuration
 `signoff/lyrebird_dprx_fast.toml` reading the same database and GDS, the
 fast grade's testbench copies (`make fast-bench`), a flow that closes the
