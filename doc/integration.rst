@@ -555,7 +555,9 @@ its keep-out and pins differ:
        higher, 25 of the 91 west pins 2.112 or 2.304 um higher, the 144
        north pins in another order
 
-Until a release holds both grades, build a
+The macro array is placed from the core's east edge and the power straps
+span the core, so they move with the outline as well; their places in r29
+were not compared with release 1.4's. Until a release holds both grades, build a
 part from release 1.3 or 1.4, which are signed off at the standard grade.
 
 Resets
