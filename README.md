@@ -266,7 +266,8 @@ compare it from the checkout. CI took 12 min 29 s on a fresh clone of
 `fb4c561` with an empty `HOME` on an idle machine (17 steps passed), and
 28 min 36 s on a fresh clone of `034d3f2`, with the four new tests at both
 grades, while a full sign-off run used 10 threads beside it (25 steps
-passed).
+passed), and 25 min 44 s on a fresh clone of `0876c9f` on an otherwise
+idle machine (25 steps passed).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
