@@ -180,11 +180,14 @@ of 64 blocks from lock, and loses lock at the 16th in one window. Bits are
 taken only in cycles with ``phy_rx_valid`` high.
 
 On a locked lane the first block with an invalid header in a window is
-taken as a data block. It is descrambled and passed on, so at most its four
-words are wrong and the lanes stay aligned. From the second in the same
-window, the lane drops its data blocks until its next ALIGN, which costs an
-alignment (see Lane front end in :doc:`specification`). An invalid header
-on an ALIGN block costs the alignment too.
+taken as a data block. It is descrambled and passed on, so if it was a data
+block, at most its four words are wrong and the lanes stay aligned. From the
+second in the same window, the lane drops its data blocks until its next
+ALIGN, which costs an alignment (see Lane front end in :doc:`specification`).
+An invalid header on a control block costs the alignment too: on an ALIGN
+block at once, and on a control block of another type at the lane's next
+ALIGN, which the lane reaches a block behind the others, so the words up to
+it can be wrong.
 
 Data block payloads are scrambled by an additive LFSR per lane,
 x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, seeded with 0x1DBFBC, 0x0607BB,

@@ -148,12 +148,15 @@ low in standby.
 The lock state machine counts invalid headers in consecutive windows of 64
 blocks from lock. On a locked lane the first block with an invalid header in
 a window is taken as a data block and descrambled, because a lone bit error
-in the header is the likely cause, so the lane stays in step with the other
-three and at most the block's four words are wrong. A second invalid header
-in the same window is handled as a lost block. The lane drops its data
-blocks until its next ALIGN, whose mismatch realigns the lanes and counts an
-alignment loss, because a burst of invalid headers more likely means lost
-bits. An invalid header on an ALIGN block also costs the alignment.
+in the header is the likely cause. If the block was a data block, the lane
+stays in step with the other three and at most the block's four words are
+wrong. A second invalid header in the same window is handled as a lost
+block. The lane drops its data blocks until its next ALIGN, whose mismatch
+realigns the lanes and counts an alignment loss, because a burst of invalid
+headers more likely means lost bits. An invalid header on a control block
+costs the alignment too: on an ALIGN block at once, and on a control block
+of another type at the lane's next ALIGN, which the lane reaches a block
+behind the others, so the words up to it can be wrong.
 
 Line count and frame base
 -------------------------

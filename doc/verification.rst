@@ -273,8 +273,8 @@ The four newest tests have known gaps:
 
 - The sync-header test flips a header bit and leaves the payload intact, so
   a lane that stored such a block without descrambling it would still pass
-  with four wrong words. Lanes 0 and 3 and headers of ALIGN blocks are not
-  tested.
+  with four wrong words. Lanes 0 and 3 and headers of control blocks, ALIGN
+  or of another type, are not tested.
 - The BIST restart test keeps one phase between the pixel and AHB clocks,
   and holds the start high for four cycles, so neither a phase sweep nor a
   one-cycle start is run.

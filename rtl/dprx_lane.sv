@@ -129,9 +129,9 @@ module dprx_lane #(
     end
   end
 
-  // Take a block with an invalid header as a data block. On a locked lane
-  // its words may be wrong, but the descrambler steps over it, so the lane
-  // stays in step with the other three.
+  // Take a block with an invalid header as a data block. If it was one, its
+  // words may be wrong but the lane stays in step with the other three; if
+  // it was a control block, the lanes lose their alignment at an ALIGN.
   always_ff @(posedge link_clk) begin
     if (header_valid) begin
       block_data    <= !header_control;

@@ -53,10 +53,10 @@ and it and every earlier release carry the four function bugs that commit
   between V_TIMEOUT - V_TOTAL_MIN and V_TIMEOUT lines no longer lands in
   forced frame after forced frame.
 - One invalid sync header (`tests/sync_header`). A locked lane takes the
-  first block with an invalid header in a 64-block window as a data block
-  and stays aligned. A second one in the same window still resyncs the
-  lane, because the locked testbench's `skew` run expects a burst of
-  invalid headers to cost an alignment.
+  first block with an invalid header in a 64-block window as a data block,
+  and stays aligned if it was one. A second one in the same window resyncs
+  the lane, because a burst of invalid headers more likely means lost bits
+  than one bit error.
 - A BIST run after a short `mbist_en` low time (`tests/bist_restart`).
   `mbist_done`, `mbist_fail` and the BIST registers wait for a status copy
   taken after the sequencer's clear, so they never show the last run's
