@@ -383,6 +383,15 @@ included. Sign-off figures of a level are in ``runs/signoff.csv``.
      - 0
      - 0 in 146 of 726 windows
      - cells 5,574
+   * - r30
+     - ``6a91e80`` (r28's clone and layout after a pull)
+     - ``make LEVEL=dprx_lane all`` and ``make LEVEL=lyrebird_dprx all`` after a change to one comment in the lane's RTL: synthesis alone reran (15 s and 65 s), both netlists byte-identical to r28's (sha256 ``2f95e71b`` lane, ``cd6492d0`` top), every later stage current; no sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_placement_depth4`, :doc:`r04_balanced_chains`,

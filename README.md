@@ -24,7 +24,10 @@ final database by `flow/lib/image.tcl` and `flow/lib/image.py`.
 ## Status
 
 `main` is signed off at both speed grades at commit `38418f2` by run r29
-(later commits change only documents and run records): `SIGNOFF PASS` on
+(later commits change only documents, run records and one comment in the
+lane's RTL; in run r30 both levels synthesized from it to netlists
+byte-identical to r28's, so `make` reran synthesis alone and found every
+later stage current): `SIGNOFF PASS` on
 the lane (25 passed) and on the top at the standard grade (28 passed) and
 at the fast grade (28 passed) in one `make signoff NUM_THREADS=10
 RECORD=1`, with every own check passed, and then `SIGNOFF PASS` with
@@ -266,8 +269,9 @@ compare it from the checkout. CI took 12 min 29 s on a fresh clone of
 `fb4c561` with an empty `HOME` on an idle machine (17 steps passed), and
 28 min 36 s on a fresh clone of `034d3f2`, with the four new tests at both
 grades, while a full sign-off run used 10 threads beside it (25 steps
-passed), and 25 min 44 s on a fresh clone of `0876c9f` on an otherwise
-idle machine (25 steps passed).
+passed), 25 min 44 s on a fresh clone of `0876c9f` and 26 min 32 s on a
+fresh clone of `6a91e80`, each on an otherwise idle machine (25 steps
+passed).
 It ends with a `N passed, M failed` line, and a failed step shows its
 verdict lines and notes.
 
